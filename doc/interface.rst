@@ -1,0 +1,398 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and behaviour at the block boundary
+   ==========================================================================
+
+==================================
+Lazulite-WDS interface description
+==================================
+
+Lazulite-WDS accepts 256-bit write bursts for four HBM4 pseudo-channels
+(PC 0 to 3) from the host PHY and sends each burst as two 128-bit beats on
+one of two TSV write groups of its pseudo-channel. This document gives
+everything that is visible at the ports and in the software registers of
+the top level ``wds_top``, and of the partition ``wds_pc`` where it differs.
+Timing figures are in ``ck_core`` cycles unless stated.
+
+1. Conventions
+==============
+
+All ports are sampled and driven on the rising edge of their clock. Edge
+*n* is the *n*-th rising edge of ``ck_core``. An input is *presented at
+edge n* when it is sampled by edge *n*. An output *launched at edge n*
+changes just after edge *n* and holds until the next edge. Every output
+other than ``hw{p}_rdy`` is a register output.
+
+A burst is the 256-bit data word ``D[255:0]`` with its parity byte and its
+stack ID (SID, 0 to 3). SIDs 0 and 1 form group 0, SIDs 2 and 3 group 1.
+Within a group, the *pair SID* is ``sid[0]``.
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The ports of ``wds_top`` are listed in the table below, with ``p`` = 0 to 3
+and ``g`` = 0 to 1.
+
+=========================  ====  =======  ============  ===========================================
+Port                       Dir   Width    Clock         Function
+=========================  ====  =======  ============  ===========================================
+``ck_core``                in    1        (clock)       core clock, 1.125 GHz
+``rst_core_n``             in    1        async         core reset, active low
+``ck_wr{p}``               in    1        (clock)       host write clock of PC p, 1.125 GHz
+``rst_wr{p}_n``            in    1        async         host-side reset of PC p, active low
+``hw{p}_vld``              in    1        ck_wr{p}      burst valid
+``hw{p}_rdy``              out   1        ck_wr{p}      burst accepted when ``vld`` and ``rdy``
+``hw{p}_sid``              in    2        ck_wr{p}      target SID
+``hw{p}_data``             in    256      ck_wr{p}      burst data
+``hw{p}_par``              in    8        ck_wr{p}      even parity, bit k over ``data[32k+31:32k]``
+``tsv{p}_g{g}``            out   142      ck_core       TSV write group g of PC p, physical TSVs
+``cmd{p}_vld``             in    1        ck_core       command valid
+``cmd{p}_op``              in    1        ck_core       0 hold, 1 release
+``cmd{p}_sid``             in    2        ck_core       SID of the command
+``rsv{p}``                 in    2        ck_core       bit g reserves a burst slot of group g
+``cmd_rdy``                out   1        ck_core       commands and reservations are accepted
+``ck_ring``                in    1        (clock)       register ring clock, 200 MHz
+``rst_ring_n``             in    1        async         ring reset, active low
+``ring_i``                 in    8        ck_ring       ring byte in
+``ring_o``                 out   8        ck_ring       ring byte out
+``scan_en``                in    1        (test)        scan shift enable
+``scan_in``                in    23       (test)        chain inputs, ``[5p+4:5p]`` PC p, ``[22:20]`` top
+``scan_out``               out   23       (test)        chain outputs, same order
+=========================  ====  =======  ============  ===========================================
+
+2.2 Partition
+-------------
+
+The partition ``wds_pc`` is instantiated four times as ``u_pc0`` to
+``u_pc3``. Its ports are listed below. Ports marked *top* connect only to
+the top level's own logic.
+
+=====================  ====  =====  =========  ==============================================
+Port                   Dir   Width  Clock      Function
+=====================  ====  =====  =========  ==============================================
+``ck_core``            in    1      (clock)    core clock
+``rst_core_n``         in    1      ck_core    core reset, registered at the top
+``ck_wr``              in    1      (clock)    host write clock
+``rst_wr_n``           in    1      async      host-side reset
+``hw_vld`` ... ``hw_par``  ..  ..    ck_wr      host port, as ``hw{p}_*`` at the top
+``tsv_g0``, ``tsv_g1`` out   142    ck_core    TSV write groups
+``mw_en``              out   1      ck_core    top: write issue to the SID buffer
+``mw_sid``             out   2      ck_core    top: SID of the write
+``mw_data``            out   256    ck_core    top: burst data
+``mw_poison``          out   1      ck_core    top: poison bit of the burst
+``mr_en``              out   1      ck_core    top: read issue (registered grant)
+``mr_sid``             out   2      ck_core    top: SID of the read
+``mr_data``            in    256    ck_core    top: burst read from the bank mux
+``mr_poison``          in    1      ck_core    top: its poison bit
+``slot_phase``         in    1      ck_core    top: burst-slot phase
+``slot_mask``          in    4      ck_core    top: die-schedule SID mask
+``slot_ok``            in    1      ck_core    top: the schedule in force comes from a loaded image
+``cmd_vld`` ... ``rsv``   in  ..    ck_core    top: commands and reservations, registered at the west edge
+``cmd_rdy``            out   1      ck_core    top: command path out of reset
+``cfg_load``           in    1      ck_core    top: one-cycle pulse, a new image is on ``cfg_*``
+``cfg_poison_en``      in    1      ck_core    top: poison enable
+``cfg_g0_f1`` ...      in    8      ck_core    top: repair positions ``cfg_g{g}_f{1,2}``
+``sts_par_err``        out   8      ck_core    top: parity error count
+``scan_en``            in    1      (test)     scan shift enable
+``scan_in``            in    5      (test)     chain inputs
+``scan_out``           out   5      (test)     chain outputs
+=====================  ====  =====  =========  ==============================================
+
+3. Host write port
+==================
+
+A burst is accepted at a ``ck_wr{p}`` edge where ``hw{p}_vld`` and
+``hw{p}_rdy`` are both 1. ``hw{p}_rdy`` does not depend on ``hw{p}_vld``.
+The host may hold ``vld`` with changing data while ``rdy`` is 0. Accepted
+bursts of one SID leave on the TSVs in the order of acceptance. Bursts of
+different SIDs have no order between them.
+
+The FIFO has ``FIFO_DEPTH`` entries (6). With the FIFO drained at full rate,
+``hw{p}_rdy`` stays 1 whatever the phase between ``ck_wr{p}`` and
+``ck_core``, so one burst per ``ck_wr{p}`` cycle is sustained.
+
+Each 32-bit word with its parity bit must have even weight. A burst with a
+parity error in any word is accepted like any other. It is counted in
+``PAR_ERR`` and, while ``POISON_EN`` is 1, it leaves *poisoned* (section 5.3).
+
+4. Scheduling
+=============
+
+4.1 Burst slots
+---------------
+
+Each group carries one beat per cycle. Beats are paired into *burst slots*:
+a burst always occupies the two consecutive beats of one burst slot, beat 0
+then beat 1. The *slot phase* is a bit that toggles at every ``ck_core``
+edge from the release of the core reset. It does not depend on the die
+schedule. Group 0's burst slots begin at edges where the phase of the beat
+is 0 and group 1's where it is 1, so the two groups alternate and together
+carry one burst per cycle.
+
+The phase of a beat is fixed as follows. Let *R* be the first ``ck_core``
+edge at which ``rst_core_n`` is sampled high at the top level (the reset
+synchronizer's first stage). A beat launched at edge *n* has phase
+``(n - R) mod 2``. Beats of group 0 launched at an edge of phase 0 are
+always beat 0 of a burst, and at phase 1 beat 1; group 1 the opposite.
+
+4.2 Grant rule
+--------------
+
+For each burst slot of group g, the scheduler of PC p launches a burst from
+one SID s of the group when all of these hold for that burst slot:
+
+- the SID buffer of s holds a burst (written before, see 4.4);
+- s is not held by a command (section 6);
+- the die-schedule mask in force for the burst slot allows s (section 7.2);
+- the burst slot is not reserved (section 6);
+- the core holds a loaded configuration image and its schedule is in force
+  (section 8.4).
+
+When both SIDs of the group qualify, the one that is not the SID of the
+burst at the head of the host FIFO is taken; when neither or both are that
+SID, the two alternate (round-robin, the SID not taken at the previous
+launch of the group goes first). Otherwise the burst slot stays idle.
+
+4.3 Latency
+-----------
+
+A burst that is granted by the scheduler launches its beat 0 four cycles
+after the grant register (``LATENCY`` = 4), and beat 1 on the next edge. The
+grant-to-first-beat figure of the core dies (at most 7) is met with 3
+cycles to spare.
+
+4.4 Write into the SID buffers
+------------------------------
+
+The head of the FIFO is written into its SID buffer (the *pop*) when the
+buffer holds fewer than 64 bursts (counting bursts written but not yet
+granted) and the scheduler does not grant that SID in the same cycle. When
+the scheduler's only candidate is the head's SID, the grant goes first and
+the pop waits. A burst popped in one cycle can be granted from the next.
+With writes alternating SID halves, each PC sustains one burst per cycle;
+with all writes to one half, half that rate.
+
+5. TSV write groups
+===================
+
+5.1 Logical lanes
+-----------------
+
+Each beat carries 140 logical lanes, listed below. Beat 0 carries
+``D[127:0]``, beat 1 ``D[255:128]``.
+
+=========  ======  ===================================================
+Lanes      Name    Content
+=========  ======  ===================================================
+0 to 127   data    the beat's 128 data bits, lane i = bit i of the beat
+128-136    check   SEC-DED check bits ``c[8:0]`` of the beat
+137        vld     1 on both beats of a burst
+138        sid     pair SID of the burst (``sid[0]``)
+139        first   1 on beat 0, 0 on beat 1
+=========  ======  ===================================================
+
+An idle or reserved beat drives all 142 TSVs of the group to 0.
+
+5.2 SEC-DED code
+----------------
+
+Each beat is coded with a (137,128) Hsiao code. Data bit ``i`` of the beat
+has a 9-bit column ``h[i]``. The columns are the 9-bit values of weight 3
+in increasing numerical order (84 values), followed by the values of
+weight 5 in increasing numerical order, of which the first 44 are used.
+Check bit ``c[j]`` is the XOR of all data bits ``i`` with bit ``j`` of
+``h[i]`` set. Check bit ``j`` itself has column ``1 << j``.
+
+5.3 Poison
+----------
+
+A poisoned burst has check bits ``c[1:0]`` inverted on both beats. The
+receiver's syndrome is then 0b000000011, of even weight, which decodes as
+uncorrectable. A burst is poisoned when a parity error was found at its
+write and ``POISON_EN`` was 1 at that time. The poison bit is stored with
+the burst in its SID buffer and leaves with that burst only.
+
+5.4 Spare-TSV repair
+--------------------
+
+Each group has 142 physical TSVs for 140 lanes. The repair positions
+``F1`` and ``F2`` of the group (section 8) name failed TSVs. Let ``a`` =
+``min(F1, F2)`` and ``b`` = ``max(F1, F2)``. A value of 142 or more is
+unused. When ``a`` = ``b`` there is one failure at ``a``. Lane ``L`` goes
+to physical TSV
+
+- ``q = L + (L >= a)`` when ``a`` is used, else ``q = L``;
+- ``t = q + (q >= b)`` when ``b`` is used and differs from ``a``, else ``t = q``.
+
+TSVs that carry no lane drive 0. A new repair map takes effect only at a
+burst slot in which the group carries no beat of the previous map.
+
+6. Commands and reservations
+============================
+
+``cmd{p}_*`` and ``rsv{p}`` are accepted only at edges where ``cmd_rdy`` is
+1; at other edges they are ignored. ``cmd_rdy`` is 0 from the assertion of
+``rst_core_n`` until the command path of every partition has left reset,
+and 1 otherwise.
+
+A reservation ``rsv{p}[g]`` presented at edge *n* reserves the burst slot of
+group g of PC p that contains the beat launched at edge *n* + 11. No burst
+is launched in a reserved burst slot. Reserving one beat of a burst slot
+reserves the whole burst slot.
+
+A hold (``cmd{p}_vld`` = 1, ``cmd{p}_op`` = 0) for SID s presented at edge
+*n* stops bursts of s in every burst slot that contains the beat launched
+at edge *n* + 11 or a later one. A release (``op`` = 1) presented at edge
+*n* allows bursts of s again from the burst slot that contains the beat
+launched at *n* + 11. All SIDs are released after a core reset.
+
+A group whose every burst slot is reserved launches nothing. Once a
+buffer of one of its SIDs is full, the FIFO head can block, and then the
+whole PC stops accepting bursts. This is intended behaviour.
+
+7. Die schedule
+===============
+
+7.1 Table
+---------
+
+The die schedule is a table of 16 entries of a 4-bit SID mask and a
+length of 1 to 16 entries. Bit s of an entry allows SID s.
+
+7.2 Stepping
+------------
+
+Each entry is in force for two consecutive cycles, one burst slot of each
+group, starting with a phase-0 beat. The entries are used in order
+0, 1, ..., length-1, then 0 again. A burst is launched only if the entry in
+force at its beat 0 allows its SID. The first entry after a core reset
+applies to the burst slots beginning at edge *R* + 2 (phase 0).
+
+7.3 New schedule
+----------------
+
+A new table or length takes effect at the next wrap from entry length-1
+to entry 0 of the schedule in force. Until the first loaded image is in
+force after a core reset, no burst is launched.
+
+8. Register ring
+================
+
+8.1 Frames
+----------
+
+The ring is a byte-wide daisy chain on ``ck_ring`` through five nodes:
+node 0 (the block) and nodes 1 to 4 (PC 0 to 3). ``ring_i`` is registered
+at the west edge, passes each node through one register, and leaves on
+``ring_o`` through an output register, 7 ``ck_ring`` cycles after it
+entered. The byte 0x00 is idle. A frame is three consecutive bytes:
+
+====  =================================================================
+Byte  Content
+====  =================================================================
+0     bit 7 start (1), bit 6 write, bits 5:3 node (0 to 4),
+      bit 2 done, bits 1:0 zero
+1     register address
+2     write data, or 0 for a read
+====  =================================================================
+
+The node named in byte 0 carries out the frame, sets the done bit and, for a
+read, replaces byte 2 with the register's value. Other nodes pass the frame
+unchanged. A frame for a node that does not exist, or with the done bit
+already set, leaves unchanged. A write to a read-only or absent address
+sets done and changes nothing; a read of an absent address returns 0.
+Frames may follow each other with no idle byte between them; a byte that
+arrives outside a frame with bit 7 at 0 is idle.
+
+8.2 Block registers (node 0)
+----------------------------
+
+The registers of node 0 are listed below.
+
+=========  =========  ==========  ======================================================
+Address    Name       Reset       Function
+=========  =========  ==========  ======================================================
+0x00       SCHED_LEN  0x0F        bits 3:0 = schedule length - 1
+0x01       POISON_EN  0x01        bit 0: poison bursts with a parity error
+0x02       COMMIT     (W)         any write sends the configuration image to the core
+0x03       STATUS     (RO)        bit 0 STALE, bit 1 BUSY, bit 2 LOADED
+0x10-0x1F  SCHED_MASK 0x0F        bits 3:0 = SID mask of entry (address - 0x10)
+=========  =========  ==========  ======================================================
+
+``STALE`` is 1 when the ring registers may differ from the core's image: it
+is set by a ring reset and by every write to a configuration register, and
+cleared when an image sent after the last such event has been taken by the
+core. ``BUSY`` is 1 while an image transfer is under way. ``LOADED`` is 1
+when the core holds an image taken since its last reset.
+
+8.3 Partition registers (nodes 1 to 4)
+--------------------------------------
+
+The registers of node 1+p (PC p) are listed below.
+
+=========  =========  ==========  ======================================================
+Address    Name       Reset       Function
+=========  =========  ==========  ======================================================
+0x00       G0_F1      0xFF        repair position F1 of group 0
+0x01       G0_F2      0xFF        repair position F2 of group 0
+0x02       G1_F1      0xFF        repair position F1 of group 1
+0x03       G1_F2      0xFF        repair position F2 of group 1
+0x08       PAR_ERR    (RO)        bursts with a parity error since core reset, saturating at 255
+=========  =========  ==========  ======================================================
+
+``PAR_ERR`` is sampled from the core continuously and may lag the core's
+count by up to 64 ``ck_ring`` cycles.
+
+8.4 Configuration image
+-----------------------
+
+The configuration registers (schedule, poison enable, repair maps) reach
+the core only as a whole image. An image is sent on a write to ``COMMIT``
+and when the core asks for one after its reset. The core takes the image
+as a whole, then applies the schedule at its next wrap (7.3), the repair
+map of each group at its next idle burst slot (5.4), and the poison enable
+at once. Registers written while an image is under way go out with the
+next image.
+
+9. Resets
+=========
+
+9.1 Power-up
+------------
+
+All four kinds of reset are asserted together at power-up, each for at
+least 8 cycles of its own clock with the clock running.
+
+9.2 Core reset alone
+--------------------
+
+While ``rst_core_n`` is low, all ``ck_core`` state clears: SID buffer
+pointers and contents count as empty, the scheduler, holds and reservations
+clear, the core's configuration image is dropped, the TSV groups drive 0
+and ``cmd_rdy`` is 0. The host FIFOs keep their contents and go on
+accepting bursts until full. After release the core asks the ring for an
+image. No burst is launched until that image is loaded and its schedule is
+in force (7.3). Bursts waiting in the FIFOs are written to the SID buffers
+from release on. ``cmd_rdy`` rises once the command paths are out of
+reset.
+
+9.3 Host reset alone
+--------------------
+
+When ``rst_wr{p}_n`` falls, ``hw{p}_rdy`` falls at once and stays 0. The
+FIFO of PC p stops, and is emptied once the core has seen the reset (up
+to 4 ``ck_core`` cycles); bursts that the core wrote into the SID buffers
+before that are kept and launched. ``hw{p}_rdy`` rises only after
+``rst_wr{p}_n`` is high again and both sides of the FIFO have cleared,
+within 12 cycles of the slower clock. Other PCs, the SID buffers and the
+ring are not affected.
+
+9.4 Ring reset alone
+--------------------
+
+Ring registers return to their reset values and ``ring_o`` drives 0 during
+the reset. The core keeps its image and carries on. ``STALE`` reads 1 until
+the next image is taken by the core.
