@@ -70,14 +70,18 @@ The partition ``wds_pc`` is instantiated four times as ``u_pc0`` to
 ``u_pc3``. Its ports are listed below. Ports marked *top* connect only to
 the top level's own logic.
 
-=====================  ====  =====  =========  ==============================================
+=====================  ====  =====  =========  ====================================================
 Port                   Dir   Width  Clock      Function
-=====================  ====  =====  =========  ==============================================
+=====================  ====  =====  =========  ====================================================
 ``ck_core``            in    1      (clock)    core clock
 ``rst_core_n``         in    1      ck_core    core reset, registered at the top
 ``ck_wr``              in    1      (clock)    host write clock
 ``rst_wr_n``           in    1      async      host-side reset
-``hw_vld`` ... ``hw_par``  ..  ..    ck_wr      host port, as ``hw{p}_*`` at the top
+``hw_vld``             in    1      ck_wr      host port, as ``hw{p}_vld`` at the top
+``hw_rdy``             out   1      ck_wr      host port, as ``hw{p}_rdy`` at the top
+``hw_sid``             in    2      ck_wr      host port, as ``hw{p}_sid`` at the top
+``hw_data``            in    256    ck_wr      host port, as ``hw{p}_data`` at the top
+``hw_par``             in    8      ck_wr      host port, as ``hw{p}_par`` at the top
 ``tsv_g0``, ``tsv_g1`` out   142    ck_core    TSV write groups
 ``mw_en``              out   1      ck_core    top: write issue to the SID buffer
 ``mw_sid``             out   2      ck_core    top: SID of the write
@@ -90,16 +94,22 @@ Port                   Dir   Width  Clock      Function
 ``slot_phase``         in    1      ck_core    top: burst-slot phase
 ``slot_mask``          in    4      ck_core    top: die-schedule SID mask
 ``slot_ok``            in    1      ck_core    top: the schedule in force comes from a loaded image
-``cmd_vld`` ... ``rsv``   in  ..    ck_core    top: commands and reservations, registered at the west edge
+``cmd_vld``            in    1      ck_core    top: command valid, registered at the west edge
+``cmd_op``             in    1      ck_core    top: command operation, registered at the west edge
+``cmd_sid``            in    2      ck_core    top: command SID, registered at the west edge
+``rsv``                in    2      ck_core    top: reservations, registered at the west edge
 ``cmd_rdy``            out   1      ck_core    top: command path out of reset
 ``cfg_load``           in    1      ck_core    top: one-cycle pulse, a new image is on ``cfg_*``
 ``cfg_poison_en``      in    1      ck_core    top: poison enable
-``cfg_g0_f1`` ...      in    8      ck_core    top: repair positions ``cfg_g{g}_f{1,2}``
+``cfg_g0_f1``          in    8      ck_core    top: repair position F1 of group 0
+``cfg_g0_f2``          in    8      ck_core    top: repair position F2 of group 0
+``cfg_g1_f1``          in    8      ck_core    top: repair position F1 of group 1
+``cfg_g1_f2``          in    8      ck_core    top: repair position F2 of group 1
 ``sts_par_err``        out   8      ck_core    top: parity error count
 ``scan_en``            in    1      (test)     scan shift enable
 ``scan_in``            in    5      (test)     chain inputs
 ``scan_out``           out   5      (test)     chain outputs
-=====================  ====  =====  =========  ==============================================
+=====================  ====  =====  =========  ====================================================
 
 3. Host write port
 ==================
@@ -110,7 +120,7 @@ The host may hold ``vld`` with changing data while ``rdy`` is 0. Accepted
 bursts of one SID leave on the TSVs in the order of acceptance. Bursts of
 different SIDs have no order between them.
 
-The FIFO has ``FIFO_DEPTH`` entries (6). With the FIFO drained at full rate,
+The FIFO has ``FIFO_DEPTH`` entries (8). With the FIFO drained at full rate,
 ``hw{p}_rdy`` stays 1 whatever the phase between ``ck_wr{p}`` and
 ``ck_core``, so one burst per ``ck_wr{p}`` cycle is sustained.
 
@@ -212,7 +222,9 @@ Check bit ``c[j]`` is the XOR of all data bits ``i`` with bit ``j`` of
 A poisoned burst has check bits ``c[1:0]`` inverted on both beats. The
 receiver's syndrome is then 0b000000011, of even weight, which decodes as
 uncorrectable. A burst is poisoned when a parity error was found at its
-write and ``POISON_EN`` was 1 at that time. The poison bit is stored with
+write and the poison enable in force in the core was 1 at that time. The
+core's poison enable is ``POISON_EN`` of the last image that it has taken
+(section 8.4), and 1 from a core reset until it takes its first image. The poison bit is stored with
 the burst in its SID buffer and leaves with that burst only.
 
 5.4 Spare-TSV repair
@@ -312,15 +324,15 @@ arrives outside a frame with bit 7 at 0 is idle.
 
 The registers of node 0 are listed below.
 
-=========  =========  ==========  ======================================================
-Address    Name       Reset       Function
-=========  =========  ==========  ======================================================
-0x00       SCHED_LEN  0x0F        bits 3:0 = schedule length - 1
-0x01       POISON_EN  0x01        bit 0: poison bursts with a parity error
-0x02       COMMIT     (W)         any write sends the configuration image to the core
-0x03       STATUS     (RO)        bit 0 STALE, bit 1 BUSY, bit 2 LOADED
-0x10-0x1F  SCHED_MASK 0x0F        bits 3:0 = SID mask of entry (address - 0x10)
-=========  =========  ==========  ======================================================
+=========  ==========  ==========  ======================================================
+Address    Name        Reset       Function
+=========  ==========  ==========  ======================================================
+0x00       SCHED_LEN   0x0F        bits 3:0 = schedule length - 1
+0x01       POISON_EN   0x01        bit 0: poison bursts with a parity error
+0x02       COMMIT      (W)         any write sends the configuration image to the core
+0x03       STATUS      (RO)        bit 0 STALE, bit 1 BUSY, bit 2 LOADED
+0x10-0x1F  SCHED_MASK  0x0F        bits 3:0 = SID mask of entry (address - 0x10)
+=========  ==========  ==========  ======================================================
 
 ``STALE`` is 1 when the ring registers may differ from the core's image: it
 is set by a ring reset and by every write to a configuration register, and
@@ -369,7 +381,8 @@ least 8 cycles of its own clock with the clock running.
 9.2 Core reset alone
 --------------------
 
-While ``rst_core_n`` is low, all ``ck_core`` state clears: SID buffer
+While ``rst_core_n`` is low, all ``ck_core`` state outside the host FIFOs
+clears: SID buffer
 pointers and contents count as empty, the scheduler, holds and reservations
 clear, the core's configuration image is dropped, the TSV groups drive 0
 and ``cmd_rdy`` is 0. The host FIFOs keep their contents and go on
@@ -387,7 +400,8 @@ FIFO of PC p stops, and is emptied once the core has seen the reset (up
 to 4 ``ck_core`` cycles); bursts that the core wrote into the SID buffers
 before that are kept and launched. ``hw{p}_rdy`` rises only after
 ``rst_wr{p}_n`` is high again and both sides of the FIFO have cleared,
-within 12 cycles of the slower clock. Other PCs, the SID buffers and the
+within 12 cycles of the slower clock after a reset of at least 8
+``ck_wr{p}`` cycles. Other PCs, the SID buffers and the
 ring are not affected.
 
 9.4 Ring reset alone

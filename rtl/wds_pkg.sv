@@ -4,7 +4,7 @@
 package wds_pkg;
 
   // host FIFO
-  localparam int FIFO_DEPTH    = 6;
+  localparam int FIFO_DEPTH    = 8;
   localparam int PTR_BITS      = FIFO_DEPTH;          // Johnson code, 2 x depth states
 
   // burst and beat
