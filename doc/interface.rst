@@ -70,46 +70,46 @@ The partition ``wds_pc`` is instantiated four times as ``u_pc0`` to
 ``u_pc3``. Its ports are listed below. Ports marked *top* connect only to
 the top level's own logic.
 
-=====================  ====  =====  =========  ====================================================
-Port                   Dir   Width  Clock      Function
-=====================  ====  =====  =========  ====================================================
-``ck_core``            in    1      (clock)    core clock
-``rst_core_n``         in    1      ck_core    core reset, registered at the top
-``ck_wr``              in    1      (clock)    host write clock
-``rst_wr_n``           in    1      async      host-side reset
-``hw_vld``             in    1      ck_wr      host port, as ``hw{p}_vld`` at the top
-``hw_rdy``             out   1      ck_wr      host port, as ``hw{p}_rdy`` at the top
-``hw_sid``             in    2      ck_wr      host port, as ``hw{p}_sid`` at the top
-``hw_data``            in    256    ck_wr      host port, as ``hw{p}_data`` at the top
-``hw_par``             in    8      ck_wr      host port, as ``hw{p}_par`` at the top
-``tsv_g0``, ``tsv_g1`` out   142    ck_core    TSV write groups
-``mw_en``              out   1      ck_core    top: write issue to the SID buffer
-``mw_sid``             out   2      ck_core    top: SID of the write
-``mw_data``            out   256    ck_core    top: burst data
-``mw_poison``          out   1      ck_core    top: poison bit of the burst
-``mr_en``              out   1      ck_core    top: read issue (registered grant)
-``mr_sid``             out   2      ck_core    top: SID of the read
-``mr_data``            in    256    ck_core    top: burst read from the bank mux
-``mr_poison``          in    1      ck_core    top: its poison bit
-``slot_phase``         in    1      ck_core    top: burst-slot phase
-``slot_mask``          in    4      ck_core    top: die-schedule SID mask
-``slot_ok``            in    1      ck_core    top: the schedule in force comes from a loaded image
-``cmd_vld``            in    1      ck_core    top: command valid, registered at the west edge
-``cmd_op``             in    1      ck_core    top: command operation, registered at the west edge
-``cmd_sid``            in    2      ck_core    top: command SID, registered at the west edge
-``rsv``                in    2      ck_core    top: reservations, registered at the west edge
-``cmd_rdy``            out   1      ck_core    top: command path out of reset
-``cfg_load``           in    1      ck_core    top: one-cycle pulse, a new image is on ``cfg_*``
-``cfg_poison_en``      in    1      ck_core    top: poison enable
-``cfg_g0_f1``          in    8      ck_core    top: repair position F1 of group 0
-``cfg_g0_f2``          in    8      ck_core    top: repair position F2 of group 0
-``cfg_g1_f1``          in    8      ck_core    top: repair position F1 of group 1
-``cfg_g1_f2``          in    8      ck_core    top: repair position F2 of group 1
-``sts_par_err``        out   8      ck_core    top: parity error count
-``scan_en``            in    1      (test)     scan shift enable
-``scan_in``            in    5      (test)     chain inputs
-``scan_out``           out   5      (test)     chain outputs
-=====================  ====  =====  =========  ====================================================
+=======================  ====  =====  =========  ====================================================
+Port                     Dir   Width  Clock      Function
+=======================  ====  =====  =========  ====================================================
+``ck_core``              in    1      (clock)    core clock
+``rst_core_n``           in    1      ck_core    core reset, registered at the top
+``ck_wr``                in    1      (clock)    host write clock
+``rst_wr_n``             in    1      async      host-side reset
+``hw_vld``               in    1      ck_wr      host port, as ``hw{p}_vld`` at the top
+``hw_rdy``               out   1      ck_wr      host port, as ``hw{p}_rdy`` at the top
+``hw_sid``               in    2      ck_wr      host port, as ``hw{p}_sid`` at the top
+``hw_data``              in    256    ck_wr      host port, as ``hw{p}_data`` at the top
+``hw_par``               in    8      ck_wr      host port, as ``hw{p}_par`` at the top
+``tsv_g0``, ``tsv_g1``   out   142    ck_core    TSV write groups
+``mw_en``                out   1      ck_core    top: write issue to the SID buffer
+``mw_sid``               out   2      ck_core    top: SID of the write
+``mw_data``              out   256    ck_core    top: burst data
+``mw_poison``            out   1      ck_core    top: poison bit of the burst
+``mr_en``                out   1      ck_core    top: read issue (registered grant)
+``mr_sid``               out   2      ck_core    top: SID of the read
+``mr_data``              in    256    ck_core    top: burst read from the bank mux
+``mr_poison``            in    1      ck_core    top: its poison bit
+``slot_phase``           in    1      ck_core    top: burst-slot phase
+``slot_mask``            in    4      ck_core    top: die-schedule SID mask
+``slot_ok``              in    1      ck_core    top: the schedule in force comes from a loaded image
+``cmd_vld``              in    1      ck_core    top: command valid, registered at the west edge
+``cmd_op``               in    1      ck_core    top: command operation, registered at the west edge
+``cmd_sid``              in    2      ck_core    top: command SID, registered at the west edge
+``rsv``                  in    2      ck_core    top: reservations, registered at the west edge
+``cmd_rdy``              out   1      ck_core    top: command path out of reset
+``cfg_load``             in    1      ck_core    top: one-cycle pulse, a new image is on ``cfg_*``
+``cfg_poison_en``        in    1      ck_core    top: poison enable
+``cfg_g0_f1``            in    8      ck_core    top: repair position F1 of group 0
+``cfg_g0_f2``            in    8      ck_core    top: repair position F2 of group 0
+``cfg_g1_f1``            in    8      ck_core    top: repair position F1 of group 1
+``cfg_g1_f2``            in    8      ck_core    top: repair position F2 of group 1
+``sts_par_err``          out   8      ck_core    top: parity error count
+``scan_en``              in    1      (test)     scan shift enable
+``scan_in``              in    5      (test)     chain inputs
+``scan_out``             out   5      (test)     chain outputs
+=======================  ====  =====  =========  ====================================================
 
 3. Host write port
 ==================
@@ -224,8 +224,9 @@ receiver's syndrome is then 0b000000011, of even weight, which decodes as
 uncorrectable. A burst is poisoned when a parity error was found at its
 write and the poison enable in force in the core was 1 at that time. The
 core's poison enable is ``POISON_EN`` of the last image that it has taken
-(section 8.4), and 1 from a core reset until it takes its first image. The poison bit is stored with
-the burst in its SID buffer and leaves with that burst only.
+(section 8.4), and 1 from a core reset until it takes its first image. The
+poison bit is stored with the burst in its SID buffer and leaves with that
+burst only.
 
 5.4 Spare-TSV repair
 --------------------
@@ -382,11 +383,10 @@ least 8 cycles of its own clock with the clock running.
 --------------------
 
 While ``rst_core_n`` is low, all ``ck_core`` state outside the host FIFOs
-clears: SID buffer
-pointers and contents count as empty, the scheduler, holds and reservations
-clear, the core's configuration image is dropped, the TSV groups drive 0
-and ``cmd_rdy`` is 0. The host FIFOs keep their contents and go on
-accepting bursts until full. After release the core asks the ring for an
+clears: SID buffer pointers and contents count as empty, the scheduler,
+holds and reservations clear, the core's configuration image is dropped,
+the TSV groups drive 0 and ``cmd_rdy`` is 0. The host FIFOs keep their
+contents and go on accepting bursts until full. After release the core asks the ring for an
 image. No burst is launched until that image is loaded and its schedule is
 in force (7.3). Bursts waiting in the FIFOs are written to the SID buffers
 from release on. ``cmd_rdy`` rises once the command paths are out of

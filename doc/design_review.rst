@@ -1,0 +1,232 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and their coverage
+   ==========================================================================
+
+============================
+Lazulite-WDS design review
+============================
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it. The micro-architecture then
+changed it in places and was reviewed in the same way. Rows R1 to R14 come
+from the first review and S1 to S5 from the second. Row H1 covers the change
+that removes the core reset from the host FIFO. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the bench run, model or check that covers it. A check marked *open* does
+not exist yet.
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A train of 32 bursts to SID 1 meets empty buffers. With write
+       priority the ingress pops SID 1 in every cycle, so SID 1 is never
+       grantable and the train leaves at about 0.32 bursts a cycle instead
+       of 0.5.
+     - serious
+     - The grant is decided first and prefers a SID other than the head's.
+       When the head's SID is the only candidate it is granted and the pop
+       waits a cycle.
+     - tb/wds_tb.sv run test=trains, run test=half,
+       model/murphi/wds_pipe.m
+   * - R2
+     - SID 2 holds a poisoned burst in entry 5 and a clean one in entry 6.
+       The read pointer steps on the edge that reads entry 5, so the mux
+       cycle takes the poison bit of entry 6 and the mark moves to the clean
+       burst.
+     - minor
+     - The poison bit of the entry read is registered beside each SRAM on
+       the read edge.
+     - tb/wds_tb.sv run test=poison, model/murphi/wds_pipe.m
+   * - R3
+     - ``hw_rdy`` is a compare of pointers and ``hw_vld`` drives the entry
+       clock-gate enables, so the host ports are not a register away from
+       the partition pins, as the rule for partition ports required.
+     - minor
+     - The rule covers the north, east and west edges. The host ports get
+       partition budgets of the top's port budget plus its port buffer and
+       wire.
+     - open (partition and flat timing of the host paths at SS and FF)
+   * - R4
+     - A hold presented at edge *c* still let beats of its SID out at
+       *c* + 6 and *c* + 7 with a latency of 4, and at *c* + 9 and *c* + 10
+       with a latency of 7, so its lead moved with every retiming stage.
+     - minor
+     - Holds and releases pass the reservation delay line and act from the
+       burst slot that contains the beat launched at *c* + 11.
+     - tb/wds_tb.sv run test=hold
+   * - R5
+     - ``rst_core_n`` falling 0.3 ns before a ``ck_wr`` edge left ``hw_rdy``
+       high for up to three edges, so bursts were accepted and then
+       cleared. ``rst_wr_n`` alone reset a Johnson pointer from 011111 to
+       000000 while the core sampled it, and the core popped a stale entry
+       and sent a burst twice.
+     - serious
+     - The pointers clear only while both sides are stopped. The first fix,
+       gating by an asynchronous reset level, was replaced by the FIFO clear
+       handshake (S3 and H1).
+     - tb/wds_tb.sv run test=rst_wr, run test=rst_core,
+       model/murphi/wds_msg.m
+   * - R6
+     - With a toggle crossing, a register written twice before
+       ``rst_core_n`` alone had its toggle back at 0 and was never reloaded.
+       The first beats left about 13 cycles after the release, before the
+       ring side could resend, so with one failed TSV every lane above it
+       was misplaced. After ``rst_ring_n`` alone a register written once
+       took its default in mid-traffic.
+     - serious
+     - The whole image crosses by a four-phase handshake. After a core reset
+       the core asks for an image and grants nothing until it is loaded and
+       its schedule is in force. After a ring reset the core keeps its image
+       and ``STALE`` reports the difference.
+     - tb/wds_tb.sv run test=rst_core, run test=rst_ring, run test=ring
+   * - R7
+     - Failed TSVs 10 and 11 under one shift rule for both. Lane 10 moves to
+       TSV 11, which has failed, and in general lane *f2* - 1 lands on *f2*.
+     - serious
+     - Two shift stages in physical numbering, first around the lower
+       position and then around the higher one. Equal positions count once
+       and 142 or more is unused.
+     - tb/wds_tb.sv run test=repair
+   * - R8
+     - One scan clock on every clock port turns the ring-to-core
+       configuration paths into timed paths in shift mode, because the D
+       arcs of the ASAP7 scan flop carry no condition. That asks about
+       190 ps of hold at FF on each of about 200 bits, some 120 µm² of
+       buffers or 7% of the top's cell area.
+     - serious
+     - One scan clock on each clock port, all with one waveform and
+       asynchronous to each other.
+     - open (shift-mode sign-off timing, hold-buffer area on the final
+       database)
+   * - R9
+     - Reads that reserve beats (*c*, *c* + 1), (*c* + 3, *c* + 4) and so on
+       leave a third of group 0's beats free but never two adjacent ones, so
+       SIDs 0 and 1 are never granted. With host traffic to SIDs 0, 2, 0, 2
+       the buffer of SID 0 fills in 128 cycles and the FIFO head then stops
+       SID 2 as well.
+     - serious
+     - Beats are paired into aligned burst slots and a reservation claims a
+       whole burst slot. The interface description states that a fully
+       reserved group stalls its SIDs and, through the FIFO head, the PC.
+     - tb/wds_tb.sv run test=reserve, model/murphi/wds_msg.m (deadlock)
+   * - R10
+     - The SRAM offset is the partition tree less the tap delay, 80 ps at SS
+       but about 41 ps at FF, 39 ps away from a single intent of 80 ps
+       against a tolerance of 15 ps. A tap delay built from wire gives
+       -17 ps at FF and about -40 ps of SRAM address hold.
+     - serious
+     - The intent is stated per corner (80 ps at SS, about 40 ps at FF),
+       each within 15 ps, and the tap delay is built from the same clock
+       cells as the partition tree.
+     - open (skew schedule at SS and FF after clock tree synthesis and on
+       the final database, SRAM input hold at FF)
+   * - R11
+     - The port budgets left out uncertainty, OCV and skew. The TSV output
+       budget of 489 ps falls to about 387 ps and the host input to about
+       425 ps, and the commands, which had no budget, get about 272 ps.
+     - minor
+     - The budgets are restated with those terms, and the command registers
+       sit at the west edge.
+     - open (sign-off timing by port group at SS and FF)
+   * - R12
+     - 3,800 flops a partition less 1,620 on ``ck_wr`` leave about 1,090 in
+       each of two ``ck_core`` chains, above the 1,000 first set.
+     - minor
+     - Five chains a partition (two on ``ck_wr``, three on ``ck_core``) and
+       three at the top, each of at most 1,100 flops, on ``scan_in[22:0]``.
+     - floorplan check of chains and lengths (``make check-floorplan-pc``,
+       ``check-floorplan-top``), open (scan shift simulation through every
+       chain)
+   * - R13
+     - Depth 6 is the exact minimum for full rate, since an entry is written
+       again six cycles after it was written. Depth 8 adds 532 scan flops
+       and about 240 µm², 58% on the planned 80 × 70 µm outline.
+     - minor
+     - The depth stays the sizing parameter within 6 to 8 and was chosen at
+       the first synthesis (8). The partition outline is sized from the cell
+       area at the depth chosen.
+     - tb/wds_tb.sv run test=workload at depth 8, floorplan check of the
+       utilization (``make check-floorplan-pc``)
+   * - R14
+     - The SRAM Liberty charges 3.03 mW of clock energy to every clocked
+       macro whatever ``ce`` is, and no SRAM clock is gated, so all 16
+       macros draw 3 mW (48 mW), not only the 8 accessed in a cycle.
+     - minor
+     - All 16 SRAMs count 3 mW, and the power report is checked for it.
+     - open (sign-off power and IR at the top)
+   * - S1
+     - The slot phase was taken from the slot counter, which wraps at the
+       schedule length. With an odd length the phase repeats at the wrap, so
+       one group starts burst slots on two adjacent cycles and two bursts
+       overlap on its TSVs. With length 1 the counter stays at 0 and group 1
+       never gets a burst slot.
+     - serious
+     - The phase is a free-running bit that toggles at every ``ck_core``
+       edge from the release of the core reset.
+     - tb/wds_tb.sv run test=sched
+   * - S2
+     - A schedule of length 4 with one SID per entry (0001, 0010, 0100,
+       1000), stepping one entry a cycle, puts SIDs 1 and 2 only in cycles
+       that belong to the other group. They are never issued, their buffers
+       fill, and the FIFO head then hangs the PC.
+     - serious
+     - The schedule steps one entry every two cycles, aligned to the phase,
+       so each entry covers one burst slot of each group.
+     - tb/wds_tb.sv run test=sched
+   * - S3
+     - With the R5 fix, the host reset's asynchronously asserted level gated
+       the pop in the running core domain. Asserted near a ``ck_core`` edge,
+       it let the scheduler count a pop that the FIFO and the ingress did
+       not make, so a kept SID buffer later issued a stale entry. The core
+       reset also changed ``hw_rdy`` asynchronously at a running host.
+     - serious
+     - The FIFO is cleared by a four-phase handshake with synchronized
+       levels, started only by ``rst_wr_n``. The core reset does not touch
+       the FIFO.
+     - tb/wds_tb.sv run test=rst_wr, run test=rst_core,
+       model/murphi/wds_msg.m
+   * - S4
+     - With the FIFO empty, the head entry is the one that the host writes
+       next, so its SID bits change asynchronously to ``ck_core`` and reach
+       the grant preference logic and the grant register.
+     - serious
+     - Each head SID bit is gated by the synchronized non-empty flag in a
+       kept AND cell.
+     - open (clock-domain crossing check of the partition)
+   * - S5
+     - A hold presented in the first cycles after a core reset, while the
+       partitions' command paths are still in reset, is lost. The SID goes
+       on issuing into the core die's refresh window, and nothing shows it.
+     - serious
+     - A ``cmd_rdy`` output, 0 from the core reset until every partition's
+       command path has left reset. Commands and reservations are taken only
+       while it is 1.
+     - tb/wds_tb.sv run test=rst_core, run test=hold
+   * - H1
+     - In the first architecture a core reset in mid-traffic cleared all
+       four FIFOs, so bursts that the host had handed over with ``hw_rdy``
+       high were lost, and ``hw_rdy`` fell asynchronously at a running host.
+       Keeping the FIFO through a core reset opens two cases of its own. Its
+       read side has no core reset, and the cleared write pointer and the
+       falling clear request cross through separate synchronizers, so a late
+       resolution can show the request falling first and let the core pop a
+       stale entry.
+     - serious
+     - A core reset leaves the FIFO alone and discards only the bursts that
+       have left it. The core reset reaches the partitions through a
+       ``ck_core`` register, so the pop changes only at edges. The request
+       falls one ``ck_wr`` cycle after the pointer clears and the head opens
+       one ``ck_core`` cycle after the request falls. Power-up asserts the
+       host resets with ``ck_core`` running, which sets the read side.
+     - tb/wds_tb.sv run test=rst_core, run test=rst_wr,
+       model/murphi/wds_msg.m

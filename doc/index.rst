@@ -1,0 +1,26 @@
+..
+   ==========================================================================
+   index.rst : entry page of the Lazulite-WDS documents
+   ==========================================================================
+
+======================
+Lazulite-WDS documents
+======================
+
+Lazulite-WDS is the write-data serializer and TSV time-multiplexer of an
+HBM4 base die, built in ASAP7 for 1.125 GHz. Its documents are listed
+below.
+
+Lazulite-WDS specification
+   The architecture, pipeline, floorplan, clock and power plans, test and
+   budgets of the block.
+
+Lazulite-WDS interface description
+   The ports, registers and behaviour at the block boundary, complete
+   enough to verify from.
+
+Lazulite-WDS integration notes
+   The hand-off views and what the chip must provide and guarantee.
+
+Lazulite-WDS design review
+   The review findings with their fixes and the runs that cover them.

@@ -1,0 +1,190 @@
+..
+   ==========================================================================
+   integration.rst : hand-off views and chip-level requirements
+   ==========================================================================
+
+==================================
+Lazulite-WDS integration notes
+==================================
+
+Lazulite-WDS is handed to the chip as one hard block, ``wds_top``, of
+380.16 × 180.36 µm, which contains the four hardened partitions
+``wds_pc`` and 16 SRAM macros. The base die carries 16 copies. The block's
+ports and registers are specified in the Lazulite-WDS interface
+description, and its structure in the Lazulite-WDS specification.
+
+1. Hand-off views
+=================
+
+The views are built by ``make views`` into ``build/wds_top/views/`` for the
+top and ``build/wds_pc/views/`` for the partition. The chip needs the top's
+views. The partition's views are those from which the top is built, and are
+handed over for flat timing across the hierarchy. Each file is named after
+its level and, for Liberty, its corner (``wds_top_ss.lib``). The views are
+listed in the table below.
+
+=========  ================================================================
+View       Content
+=========  ================================================================
+GDS        layout of the level, with the partition layouts and the SRAM
+           abstracts merged in
+LEF        abstract with the pins and the routing obstructions
+Liberty    timing model at SS (0.63 V, 100 °C), typical and FF (0.77 V,
+           0 °C), with the insertion delay of each clock
+netlist    Verilog netlist of the final layout, scan chains stitched
+SPEF       parasitics of the routed layout
+SDC        constraints of the ``func`` and ``shift`` modes at the level's ports
+=========  ================================================================
+
+The skew schedule and the hold-buffer area are handed over with the views
+(section 9).
+
+2. Placement in the chip
+========================
+
+The block's long edges run north and south. The TSV write groups leave on
+the north edge, which must face the TSV field, and the host buses enter on
+the south edge, each under its own partition. Commands, reservations, the
+register ring and scan are on the west edge. ``ck_core`` and ``rst_core_n``
+enter on the north edge at the northeast corner, where the PLL is expected.
+The east edge has no pins. The top routes signals up to M7 and its power
+on M8 and M9, the top metals of the kit, so no chip signal may cross the
+block.
+
+3. Clocks
+=========
+
+The block's clocks are listed in the table below. They are asynchronous to
+each other, and the block needs no phase relation between them.
+
+==============  ============  ==================================================
+Clock           Frequency     Source and boundary rule
+==============  ============  ==================================================
+``ck_core``     1.125 GHz     base-die PLL, at most 595 ps of insertion inside
+                              the block
+``ck_wr{p}``    1.125 GHz     the PHY's divided write clock of PC p, the same
+                              clock that launches ``hw{p}_*`` and samples
+                              ``hw{p}_rdy``
+``ck_ring``     200 MHz       register ring controller
+scan clocks     100 MHz       the tester, on each clock port in shift mode
+==============  ============  ==================================================
+
+A host clock may not run faster than ``ck_core`` if full rate is to be held.
+A faster host clock loses nothing, but ``hw{p}_rdy`` then falls now and
+then. ``ck_core`` must run whenever a host reset is asserted, at power-up
+too, because the host FIFO is cleared by a handshake with the core side.
+
+4. Resets
+=========
+
+Every reset is asynchronous and active low, and may be asserted at any
+time. Each is synchronized inside the block, so the chip need not
+synchronize its release. At power-up all resets are asserted together, each
+for at least 8 cycles of its own clock with the clock running. The same
+length applies to a reset asserted alone.
+
+A reset of one domain affects only that domain and what the Lazulite-WDS
+interface description, section 9, states. A core reset discards the bursts
+that have left the host FIFOs but not the TSVs, and a host reset discards the
+bursts still in its FIFO. During scan shift the resets may be at any level,
+and for capture they are held released.
+
+5. Host ports
+=============
+
+A burst is accepted at a ``ck_wr{p}`` edge where ``hw{p}_vld`` and
+``hw{p}_rdy`` are both 1. The host must drive ``hw{p}_vld``, ``hw{p}_sid``,
+``hw{p}_data`` and ``hw{p}_par`` from registers on ``ck_wr{p}``, because
+the block's input budget of 355 ps assumes them launched at the edge.
+``hw{p}_rdy`` is a combination of registers in the block and does not
+depend on ``hw{p}_vld``. It is valid 355 ps before the next edge, which is
+the time left for the chip's wire and the host's setup. The host may hold
+``hw{p}_vld`` with changing data while ``hw{p}_rdy`` is 0.
+
+Full rate (one burst a cycle a PC) is reached only when writes alternate
+between the SID halves (SIDs 0 and 1, SIDs 2 and 3). Writes to one half get half the rate.
+Each 32-bit word with its parity bit must have even weight, and a burst
+that breaks this is accepted and leaves poisoned while ``POISON_EN`` is 1.
+
+After a host reset ``hw{p}_rdy`` stays 0 until both sides of the FIFO have
+cleared, within 12 cycles of the slower clock after the release. During a
+core reset the FIFO goes on accepting bursts until it is full.
+
+6. Commands and reservations
+============================
+
+Commands and reservations are accepted only at ``ck_core`` edges where
+``cmd_rdy`` is 1, and are ignored at any other edge. ``cmd_rdy`` falls with a
+core reset and rises a few cycles after its release. All SIDs are released
+after a core reset, so the controller must present again every hold that
+was in force, once ``cmd_rdy`` is 1. A reservation presented at edge *n*
+claims the burst slot that contains the beat launched at *n* + 11, and holds
+and releases act from that same burst slot. The controller must leave every
+group free burst slots, because a group whose every slot is reserved stalls
+its SIDs and, once one of their buffers is full, the whole PC.
+
+7. Register ring
+================
+
+The ring is a byte-wide daisy chain on ``ck_ring`` with a latency of 7
+cycles from ``ring_i`` to ``ring_o``. Software writes the configuration
+registers, then writes ``COMMIT`` and polls ``STATUS`` until ``BUSY`` and
+``STALE`` are both 0. After a core reset the core fetches an image by itself,
+and no burst leaves until it is loaded (``LOADED`` is 1). After a ring reset
+the core keeps its image, and ``STALE`` stays 1 until software has written
+the registers again and sent them with ``COMMIT``. The frames and registers
+are in the Lazulite-WDS interface description, section 8.
+
+8. Power
+========
+
+The block takes VDD and VSS from microbumps at 28 sites on a 50 µm pitch,
+at x = 40 + 50 *i* (*i* = 0 to 6) and y = 15 + 50 *j* (*j* = 0 to 3) from its
+lower left corner. A site carries VDD where *i* + *j* is even and VSS
+elsewhere, so the nets alternate in both directions. The chip places the
+block so that these sites fall on its microbump grid. The block's power pins
+are its M9 straps, which lie under the sites.
+
+The block's static IR budget of 3% runs from the bumps to its cells, 2.25%
+at the top and 0.75% inside each partition. The drop up to the bumps
+belongs to the chip. Each of the 16 SRAMs counts 3 mW in every cycle,
+because their clocks are not gated.
+
+9. Skew schedule and hold buffers
+=================================
+
+The ``ck_core`` tree clocks every SRAM ahead of the registers around it, by
+80 ps at SS and about 40 ps at FF. The skew schedule lists, for each of the
+16 SRAM clock pins, the items below.
+
+- the offset intended at SS and at FF, and the offset built at each corner,
+  which must lie within 15 ps of the intent
+- the paths that the offset serves, which are the SRAM inputs from the
+  pointers and the write bus and the SRAM read through the bank mux to the
+  partition's capture register
+- the setup and hold slack on both sides, into the SRAM and out of it, at SS
+  and at FF
+
+The hold-buffer area is measured on the final database of each level and
+given against the budget of 10% of standard-cell area.
+
+10. Known limitations
+=====================
+
+The kit's SRAM (``fakeram7_64x256``) is an abstract with a typical-only
+Liberty model, which gives a clock-to-output of 218 ps and setup and hold
+of 50 ps at every corner. Every timing figure on an SRAM path, the scheduled
+offset included, is therefore an estimate, taken with a 10% derate. The
+block's GDS holds the SRAM abstracts, not their cells.
+
+A core reset can cut a burst after its beat 0, which the core die sees as a
+lone first beat. ``PAR_ERR`` lags the core's count by up to 64 ``ck_ring``
+cycles. DRC and LVS in the ASAP7 kit are judged against the classes of
+error that a stock block shows, because the kit has no sign-off deck beyond
+that of its flow.
+
+11. Open items
+==============
+
+The results of layout and sign-off are recorded in the README and in
+``runs/``.

@@ -1,0 +1,892 @@
+..
+   ==========================================================================
+   specification.rst : architecture, floorplan, clocking and budgets
+   ==========================================================================
+
+===========================
+Lazulite-WDS specification
+===========================
+
+Lazulite-WDS is the write-data serializer and TSV time-multiplexer of an
+HBM4 base die. One block serves two HBM4 channels as four pseudo-channels
+(PC 0 to 3). It takes 256-bit write bursts from the host PHY, keeps them
+per stack ID (SID) in SRAM and sends each burst as two 128-bit beats, with
+SEC-DED check bits, on one of the two TSV write groups of its
+pseudo-channel. The base die carries 16 of these blocks. The block is built
+in the ASAP7 kit for 1.125 GHz (period 0.889 ns).
+
+The behaviour at the ports and registers is specified in the
+Lazulite-WDS interface description. Figures marked *(estimate)* are
+derived before the first synthesis or rest on the typical-only SRAM
+model.
+
+1. Overview
+===========
+
+The block is built as two levels. The partition ``wds_pc`` holds the whole
+data path of one pseudo-channel and is hardened once and placed four times.
+The top ``wds_top`` holds the write-burst buffers, the shared control and
+the four partitions. The levels are listed in the table below, with the cell
+counts of the requirements.
+
+===========  ========================================================  ======  ==================
+Level        Content                                                   Copies  Planned cells
+===========  ========================================================  ======  ==================
+``wds_pc``   host FIFO, ingress, scheduler, egress of one PC           4       21,000
+``wds_top``  16 SRAMs with pointers and bank muxes, slot timer,        1       13,000 of its own
+             command registers, register ring, the four partitions
+===========  ========================================================  ======  ==================
+
+The requirements estimate 4 × 21,000 + 13,000 = 97,000 placed cells for the
+block, with 16 SRAM macros (``fakeram7_64x256``), one for each pair of PC and
+SID. The first synthesis gives about half as many cells (section 11.1).
+
+Each PC moves one 256-bit burst per ``ck_core`` cycle when its writes
+alternate between the SID halves. That is 32 bytes × 1.125 GHz = 36 GB/s a
+PC and 144 GB/s a block, which equals the write bandwidth of the two HBM4
+channels that the block serves (2 × 64 data pins × 9 Gb/s = 1,152 Gb/s).
+Each TSV write group carries one 128-bit beat a cycle, so the two groups of
+a PC together carry exactly one burst a cycle. Writes to one half get one
+group and half the rate.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the table below. All functional clocks are
+asynchronous to each other.
+
+=========================  =====================================  ========  ==========================================
+Clock                      Port and entry                         Period    Logic clocked
+=========================  =====================================  ========  ==========================================
+``ck_core``                top port at the northeast corner       0.889 ns  FIFO read side, ingress, scheduler, egress,
+                                                                            SID buffers and SRAMs, slot timer, command
+                                                                            registers, core side of the crossings
+``ck_wr0`` to ``ck_wr3``   south edge, beside the host bus of PC  0.889 ns  write side of that PC's host FIFO
+                           p (``ck_wr`` at a partition)
+``ck_ring``                west edge                              5.0 ns    ring nodes, ring side of the crossings
+scan clocks                one on each clock port, shift only     10 ns     every scan chain
+=========================  =====================================  ========  ==========================================
+
+A signal that crosses between clocks passes through a two-flop synchronizer
+(``wds_sync2``), or is a data word that is held stable while a synchronized
+qualifier allows it to be read. The qualified words are the FIFO entries,
+the configuration image and the status snapshot.
+
+2.2 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``scan_en``
+is 1 by case analysis and one scan clock is created on each clock port
+(``ck_scan`` on ``ck_core``, ``ck_scan_wr0`` to ``ck_scan_wr3`` on the host
+clocks, ``ck_scan_ring`` on ``ck_ring``). The scan clocks share one 10 ns
+waveform and are asynchronous to each other, as the functional clocks are.
+A single scan clock on every port would turn the functional crossings into
+timed paths, because the D arcs of the ASAP7 scan flop carry no condition
+on ``scan_en``, and would add hold buffers for paths that never occur.
+
+2.3 Reset structure
+-------------------
+
+Each clock domain has its own asynchronous, active-low reset (``rst_core_n``,
+``rst_wr0_n`` to ``rst_wr3_n``, ``rst_ring_n``). Each is synchronized in its
+own domain by ``wds_rst_sync``, which asserts asynchronously and releases
+on the second clock edge. Every other flop takes a synchronous reset from
+the synchronized signal, because the ASAP7 scan flop has no asynchronous
+reset. Wide data registers (FIFO entries, the data pipeline, SRAM data and
+the poison arrays) have no reset.
+
+The top registers its synchronized core reset once more and sends that
+register to the four partitions, each of which runs it through its own
+synchronizer. All four partitions therefore leave reset on the same edge,
+and the reset reaches them one edge after the top, through a timed path
+from a ``ck_core`` register. This matters for the host FIFO, whose read side
+keeps its state through a core reset. Every signal that steers the pop
+changes only at ``ck_core`` edges, so the read pointer never samples a
+reset level that moves between edges.
+
+The host reset of a PC goes straight to its partition. The FIFO is cleared
+only by the handshake that this reset starts (section 3.1), and the core
+reset does not touch the FIFO.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+The effect of each reset alone is summarized in the table below. The
+boundary behaviour is specified in the Lazulite-WDS interface description,
+section 9.
+
+==================  ===========================================  =============================================
+Reset               Cleared                                      Kept
+==================  ===========================================  =============================================
+``rst_core_n``      ingress register, scheduler counts, holds    contents of the four host FIFOs and both of
+                    and delay lines, SID buffer pointers, slot   their pointers, ring registers
+                    timer, configuration image, core side of
+                    both crossings, TSV registers, ``cmd_rdy``
+``rst_wr{p}_n``     host FIFO of PC p, through the clear         bursts already written into the SID buffers,
+                    handshake                                    all other PCs, the core and the ring
+``rst_ring_n``      ring registers and ring side of both         the core's image, which stays in use
+                    crossings
+==================  ===========================================  =============================================
+
+During a core reset the host FIFOs go on accepting bursts until they are
+full, and the pop is 0 because the scheduler is in reset. After the release
+the core asks the ring for an image, pops resume at once, and no burst is
+launched before the image is loaded and its schedule is in force. The
+``cmd_rdy`` output rises when the command path of every partition has left
+reset.
+
+A core reset discards every burst that has left the FIFO and has not been
+launched. These are the bursts in the ingress register and in the SID
+buffers, and those in the egress pipeline, whose beats are replaced by
+zeros. A burst whose beat 0 left before the reset took effect can lose its
+beat 1. For each PC the discarded bursts follow the last burst launched and
+precede the oldest burst still in the FIFO, so each SID's bursts after the
+reset continue its acceptance order with a gap and without a repeat.
+
+At power-up all resets are asserted together with the clocks running. The
+FIFO's read side has no core reset and is set by the clear handshake that
+the host reset starts, so ``ck_core`` must run while any host reset is
+asserted.
+
+3. Data flow and pipeline
+=========================
+
+The partition's units are described below in the order of the data. The
+top's part of the data path is in section 5.
+
+3.1 Host FIFO
+-------------
+
+The host FIFO (``wds_host_fifo``) moves bursts from ``ck_wr`` to
+``ck_core``. It has ``FIFO_DEPTH`` entries, 8 in this design (section 11.1).
+The parity of each 32-bit word is checked as the burst enters, and an entry
+keeps one error bit in place of the 8 parity bits, so it holds 259 bits
+(data 256, error 1, SID 2). The check sits in front of the entries because
+behind the read mux it left the path from the pop to the poison bit only a
+few picoseconds of the period. An entry is written straight from the host
+bus at a ``ck_wr`` edge where ``hw_vld`` and ``hw_rdy`` are 1, with no input
+register, and each entry sits behind its own clock gate (``wds_icg``,
+enabled by the write and the entry's select). The entry's enable leaves out
+the reset term of ``hw_rdy``, so that a reset close to an edge can never step
+the write pointer past an entry that was not written.
+
+The pointers count in a Johnson code of ``FIFO_DEPTH`` bits, which has
+2 × ``FIFO_DEPTH`` states and changes one bit a step for any depth. The write
+pointer runs on ``ck_wr`` and the read pointer on ``ck_core``. Each reaches
+the other side through a ``wds_sync2``. The FIFO is full when the write
+pointer equals the inverted synchronized read pointer, and empty when the
+read pointer equals the synchronized write pointer.
+
+``hw_rdy`` is the AND of not full, the write side's run flag and the write
+side's synchronized reset being released. It is a short compare of
+registers with no register after it, so a freed entry is seen one cycle
+earlier than with a registered ready. It falls at once when ``rst_wr_n``
+asserts and never depends on a level from ``ck_core``.
+
+On the read side the head is valid when the read pointer differs from the
+synchronized write pointer and no clear is under way. Each bit of the head
+SID passes a kept AND gate (``wds_and_keep``) with the head-valid flag. The
+head entry of an empty FIFO is the next one that the host writes, so its SID
+bits change asynchronously to ``ck_core``, and the kept gate stops them from
+reaching the grant logic before the entry is visible. The head data and
+error bit are used only under the pop, which follows the head-valid flag.
+
+The depth follows from the pointer round trip. A write at ``ck_wr`` edge W
+is popped within 1 + 2 cycles, which are up to one cycle to the first
+synchronizer edge on ``ck_core``, the second synchronizer stage and the pop
+edge. The freed entry is written again within 1 + 2 more cycles, counted in
+the same way on ``ck_wr`` up to the next write edge. An entry can therefore
+be rewritten 6 cycles after it was written, so 6 entries sustain one burst a
+cycle at any phase between the clocks. A synchronizer that resolves late
+adds one cycle to its crossing, and at depth 6 this can drop ``hw_rdy`` for
+a cycle while the clock phase drifts through a sampling window. Depth 7
+covers one late crossing and depth 8 covers both.
+
+The FIFO is cleared only by a four-phase handshake that the host reset
+starts. Every level in it crosses through a ``wds_sync2``, so no flop
+samples an asynchronous reset level in a domain that is running. The steps
+are listed in the table below.
+
+====  ============  ===============================================================
+Step  Side          Action
+====  ============  ===============================================================
+1     ``ck_wr``     While the synchronized host reset is asserted, the request
+                    ``wr_req`` is set. A new request waits until the
+                    acknowledge of the last one has fallen. While the reset,
+                    ``wr_req`` or the synchronized acknowledge is up, the run
+                    flag is 0 and nothing is pushed. The write pointer is
+                    frozen and is not reset by the host reset.
+2     ``ck_core``   While the synchronized request is 1, the head is closed and
+                    the read pointer is loaded with 0. The acknowledge follows
+                    the synchronized request one edge later.
+3     ``ck_wr``     While the synchronized acknowledge is 1, the write pointer is
+                    loaded with 0. Once the host reset is released and the
+                    acknowledge has been seen on two edges, ``wr_req`` falls,
+                    one cycle after the pointer was cleared.
+4     ``ck_core``   The head stays closed while the acknowledge is up, one edge
+                    after the synchronized request has fallen.
+5     ``ck_wr``     The run flag rises once the reset, ``wr_req`` and the
+                    synchronized acknowledge are all low.
+====  ============  ===============================================================
+
+The pointers thus clear only while both sides are stopped. The cleared
+write pointer and the falling request cross through separate
+synchronizers, and either can resolve a cycle late. The request therefore
+falls one ``ck_wr`` cycle after the pointer has cleared, and the head opens
+one ``ck_core`` cycle after the request is seen to fall, so the cleared
+pointer has passed its synchronizer before the core compares it again,
+whatever the ratio of the clocks. A new request waits for the last
+acknowledge to fall, because an old acknowledge would otherwise answer a
+second host reset, and the core's late reply would clear the pointers of a
+FIFO that had restarted.
+
+3.2 Ingress
+-----------
+
+The ingress (``wds_ingress``) writes the head into its SID buffer. On a pop
+it loads ``mw_en`` with 1, ``mw_sid`` with the head SID, ``mw_data`` with the
+head data and ``mw_poison`` with the head's error bit ANDed with the poison
+enable. Otherwise ``mw_en`` is 0 and ``mw_data`` holds. The poison enable is
+a register loaded from ``cfg_poison_en`` at ``cfg_load`` and reset to 1. The
+parity-error count ``sts_par_err`` is an 8-bit saturating count of popped
+bursts with an error, which steps one cycle after the pop and is cleared by
+a core reset.
+
+3.3 Scheduler
+-------------
+
+The scheduler (``wds_sched``) keeps for each SID a count of bursts written
+and not yet granted (0 to 64, +1 on a pop of that SID, -1 on a grant),
+registered non-empty and full flags, and a hold bit that a core reset
+releases. Its inputs ``slot_*``, ``cmd_*`` and ``rsv`` are registered before
+any logic, and the reservations and commands then pass a delay line
+(section 4.3).
+
+In each cycle exactly one group can start a burst slot, given by
+``slot_phase`` (section 4.1). The candidates are the SIDs of that group that
+are non-empty, not held and allowed by ``slot_mask``, provided the group's
+burst slot is not reserved, a configuration image has been loaded and
+``slot_ok`` is 1. Among the candidates a SID other than the head SID is
+preferred while the head is valid, and otherwise a round-robin bit of the
+group decides.
+
+The grant is decided first and never depends on the pop. The pop is the
+head-valid flag ANDed with the head SID's buffer not being full, with no
+grant of the head SID in the same cycle, and with the scheduler's own run
+register. When the head's SID is the only candidate it is granted and the
+pop waits a cycle. This keeps a stream to one SID at half rate. With write
+priority such a stream would never be granted until its buffer filled.
+
+The loop of grant, count update and next grant is one cycle deep and lies
+inside the partition. The top's pointers follow the registered grant a
+cycle later and never feed the decision. The outputs are the grant register
+(``mr_en``, ``mr_sid``) and the pop, which goes to the FIFO and the ingress in
+the same cycle.
+
+3.4 Egress
+----------
+
+The egress (``wds_egress``) captures ``mr_data`` and ``mr_poison`` from the
+top's bank mux. It codes both beats with two (137,128) Hsiao encoders
+(``wds_secded_enc``), whose columns are given in the Lazulite-WDS interface
+description, section 5.2. A poisoned burst has ``c[1:0]`` inverted on both
+beats. Beat 1 is held for a cycle, and each beat passes its group's
+two-stage repair shift (``wds_repair_shift``, interface description,
+section 5.4) into the group's TSV register. The valid bit, the group and the
+pair SID travel beside the data from the grant.
+
+Each group's TSV register loads beat 0 at the start edge of a burst slot,
+beat 1 at the next edge, and 0 at any other edge. A repair map is loaded
+into a pending copy at ``cfg_load`` and becomes active at an edge where the
+group launches no beat.
+
+3.5 Pipeline
+------------
+
+The life of one burst is given cycle by cycle in the table below. Edge *m*
+is the edge at which the ingress register takes the burst and edge *G* the
+edge at which the grant register takes it (*G* >= *m* + 1).
+
+==============  ============  ==============================================================
+Edge            Unit          Event
+==============  ============  ==============================================================
+W (``ck_wr``)   host FIFO     burst accepted, parity checked, entry written, write
+                              pointer steps
+by W + 2        host FIFO     write pointer seen by the read side, head valid
+*m*             ingress       pop, ``mw_*`` loaded, SID count +1, read pointer steps
+*m* + 1         SID buffer    SRAM write, write pointer and poison bit updated
+*G*             scheduler     grant register (``mr_en``, ``mr_sid``) loaded, SID count -1
+*G* + 1         SID buffer    SRAM read, read pointer steps, poison bit and mux select
+                              registered
+*G* + 2         egress        ``mr_data`` and ``mr_poison`` captured
+*G* + 3         egress        code words of both beats registered
+*G* + 4         egress        beat 0 on the TSV pins after the repair shift
+*G* + 5         egress        beat 1 on the TSV pins
+==============  ============  ==============================================================
+
+Grant to first beat is thus ``LATENCY`` = 4 cycles against the core dies'
+programmed write latency of 7. The 3 spare cycles are for retiming stages
+that the layout may need, and each is taken only with a written reason.
+
+A write and a read of one SRAM could meet only if the pop and the grant of
+one SID were decided in the same cycle (*m* = *G*), which the pop rule
+excludes. A burst popped at *m* can be granted at *m* + 1 and is then read
+at *m* + 2, one edge after its write.
+
+``LATENCY`` is one constant of the RTL, and the other timing rules derive
+from it. The ``slot_*`` inputs presented at edge *n* describe the burst slot
+whose beat 0 leaves at *n* + ``LATENCY`` + 1, and the delay line of the
+reservations and commands has ``RSV_LEAD`` - ``LATENCY`` - 2 stages after the
+partition's input register (section 4.3). A retiming stage therefore moves
+all of them together, and the single-port exclusion holds unchanged.
+
+4. Burst slots, reservations and holds
+======================================
+
+4.1 Burst slots
+---------------
+
+A burst needs two adjacent beats on its group, so each group's beats are
+paired into burst slots. The pairing comes from a phase bit that toggles at
+every ``ck_core`` edge from the release of the core reset and does not
+depend on the die schedule. Group 0's burst slots start at beats of phase 0
+and group 1's at beats of phase 1, as defined in the Lazulite-WDS interface
+description, section 4.1. The groups thus alternate, one burst slot starts
+in every cycle, and no reservation can leave a group with free single beats
+that no burst can use.
+
+4.2 Die schedule
+----------------
+
+The slot timer steps the die schedule one entry every two cycles, aligned
+to the phase, so each entry is in force for one burst slot of each group.
+The entry index wraps at the schedule length, and a new table and length
+are adopted at the wrap. The timer sends ``slot_phase``, ``slot_mask`` and
+``slot_ok`` to all four partitions through the same number of register
+stages. The values presented at edge *n* describe the burst slot whose beat
+0 leaves at *n* + 5, and ``slot_ok`` is 1 once the table in force came from a
+loaded image.
+
+A schedule of one SID per entry (length 4, masks 0001, 0010, 0100, 1000)
+gives every SID one burst slot of its group in every eight cycles. Any
+length from 1 to 16 gives both groups their slots, because the phase does
+not depend on the length.
+
+4.3 Reservations and holds
+--------------------------
+
+A reservation presented at the top's port at edge *n* claims the burst slot
+of its group that contains the beat launched at *n* + ``RSV_LEAD``, with
+``RSV_LEAD`` = 11. Holds and releases act from that same burst slot. The
+path of a reservation at ``LATENCY`` = 4 is shown in the table below.
+
+==================  ==========================================================
+Edge                Event
+==================  ==========================================================
+*n*                 west-edge register of the top samples ``rsv{p}``
+*n* + 1             input register of the partition
+*n* + 5, *n* + 6    delay line output read by the decision, after 4 or 5
+                    further stages
+*n* + 6 or *n* + 7  grant register of the claimed burst slot, which starts at
+                    *n* + 10 (the claimed beat is beat 1) or *n* + 11 (beat 0)
+*n* + 11            the claimed beat
+==================  ==========================================================
+
+The lead follows from the shortest path. The earliest grant that can use a
+reservation is at *n* + 2, one edge after the partition's input register,
+and its beat 0 leaves at *n* + 2 + ``LATENCY``. The claimed beat may be beat 1
+of its burst slot, so the lead must be at least ``LATENCY`` + 3. That is 7
+at ``LATENCY`` = 4 and 10 at the core dies' limit of 7. The lead is fixed at
+11 so that it holds for every latency that the core dies allow, with one
+cycle in hand for a register stage on the long route from the west edge to
+PC 3. A hold or release presented at edge *n* is in force for every grant
+loaded at edge *n* + ``RSV_LEAD`` - ``LATENCY`` - 1 = *n* + 6 or later.
+
+The partition's port register is stage 0 of the delay line. The decision
+reads stage ``RSV_LEAD`` - ``LATENCY`` - 3 for the reservation that claims
+beat 1 of the burst slot and the next stage for the one that claims beat 0.
+The hold bits load from the stage before the beat 1 tap, so that they are in
+force for the same decision.
+
+Progress needs free burst slots. A group whose every burst slot is reserved
+grants nothing, and once a buffer of one of its SIDs is full, the FIFO head
+waits and the whole PC stops accepting bursts. This is the specified
+behaviour.
+
+5. Units of the top
+===================
+
+The top's units are listed in the table below.
+
+==================  ======  ============  ================================================
+Module              Copies  Clock         Function
+==================  ======  ============  ================================================
+``wds_pc``          4       all but ring  partitions ``u_pc0`` to ``u_pc3``
+``wds_sid_buf``     4       ``ck_core``   four SRAMs of one PC, pointers, poison arrays,
+                                          bank read mux
+``wds_slot_timer``  1       ``ck_core``   phase bit, die-schedule table and index
+``wds_cmd_in``      1       ``ck_core``   west-edge registers of ``cmd{p}_*`` and ``rsv{p}``,
+                                          ``cmd_rdy``
+``wds_ring_blk``    1       ``ck_ring``   ring node 0, block registers
+``wds_ring_pc``     4       ``ck_ring``   ring nodes 1 to 4, registers of one PC
+``wds_cfg_xfer``    1       both          configuration image from the ring to the core
+``wds_sts_xfer``    1       both          status from the core to the ring
+``wds_rst_sync``    2       own           core and ring reset synchronizers
+==================  ======  ============  ================================================
+
+Each SID buffer holds four ``wds_sram_64x256`` wrappers, a 6-bit write and
+read pointer for each SID and a 64 × 1 poison array beside each SRAM, 1,024
+poison flops in the block. The control of the SRAM of SID *s* is listed
+below.
+
+- ``ce`` = (``mw_en`` and ``mw_sid`` = *s*) or (``mr_en`` and ``mr_sid`` = *s*)
+- ``we`` = ``mw_en`` and ``mw_sid`` = *s*
+- ``addr`` = write pointer of *s* when ``we`` is 1, else read pointer of *s*
+
+The SRAM pins are driven combinationally from ``mw_*``, ``mr_*`` and the
+pointers, and the pointers step on the edge that uses them. The poison bit
+of the entry being read is registered on the read edge, so it stays with its
+burst after the read pointer has stepped. The bank mux is a one-hot 4:1 mux
+of 256 data bits and the poison bit, with its select registered from
+``mr_sid`` on the read edge.
+
+The command registers load 0 while ``cmd_rdy`` is 0. A partition's
+``cmd_rdy`` is a register that is 0 while its synchronized core reset is
+asserted. The top's ``cmd_rdy`` registers the AND of the four partition
+flags and the top's own release.
+
+6. Register ring
+================
+
+The ring is a byte-wide chain on ``ck_ring``. The ``ring_i`` register feeds
+node 0 (``wds_ring_blk``), the four PC nodes (``wds_ring_pc``) follow with one
+register each, and node 4 feeds the ``ring_o`` register. The frames and
+registers are specified in the Lazulite-WDS interface description, section
+8. The ring nodes and both crossings are placed in the west strip.
+
+The configuration reaches the core only as a whole image, through a
+four-phase request and acknowledge. A transfer starts on a write to
+``COMMIT``, or when the core's loaded flag, synchronized into ``ck_ring``, is
+0 and no transfer is running, so the core asks for an image for as long as it
+holds none. At the start of a transfer the ring side takes a snapshot of the
+whole image and holds it stable while its request is up. The core takes the
+image on its synchronized request, once every partition is out of reset so
+that none of them misses the load, raises the acknowledge and sends a
+``cfg_load`` pulse to the four partitions. It applies the die
+schedule at the next wrap, each repair map when its group is idle and the
+poison enable at once.
+
+A toggle scheme is not used, because its state after a reset of one side
+depends on how often each register was written. With the four-phase scheme a
+reset of either side leaves a transfer that either completes or starts again
+from idle.
+
+The status crossing runs the same handshake continuously in the other
+direction. The ring side requests, the core takes a snapshot of the four
+parity-error counts and its loaded flag, and the ring side copies them into
+``PAR_ERR`` and ``LOADED``.
+
+7. Floorplan
+============
+
+7.1 Die and slots
+-----------------
+
+The die is 380.16 × 180.36 µm, with its long edges north and south. A 14 µm
+strip on the west edge is followed by four slots of 91.54 µm, which hold
+PC 0 to PC 3 from west to east. In each slot the SRAM block lies in the
+north band under the TSV pins and the partition 6 µm below it, both centred
+in the slot. Blocks are placed on a 0.576 µm grid, which every routing track
+from M2 to M7 shares, so that block pins land on the top's tracks. Every
+block keeps a 2 µm halo. The regions are listed in the table below, with
+*x* measured from the west edge of the die for the strip and the rows, and
+from the west edge of slot *k* (14 + 91.54 *k*) for the blocks. *H* is the
+partition height (section 7.3). The positions are given before they are
+rounded to the block grid.
+
+==================  ===============  ==========  ==========================
+Region              x (µm)           Width (µm)  y (µm)
+==================  ===============  ==========  ==========================
+west strip          0                14          0 to 180.36
+slot *k*            0                91.54       0 to 180.36
+SRAM block *k*      3.52             84.5        80.06 to 176.36
+centre channel *k*  36.77            18          80.06 to 176.36
+partition *k*       4.73             82.08       74.06 - *H* to 74.06
+north port row      14               366.16      176.36 to 180.36
+south band          14               366.16      0 to 74.06 - *H*
+==================  ===============  ==========  ==========================
+
+The slot must hold the SRAM block (84.5 µm) with a halo on each side,
+88.5 µm in all, and the partition (82.08 µm) with a plain channel of at most
+12 µm, 94.08 µm at most. The die width of 380.16 µm (660 grid steps) less
+the 14 µm strip gives four slots of 91.54 µm, which fits both, with about
+7 µm between SRAM blocks and 9.5 µm between partitions.
+
+From the north edge down, the port row (4 µm), the SRAM block (96.3 µm),
+the gap (6 µm), the partition (35.91 µm at present) and a south port row
+(4 µm) need 146.2 µm. The die is made 180.36 µm high, which keeps the
+outline at 2.1:1 as the requirements ask. The remaining 34 µm lie between
+the south edge and the partitions, where the host buses run straight north
+to the partitions' south pins. A taller partition after a new synthesis
+takes its height from this band and leaves the die unchanged.
+
+The west strip is kept free of blocks. It holds the command registers, the
+slot timer, the ring nodes and both crossings, about 450 µm² of cells
+*(estimate)*, which fill its 2,525 µm² to about 18%. The width of 14 µm lets
+the command and ring registers sit next to their pins and gives the buses
+that leave the strip to the east room for their repeaters.
+
+7.2 SRAM blocks
+---------------
+
+Each PC's four SRAMs (33.25 × 46.8 µm each) stand in two columns of two.
+They are not rotated, because their pins lie on M4 along one vertical edge.
+SRAMs 0 and 1 form the west column, mirrored about the vertical axis so that
+their pins face east, and SRAMs 2 and 3 the east column, whose pins face
+west. SRAMs 0 and 2 form the upper row. All four pin edges thus face an
+18 µm centre channel. The block is 2 × 33.25 + 18 = 84.5 µm wide and
+2 × 46.8 + 2.7 = 96.3 µm high.
+
+The centre channel holds the pointers, the poison arrays, the SRAM control
+and the bank mux of its PC, about 312 flops and 1,100 other cells or
+250 µm² *(estimate)*, which use about 15% of its 1,733 µm². Its width is set
+by routing. The one-hot mux maps to an AND-OR of the west and east SRAM in
+each row and an OR of the two rows, so in the lower half of the channel
+about 800 vertical nets run side by side. These are the 256-bit write bus to
+all four SRAMs, the 256 partial results of the upper row, the 256 mux
+outputs to the partition and about 30 control nets. M3, M5 and M7 offer
+27.8 + 20.8 + 15.6 = 64.2 vertical tracks per µm, so 800 nets need 12.5 µm
+at full use. At 18 µm they use about 70% of those tracks, and further
+vertical routes can pass over the SRAMs on M5 and M7, which the macros leave
+free.
+
+7.3 Partition outline
+---------------------
+
+The partition's core is 1,480 sites (79.92 µm) wide, and with its 1.08 µm
+margins the partition is 82.08 µm wide. The core height *C* is set by the
+cell area at the starting utilization of 54%, as
+
+   *C* = *A* / (0.54 × 79.92 µm), rounded up to whole rows of 0.27 µm,
+
+   *H* = *C* + 2 × 1.08 µm,
+
+where *A* is the standard-cell area of the partition's synthesized netlist,
+before the scan flops are swapped in. The first synthesis, at depth 6, gave
+*A* = 1,450.7 µm², hence 125 rows (33.75 µm) and *H* = 35.91 µm. The formula
+is applied to each new synthesis until the outline is frozen. At depth 8 the
+synthesis gives *A* = 1,625.5 µm², which asks for 140 rows (37.80 µm).
+
+The partition's pins are placed by the data flow. The north edge carries
+the write and read buses with ``rst_core_n`` (521 pins) in its middle 26 µm,
+centred under the centre channel, ``ck_core`` in the middle, and the 142 TSV
+outputs of group 0 to the west and of group 1 to the east of the buses. The
+south edge carries the host port (269 pins) with ``ck_wr`` in the middle.
+The west edge carries the slot, command, reservation and scan ports (24
+pins) and the east edge the configuration and status ports (42 pins). The
+north and south pins use M3 and M5, and the west and east pins M4. The bus
+pins, at a mean pitch of 0.05 µm, alternate between M3 and M5 and use about
+40% of the vertical tracks of their 26 µm.
+
+7.4 Channels and gap
+--------------------
+
+The plain channels between partitions are about 9.5 µm wide (8.9 µm for the
+first after rounding to the grid), within the 12 µm allowed. Less the two
+halos, 5.5 µm remain for cells. A channel carries the nets to the west pins
+of the partition east of it and to the east pins of the one west of it,
+about 66 nets, which come down from the buses that run east from the west
+strip on M6 over the SRAM blocks. At 64.2 vertical tracks per µm they need
+about 1 µm.
+
+The 6 µm gap between partition and SRAM block holds the two halos and 2 µm
+of cells. The bus pins span 26 µm and the channel 18 µm, so the bus nets of
+the outer 4 µm on each side, about 80 a side, jog inwards in the gap. M2,
+M4 and M6 give (27.8 + 20.8 + 15.6) × 6 = 385 horizontal tracks there, and the
+jogs of the two sides do not overlap, so they use about a fifth of them. The
+TSV nets cross the gap vertically beside the buses.
+
+7.5 Port rows and pins
+----------------------
+
+The north port row is the 4 µm between the SRAM blocks and the north edge,
+and holds the buffers of the TSV outputs. The TSV pins of a PC lie over
+its slot, 1 µm in from the slot edges, at a mean pitch of 0.315 µm. A
+``BUFx4`` is 0.378 µm wide, so at least two cell rows are needed to put every
+buffer under its pin, and the row's 14 cell rows are filled to under 10%.
+The TSV outputs leave the partition's north edge, cross the gap and the SRAM
+block on M5 to M7 and reach the north pins. The host pins of a PC lie under
+its partition, so the host inputs run straight north to the partition's
+south edge.
+
+The pins are counted by edge in the table below.
+
+=======  =========  ==================================================  =====  ==========  ==========
+Edge     Length     Ports                                               Pins   Layers      Mean pitch
+=======  =========  ==================================================  =====  ==========  ==========
+north    380.16 µm  ``tsv{p}_g{g}`` (8 × 142), ``ck_core``,             1,138  M5 and M7   0.315 µm
+                    ``rst_core_n``
+south    380.16 µm  ``hw{p}_*``, ``ck_wr{p}``, ``rst_wr{p}_n``          1,080  M5 and M7   0.304 µm
+                    (4 × 270)
+west     180.36 µm  commands, reservations, ``cmd_rdy``, ring, scan     90     M4 and M6   2 µm
+east     180.36 µm  none                                                0
+=======  =========  ==================================================  =====  ==========  ==========
+
+On M5 and M7 alternately a pitch of 0.315 µm leaves 0.63 µm between pins of
+one layer, 13 M5 tracks or 9 M7 tracks. ``ck_core`` enters on M7 3 µm from the
+northeast corner and ``rst_core_n`` beside it. The 90 west pins are 16
+command bits, 8 reservation bits, ``cmd_rdy``, 18 ring ports (``ring_i``,
+``ring_o``, ``ck_ring``, ``rst_ring_n``) and 47 scan ports.
+
+7.6 Layers
+----------
+
+The routing layers are listed in the table below.
+
+===========  ==========  ==========  ====================================================
+Level        Signals     Clocks      Power
+===========  ==========  ==========  ====================================================
+``wds_pc``   M2 to M6    M4 to M6    rails on M1 and M2, straps on M5 and M6, pins on M6
+``wds_top``  M2 to M7    M4 to M7    rails on M1 and M2, straps on M5 to M9, pins on M9,
+                                     M7 onto the partitions' M6 pins, M5 across the
+                                     SRAMs' M4 rails
+===========  ==========  ==========  ====================================================
+
+The partitions block M1 to M6 over their outlines and the SRAMs block M1 to
+M4. The top's horizontal routes therefore run in the gaps, the channels and
+the port rows or on M6 over the SRAM blocks, and its vertical routes cross
+the partitions on M7 only.
+
+8. Clock tree and scheduled offset
+==================================
+
+8.1 Core clock
+--------------
+
+``ck_core`` enters on the north edge at the northeast corner and runs west
+along the north port row, with one drop per slot down the centre channel of
+the SRAM block to the partition's ``ck_core`` pin in the middle of its north
+edge. The trunk to PC 0 is about 320 µm and each drop about 100 µm. The
+four partition pins are balanced to each other. The top's own registers are balanced to the
+partition registers, with the partition's internal insertion delay taken
+from its timing view.
+
+The insertion delay is planned as 300 ps in the top and 200 ps in the
+partition, 500 ps in all against the limit of 595 ps. The skew limit of
+100 ps applies to every pair of registers apart from the scheduled offsets.
+
+8.2 Scheduled SRAM offset
+-------------------------
+
+Every SRAM clock pin is advanced against the mean arrival at the registers
+that launch into it and capture from it. The intent is stated per corner in
+the table below, and each corner's offset is built within 15 ps of it.
+
+======  ===============  ================  =========  =========
+Corner  Partition tree   SRAM tap delay    Offset     Tolerance
+======  ===============  ================  =========  =========
+SS      200 ps           120 ps            80 ps      15 ps
+FF      103 ps           62 ps             41 ps      15 ps
+======  ===============  ================  =========  =========
+
+The SRAM taps leave the drop at the level of the partition pin, so they need
+added delay to land 80 ps ahead of the partition's registers and not a whole
+partition tree ahead. The tap delay is the partition's insertion delay, taken
+from its timing view, less the offset. The table gives the planned values.
+That delay is built from the same clock cells as the partition tree, without
+wire detours. Cell delay at FF is about 0.52 of its value at SS, so both
+terms scale together and the offset at FF is 0.52 × 80 = 41 ps. A tap delay
+built from wire would keep its 120 ps at FF and turn the offset into
+103 - 120 = -17 ps.
+
+The offset serves the hold of the SRAM inputs, for which the SRAM model asks
+50 ps at every corner, or 55 ps with its 10% derate. At FF the address path
+has a minimum delay of about 48 ps. With the offset its hold slack is
+48 + 41 - 55 - 8 - 7 = +19 ps *(estimate)* (uncertainty 8 ps, OCV about
+7 ps), and +4 ps at the lower edge of the tolerance. Without the offset it
+would be about -22 ps, and many of the 4,224 SRAM inputs (16 × 264) would
+need hold buffers. With a wire-built tap it would be about -40 ps.
+
+The offset also gives the SRAM read path its 80 ps at SS (section 11.2). It
+costs setup on the paths into the SRAMs, which keep more than 500 ps of
+slack. The offset is within the limit of 120 ps at both corners.
+
+8.3 Host and ring clocks
+------------------------
+
+``ck_wr{p}`` enters at the middle of the south edge under partition p and
+goes straight north through the south band to the partition's ``ck_wr`` pin. Its insertion delay
+is at most 350 ps and its skew at most 80 ps. ``ck_ring`` has a small tree of
+its own in the west strip.
+
+9. Power
+========
+
+The top's grid is fed from microbump sites on a 50 µm pitch, which are the
+power sources of the sign-off. The sites lie at x = 40 + 50 *i* (*i* = 0 to
+6) and y = 15 + 50 *j* (*j* = 0 to 3), 28 in all, with VDD where *i* + *j* is
+even and VSS elsewhere, so that the neighbours of a site carry the other
+net. M9 and M8 carry straps 1.6 µm wide in VDD and VSS pairs, so each net has
+a strap every 50 µm in both directions and every site lands on a strap of
+its own net. Below them M7 straps on an 8.64 µm pitch reach the partitions'
+M6 power pins and the top's own M6 and M5 straps on a 4.32 µm pitch, which
+feed the M1 and M2 rails of the top's cells. Over each SRAM, M5 straps cross
+the macro's M4 rails. Each partition carries its own M5 and M6 straps on a
+4.32 µm pitch over its M1 and M2 rails, with its M6 straps as its power pins.
+
+Static IR drop is shared between the levels, because the drop in a
+partition adds to the drop at its pins. The top may lose 2.25% from the
+bumps to the partition pins, the SRAM pins and its own cells, and a
+partition 0.75% from its pins to its cells, 3% in all. The larger share goes
+to the top, because it carries the whole block's current over the longest
+straps, while each partition is fed at every crossing of its M6 pins with
+the top's M7 straps.
+
+The SRAM clocks are not gated, so all 16 SRAMs are active in every cycle.
+The SRAM Liberty charges 1.345 pJ for each clock edge whatever ``ce`` is,
+which gives 2 × 1.345 pJ × 1.125 GHz = 3.03 mW a macro. Each SRAM therefore
+counts 3 mW, 48 mW for the block, and no SRAM power is added in the sign-off
+configuration. The power report is checked for that figure. The power of
+the standard cells is taken from the activity of the testbench's workload
+run.
+
+10. Test
+========
+
+Every flop except those of the reset synchronizers is a mux-D scan flop.
+The layout flow swaps the scan flops in after the floorplan and stitches the
+chains by location after the first global placement. Every chain stays
+within one clock domain and one level, so no chain moves between clock
+trees and no lockup latch is needed. Each clock gate is the ``wds_icg``
+wrapper around ``ICGx1_ASAP7_75t_R`` with its ``SE`` pin on ``scan_en``, so
+every gated clock runs during shift. A synchronizer's first stage can be
+metastable after a capture cycle, so it is never the last flop before a scan
+output.
+
+The chains are listed in the table below, with their lengths as stitched at
+the first placement. No chain may hold more than 1,100 flops, which is
+11 µs a load at 100 MHz.
+
+=============  ===================================  ============  ===================
+Level          ``scan_in`` bits                     Clock         Flops in each chain
+=============  ===================================  ============  ===================
+partition p    5p and 5p + 1                        ``ck_wr{p}``  1,051 and 1,050
+partition p    5p + 2, 5p + 3 and 5p + 4            ``ck_core``   480
+top            20 and 21                            ``ck_core``   797 and 796
+top            22                                   ``ck_ring``   516
+=============  ===================================  ============  ===================
+
+Each chain's output is the ``scan_out`` bit of the same number. In a
+partition the chains use ``scan_in[1:0]`` for ``ck_wr`` and ``scan_in[4:2]``
+for ``ck_core``. The ``ck_wr`` chains hold the FIFO entries, 8 × 259 flops
+with the pointers and handshake, and are the longest. A deeper FIFO would
+need a third ``ck_wr`` chain.
+
+11. Budgets
+===========
+
+11.1 Size and implementation
+----------------------------
+
+The size and implementation budgets are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Item
+     - Budget
+     - Derivation and first figures
+   * - cells
+     - partition 21,000, top 13,000 of its own
+     - The estimate of the requirements. ``FIFO_DEPTH`` is chosen between 6
+       and 8 as the depth whose partition comes nearest 21,000 cells. The
+       first synthesis gave 8,781 cells at depth 6 and 9,296 at depth 8, so
+       the depth is 8, and the top's own logic gave 11,114 cells.
+   * - flops in a partition
+     - 3,545 at depth 8
+     - On ``ck_wr`` the entries hold 8 × 259 flops, with the write pointer 8,
+       the read pointer synchronizer 16 and the handshake 5, 2,101 in all.
+       On ``ck_core`` the FIFO read side, ingress, scheduler, configuration
+       port and egress hold 1,440, of which the egress holds about 1,030
+       (capture, code words, beat 1 hold, repair maps and TSV registers).
+       The four reset synchronizer flops are not scanned.
+   * - flops in the top
+     - 2,113
+     - The SID buffers hold 4 × 312 = 1,248 (poison arrays, pointers,
+       registered poison bits and mux selects). The rest are the
+       configuration image with its snapshot, the ring nodes, the status
+       crossing, the slot timer and the command registers.
+   * - hold buffers
+     - under 10% of standard-cell area
+     - About 190 µm² in a partition and 170 µm² at the top, from the
+       synthesized areas with the scan flops swapped in. The main users are
+       inputs with a minimum delay of 0 and shift paths.
+   * - Vt
+     - SLVT at most 28% of cells
+     - LVT for flops, clock tree and most logic, and SLVT only on paths
+       that fail with LVT.
+
+11.2 Timing
+-----------
+
+The timing budgets are listed in the table below. They count from the mean
+clock arrival at the registers. OCV is 5% of the clock insertion delay, and
+skew is taken as half the skew limit.
+
+======================  ===================================================================  ============
+Path                    Derivation                                                           Budget
+======================  ===================================================================  ============
+SRAM read *(estimate)*  clock-to-Q 218 ps + 10% derate = 240, bank mux 60, 100 µm of wire    about 450 ps
+                        with repeaters 70, capture setup 25, uncertainty 27, OCV 25          of 969 ps
+TSV output              889 - 400 = 489, less uncertainty 27, launch OCV 25 and skew 50.     387 ps
+                        About 240 ps is planned for clock-to-Q, about 100 µm over the
+                        SRAMs and the port buffer
+host input              889 - 355 = 534, less uncertainty 27, OCV 17, skew 40, setup 25      425 ps
+``hw{p}_rdy`` output    889 - 355 = 534, less uncertainty 27, OCV 17, skew 40                450 ps
+commands                889 - 490 = 399, less uncertainty 27, OCV 25, skew 50, setup 25.     272 ps
+                        The command registers therefore sit at the west edge
+register ring           5,000 - 2,000 = 3,000, less uncertainty 150                          2,850 ps
+======================  ===================================================================  ============
+
+The SRAM read path has the period and the 80 ps offset, 969 ps in all. Its
+figure rests on the typical-only SRAM model with a 10% derate and is an
+estimate until a corner model exists. The host ports are not a register
+away from the partition pins (``hw_rdy`` is a compare of registers and
+``hw_vld`` drives the entry clock-gate enables), so the partition's host
+budgets are the port budgets above less the top's port buffer and south-edge
+wire, about 35 ps for the inputs (390 ps at the partition) and 45 ps for
+``hw_rdy`` (400 ps). The TSV outputs get 480 ps at the partition, the top's
+400 ps plus about 100 µm of wire and the port buffer. Every other partition
+port is a flop and a buffer from its pin, about a quarter of the period, so
+its delay outside the partition is 667 ps. These budgets stand in the
+project's own sign-off configuration.
+
+11.3 Throughput
+---------------
+
+Each PC sustains one burst a cycle, 36 GB/s, when its writes alternate SID
+halves, and half that with all writes to one half. The block sustains
+144 GB/s. The testbench's workload run counts the bursts that leave at the
+TSV pins of all four PCs over a steady-state window and prints
+``FIGURE block_gbps`` with the bursts per ``ck_core`` cycle times 36 GB/s.
+
+12. Protocol models
+===================
+
+The per-SID write order, the slot reservations and the FIFO clear handshake
+are checked in two Murphi models, which ``make model`` runs. The message
+model (``model/murphi/wds_msg.m``) holds the host, the FIFO with its clear
+handshake, the SID buffers, the scheduler, reservations, holds and each
+domain's reset, and lets every crossing take either of its possible delays.
+It runs at a FIFO depth of 2 and a SID buffer depth of 2, the smallest sizes
+at which requests collide.
+The pipeline model (``model/murphi/wds_pipe.m``) follows the pop and grant
+pipeline cycle by cycle with the top's pointers and poison bits. The models
+check that every accepted burst leaves exactly once unless a core reset
+discards it, in SID order, on its own group, never in a reserved burst slot
+and with its own poison bit, and that no deadlock occurs while its SID is
+released and its group has free burst slots.
