@@ -1,0 +1,76 @@
+# ==========================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ==========================================================================
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL   := poppy
+
+# $(SIM) TOP FILE... compiles and runs TOP in four states, with the cell
+# models' timing blocks off, and exits non-zero on an error or a failed
+# assertion.
+SIM = $(SIM_TOOL) sim --seed 1 -nospecify --threads 4 --top
+
+# --------------------------------------------------------------------------
+# Logging and stage times
+# --------------------------------------------------------------------------
+# $(call logged,DIR,STEP,COMMAND) runs COMMAND into DIR/logs/STEP.log, shows
+# the end of the log when it fails and adds the run time to DIR/logs/times.txt.
+define logged
+	@mkdir -p $(1)/logs
+	@echo "[$(2)] $(1)"
+	@start=$$(date +%s); \
+	if ! $(3) > $(1)/logs/$(2).log 2>&1; then \
+	  tail -n 40 $(1)/logs/$(2).log; echo "[$(2)] failed, see $(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/times.txt
+endef
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# $(call run_synth,TOP,DIR,SDC,RTL,BLACKBOXES,MACROS)
+define run_synth
+	$(call logged,$(2),1_synth,env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) \
+	  SYNTH_RTL="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_MACROS=$(6) THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) --run-record $(2)/logs/1_synth.run.json tools/synth.tcl)
+endef
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+# $(call run_pnr,LEVEL,DIR,STAGE,INPUT,SDC[,SCRIPT[,CORNER]])
+define run_pnr
+	$(call logged,$(2),$(3),env LEVEL=$(1) STAGE=$(3) BUILD_DIR=$(2) STAGE_IN=$(4) SDC_FILE=$(5) \
+	  THREADS=$(THREADS) CORNER=$(or $(7),SS) \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/$(or $(6),$(3)).tcl)
+endef
+
+# --------------------------------------------------------------------------
+# Equivalence of a layout netlist against the RTL
+# --------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs in in/. Scan is held off and
+# the scan outputs are taken off both sides.
+#
+# $(call run_equiv,TOP,DIR,RTL,NETLIST,CLOCK_NAMES)
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBS := $(shell echo 'source flow/kit.tcl; puts [kit_liberty SS]' | tclsh)
+
+define run_equiv
+	@rm -rf $(2) && mkdir -p $(2)/in/lib $(2)/logs
+	@for lib in $(EQUIV_LIBS); do zcat -f $$lib > $(2)/in/lib/$$(basename $$lib .gz); done
+	cp -r $(dir $(4))stages $(2)/in/stages
+	cp $(4) $(2)/in/net.v
+	$(call logged,$(2),reference,$(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(2)/in/lib/$(notdir $(lib:.gz=))) \
+	  --remove-port scan_out -o $(2)/in/ref.v $(3))
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(5)))|g' \
+	  -e "s|@LIBS@|$$(cd $(2) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, -)|" \
+	  tools/equiv.yaml.in > $(2)/job.yaml
+	$(call logged,$(2),eqcheck,( cd $$(readlink -f $(2)) && $(EQUIV_TOOL) --config job.yaml ))
+	@tail -n 5 $(2)/logs/eqcheck.log
+endef
