@@ -1,0 +1,199 @@
+# ==========================================================================
+# Makefile : synthesis and placement of the partition and the top
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Runs repeat exactly only at a fixed thread count.
+THREADS ?= 8
+
+BUILD   := build
+PC      := wds_pc
+TOP     := wds_top
+PC_DIR  := $(BUILD)/$(PC)
+TOP_DIR := $(BUILD)/$(TOP)
+
+PC_SDC  ?= constraints/wds_pc.sdc
+TOP_SDC ?= constraints/wds_top.sdc
+
+PC_RTL  := $(addprefix rtl/,wds_pkg.sv wds_icg.sv wds_and_keep.sv wds_sync2.sv \
+             wds_rst_sync.sv wds_host_fifo.sv wds_ingress.sv wds_sched.sv \
+             wds_secded_enc.sv wds_repair_shift.sv wds_egress.sv wds_pc.sv)
+TOP_RTL := rtl/wds_pkg.sv $(filter-out rtl/wds_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+STAGES  := 2_floorplan 3_pins 4_pdn 5_scan_swap 6_global_place 7_scan_stitch \
+           8_global_place_scan 9_detail_place
+
+include tools/tools.mk
+
+.PHONY: all synth-pc place-pc views-pc equiv-pc synth-top place-top ci-flow \
+        images clean-pc clean-top FORCE
+
+all: place-top
+
+include scripts/checks.mk
+include tests/unit/unit.mk
+
+# the project's own tests: unit benches and the four-state check after reset
+.PHONY: test
+test: unit xcheck
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stamp holds the sums of the files that it covers and is rewritten only
+# when they change, so a stage reruns on new content, never on new dates.
+define write_sums
+	@mkdir -p $(dir $@)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# sums of a stage's own outputs
+$(BUILD)/%.sum: $(BUILD)/%
+	$(call write_sums,$<)
+
+# scripts of each stage, beyond flow/common.tcl and flow/kit.tcl
+SCRIPTS_2_floorplan         = flow/2_floorplan.tcl flow/$(1)/floorplan.tcl
+SCRIPTS_3_pins              = flow/3_pins.tcl flow/$(1)/pins.tcl
+SCRIPTS_4_pdn               = flow/4_pdn.tcl flow/$(1)/pdn.tcl
+SCRIPTS_5_scan_swap         = flow/5_scan_swap.tcl flow/scan.tcl
+SCRIPTS_6_global_place      = flow/6_global_place.tcl
+SCRIPTS_7_scan_stitch       = flow/7_scan_stitch.tcl flow/scan.tcl
+SCRIPTS_8_global_place_scan = flow/8_global_place_scan.tcl
+SCRIPTS_9_detail_place      = flow/9_detail_place.tcl
+
+# --------------------------------------------------------------------------
+# Layout stages of one level
+# --------------------------------------------------------------------------
+# each stage with the one before it, as STAGE:BEFORE
+STAGE_PAIRS := $(join $(addsuffix :,$(STAGES)),$(wordlist 1,$(words $(STAGES)),1_synth $(STAGES)))
+
+stage_input = $(if $(filter 1_synth,$(2)),$(1)/1_synth.v,$(1)/$(2).odb)
+
+# $(call level_rules,LEVEL,DIR,SDC,EXTRA_SUMS)
+define level_rules
+$(2)/sums/sdc.sum: FORCE
+	$$(call write_sums,$(3))
+
+$(2)/sums/%.script.sum: FORCE
+	$$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(1)/settings.tcl \
+	  $$(call SCRIPTS_$$*,$(1)))
+
+$(foreach pair,$(STAGE_PAIRS),$(call stage_rule,$(1),$(2),$(3),$(4),$(subst :, ,$(pair))))
+endef
+
+# $(call stage_rule,LEVEL,DIR,SDC,EXTRA_SUMS,STAGE BEFORE)
+define stage_rule
+$(2)/$(word 1,$(5)).odb: $(call stage_input,$(2),$(word 2,$(5))).sum $(2)/sums/sdc.sum \
+    $(2)/sums/$(word 1,$(5)).script.sum $(4)
+	$$(call run_pnr,$(1),$(2),$(word 1,$(5)),$(call stage_input,$(2),$(word 2,$(5))),$(3))
+
+endef
+
+# scripts outside the stages
+$(BUILD)/sums/check_netlist.sum: FORCE
+	$(call write_sums,flow/common.tcl flow/kit.tcl flow/check_netlist.tcl)
+
+$(BUILD)/sums/image.sum: FORCE
+	$(call write_sums,flow/kit.tcl flow/image.tcl)
+
+$(BUILD)/sums/equiv.sum: FORCE
+	$(call write_sums,tools/equiv.yaml.in)
+
+# netlist of a stage for the equivalence check, without taps and scan outputs
+SDC_wds_pc  = $(PC_SDC)
+SDC_wds_top = $(TOP_SDC)
+
+$(BUILD)/%.check.v: $(BUILD)/%.odb.sum $(BUILD)/sums/check_netlist.sum
+	$(call run_pnr,$(notdir $(*D)),$(BUILD)/$(*D),check_$(*F),$(BUILD)/$*.odb,$(SDC_$(notdir $(*D))),check_netlist)
+
+# --------------------------------------------------------------------------
+# Partition
+# --------------------------------------------------------------------------
+$(PC_DIR)/sums/rtl.sum: FORCE
+	$(call write_sums,$(PC_RTL))
+
+$(PC_DIR)/sums/synth.sum: FORCE
+	$(call write_sums,tools/synth.tcl flow/kit.tcl)
+
+$(PC_DIR)/1_synth.v: $(PC_DIR)/sums/rtl.sum $(PC_DIR)/sums/sdc.sum $(PC_DIR)/sums/synth.sum
+	rm -rf $(PC_DIR)/stages
+	$(call run_synth,$(PC),$(PC_DIR),$(PC_SDC),$(PC_RTL),,no)
+
+$(eval $(call level_rules,$(PC),$(PC_DIR),$(PC_SDC),))
+
+# abstract of the placed partition, each view from a session of its own
+PC_VIEWS := $(PC_DIR)/views
+
+$(PC_VIEWS)/$(PC).views.sdc: $(PC_DIR)/sums/sdc.sum
+	@mkdir -p $(@D)
+	awk '/^[ \t]*set_driving_cell/ { skip = 1 } \
+	     skip { if ($$0 !~ /\\$$/) skip = 0; next } { print }' $(PC_SDC) > $@
+
+$(PC_DIR)/sums/views.script.sum: FORCE
+	$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(PC)/settings.tcl flow/views.tcl)
+
+$(PC_VIEWS)/$(PC).lef: $(PC_DIR)/9_detail_place.odb.sum $(PC_DIR)/sums/views.script.sum \
+                      $(PC_VIEWS)/$(PC).views.sdc
+	$(call run_pnr,$(PC),$(PC_DIR),views_lef,$(PC_DIR)/9_detail_place.odb,$(PC_VIEWS)/$(PC).views.sdc,views)
+
+$(PC_VIEWS)/$(PC)_%.lib: $(PC_DIR)/9_detail_place.odb.sum $(PC_DIR)/sums/views.script.sum \
+                        $(PC_VIEWS)/$(PC).views.sdc
+	$(call run_pnr,$(PC),$(PC_DIR),views_$*,$(PC_DIR)/9_detail_place.odb,$(PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
+
+synth-pc: $(PC_DIR)/1_synth.v
+place-pc: $(PC_DIR)/9_detail_place.odb
+views-pc: $(PC_VIEWS)/$(PC).lef $(PC_VIEWS)/$(PC)_ss.lib $(PC_VIEWS)/$(PC)_ff.lib
+
+# equivalence of a stage's netlist against the RTL, kept as a pass stamp
+PC_CLOCKS := ck_core ck_wr
+
+$(PC_DIR)/equiv_%/passed: $(PC_DIR)/%.check.v.sum $(PC_DIR)/sums/rtl.sum \
+                           $(BUILD)/sums/equiv.sum
+	$(call run_equiv,$(PC),$(PC_DIR)/equiv_$*,$(PC_RTL),$(PC_DIR)/$*.check.v,$(PC_CLOCKS))
+	touch $@
+
+equiv-pc: $(PC_DIR)/equiv_9_detail_place/passed
+
+# partition through global placement, then its netlist against the RTL
+ci-flow: $(PC_DIR)/equiv_8_global_place_scan/passed
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+$(TOP_DIR)/sums/rtl.sum: FORCE
+	$(call write_sums,$(TOP_RTL))
+
+$(TOP_DIR)/sums/synth.sum: FORCE
+	$(call write_sums,tools/synth.tcl flow/kit.tcl)
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/sums/rtl.sum $(TOP_DIR)/sums/sdc.sum $(TOP_DIR)/sums/synth.sum
+	rm -rf $(TOP_DIR)/stages
+	$(call run_synth,$(TOP),$(TOP_DIR),$(TOP_SDC),$(TOP_RTL),$(PC),yes)
+
+PC_VIEW_SUMS := $(PC_VIEWS)/$(PC).lef.sum $(PC_VIEWS)/$(PC)_ss.lib.sum
+
+$(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_SDC),$(PC_VIEW_SUMS)))
+
+synth-top: $(TOP_DIR)/1_synth.v
+place-top: $(TOP_DIR)/9_detail_place.odb
+
+# --------------------------------------------------------------------------
+# Pictures of the placed levels
+# --------------------------------------------------------------------------
+doc/img/%_place.png: $(BUILD)/%/9_detail_place.odb.sum $(BUILD)/sums/image.sum
+	@mkdir -p $(@D)
+	env LEVEL=$* DEF_FILE=$(BUILD)/$*/9_detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+images: doc/img/$(PC)_place.png doc/img/$(TOP)_place.png
+
+clean-pc:
+	rm -rf $(PC_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)

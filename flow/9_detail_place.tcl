@@ -1,0 +1,35 @@
+# ==========================================================================
+# 9_detail_place.tcl : repair, legal placement and timing at SS
+# ==========================================================================
+
+source flow/common.tcl
+
+estimate_parasitics -placement
+
+# repair
+# Reset gates are kept as synthesis built them. Rebuilt, they left the
+# equivalence check of the placed netlist without a proof.
+set_opt_config -keep_reset_gates 1
+repair_design
+repair_timing -setup -skip_cell_moves
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose -report_file_name $build_dir/reports/9_detail_place.placement.rpt
+
+# supplies
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/reports/9_detail_place.$net.rpt
+}
+
+# timing
+estimate_parasitics -placement
+check_constraints $build_dir/reports/9_detail_place.setup.rpt
+report_stage_timing 9_detail_place
+report_net -digits 1 [get_nets -of_objects [get_ports scan_en]] \
+  > $build_dir/reports/9_detail_place.scan_en.rpt
+report_design_area
+
+save_stage 9_detail_place

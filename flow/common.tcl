@@ -1,0 +1,176 @@
+# ==========================================================================
+# common.tcl : loads a level's design, constraints and wire values
+# ==========================================================================
+
+source flow/kit.tcl
+
+# stage inputs, set by make
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set stage_in  $::env(STAGE_IN)
+set sdc_file  $::env(SDC_FILE)
+set corner    $::env(CORNER)
+source flow/$level/settings.tcl
+file mkdir $build_dir/reports
+
+set_thread_count $::env(THREADS)
+
+# --------------------------------------------------------------------------
+# Views and design
+# --------------------------------------------------------------------------
+if {[file extension $stage_in] eq ".v"} {
+  read_lef $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+foreach lib [concat [kit_liberty $corner] [set macro_libs_[string tolower $corner]]] {
+  read_liberty $lib
+}
+
+if {[file extension $stage_in] eq ".v"} {
+  read_verilog $stage_in
+  link_design $level
+} else {
+  read_db $stage_in
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+# A query in the constraints that matches nothing stops the stage, so that a
+# renamed port or register cannot silently drop its constraint.
+proc strict_query {query args} {
+  set found [$query {*}$args]
+  if {[llength $args] == 0 || "-quiet" in $args || "-of_objects" in $args} {
+    return $found
+  }
+  foreach pattern [lindex $args end] {
+    if {[llength [$query -quiet {*}[lrange $args 0 end-1] $pattern]] == 0} {
+      error "$query: '$pattern' matches nothing"
+    }
+  }
+  return $found
+}
+
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    interp alias {} ::$query {} strict_query ::loose_$query
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error "constraints $file: $message"
+  }
+}
+
+read_constraints $sdc_file
+
+# Every endpoint must be timed, and every clock pin clocked. An endpoint
+# that only a set_max_delay from an unclocked port bounds, such as a reset
+# pin of a block's timing view, is listed by check_setup too; one with a
+# timed path counts as constrained.
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops \
+    -generated_clocks > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+
+  set gaps {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)\.$} $line -> kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || ![string is space [string index $line 0]]} {
+      continue
+    }
+    if {[string match "unconstrained endpoint*" $kind]} {
+      set endpoint [get_pins -quiet $name]
+      if {[llength $endpoint] == 0} {
+        set endpoint [get_ports -quiet $name]
+      }
+      if {[llength $endpoint] > 0 &&
+          [llength [find_timing_paths -to $endpoint -path_delay max]] > 0} {
+        continue
+      }
+    }
+    lappend gaps "$kind: $name"
+  }
+  if {[llength $gaps] > 0} {
+    puts [join $gaps \n]
+    error "[llength $gaps] gaps in the timing set-up, see $report"
+  }
+}
+
+# --------------------------------------------------------------------------
+# Kept cells, wire values and barred cells
+# --------------------------------------------------------------------------
+# The RTL's own clock gates and qualifying AND gates stay as instantiated,
+# since a rebuilt qualifier could let a foreign input glitch through.
+set kept_cells [get_cells -quiet {*u_icg *u_and}]
+if {[llength $kept_cells] > 0} {
+  set_dont_touch $kept_cells
+}
+
+source $kit_rc_file
+
+# Clock nets are routed on M5 and above, whose resistance is far below the
+# kit's clock estimate.
+set_wire_rc -clock -layer M5
+
+set_dont_use $kit_dont_use
+
+# --------------------------------------------------------------------------
+# Saving
+# --------------------------------------------------------------------------
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supply_pins {} {
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    error "[llength $open_pins] supply pins are open, such as [lrange $open_pins 0 4]"
+  }
+}
+
+# Timing summary of a stage: worst endpoints, the worst paths in full and
+# the level's own path groups.
+proc report_stage_timing {name} {
+  set report $::build_dir/reports/$name.timing.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -sort_by_slack -format end -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  foreach {title selection} $::path_reports {
+    set channel [open $report a]
+    puts $channel "\n==== $title"
+    close $channel
+    eval report_checks -path_delay max $selection -group_path_count 1 \
+      -fields {{slew cap fanout}} -digits 1 >> [list $report]
+  }
+  puts "$name: worst slack [format %.1f [sta::worst_slack -max]] ps,\
+    total [format %.1f [sta::total_negative_slack -max]] ps"
+}

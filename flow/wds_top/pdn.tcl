@@ -1,0 +1,49 @@
+# ==========================================================================
+# pdn.tcl : wds_top power grid from M9 bumps to cells, SRAMs, partitions
+# ==========================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+# M8 and M9 straps pair up under the microbumps, which stand 50 um apart
+# and alternate VDD and VSS, so each net has a strap every 50 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 8.64  -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 50.0 -offset 12.5
+
+# Vias above M6 need their cuts spread, or the deck's cut spacing fails.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------
+# SRAMs: M5 straps across their M4 rails
+# --------------------------------------------------------------------------
+define_pdn_grid -name sram -macro -cells $sram_cell -voltage_domains CORE \
+  -halo $block_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# --------------------------------------------------------------------------
+# Partitions: the M7 straps land on their M6 pins
+# --------------------------------------------------------------------------
+define_pdn_grid -name partition -macro -cells wds_pc -voltage_domains CORE \
+  -halo $block_halo
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,45 @@
+# ==========================================================================
+# unit.mk : unit testbenches of the RTL
+# ==========================================================================
+
+UNIT_DIR   := build/unit
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+UNIT_FIFO  := rtl/wds_pkg.sv rtl/wds_icg.sv rtl/wds_and_keep.sv rtl/wds_sync2.sv \
+              rtl/wds_rst_sync.sv rtl/wds_host_fifo.sv $(KIT_MODELS) tests/unit/wds_host_fifo_tb.sv
+UNIT_CODE  := rtl/wds_pkg.sv rtl/wds_secded_enc.sv tests/unit/wds_tb_pkg.sv tests/unit/wds_secded_tb.sv
+UNIT_SHIFT := rtl/wds_pkg.sv rtl/wds_repair_shift.sv tests/unit/wds_tb_pkg.sv \
+              tests/unit/wds_repair_shift_tb.sv
+UNIT_PC    := $(PC_RTL) $(KIT_MODELS) tests/unit/wds_tb_pkg.sv tests/unit/wds_pc_sched_tb.sv
+UNIT_TOP   := $(TOP_RTL) model/fakeram7_64x256.sv $(KIT_MODELS) tests/unit/wds_top_units_tb.sv
+
+UNIT_BENCHES := wds_host_fifo_tb wds_secded_tb wds_repair_shift_tb wds_pc_sched_tb wds_top_units_tb
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# $(call run_unit,TOP,FILES)
+define run_unit
+	@mkdir -p $(UNIT_DIR)
+	@echo "[unit] $(1)"
+	@$(SIM) $(1) $(2) > $(UNIT_DIR)/$(1).log 2>&1 || { tail -n 30 $(UNIT_DIR)/$(1).log; exit 1; }
+	@tail -n 1 $(UNIT_DIR)/$(1).log
+	@grep -q -E '^(.*: )?[0-9]+ passed, 0 failed$$' $(UNIT_DIR)/$(1).log
+endef
+
+unit-wds_host_fifo_tb:
+	$(call run_unit,wds_host_fifo_tb,$(UNIT_FIFO))
+
+unit-wds_secded_tb:
+	$(call run_unit,wds_secded_tb,$(UNIT_CODE))
+
+unit-wds_repair_shift_tb:
+	$(call run_unit,wds_repair_shift_tb,$(UNIT_SHIFT))
+
+unit-wds_pc_sched_tb:
+	$(call run_unit,wds_pc_sched_tb,$(UNIT_PC))
+
+unit-wds_top_units_tb:
+	$(call run_unit,wds_top_units_tb,$(UNIT_TOP))
