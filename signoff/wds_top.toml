@@ -1,0 +1,122 @@
+# ==========================================================================
+# wds_top.toml : sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/wds_top.limits.toml"
+design  = "designs/wds_top.json"
+
+[vars]
+partition = "build/wds_pc"
+
+[files]
+synth = "build/wds_top/1_synth.v"
+def   = "build/wds_top/final.def"
+gds   = "build/wds_top/final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wds_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wds_top_shift.sdc"]
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+# the hardened partition, placed four times
+[[macro]]
+name = "wds_pc"
+lef  = "$partition/views/wds_pc.lef"
+gds  = "$partition/final.gds"
+lib  = { slow = "$partition/views/wds_pc_ss.lib", typical = "$partition/views/wds_pc_tt.lib", fast = "$partition/views/wds_pc_ff.lib" }
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+# The host clocks cross to ck_core only inside the partitions, whose own
+# configuration lists those crossings.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.req", "u_sts.req"]
+reason = "four-phase requests of the configuration and status images, each through a two-flop synchronizer into ck_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.ack", "u_cfg.loaded", "u_sts.ack"]
+reason = "acknowledges and the core's loaded flag, each through a two-flop synchronizer into ck_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.snapshot"]
+reason = "configuration image held while the request is up, taken whole by ck_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sts.snapshot"]
+reason = "status image held while the acknowledge is up, taken whole by ck_ring on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "each reset asserts its domain's reset synchronizer and is released through it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers are no scan flops, and their outputs reach the chains only through functional inputs that scan_en bypasses while shifting"
+
+# The host resets go straight to the partitions' own reset synchronizers,
+# which the partition's configuration holds to the reset scheme.
+[[crossing]]
+scheme = "other"
+from   = ["rst_wr0_n", "rst_wr1_n", "rst_wr2_n", "rst_wr3_n"]
+reason = "each host reset reaches only its partition's rst_wr_n pin, behind which the partition synchronizes it"
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+# No SRAM power is added: the SRAM Liberty's clock energy (1.345 pJ an
+# edge) already gives 3.03 mW a macro at 1.125 GHz, above the 3 mW that
+# the drop limit assumes, and no SRAM clock is gated.
+
+[power]
+workload = "test=workload"
+
+# Microbump sites on a 50 um pitch, VDD and VSS alternating, over a die of
+# about 380 x 180 um. First estimate: each point must lie on an M9 strap
+# of its net, and moves with the floorplan and grid of the top.
+sources.VDD = [
+  ["M9",  40.0,  15.0], ["M9", 140.0,  15.0], ["M9", 240.0,  15.0], ["M9", 340.0,  15.0],
+  ["M9",  90.0,  65.0], ["M9", 190.0,  65.0], ["M9", 290.0,  65.0],
+  ["M9",  40.0, 115.0], ["M9", 140.0, 115.0], ["M9", 240.0, 115.0], ["M9", 340.0, 115.0],
+  ["M9",  90.0, 165.0], ["M9", 190.0, 165.0], ["M9", 290.0, 165.0],
+]
+sources.VSS = [
+  ["M9",  90.0,  15.0], ["M9", 190.0,  15.0], ["M9", 290.0,  15.0],
+  ["M9",  40.0,  65.0], ["M9", 140.0,  65.0], ["M9", 240.0,  65.0], ["M9", 340.0,  65.0],
+  ["M9",  90.0, 115.0], ["M9", 190.0, 115.0], ["M9", 290.0, 115.0],
+  ["M9",  40.0, 165.0], ["M9", 140.0, 165.0], ["M9", 240.0, 165.0], ["M9", 340.0, 165.0],
+]
