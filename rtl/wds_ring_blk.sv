@@ -103,8 +103,15 @@ module wds_ring_blk
       if (address == POISON_EN) begin
         poison_en <= ring_in[0];
       end
+      // Each entry is written through its own decode. Yosys writes a
+      // variable part-select back as a shift with a negative base, which
+      // the Verilator model reads as zero above entry 0.
       if (address[7:4] == MASK_PAGE) begin
-        sched_mask[4*address[3:0] +: 4] <= ring_in[3:0];
+        for (int e = 0; e < SCHED_ENTRIES; e++) begin
+          if (address[3:0] == 4'(e)) begin
+            sched_mask[4*e +: 4] <= ring_in[3:0];
+          end
+        end
       end
     end
   end
