@@ -164,7 +164,10 @@ one SID s of the group when all of these hold for that burst slot:
 When both SIDs of the group qualify, the one that is not the SID of the
 burst at the head of the host FIFO is taken; when neither or both are that
 SID, the two alternate (round-robin, the SID not taken at the previous
-launch of the group goes first). Otherwise the burst slot stays idle.
+launch of the group goes first). Otherwise the burst slot stays idle. The
+preference can pass over a qualifying SID while the other SID of its group
+keeps qualifying, but a SID that qualifies is launched within 2 x 64 + 1
+burst slots of its group (258 cycles).
 
 4.3 Latency
 -----------
@@ -249,7 +252,8 @@ burst slot in which the group carries no beat of the previous map.
 ``cmd{p}_*`` and ``rsv{p}`` are accepted only at edges where ``cmd_rdy`` is
 1; at other edges they are ignored. ``cmd_rdy`` is 0 from the assertion of
 ``rst_core_n`` until the command path of every partition has left reset,
-and 1 otherwise.
+and 1 otherwise. After a core reset, ``cmd_rdy`` is first launched at 1 at
+edge *R* + 6 (*R* as in section 4.1).
 
 A reservation ``rsv{p}[g]`` presented at edge *n* reserves the burst slot of
 group g of PC p that contains the beat launched at edge *n* + 11. No burst
@@ -264,7 +268,9 @@ launched at *n* + 11. All SIDs are released after a core reset.
 
 A group whose every burst slot is reserved launches nothing. Once a
 buffer of one of its SIDs is full, the FIFO head can block, and then the
-whole PC stops accepting bursts. This is intended behaviour.
+whole PC stops accepting bursts. A held SID whose buffer is full stops the
+PC in the same way once a burst for it reaches the FIFO head. This is
+intended behaviour.
 
 7. Die schedule
 ===============
@@ -390,8 +396,10 @@ While ``rst_core_n`` is low, all ``ck_core`` state outside the host FIFOs
 clears: SID buffer pointers and contents count as empty, the scheduler,
 holds and reservations clear, the core's configuration image is dropped,
 the TSV groups drive 0 and ``cmd_rdy`` is 0. The host FIFOs keep their
-contents and go on accepting bursts until full. After release the core asks the ring for an
-image. No burst is launched until that image is loaded and its schedule is
+contents and go on accepting bursts until full. A burst that the core took
+from a FIFO before it saw the reset (up to two per PC, in the write-issue
+register and in flight to the SRAM) is discarded with the SID buffers.
+After release the core asks the ring for an image. No burst is launched until that image is loaded and its schedule is
 in force (7.3). Bursts waiting in the FIFOs are written to the SID buffers
 from release on. ``cmd_rdy`` rises once the command paths are out of
 reset.
