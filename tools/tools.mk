@@ -40,10 +40,14 @@ endef
 # --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------
-# $(call run_pnr,LEVEL,DIR,STAGE,INPUT,SDC[,SCRIPT[,CORNER]])
+# Options of the layout tool beyond OpenROAD's commands, which the stages
+# after placement source.
+PNR_OPTIONS := tools/pnr_options.tcl
+
+# $(call run_pnr,LEVEL,DIR,STAGE,INPUT,SDC[,SCRIPT[,CORNERS]])
 define run_pnr
 	$(call logged,$(2),$(3),env LEVEL=$(1) STAGE=$(3) BUILD_DIR=$(2) STAGE_IN=$(4) SDC_FILE=$(5) \
-	  THREADS=$(THREADS) CORNER=$(or $(7),SS) \
+	  THREADS=$(THREADS) CORNER="$(or $(7),SS)" PNR_OPTIONS=$(PNR_OPTIONS) \
 	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/$(or $(6),$(3)).tcl)
 endef
 
