@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : synthesis and placement of the partition and the top
+# Makefile : synthesis and layout of the partition and the top
 # ==========================================================================
 
 SHELL       := /bin/bash
@@ -25,17 +25,24 @@ PC_RTL  := $(addprefix rtl/,wds_pkg.sv wds_icg.sv wds_and_keep.sv wds_sync2.sv \
 TOP_RTL := rtl/wds_pkg.sv $(filter-out rtl/wds_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 STAGES  := 2_floorplan 3_pins 4_pdn 5_scan_swap 6_global_place 7_scan_stitch \
-           8_global_place_scan 9_detail_place
+           8_global_place_scan 9_detail_place 10_cts 11_route 12_finish
+
+# stages after placement time SS and FF in one session
+CORNERS_10_cts    := SS FF
+CORNERS_11_route  := SS FF
+CORNERS_12_finish := SS FF
 
 include tools/tools.mk
 
-.PHONY: all synth-pc place-pc views-pc equiv-pc synth-top place-top ci-flow \
-        images clean-pc clean-top FORCE
+.PHONY: all synth-pc place-pc route-pc finish-pc views views-pc equiv-pc \
+        synth-top place-top route-top finish-top layout ci-flow images layout-images clean-pc \
+        clean-top FORCE
 
-all: place-top
+all: layout
 
 include scripts/checks.mk
 include tests/unit/unit.mk
+include model/murphi/model.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
@@ -65,6 +72,10 @@ SCRIPTS_6_global_place      = flow/6_global_place.tcl
 SCRIPTS_7_scan_stitch       = flow/7_scan_stitch.tcl flow/scan.tcl
 SCRIPTS_8_global_place_scan = flow/8_global_place_scan.tcl
 SCRIPTS_9_detail_place      = flow/9_detail_place.tcl
+SCRIPTS_10_cts              = flow/10_cts.tcl flow/$(1)/cts.tcl $(wildcard flow/$(1)/schedule.tcl) \
+                              $(PNR_OPTIONS)
+SCRIPTS_11_route            = flow/11_route.tcl $(PNR_OPTIONS)
+SCRIPTS_12_finish           = flow/12_finish.tcl $(wildcard flow/$(1)/schedule.tcl)
 
 # --------------------------------------------------------------------------
 # Layout stages of one level
@@ -90,7 +101,7 @@ endef
 define stage_rule
 $(2)/$(word 1,$(5)).odb: $(call stage_input,$(2),$(word 2,$(5))).sum $(2)/sums/sdc.sum \
     $(2)/sums/$(word 1,$(5)).script.sum $(4)
-	$$(call run_pnr,$(1),$(2),$(word 1,$(5)),$(call stage_input,$(2),$(word 2,$(5))),$(3))
+	$$(call run_pnr,$(1),$(2),$(word 1,$(5)),$(call stage_input,$(2),$(word 2,$(5))),$(3),,$(CORNERS_$(word 1,$(5))))
 
 endef
 
@@ -126,7 +137,8 @@ $(PC_DIR)/1_synth.v: $(PC_DIR)/sums/rtl.sum $(PC_DIR)/sums/sdc.sum $(PC_DIR)/sum
 
 $(eval $(call level_rules,$(PC),$(PC_DIR),$(PC_SDC),))
 
-# abstract of the placed partition, each view from a session of its own
+# abstract, timing views and parasitics of the finished partition, each
+# view from a session of its own
 PC_VIEWS := $(PC_DIR)/views
 
 $(PC_VIEWS)/$(PC).views.sdc: $(PC_DIR)/sums/sdc.sum
@@ -137,17 +149,21 @@ $(PC_VIEWS)/$(PC).views.sdc: $(PC_DIR)/sums/sdc.sum
 $(PC_DIR)/sums/views.script.sum: FORCE
 	$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(PC)/settings.tcl flow/views.tcl)
 
-$(PC_VIEWS)/$(PC).lef: $(PC_DIR)/9_detail_place.odb.sum $(PC_DIR)/sums/views.script.sum \
+$(PC_VIEWS)/$(PC).lef: $(PC_DIR)/12_finish.odb.sum $(PC_DIR)/sums/views.script.sum \
                       $(PC_VIEWS)/$(PC).views.sdc
-	$(call run_pnr,$(PC),$(PC_DIR),views_lef,$(PC_DIR)/9_detail_place.odb,$(PC_VIEWS)/$(PC).views.sdc,views)
+	$(call run_pnr,$(PC),$(PC_DIR),views_lef,$(PC_DIR)/final.odb,$(PC_VIEWS)/$(PC).views.sdc,views)
 
-$(PC_VIEWS)/$(PC)_%.lib: $(PC_DIR)/9_detail_place.odb.sum $(PC_DIR)/sums/views.script.sum \
+$(PC_VIEWS)/$(PC)_%.lib: $(PC_DIR)/12_finish.odb.sum $(PC_DIR)/sums/views.script.sum \
                         $(PC_VIEWS)/$(PC).views.sdc
-	$(call run_pnr,$(PC),$(PC_DIR),views_$*,$(PC_DIR)/9_detail_place.odb,$(PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
+	$(call run_pnr,$(PC),$(PC_DIR),views_$*,$(PC_DIR)/final.odb,$(PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
 
-synth-pc: $(PC_DIR)/1_synth.v
-place-pc: $(PC_DIR)/9_detail_place.odb
-views-pc: $(PC_VIEWS)/$(PC).lef $(PC_VIEWS)/$(PC)_ss.lib $(PC_VIEWS)/$(PC)_ff.lib
+synth-pc:  $(PC_DIR)/1_synth.v
+place-pc:  $(PC_DIR)/9_detail_place.odb
+route-pc:  $(PC_DIR)/11_route.odb
+finish-pc: $(PC_DIR)/final.gds
+views-pc:  $(PC_VIEWS)/$(PC).lef $(PC_VIEWS)/$(PC)_ss.lib $(PC_VIEWS)/$(PC)_tt.lib \
+           $(PC_VIEWS)/$(PC)_ff.lib
+views:     views-pc
 
 # equivalence of a stage's netlist against the RTL, kept as a pass stamp
 PC_CLOCKS := ck_core ck_wr
@@ -175,12 +191,52 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/sums/rtl.sum $(TOP_DIR)/sums/sdc.sum $(TOP_DIR)
 	rm -rf $(TOP_DIR)/stages
 	$(call run_synth,$(TOP),$(TOP_DIR),$(TOP_SDC),$(TOP_RTL),$(PC),yes)
 
-PC_VIEW_SUMS := $(PC_VIEWS)/$(PC).lef.sum $(PC_VIEWS)/$(PC)_ss.lib.sum
+PC_VIEW_SUMS := $(PC_VIEWS)/$(PC).lef.sum $(PC_VIEWS)/$(PC)_ss.lib.sum \
+                $(PC_VIEWS)/$(PC)_tt.lib.sum $(PC_VIEWS)/$(PC)_ff.lib.sum
 
 $(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_SDC),$(PC_VIEW_SUMS)))
 
-synth-top: $(TOP_DIR)/1_synth.v
-place-top: $(TOP_DIR)/9_detail_place.odb
+synth-top:  $(TOP_DIR)/1_synth.v
+place-top:  $(TOP_DIR)/9_detail_place.odb
+route-top:  $(TOP_DIR)/11_route.odb
+finish-top: $(TOP_DIR)/final.gds
+
+layout: finish-pc views finish-top
+
+# --------------------------------------------------------------------------
+# GDS of a finished level
+# --------------------------------------------------------------------------
+# The kit's cells, and at the top the partition, replace their abstracts.
+# The SRAM has no layout in the kit and stays an empty cell.
+KIT_VIEWS := $(shell echo 'source flow/kit.tcl; \
+  puts "$$kit_tech_lef $$kit_cell_lefs $$sram_lef|$$kit_cell_gds|$$kit_layer_map"' | tclsh)
+
+# $(call stream_gds,LEVEL,DIR,EXTRA_FILES)
+define stream_gds
+	$(call logged,$(2),stream,klayout -zz -r flow/stream.py -rd top=$(1) \
+	  -rd def_file=$(2)/final.def -rd out=$(2)/final.gds -rd views="$(KIT_VIEWS)" \
+	  -rd extra="$(3)" -rd empty=fakeram7_*)
+endef
+
+$(BUILD)/sums/stream.sum: FORCE
+	$(call write_sums,flow/stream.py)
+
+$(PC_DIR)/final.gds: $(PC_DIR)/12_finish.odb.sum $(BUILD)/sums/stream.sum
+	$(call stream_gds,$(PC),$(PC_DIR),)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/12_finish.odb.sum $(BUILD)/sums/stream.sum \
+                      $(PC_DIR)/final.gds.sum $(PC_VIEWS)/$(PC).lef.sum
+	$(call stream_gds,$(TOP),$(TOP_DIR),$(PC_VIEWS)/$(PC).lef $(PC_DIR)/final.gds)
+
+# --------------------------------------------------------------------------
+# Pictures of the routed levels
+# --------------------------------------------------------------------------
+doc/img/%_layout.png: $(BUILD)/%/12_finish.odb.sum $(BUILD)/sums/image.sum
+	@mkdir -p $(@D)
+	env LEVEL=$* DEF_FILE=$(BUILD)/$*/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/logs/image_layout.log 2>&1
+
+layout-images: doc/img/$(PC)_layout.png doc/img/$(TOP)_layout.png
 
 # --------------------------------------------------------------------------
 # Pictures of the placed levels

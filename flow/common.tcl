@@ -25,8 +25,19 @@ if {[file extension $stage_in] eq ".v"} {
   }
 }
 
-foreach lib [concat [kit_liberty $corner] [set macro_libs_[string tolower $corner]]] {
-  read_liberty $lib
+# A session after placement times SS and FF together, each as a corner of
+# its own.
+if {[llength $corner] > 1} {
+  define_corners {*}$corner
+  foreach name $corner {
+    foreach lib [concat [kit_liberty $name] [set macro_libs_[string tolower $name]]] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [concat [kit_liberty $corner] [set macro_libs_[string tolower $corner]]] {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $stage_in] eq ".v"} {
@@ -173,4 +184,64 @@ proc report_stage_timing {name} {
   }
   puts "$name: worst slack [format %.1f [sta::worst_slack -max]] ps,\
     total [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+# Register clock arrivals of each clock at each corner: least, mean and
+# most, from the same sinks that the port budgets count from.
+proc report_clock_arrivals {name} {
+  set report $::build_dir/reports/$name.clocks.rpt
+  set channel [open $report w]
+  puts $channel [format "%-10s %-6s %6s %8s %8s %8s %8s" \
+    clock corner sinks least mean most skew]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set clock_name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $clock_name] {
+      set times [dict values $pins]
+      set least [tcl::mathfunc::min {*}$times]
+      set most  [tcl::mathfunc::max {*}$times]
+      set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set line [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock_name $corner \
+        [llength $times] $least $mean $most [expr {$most - $least}]]
+      puts $channel $line
+      puts "$name: $line"
+    }
+  }
+  close $channel
+}
+
+# Worst setup and hold paths at each corner
+proc report_corner_slack {name} {
+  set report $::build_dir/reports/$name.corners.rpt
+  file delete $report
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      set channel [open $report a]
+      puts $channel "\n==== [$scene name] [expr {$side eq "max" ? "setup" : "hold"}]"
+      close $channel
+      report_checks -path_delay $side -corner [$scene name] -group_path_count 5 \
+        -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $report
+    }
+  }
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  puts "$name: worst hold [format %.1f [sta::worst_slack -min]] ps over all corners"
+}
+
+# Paths of the named clocks leave the repairs, which cannot mend them at
+# this level (see the level's settings), and come back for the reports.
+proc hold_back_clocks {clocks} {
+  foreach clock $clocks {
+    set_false_path -from [get_clocks $clock]
+    set_false_path -to   [get_clocks $clock]
+  }
+}
+
+proc restore_clocks {clocks} {
+  foreach clock $clocks {
+    unset_path_exceptions -from [get_clocks $clock]
+    unset_path_exceptions -to   [get_clocks $clock]
+  }
 }

@@ -12,6 +12,11 @@ set kit_cell_lefs [list \
   $kit_lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit_lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $kit_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set kit_cell_gds  [list \
+  $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set kit_layer_map $kit_dir/KLayout/asap7.lyt
 set kit_rc_file   $kit_dir/setRC.tcl
 set kit_rcx_rules $kit_dir/rcx_patterns.rules
 
@@ -47,3 +52,11 @@ set kit_scan_map {
 
 # well taps
 set kit_tap_cell TAPCELL_ASAP7_75t_R
+
+# Fill of every threshold, since each needs its own implant beside it
+set kit_fill_cells {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend kit_fill_cells ${name}_ASAP7_75t_$vt
+  }
+}

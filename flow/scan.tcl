@@ -160,10 +160,19 @@ proc remove_tie_net {net} {
       return
     }
   }
+  # A buffer that synthesis put between a shared tie and the port goes
+  # too, or its net would keep the port's name beside the port's new net.
   foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    if {[regexp {^TIE} [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      odb::dbInst_destroy $driver
+    } elseif {[regexp {^BUF} $master]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {$input ne "NULL"} {
+        remove_tie_net $input
+      }
     }
   }
   if {[llength [$net getITerms]] == 0} {

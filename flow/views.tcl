@@ -1,9 +1,10 @@
 # ==========================================================================
-# views.tcl : abstract and timing view of a placed block
+# views.tcl : abstract, timing view and parasitics of a finished block
 # ==========================================================================
 # One session writes one view. With several corners loaded, a fast view
 # would take the slow clock-to-output and hide hold misses at the top.
 
+set ::clock_tree_built 1
 source flow/common.tcl
 
 set view_dir $build_dir/views
@@ -11,8 +12,12 @@ file mkdir $view_dir
 
 if {$::env(STAGE) eq "views_lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] $view_dir/$level.v
+  write_sdc -no_timestamp $view_dir/$level.sdc
 } else {
-  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $kit_rcx_rules
   set view_name ${level}_[string tolower $corner]
+  write_spef $view_dir/$view_name.spef
+  read_spef $view_dir/$view_name.spef
   write_timing_model -library_name $view_name -cell_name $level $view_dir/$view_name.lib
 }

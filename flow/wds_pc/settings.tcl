@@ -6,6 +6,7 @@
 set macro_lefs    {}
 set macro_libs_ss {}
 set macro_libs_ff {}
+set macro_libs_tt {}
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -48,6 +49,37 @@ set sync_first_stage {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$|$)}
 # Placement
 # --------------------------------------------------------------------------
 set place_density 0.65
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+# Clock cells are LVT, as the flops' drive asks, and the trees are routed
+# on M4 to M6 with the M5 estimate of common.tcl.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Hold inside the block reads 4 to 6 ps worse in flat timing of the top
+# than here, so the block keeps 6 ps in hand. At 10 ps the scan shift
+# paths alone took 1,200 more hold buffers.
+set setup_margin 10
+set hold_margin  6
+set repair_held_clocks {}
+
+# port buffers, and the delay cell that pads host inputs with eight loads
+set input_buffer  BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R
+set hold_pad_ports {hw_data* hw_par* hw_sid* hw_vld}
+set hold_pad_cell  BUFx2_ASAP7_75t_R
+
+# --------------------------------------------------------------------------
+# Routing and finish
+# --------------------------------------------------------------------------
+set route_layers {M2 M6}
 
 # --------------------------------------------------------------------------
 # Reports

@@ -7,6 +7,7 @@ set partition_views $::env(BUILD_DIR)/../wds_pc/views
 set macro_lefs    [list $sram_lef $partition_views/wds_pc.lef]
 set macro_libs_ss [list $sram_lib $partition_views/wds_pc_ss.lib]
 set macro_libs_ff [list $sram_lib $partition_views/wds_pc_ff.lib]
+set macro_libs_tt [list $sram_lib $partition_views/wds_pc_tt.lib]
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -67,6 +68,67 @@ set sync_first_stage {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$|$)}
 # Placement
 # --------------------------------------------------------------------------
 set place_density 0.60
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+# ck_core runs west along the north port row from the northeast corner to
+# the middle of the die, splits in two and again in two, and drops down
+# each centre channel. The drop feeds the slot's SRAM taps and, at its
+# foot, a node above the partition's pin, which drives that pin and the
+# root of the slot's register tree.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+
+set trunk_buffer  BUFx12f_ASAP7_75t_L
+set pin_buffer    BUFx4_ASAP7_75t_L
+
+# balancing delay, about one cell's worth at SS
+set delay_buffer  BUFx4_ASAP7_75t_L
+set delay_step    24.0
+
+# places of the trunk, drops, nodes and SRAM taps
+set trunk_y       178.6
+set node_y        76.6
+set drop_y        128.0
+set sram_root_y   151.4
+set trunk_x       {372.0 290.0}
+
+# Scheduled SRAM clock offset against the mean of its registers, by
+# corner, and how far each may miss it
+set sram_offset    {SS 80.0 FF 40.0}
+set sram_tolerance 15.0
+
+# The SRAM leaves step through these sizes to trim the offset at SS, and
+# a trim within this much of the intent stands.
+set sram_leaf_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set sram_step       5.0
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+set setup_margin 10
+set hold_margin  5
+
+# The top has no register on a host clock, so its host port budgets count
+# from the clock's ideal edge, while the partition's timing view adds its
+# own insertion (about 190 ps at SS) behind the ck_wr pin. Those paths
+# miss by about that much at this level whatever the top's layout does,
+# and repairs would spend thousands of hold buffers on them. They are
+# left to sign-off, which reports them.
+set repair_held_clocks {ck_wr0 ck_wr1 ck_wr2 ck_wr3}
+
+set input_buffer   BUFx4_ASAP7_75t_R
+set output_buffer  BUFx4_ASAP7_75t_R
+set hold_pad_ports {}
+set hold_pad_cell  BUFx2_ASAP7_75t_R
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+set route_layers {M2 M7}
 
 # --------------------------------------------------------------------------
 # Reports

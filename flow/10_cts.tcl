@@ -1,0 +1,118 @@
+# ==========================================================================
+# 10_cts.tcl : clock trees, then timing repair at SS and FF
+# ==========================================================================
+
+source flow/common.tcl
+source $::env(PNR_OPTIONS)
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# Every port that switches meets a buffer. Inputs under case analysis,
+# such as scan_en, are skipped by buffer_ports and get theirs here.
+proc buffer_bare_inputs {cell} {
+  foreach port [get_ports -quiet [all_inputs]] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set bare 0
+    foreach load $loads {
+      if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] is_buffer]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]
+      insert_buffer -net [get_name $net] -buffer_cell $cell \
+        -buffer_name ${name}_port -net_name ${name}_buffered
+    }
+  }
+}
+
+buffer_ports -inputs  -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+buffer_bare_inputs $input_buffer
+detailed_placement
+
+estimate_parasitics -placement
+
+# trees
+source flow/$level/cts.tcl
+
+# The port budgets count from the registers' mean clock arrival once the
+# tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+report_clock_arrivals 10_cts_tree
+
+# repair at both corners
+hold_back_clocks $repair_held_clocks
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+
+# Hold on inputs with many register loads is mended once behind the port
+# buffer, in place of a hold buffer at every register. The logic on the
+# same input, such as the parity trees, keeps its short path. New names
+# carry no brackets, which the netlist writer would rename.
+proc register_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc pad_input_hold {ports cell margin} {
+  if {[llength $ports] == 0} {
+    return
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    foreach port [get_ports $ports] {
+      set path [find_timing_paths -from $port -path_delay min]
+      if {$path eq "" || [get_property $path slack] >= $margin} {
+        continue
+      }
+      set net [get_nets -of_objects [get_property $path endpoint]]
+      set loads [register_loads $net]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set name [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]
+      insert_buffer -load_pins $loads -buffer_cell $cell \
+        -buffer_name ${name}_hold -net_name ${name}_hold
+      incr padded
+    }
+    estimate_parasitics -placement
+    puts "pad_input_hold: round $round, $padded ports padded"
+    if {$padded == 0} {
+      break
+    }
+  }
+}
+
+pad_input_hold $hold_pad_ports $hold_pad_cell $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+restore_clocks $repair_held_clocks
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/reports/10_cts.placement.rpt
+global_connect
+check_supply_pins
+
+# timing
+estimate_parasitics -placement
+check_constraints $build_dir/reports/10_cts.setup.rpt
+report_clock_arrivals 10_cts
+report_stage_timing 10_cts
+report_corner_slack 10_cts
+report_design_area
+
+save_stage 10_cts
