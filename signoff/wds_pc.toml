@@ -82,6 +82,17 @@ name  = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
 # ==========================================================================
+# Benches
+# ==========================================================================
+
+# The partition alone, with slot_ok up before its first image, which the
+# top never drives.
+[[extra_bench]]
+top      = "wds_pc_sched_tb"
+files    = ["tests/unit/wds_tb_pkg.sv", "tests/unit/wds_pc_sched_tb.sv"]
+plusargs = ["+wr_offset=0", "+wr_offset=300"]
+
+# ==========================================================================
 # Crossings
 # ==========================================================================
 

@@ -21,6 +21,7 @@ package wds_ref_pkg;
   localparam int LANE_FIRST    = 139;
   localparam int LATENCY       = 4;
   localparam int LEAD          = 11;
+  localparam int CMD_RDY_EDGE  = 6;
   localparam int ENTRIES       = 16;
   localparam int RING_LATENCY  = 7;
   localparam int PAR_ERR_LAG   = 64;
@@ -193,6 +194,7 @@ package wds_ref_pkg;
     wds_loss     loss;
     bit          left;
     bit          lost;
+    bit          doomed;
     longint      launch_edge;
 
     function new(int pc_index, int number, bit [1:0] stack, bit [255:0] word,
@@ -208,6 +210,7 @@ package wds_ref_pkg;
       loss          = null;
       left          = 1'b0;
       lost          = 1'b0;
+      doomed        = 1'b0;
       launch_edge   = -1;
     endfunction
 
@@ -369,11 +372,17 @@ package wds_ref_pkg;
       return most;
     endfunction
 
-    // a reset opens a loss event over everything not yet launched
+    // A reset opens a loss event over everything not yet launched. An
+    // earlier host reset stays open through a later one and keeps its own
+    // members, because what it left in the SID buffers is still kept.
     function void open_loss(bit core_reset);
       wds_loss event_record;
+      wds_loss still_open [$];
       foreach (losses[i])
-        losses[i].close();
+        if (core_reset || losses[i].core)
+          losses[i].close();
+        else
+          still_open.push_back(losses[i]);
       for (int s = 0; s < SIDS; s++) begin
         wds_burst keep [$];
         for (int i = 0; i < pending[s].size(); i++)
@@ -381,14 +390,27 @@ package wds_ref_pkg;
             keep.push_back(pending[s][i]);
         pending[s] = keep;
       end
-      losses.delete();
+      losses = still_open;
       event_record = new(core_reset, pc);
       foreach (history[i])
-        if (!history[i].left && !history[i].lost) begin
+        if (!history[i].left && !history[i].lost && (core_reset || history[i].loss == null)) begin
           history[i].loss = event_record;
           event_record.members.push_back(history[i]);
         end
       losses.push_back(event_record);
+    endfunction
+
+    // bursts of a held SID beyond its full buffer wait in the FIFO, which
+    // the next host reset must empty
+    function int doom_fifo(int sid);
+      int count;
+      count = 0;
+      for (int i = BUF_DEPTH; i < pending[sid].size(); i++)
+        if (!pending[sid][i].lost && !pending[sid][i].doomed) begin
+          pending[sid][i].doomed = 1'b1;
+          count++;
+        end
+      return count;
     endfunction
 
     // removes the bursts skipped before index, which a reset must have lost
@@ -413,6 +435,9 @@ package wds_ref_pkg;
       burst.left        = 1'b1;
       burst.launch_edge = at_edge;
       launched++;
+      if (burst.doomed)
+        fail($sformatf("PC%0d edge %0d", pc, at_edge),
+             $sformatf("%s left although it was in the FIFO that a host reset emptied", burst.name()));
       if (burst.loss != null)
         burst.loss.left_burst(burst);
       if (burst.par_err)

@@ -122,7 +122,6 @@ module wds_tb;
   real     limit_ns = 40000.0;
 
   localparam int STARVE_LIMIT    = 80;
-  localparam int CMD_RDY_LIMIT   = 24;
   localparam int STALL_LIMIT     = 4000;
   localparam int POLL_LIMIT      = 120;
 
@@ -159,7 +158,7 @@ module wds_tb;
   int      core_resets = 0;
   bit      first_launch_due = 1'b0;
   bit      cmd_rdy_up = 1'b0;
-  bit      cmd_rdy_late = 1'b0;
+  bit      cmd_rdy_wrong = 1'b0;
   bit      cmd_rdy_seen = 1'b0;
 
   bit [PCS-1:0] host_in_reset = '0;
@@ -833,13 +832,20 @@ module wds_tb;
         fail($sformatf("edge %0d", n), "cmd_rdy is 1 during core reset");
       return;
     end
-    if (ready)
+    // launched exactly at R + CMD_RDY_EDGE after every core reset
+    if (ready && !cmd_rdy_up) begin
       cmd_rdy_up = 1'b1;
-    else if (cmd_rdy_up)
+      if (n != slots.first_edge + CMD_RDY_EDGE && !cmd_rdy_wrong) begin
+        fail($sformatf("edge %0d", n), $sformatf("cmd_rdy rose at R+%0d, expected at R+%0d",
+                                                 n - slots.first_edge, CMD_RDY_EDGE));
+        cmd_rdy_wrong = 1'b1;
+      end
+    end else if (!ready && cmd_rdy_up)
       fail($sformatf("edge %0d", n), "cmd_rdy fell without a core reset");
-    else if (n > slots.first_edge + CMD_RDY_LIMIT && !cmd_rdy_late) begin
-      fail($sformatf("edge %0d", n), $sformatf("cmd_rdy still 0 %0d cycles after the core reset release", CMD_RDY_LIMIT));
-      cmd_rdy_late = 1'b1;
+    else if (!ready && n >= slots.first_edge + CMD_RDY_EDGE && !cmd_rdy_wrong) begin
+      fail($sformatf("edge %0d", n), $sformatf("cmd_rdy still 0 at R+%0d, expected 1 from R+%0d",
+                                               n - slots.first_edge, CMD_RDY_EDGE));
+      cmd_rdy_wrong = 1'b1;
     end
 
     // presented at edge n + 1, where cmd_rdy is this value
@@ -1229,7 +1235,7 @@ module wds_tb;
     loaded_seen = 1'b0;
     stale_zero_required = 1'b0;
     cmd_rdy_up = 1'b0;
-    cmd_rdy_late = 1'b0;
+    cmd_rdy_wrong = 1'b0;
     first_launch_due = 1'b0;
     image_busy = 1'b0;
     for (int p = 0; p < PCS; p++) begin
@@ -2064,6 +2070,57 @@ module wds_tb;
   // --------------------------------------------------------------------------
   // rst_wr: host reset of one PC alone in mid-traffic
   // --------------------------------------------------------------------------
+  // a host reset, and another one that falls gap ck_wr edges after its
+  // release, while the clear of the first may still be finishing
+  task automatic host_reset_again(int p, int gap, real offset, real first_ns, real second_ns);
+    host_reset(p, first_ns, 1'b1);
+    repeat (gap)
+      @(posedge ck_wr[p]);
+    #(offset);
+    settle_away();
+    host_reset(p, second_ns, 1'b1);
+  endtask
+
+  function automatic void check_others_ready(int p, int stalls_early [PCS], int stalls_before [PCS]);
+    for (int q = 0; q < PCS; q++)
+      if (q != p) begin
+        if (stalls_before[q] != stalls_early[q])
+          $display("NOTE PC%0d was not at steady full rate before the host reset of PC%0d", q, p);
+        else if (host_stalls[q] != stalls_before[q])
+          fail($sformatf("PC%0d", q), $sformatf("hw_rdy fell %0d times during the host reset of PC%0d",
+                                                host_stalls[q] - stalls_before[q], p));
+      end
+  endfunction
+
+  // A SID is held until its buffer is full and the FIFO behind it too, so
+  // the FIFO holds exactly the bursts accepted after the 64 buffered ones.
+  // Two host resets follow, and every burst that waited in the FIFO at
+  // either of them must be lost.
+  task automatic held_fifo_resets(int p, int s, int gap);
+    int doomed;
+    source(p, SRC_SID, s, 100, 0);
+    hold_cmd(p, s);
+    cycles(220);
+    doomed = pcm[p].doom_fifo(s);
+    $display("NOTE PC%0d: %0d bursts of SID%0d wait in the FIFO behind the full buffer", p, doomed, s);
+    if (doomed != FIFO_DEPTH)
+      fail($sformatf("PC%0d", p), $sformatf("%0d bursts of SID%0d accepted beyond its full buffer, the FIFO holds %0d",
+                                            doomed, s, FIFO_DEPTH));
+    after_host_edge(p, 0.3);
+    host_reset(p, 9.0 * wr_period[p], 1'b1);
+    repeat (gap)
+      @(posedge ck_wr[p]);
+    #(0.2);
+    settle_away();
+    doomed = pcm[p].doom_fifo(s);
+    $display("NOTE PC%0d: %0d bursts of SID%0d accepted %0d cycles after the host reset release", p, doomed, s, gap);
+    host_reset(p, 8.5 * wr_period[p], 1'b1);
+    cycles(60);
+    release_cmd(p, s);
+    source(p, SRC_ALT, 0, 100, 0);
+    cycles(200);
+  endtask
+
   task automatic test_rst_wr();
     real deltas [8];
     int  stalls_before [PCS];
@@ -2096,15 +2153,28 @@ module wds_tb;
       before_core_edge(deltas[k]);
       host_reset(p, (10 + 3 * k) * period + 0.13 * k, 1'b1);
       cycles(80);
-      for (int q = 0; q < PCS; q++)
-        if (q != p) begin
-          if (stalls_before[q] != stalls_early[q])
-            $display("NOTE PC%0d was not at steady full rate before the host reset of PC%0d", q, p);
-          else if (host_stalls[q] != stalls_before[q])
-            fail($sformatf("PC%0d", q), $sformatf("hw_rdy fell %0d times during the host reset of PC%0d",
-                                                  host_stalls[q] - stalls_before[q], p));
-        end
+      check_others_ready(p, stalls_early, stalls_before);
     end
+
+    // resets again 0 to 13 ck_wr edges after a release, at full rate
+    for (int gap = 0; gap < 14; gap++) begin
+      int p;
+      p = gap % 4;
+      for (int q = 0; q < PCS; q++)
+        stalls_early[q] = host_stalls[q];
+      cycles(30);
+      for (int q = 0; q < PCS; q++)
+        stalls_before[q] = host_stalls[q];
+      before_core_edge(deltas[gap % 8]);
+      host_reset_again(p, gap, 0.05 + 0.061 * gap, (8 + gap % 3) * wr_period[p] + 0.09,
+                       (8 + gap % 5) * wr_period[p] + 0.17);
+      cycles(60);
+      check_others_ready(p, stalls_early, stalls_before);
+    end
+
+    // FIFO contents behind a held SID, emptied by resets close together
+    held_fifo_resets(1, 2, 4);
+    held_fifo_resets(3, 1, 12);
     drain();
   endtask
 

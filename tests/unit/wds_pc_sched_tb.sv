@@ -322,6 +322,23 @@ module wds_pc_sched_tb;
     poisoned_out += int'(burst.poison);
   endfunction
 
+  // outputs launched before the edge that takes the first image
+  bit image_seen   = 1'b0;
+  int early_edges  = 0;
+  int early_grants = 0;
+  int early_beats  = 0;
+
+  always @(posedge ck_core) begin
+    if (rst_core_n === 1'b1 && !image_seen) begin
+      early_edges++;
+      early_grants += int'(mr_en !== 1'b0);
+      early_beats  += int'(tsv_g0 !== '0 || tsv_g1 !== '0);
+    end
+    if (cfg_load === 1'b1) begin
+      image_seen = 1'b1;
+    end
+  end
+
   always @(negedge ck_core) begin
     if (rst_core_n && edge_n < MAX_EDGES) begin
       observe(0, tsv_g0);
@@ -477,11 +494,22 @@ module wds_pc_sched_tb;
     wait_edges(1);
     expect_true(cmd_rdy === 1'b1 && edge_n == reset_edge + 5, "cmd_rdy at R + 5");
 
-    // image with repeated and reversed repair positions, then traffic
-    wait_edges(4);
-    load_image(5, 5, 100, 30);
+    // bursts written and slot_ok up before the first image: nothing is granted
     ok_all = 1'b1;
-    wait_edges(4);
+    for (int i = 0; i < 12; i++) begin
+      send(i % 4, 1'b0);
+    end
+    wait_edges(60);
+    writes_before = writes;
+    $display("before the first image: %0d edges, %0d bursts written, %0d grants, %0d beats",
+             early_edges, writes_before, early_grants, early_beats);
+    expect_true(writes_before == 12, $sformatf("%0d of 12 bursts written before the first image", writes_before));
+    expect_true(early_grants == 0, $sformatf("mr_en set at %0d edges before the first image", early_grants));
+    expect_true(early_beats == 0, $sformatf("TSV groups not 0 at %0d edges before the first image", early_beats));
+
+    // image with repeated and reversed repair positions, then traffic
+    load_image(5, 5, 100, 30);
+    wait_drained(400);
 
     // R1: one-SID trains at half rate
     one_sid_train(1, 8);
@@ -591,13 +619,17 @@ module wds_pc_sched_tb;
     $display("wds_pc_sched_tb: %0d bursts over %0d edges", bursts_out, edge_n);
     $display("wds_pc_sched_tb: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "wds_pc_sched_tb failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
   initial begin
     #(PERIOD * MAX_EDGES);
+    $display("wds_pc_sched_tb: timed out at edge %0d", edge_n);
+    $display("BENCH FAIL");
     $fatal(1, "wds_pc_sched_tb timed out");
   end
 
