@@ -43,6 +43,7 @@ all: layout
 include scripts/checks.mk
 include tests/unit/unit.mk
 include model/murphi/model.mk
+include scripts/timing.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
