@@ -48,6 +48,7 @@ source flow/$level/cts.tcl
 # tree stands, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+retarget_block_ports
 estimate_parasitics -placement
 report_clock_arrivals 10_cts_tree
 

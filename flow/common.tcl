@@ -84,6 +84,68 @@ proc read_constraints {file} {
 
 read_constraints $sdc_file
 
+# --------------------------------------------------------------------------
+# Port budgets on a block's clock
+# --------------------------------------------------------------------------
+# A clock that reaches no register of this level, only a block's pin, has
+# no mean arrival here, so the constraints time its ports from the ideal
+# edge while the block's timing view adds the block's own insertion. The
+# repairs time those ports from the block registers' mean arrival, as the
+# specification counts the budget: the arrival at the block's clock pin,
+# plus the block's own mean from its clock report. A session times both
+# corners with one set of delays, so late budgets take the slow corner's
+# mean and early ones the fast corner's: exact where each check binds
+# (setup at SS, hold at FF), about 85 ps off at the other corner. Only the
+# layout sessions do this; sign-off reads the constraints as they are.
+proc block_clock_means {report} {
+  if {![file readable $report]} {
+    error "block clock report $report is missing"
+  }
+  set means {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+(SS|FF|TT)\s+\d+\s+\S+\s+(\S+)\s} $line -> clock corner mean]} {
+      dict set means $clock $corner $mean
+    }
+  }
+  close $channel
+  return $means
+}
+
+proc retarget_block_ports {} {
+  if {![llength $::block_port_budgets]} {
+    return
+  }
+  set means [block_clock_means $::block_clock_report]
+  foreach {clock pin block_clock budgets} $::block_port_budgets {
+    if {![dict exists $means $block_clock SS] || ![dict exists $means $block_clock FF]} {
+      error "$::block_clock_report gives no SS and FF mean for $block_clock"
+    }
+    set late  [dict get $means $block_clock SS]
+    set early [dict get $means $block_clock FF]
+    foreach {direction ports least most} $budgets {
+      # An input arrives the mean later than the pin's clock; an output is
+      # captured the mean later, which shortens its delay by as much.
+      if {$direction eq "in"} {
+        set command set_input_delay
+        set sign 1
+      } else {
+        set command set_output_delay
+        set sign -1
+      }
+      set ports [get_ports $ports]
+      $command -clock $clock -reference_pin [get_pins $pin] \
+        -max [expr {$most + $sign * $late}] $ports
+      $command -clock $clock -reference_pin [get_pins $pin] \
+        -min [expr {$least + $sign * $early}] $ports
+    }
+    puts "retarget_block_ports: $clock from $pin plus $block_clock's mean of\
+      [format %.1f $late] ps (late) and [format %.1f $early] ps (early)"
+  }
+}
+
+retarget_block_ports
+
 # Every endpoint must be timed, and every clock pin clocked. An endpoint
 # that only a set_max_delay from an unclocked port bounds, such as a reset
 # pin of a block's timing view, is listed by check_setup too; one with a

@@ -70,6 +70,9 @@ set setup_margin 10
 set hold_margin  6
 set repair_held_clocks {}
 
+# every clock of the partition reaches its own registers
+set block_port_budgets {}
+
 # port buffers, and the delay cell that pads host inputs with eight loads
 set input_buffer  BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R

@@ -112,13 +112,23 @@ set sram_step       5.0
 set setup_margin 10
 set hold_margin  5
 
-# The top has no register on a host clock, so its host port budgets count
-# from the clock's ideal edge, while the partition's timing view adds its
-# own insertion (about 190 ps at SS) behind the ck_wr pin. Those paths
-# miss by about that much at this level whatever the top's layout does,
-# and repairs would spend thousands of hold buffers on them. They are
-# left to sign-off, which reports them.
-set repair_held_clocks {ck_wr0 ck_wr1 ck_wr2 ck_wr3}
+# The top has no register on a host clock: those stand in the partitions,
+# behind each ck_wr pin. The repairs time the host and host-clock scan
+# ports from the partition registers' mean arrival (retarget_block_ports
+# in common.tcl), with the budgets of the top's constraints:
+# {clock, reference pin, the partition's clock, {direction ports least most}}.
+set block_clock_report $::env(BUILD_DIR)/../wds_pc/reports/12_finish.clocks.rpt
+set block_port_budgets {}
+foreach pc {0 1 2 3} {
+  set first [expr {5 * $pc}]
+  set second [expr {5 * $pc + 1}]
+  lappend block_port_budgets ck_wr$pc u_pc$pc/ck_wr ck_wr [list \
+    in  "hw${pc}_vld hw${pc}_sid* hw${pc}_data* hw${pc}_par*" 0 355 \
+    out "hw${pc}_rdy" 0 355 \
+    in  "scan_in\\\[$first\\\] scan_in\\\[$second\\\]" 0 490 \
+    out "scan_out\\\[$first\\\] scan_out\\\[$second\\\]" 0 490]
+}
+set repair_held_clocks {}
 
 set input_buffer   BUFx4_ASAP7_75t_R
 set output_buffer  BUFx4_ASAP7_75t_R
