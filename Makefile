@@ -205,6 +205,43 @@ finish-top: $(TOP_DIR)/final.gds
 layout: finish-pc views finish-top
 
 # --------------------------------------------------------------------------
+# Sign-off of both levels
+# --------------------------------------------------------------------------
+# From a clean checkout: both levels to GDS with the partition's views, the
+# sign-off command on each level whole (the partition first, since the
+# top's check of levels reads the partition's run), then the project's own
+# checks on the same databases: flat timing, the skew schedule, the layout
+# budgets, scan shift and the four-state check after reset. Each step runs
+# whatever an earlier one gave; the verdicts stand in
+# build/signoff/summary.txt, and the target fails if any step did.
+SIGNOFF_CMD     ?= signoff
+SIGNOFF_CORES   ?= $(THREADS)
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@echo "[sign-off] $(1)"
+	@status=0; $(2) > $(BUILD)/signoff/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict="FAIL (exit $$status)"; fi; \
+	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+.PHONY: signoff
+signoff: layout
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY)
+	$(call signoff_step,$(PC),$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(PC).toml)
+	$(call signoff_step,$(TOP),$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(TOP).toml)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j4 flat-timing)
+	$(call signoff_step,skew-schedule,$(MAKE) --no-print-directory -j2 skew-schedule)
+	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets)
+	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift)
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	@if grep -q FAIL $(SIGNOFF_SUMMARY); then \
+	  echo "sign-off: not passed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
+	@echo "sign-off: every step passed"
+
+# --------------------------------------------------------------------------
 # GDS of a finished level
 # --------------------------------------------------------------------------
 # The kit's cells, and at the top the partition, replace their abstracts.
