@@ -34,7 +34,7 @@ CORNERS_12_finish := SS FF
 
 include tools/tools.mk
 
-.PHONY: all synth-pc place-pc route-pc finish-pc views views-pc equiv-pc \
+.PHONY: all synth-pc place-pc route-pc finish-pc views views-pc views-top equiv-pc \
         synth-top place-top route-top finish-top layout ci-flow images layout-images clean-pc \
         clean-top FORCE
 
@@ -202,7 +202,29 @@ place-top:  $(TOP_DIR)/9_detail_place.odb
 route-top:  $(TOP_DIR)/11_route.odb
 finish-top: $(TOP_DIR)/final.gds
 
-layout: finish-pc views finish-top
+# hand-off views of the finished top, as for the partition
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/$(TOP).views.sdc: $(TOP_DIR)/sums/sdc.sum
+	@mkdir -p $(@D)
+	awk '/^[ \t]*set_driving_cell/ { skip = 1 } \
+	     skip { if ($$0 !~ /\\$$/) skip = 0; next } { print }' $(TOP_SDC) > $@
+
+$(TOP_DIR)/sums/views.script.sum: FORCE
+	$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(TOP)/settings.tcl flow/views.tcl)
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_DIR)/12_finish.odb.sum $(TOP_DIR)/sums/views.script.sum \
+                        $(TOP_VIEWS)/$(TOP).views.sdc
+	$(call run_pnr,$(TOP),$(TOP_DIR),views_lef,$(TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views)
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/12_finish.odb.sum $(TOP_DIR)/sums/views.script.sum \
+                          $(TOP_VIEWS)/$(TOP).views.sdc
+	$(call run_pnr,$(TOP),$(TOP_DIR),views_$*,$(TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views,$(shell echo $* | tr a-z A-Z))
+
+views-top: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib \
+           $(TOP_VIEWS)/$(TOP)_ff.lib
+
+layout: finish-pc views finish-top views-top
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels
