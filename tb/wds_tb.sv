@@ -1880,15 +1880,16 @@ module wds_tb;
     for (int p = 0; p < PCS; p++)
       check_par_err(p, parity_errors(p));
 
-    // back on, with mixed traffic, and PC3 past saturation
+    // back on, every PC past saturation, then mixed traffic
     cfg.poison_en = 1'b1;
     apply_config(cfg);
     cycles(20);
-    for (int i = 0; i < 260; i++)
-      send(3, i % 4, 1 + (i % 4));
+    for (int p = 0; p < PCS; p++)
+      for (int i = 0; i < 260; i++)
+        send(p, i % 4, 1 + (i % 4));
     for (int p = 0; p < 3; p++)
       source(p, SRC_ALT, 0, 60, 20);
-    cycles(300);
+    cycles(360);
     for (int p = 0; p < PCS; p++) begin
       bit [7:0] value;
       ring_read(p + 1, 8'h08, value);
@@ -1903,6 +1904,55 @@ module wds_tb;
   // --------------------------------------------------------------------------
   // hold: holds and releases at their lead, and around a core reset
   // --------------------------------------------------------------------------
+  // Every SID held with empty buffers, then 64 bursts to each SID, the
+  // SIDs taking turns, and more to SID 3. Each buffer takes 64 and the
+  // FIFO its depth, and no more is accepted, so a buffer that reads full
+  // early shows in the count.
+  task automatic fill_held_buffers();
+    int at_start [PCS];
+    int accepted [PCS];
+    int quiet;
+    all_sources(SRC_OFF, 0, 0);
+    wait_idle();
+    for (int p = 0; p < PCS; p++)
+      for (int s = 0; s < SIDS; s++)
+        hold_cmd(p, s);
+    cycles(20);
+    for (int p = 0; p < PCS; p++) begin
+      at_start[p] = host_accepts[p];
+      accepted[p] = host_accepts[p];
+      for (int i = 0; i < SIDS * BUF_DEPTH; i++)
+        send(p, i % SIDS, 0);
+      for (int i = 0; i < FIFO_DEPTH + 4; i++)
+        send(p, 3, 0);
+    end
+
+    quiet = 0;
+    for (int waited = 0; waited < 1000 && quiet < 40; waited += 4) begin
+      bit moved;
+      cycles(4);
+      moved = 1'b0;
+      for (int p = 0; p < PCS; p++)
+        if (host_accepts[p] != accepted[p]) begin
+          moved = 1'b1;
+          accepted[p] = host_accepts[p];
+        end
+      quiet = moved ? 0 : quiet + 4;
+    end
+    for (int p = 0; p < PCS; p++) begin
+      $display("NOTE PC%0d accepted %0d bursts with every SID held", p, accepted[p] - at_start[p]);
+      if (accepted[p] - at_start[p] != SIDS * BUF_DEPTH + FIFO_DEPTH)
+        fail($sformatf("PC%0d", p), $sformatf("%0d bursts accepted with every SID held, %0d buffers of %0d and a FIFO of %0d hold %0d",
+                                              accepted[p] - at_start[p], SIDS, BUF_DEPTH, FIFO_DEPTH,
+                                              SIDS * BUF_DEPTH + FIFO_DEPTH));
+    end
+
+    for (int p = 0; p < PCS; p++)
+      for (int s = 0; s < SIDS; s++)
+        release_cmd(p, s);
+    wait_idle();
+  endtask
+
   task automatic test_hold();
     bit held [PCS][SIDS];
     for (int p = 0; p < PCS; p++)
@@ -1930,6 +1980,8 @@ module wds_tb;
         if (held[p][s])
           release_cmd(p, s);
     cycles(200);
+    fill_held_buffers();
+    all_sources(SRC_ANY, 80, 0);
 
     // a core reset releases every SID; commands while cmd_rdy is 0 are
     // ignored, and a hold in the first cycle of cmd_rdy is obeyed
@@ -2276,6 +2328,21 @@ module wds_tb;
     pairs[15] = '{138, 139};
     all_sources(SRC_ALT, 70, 0);
     cycles(100);
+
+    // Both failures low in every group, in either order, so that almost
+    // every TSV lies above the pair. The upper one is not next to the
+    // lower, so the TSV just below it carries a lane, which would show on
+    // the failed TSV if that were driven.
+    cfg = default_config();
+    for (int p = 0; p < PCS; p++) begin
+      cfg.repair[p][0] = 12;
+      cfg.repair[p][1] = 2 * p;
+      cfg.repair[p][2] = 2 * p + 1;
+      cfg.repair[p][3] = 12;
+    end
+    apply_config(cfg);
+    cycles(120);
+
     for (int round = 0; round < 6; round++) begin
       cfg = default_config();
       for (int p = 0; p < PCS; p++)
@@ -2596,6 +2663,26 @@ module wds_tb;
     read_status(status);
     if (status[0])
       fail("ring", "STATUS.STALE is 1 after the image was taken");
+
+    // STALE stays 0 through writes that change no configuration register
+    txn = ring_send(1'b1, 0, 8'h02, 8'h01);
+    txn = ring_send(1'b0, 0, 8'h03, 8'h00);
+    ring_wait(txn);
+    if (txn.got[2][0])
+      fail("ring", "STATUS.STALE is 1 after a COMMIT with no configuration write");
+    wait_image_taken();
+    txn = ring_send(1'b1, 0, 8'h03, 8'hFF);
+    txn = ring_send(1'b1, 0, 8'h05, 8'h77);
+    txn = ring_send(1'b1, 0, 8'h0F, 8'h3C);
+    txn = ring_send(1'b1, 0, 8'h20, 8'h01);
+    for (int p = 0; p < PCS; p++) begin
+      txn = ring_send(1'b1, p + 1, 8'h04, 8'h12);
+      txn = ring_send(1'b1, p + 1, 8'h08, 8'hAA);
+    end
+    read_status(status);
+    if (status[0])
+      fail("ring", "STATUS.STALE is 1 after writes to read-only and absent addresses");
+
     cycles(48);
     all_sources(SRC_ALT, 80, 5);
     cycles(400);
