@@ -16,7 +16,7 @@ description, and its structure in the Lazulite-WDS specification.
 1. Hand-off views
 =================
 
-The views are built by ``make views`` into ``build/wds_top/views/`` for the
+The views are built by ``make layout`` into ``build/wds_top/views/`` for the
 top and ``build/wds_pc/views/`` for the partition. The chip needs the top's
 views. The partition's views are those from which the top is built, and are
 handed over for flat timing across the hierarchy. Each file is named after
@@ -101,6 +101,12 @@ depend on ``hw{p}_vld``. It is valid 355 ps before the next edge, which is
 the time left for the chip's wire and the host's setup. The host may hold
 ``hw{p}_vld`` with changing data while ``hw{p}_rdy`` is 0.
 
+Both budgets count from the mean arrival of ``ck_wr{p}`` at the FIFO
+registers inside the partition, which is about 208 ps after the block's pin
+at SS and 122 ps at FF (flat measurement of the skew schedule). The chip
+must launch the host bus and capture ``hw{p}_rdy`` against that arrival, as
+the top's Liberty view gives it in its arcs.
+
 Full rate (one burst a cycle a PC) is reached only when writes alternate
 between the SID halves (SIDs 0 and 1, SIDs 2 and 3). Writes to one half get half the rate.
 Each 32-bit word with its parity bit must have even weight, and a burst
@@ -138,12 +144,14 @@ are in the Lazulite-WDS interface description, section 8.
 8. Power
 ========
 
-The block takes VDD and VSS from microbumps at 28 sites on a 50 µm pitch,
-at x = 40 + 50 *i* (*i* = 0 to 6) and y = 15 + 50 *j* (*j* = 0 to 3) from its
-lower left corner. A site carries VDD where *i* + *j* is even and VSS
-elsewhere, so the nets alternate in both directions. The chip places the
-block so that these sites fall on its microbump grid. The block's power pins
-are its M9 straps, which lie under the sites.
+The block takes VDD and VSS from 60 microbumps, each at a crossing of an M9
+and an M8 strap of its own net. M9 carries a strap of each net every 50 µm,
+VSS at x = 13.58 + 50 *i* µm and VDD 25 µm further east. M8 carries one
+every 25 µm, VSS at y = 13.58 + 25 *j* µm and VDD 12.5 µm further north.
+The 28 VDD bumps stand at x = 38.58 + 50 *i* and y = 26.08 + 50 *j*, and the
+32 VSS bumps at x = 13.58 + 50 *i* and y = 13.58 + 50 *j*, all from the
+block's lower left corner. The chip places the block so that these sites
+fall on its microbump grid.
 
 The block's static IR budget of 3% runs from the bumps to its cells, 2.25%
 at the top and 0.75% inside each partition. The drop up to the bumps

@@ -105,18 +105,28 @@ reason = "the layout flow swaps in scan flops and stitches the chains after the 
 [power]
 workload = "test=workload"
 
-# Microbump sites on a 50 um pitch, VDD and VSS alternating, over a die of
-# about 380 x 180 um. First estimate: each point must lie on an M9 strap
-# of its net, and moves with the floorplan and grid of the top.
+# Microbump sites over the die (380.16 x 180.36 um), one point a bump at a
+# crossing of an M9 and an M8 strap of its net, since M9 is thin: a bump
+# placed between M8 straps lost 12% of VDD along it. Each net has an M9
+# strap every 50 um (VSS from x = 13.58, VDD 25 um east) and an M8 strap
+# every 25 um (VSS from y = 13.58, VDD 12.5 um north), so each net's bumps
+# stand on a 50 um grid, the VDD grid 25 um east and 12.5 um north of VSS.
 sources.VDD = [
-  ["M9",  40.0,  15.0], ["M9", 140.0,  15.0], ["M9", 240.0,  15.0], ["M9", 340.0,  15.0],
-  ["M9",  90.0,  65.0], ["M9", 190.0,  65.0], ["M9", 290.0,  65.0],
-  ["M9",  40.0, 115.0], ["M9", 140.0, 115.0], ["M9", 240.0, 115.0], ["M9", 340.0, 115.0],
-  ["M9",  90.0, 165.0], ["M9", 190.0, 165.0], ["M9", 290.0, 165.0],
+  ["M9",  38.58,  26.08], ["M9",  88.58,  26.08], ["M9", 138.58,  26.08], ["M9", 188.58,  26.08],
+  ["M9", 238.58,  26.08], ["M9", 288.58,  26.08], ["M9", 338.58,  26.08], ["M9",  38.58,  76.08],
+  ["M9",  88.58,  76.08], ["M9", 138.58,  76.08], ["M9", 188.58,  76.08], ["M9", 238.58,  76.08],
+  ["M9", 288.58,  76.08], ["M9", 338.58,  76.08], ["M9",  38.58, 126.08], ["M9",  88.58, 126.08],
+  ["M9", 138.58, 126.08], ["M9", 188.58, 126.08], ["M9", 238.58, 126.08], ["M9", 288.58, 126.08],
+  ["M9", 338.58, 126.08], ["M9",  38.58, 176.08], ["M9",  88.58, 176.08], ["M9", 138.58, 176.08],
+  ["M9", 188.58, 176.08], ["M9", 238.58, 176.08], ["M9", 288.58, 176.08], ["M9", 338.58, 176.08],
 ]
 sources.VSS = [
-  ["M9",  90.0,  15.0], ["M9", 190.0,  15.0], ["M9", 290.0,  15.0],
-  ["M9",  40.0,  65.0], ["M9", 140.0,  65.0], ["M9", 240.0,  65.0], ["M9", 340.0,  65.0],
-  ["M9",  90.0, 115.0], ["M9", 190.0, 115.0], ["M9", 290.0, 115.0],
-  ["M9",  40.0, 165.0], ["M9", 140.0, 165.0], ["M9", 240.0, 165.0], ["M9", 340.0, 165.0],
+  ["M9",  13.58,  13.58], ["M9",  63.58,  13.58], ["M9", 113.58,  13.58], ["M9", 163.58,  13.58],
+  ["M9", 213.58,  13.58], ["M9", 263.58,  13.58], ["M9", 313.58,  13.58], ["M9", 363.58,  13.58],
+  ["M9",  13.58,  63.58], ["M9",  63.58,  63.58], ["M9", 113.58,  63.58], ["M9", 163.58,  63.58],
+  ["M9", 213.58,  63.58], ["M9", 263.58,  63.58], ["M9", 313.58,  63.58], ["M9", 363.58,  63.58],
+  ["M9",  13.58, 113.58], ["M9",  63.58, 113.58], ["M9", 113.58, 113.58], ["M9", 163.58, 113.58],
+  ["M9", 213.58, 113.58], ["M9", 263.58, 113.58], ["M9", 313.58, 113.58], ["M9", 363.58, 113.58],
+  ["M9",  13.58, 163.58], ["M9",  63.58, 163.58], ["M9", 113.58, 163.58], ["M9", 163.58, 163.58],
+  ["M9", 213.58, 163.58], ["M9", 263.58, 163.58], ["M9", 313.58, 163.58], ["M9", 363.58, 163.58],
 ]

@@ -11,15 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Core grid
 # --------------------------------------------------------------------------
-# M8 and M9 straps pair up under the microbumps, which stand 50 um apart
-# and alternate VDD and VSS, so each net has a strap every 50 um.
+# Each net has an M9 strap every 50 um, under its microbumps, and an M8
+# strap every 25 um, so that no M7 strap runs more than 12.5 um to the
+# next M8 of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 8.64  -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 25.0 -offset 12.5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 50.0 -offset 12.5
 
 # Vias above M6 need their cuts spread, or the deck's cut spacing fails.
@@ -33,8 +34,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------------------
 # SRAMs: M5 straps across their M4 rails
 # --------------------------------------------------------------------------
+# No halo above and below an SRAM: the core's M5 straps then reach the
+# last row beside it, whose rail had no M5 across the SRAM's width.
 define_pdn_grid -name sram -macro -cells $sram_cell -voltage_domains CORE \
-  -halo $block_halo
+  -halo [list [lindex $block_halo 0] 0.0]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
