@@ -238,13 +238,19 @@ layout: finish-pc views finish-top views-top
 # build/signoff/summary.txt, and the target fails if any step did.
 SIGNOFF_CMD     ?= signoff
 SIGNOFF_CORES   ?= $(THREADS)
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
-# $(call signoff_step,NAME,COMMAND)
+# $(call signoff_step,NAME,COMMAND): the sign-off command's own verdict where
+# it gives one, since an open item exits 0, else the exit status
 define signoff_step
 	@echo "[sign-off] $(1)"
 	@status=0; $(2) > $(BUILD)/signoff/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then verdict=PASS; else verdict="FAIL (exit $$status)"; fi; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff/$(1).log | tail -n 1 | cut -c1-160); \
+	if [ -z "$$verdict" ]; then \
+	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict="FAIL (exit $$status)"; fi; \
+	fi; \
 	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
@@ -252,14 +258,14 @@ endef
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,$(PC),$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(PC).toml)
-	$(call signoff_step,$(TOP),$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(TOP).toml)
+	$(call signoff_step,$(PC),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(PC).toml)
+	$(call signoff_step,$(TOP),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(TOP).toml)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j4 flat-timing)
 	$(call signoff_step,skew-schedule,$(MAKE) --no-print-directory -j2 skew-schedule)
 	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets)
 	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift)
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
-	@if grep -q FAIL $(SIGNOFF_SUMMARY); then \
+	@if grep -v -E '^\S+ +(SIGNOFF )?PASS' $(SIGNOFF_SUMMARY) | grep -q .; then \
 	  echo "sign-off: not passed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
 	@echo "sign-off: every step passed"
 
