@@ -54,7 +54,7 @@ report_clock_arrivals 10_cts_tree
 
 # repair at both corners
 hold_back_clocks $repair_held_clocks
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 
 # Hold on inputs with many register loads is mended once behind the port

@@ -16,7 +16,7 @@ global_route -congestion_report_file $build_dir/reports/11_route.congestion.rpt 
 estimate_parasitics -global_routing
 report_corner_slack 11_route_global
 hold_back_clocks $repair_held_clocks
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 restore_clocks $repair_held_clocks

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # Reset gates are kept as synthesis built them. Rebuilt, they left the
 # equivalence check of the placed netlist without a proof.
 set_opt_config -keep_reset_gates 1
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -skip_cell_moves
 
 # legal placement

@@ -146,6 +146,20 @@ proc retarget_block_ports {} {
 
 retarget_block_ports
 
+# The functional constraints hold scan_en at 0, which leaves its own
+# buffer tree without slews, so repair_design works on it with the case
+# analysis lifted; sign-off checks those slews in every mode.
+proc repair_design_with_scan_enable {} {
+  set enables [get_ports -quiet scan_en]
+  foreach port $enables {
+    unset_case_analysis $port
+  }
+  repair_design
+  foreach port $enables {
+    set_case_analysis 0 $port
+  }
+}
+
 # Every endpoint must be timed, and every clock pin clocked. An endpoint
 # that only a set_max_delay from an unclocked port bounds, such as a reset
 # pin of a block's timing view, is listed by check_setup too; one with a
