@@ -247,7 +247,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 define signoff_step
 	@echo "[sign-off] $(1)"
 	@status=0; $(2) > $(BUILD)/signoff/$(1).log 2>&1 || status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff/$(1).log | tail -n 1 | cut -c1-160); \
+	verdict=$$( { grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff/$(1).log || true; } | tail -n 1 | cut -c1-160); \
 	if [ -z "$$verdict" ]; then \
 	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict="FAIL (exit $$status)"; fi; \
 	fi; \
