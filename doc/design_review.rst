@@ -13,8 +13,7 @@ changed it in places and was reviewed in the same way. Rows R1 to R14 come
 from the first review and S1 to S5 from the second. Row H1 covers the change
 that removes the core reset from the host FIFO. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
-and the bench run, model or check that covers it. A check marked *open* does
-not exist yet.
+and the bench run, model or check that covers it.
 
 The findings are listed in the table below.
 
@@ -55,7 +54,9 @@ The findings are listed in the table below.
      - The rule covers the north, east and west edges. The host ports get
        partition budgets of the top's port budget plus its port buffer and
        wire.
-     - open (partition and flat timing of the host paths at SS and FF)
+     - partition sign-off timing of the host ports and flat timing
+       (``make flat-timing``) at SS and FF; the top's own sign-off times
+       these ports from the ideal clock edge and stays open (README)
    * - R4
      - A hold presented at edge *c* still let beats of its SID out at
        *c* + 6 and *c* + 7 with a latency of 4, and at *c* + 9 and *c* + 10
@@ -106,8 +107,8 @@ The findings are listed in the table below.
      - serious
      - One scan clock on each clock port, all with one waveform and
        asynchronous to each other.
-     - open (shift-mode sign-off timing, hold-buffer area on the final
-       database)
+     - sign-off timing in shift mode at both levels, flat timing in shift
+       mode, hold-buffer area on the final databases (``make budgets``)
    * - R9
      - Reads that reserve beats (*c*, *c* + 1), (*c* + 3, *c* + 4) and so on
        leave a third of group 0's beats free but never two adjacent ones, so
@@ -128,8 +129,8 @@ The findings are listed in the table below.
      - The intent is stated per corner (80 ps at SS, about 40 ps at FF),
        each within 15 ps, and the tap delay is built from the same clock
        cells as the partition tree.
-     - open (skew schedule at SS and FF after clock tree synthesis and on
-       the final database, SRAM input hold at FF)
+     - skew schedule at SS and FF on the final databases (``make
+       skew-schedule``), SRAM input hold at FF in flat timing
    * - R11
      - The port budgets left out uncertainty, OCV and skew. The TSV output
        budget of 489 ps falls to about 387 ps and the host input to about
@@ -137,7 +138,9 @@ The findings are listed in the table below.
      - minor
      - The budgets are restated with those terms, and the command registers
        sit at the west edge.
-     - open (sign-off timing by port group at SS and FF)
+     - sign-off timing of the partition at SS, TT and FF; flat timing of
+       the top's ports, whose host ports the top's own sign-off leaves open
+       (README)
    * - R12
      - 3,800 flops a partition less 1,620 on ``ck_wr`` leave about 1,090 in
        each of two ``ck_core`` chains, above the 1,000 first set.
@@ -145,8 +148,8 @@ The findings are listed in the table below.
      - Five chains a partition (two on ``ck_wr``, three on ``ck_core``) and
        three at the top, each of at most 1,100 flops, on ``scan_in[22:0]``.
      - floorplan check of chains and lengths (``make check-floorplan-pc``,
-       ``check-floorplan-top``), open (scan shift simulation through every
-       chain)
+       ``check-floorplan-top``), scan shift simulation through every chain
+       (``make scanshift``)
    * - R13
      - Depth 6 is the exact minimum for full rate, since an entry is written
        again six cycles after it was written. Depth 8 adds 532 scan flops
@@ -163,7 +166,8 @@ The findings are listed in the table below.
        macros draw 3 mW (48 mW), not only the 8 accessed in a cycle.
      - minor
      - All 16 SRAMs count 3 mW, and the power report is checked for it.
-     - open (sign-off power and IR at the top)
+     - sign-off power and IR at the top, with 16 SRAMs in the power
+       report
    * - S1
      - The slot phase was taken from the slot counter, which wraps at the
        schedule length. With an odd length the phase repeats at the wrap, so
@@ -202,7 +206,8 @@ The findings are listed in the table below.
      - serious
      - Each head SID bit is gated by the synchronized non-empty flag in a
        kept AND cell.
-     - open (clock-domain crossing check of the partition)
+     - clock-domain crossing check of the partition's sign-off, FIFO unit
+       bench
    * - S5
      - A hold presented in the first cycles after a core reset, while the
        partitions' command paths are still in reset, is lost. The SID goes
