@@ -21,10 +21,14 @@ r02  0c93925     wds_pc       detailed placement   +40.8    0       n/a     n/a 
 r03  0c93925     wds_top      detailed placement   +29.2    0       n/a     n/a       n/a    898
 r04  217e3ab     wds_pc       GDS, whole sign-off  +24.0    0       +4.4    0         0      2157
 r05  217e3ab     wds_top      GDS, whole sign-off  -525     -2539   -135    0         0      2068
+r06  3218344     wds_top      GDS, partial runs    -185     n/a     -126    0         0      2151
+r07  a3ac23b     both         make signoff         -183     -1647   -126    0         0      2151
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
-Hold is the worst over SS, TT and FF. DRC counts judged markers only.
+Hold is the worst over SS, TT and FF. DRC counts judged markers only. From
+r06 on, the top's WNS, TNS and hold are those of its own sign-off on the
+host-clock ports (section 2.5); flat timing meets on every path.
 
 2. Records
 ==========
@@ -81,3 +85,56 @@ two-driver nets and stopped the power simulation. The finish stage now
 restores their names, and no whole run has checked that yet. The top's
 mutant score was 24 of 30 (bar 26) before the bench gained the tests of
 commit e07a26f, and has not been rerun since.
+
+2.5 r06, the top's host-clock ports and power grid
+-------------------------------------------------
+
+The top has no register on ``ck_wr0`` to ``ck_wr3``. The sign-off command
+counts port budgets from the mean arrival at the level's own registers, so
+it times the host and host-clock scan ports from the ideal edge, while the
+partition's view adds its own insertion (194 ps at SS). The layout flow had
+held these clocks out of repair, which left chains of small inverters from
+the partitions' host-clock scan outputs to the west edge. Flat timing,
+which sees the partitions' registers, then missed by 296 ps::
+
+   FAIL func SS: setup -296.2 ps at 7 endpoints
+
+The layout sessions now time those ports from the partition pin's clock
+plus the partition's mean register arrival, and repair them. The top's
+flow slack at SS went from -522.9 to +7.7 ps, and flat timing passes in
+both modes at SS and FF. The command's own view of these ports cannot
+change, since its port check holds every ``-min`` at 0 ns, and stays open
+as a fault of the command (``signoff/pending``).
+
+The first IR run found every microbump site off the M9 straps. On the
+straps, between M8 straps, VDD dropped 12.65%, because M9 is thin. With
+the bumps at crossings of their net's M8 and M9 straps it dropped 2.87%,
+at the last row under each SRAM, whose rail had no M5 across the SRAM,
+and at the partitions. M8 at twice the density and the SRAM grid without a
+halo above and below brought the drop to 2.18%::
+
+   fail drop/VDD: 12.648 % (at most 2.25), 88.5 mV at rebuffer1000 (327.699, 109.35)
+   fail drop/VDD: 2.8711 % (at most 2.25), 20.1 mV at clkbuf_leaf_20_ck_core_regs0_clk4305 (85.536, 78.03)
+   PASS  ir           2 of 2 items passed
+
+2.6 r07, the first make signoff
+-------------------------------
+
+``make signoff`` ran on a clean checkout of a3ac23b. The partition gave
+SIGNOFF PASS. The top passed 27 checks, its mutants at 29 of 30 after the
+bench gained checks on every PC copy (one survivor, listed in the README),
+and failed on slew::
+
+   SIGNOFF PASS wds_pc: 26 passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 10 pins over; worst rebuffer1945/A 0.3332 ns (at most 0.32)
+   SIGNOFF FAIL wds_top (not signed off): 27 passed; failed: electrical, record; open: slack
+
+The nets over the limit belong to the ``scan_en`` tree. The functional
+constraints hold ``scan_en`` at 0, so the layout's repairs saw no slew on
+it, while sign-off checks slew in every mode. The repairs now lift that
+case analysis while they run. The run also wrote the top's first row in
+``runs/signoff.csv``, so its pending row went. The summary step of
+``make signoff`` stopped after the first own check on a search that found
+no verdict line, and now reads on.
+
