@@ -23,6 +23,7 @@ r04  217e3ab     wds_pc       GDS, whole sign-off  +24.0    0       +4.4    0   
 r05  217e3ab     wds_top      GDS, whole sign-off  -525     -2539   -135    0         0      2068
 r06  3218344     wds_top      GDS, partial runs    -185     n/a     -126    0         0      2151
 r07  a3ac23b     both         make signoff         -183     -1647   -126    0         0      2151
+r08  f290710     both         make signoff         -183     -1643   -126    0         0      2151
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -137,4 +138,37 @@ case analysis while they run. The run also wrote the top's first row in
 ``runs/signoff.csv``, so its pending row went. The summary step of
 ``make signoff`` stopped after the first own check on a search that found
 no verdict line, and now reads on.
+
+2.7 r08, make signoff on the frozen RTL
+---------------------------------------
+
+``make signoff`` ran on a clean checkout of f290710 with ``--record``. The
+partition passed, and the top's only open check is the slack of its
+host-clock ports, as in r06. Every own check passed. The summary and the
+top's open lines read::
+
+   wds_pc           SIGNOFF PASS wds_pc: 26 passed
+   wds_top          SIGNOFF OPEN wds_top (not signed off): 28 passed; open: slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   fail output_setup/func/SS: -0.18309 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.12553 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+
+Flat timing of the same layouts, with the partitions' registers in view::
+
+   mode   corner   WNS    hold
+   func   SS       8.4    21.9
+   func   FF       192.1  6.0
+   shift  SS       419.0  21.9
+   shift  FF       649.2  6.1
+
+The top's IR drop was 2.18% (15.3 mV) against 2.25%, its power 97.8 mW,
+its mutant score 29 of 30 and its coverage 100% of lines and 99.5% of
+branches. The budgets gave hold buffers at 4.63% of the block's cell area
+and SLVT at 1.00% of its cells. The figures of both levels are in
+``runs/signoff.csv``.
 
