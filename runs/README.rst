@@ -172,3 +172,9 @@ branches. The budgets gave hold buffers at 4.63% of the block's cell area
 and SLVT at 1.00% of its cells. The figures of both levels are in
 ``runs/signoff.csv``.
 
+A whole run of the top without ``--record`` on commit 0c88b9a, on the same
+layout, then compared its figures with the recorded row and passed that
+check too::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN wds_top (not signed off): 29 passed; open: slack
