@@ -86,7 +86,10 @@ proc owners {pins} {
 if {[catch {exec git rev-parse --short HEAD} commit]} {
   set commit unknown
 } elseif {![catch {exec git status --porcelain --untracked-files=no} changes] && $changes ne ""} {
-  append commit " with local changes"
+  # name the changed files, so that a record written by the same run
+  # (runs/signoff.csv) is told apart from a change to the design
+  set changed [lmap line [split [string trimright $changes] \n] {string range $line 3 end}]
+  append commit " with local changes to [join $changed {, }]"
 }
 # The table is renamed into place once complete, so that a session that
 # stops halfway leaves none.
@@ -153,7 +156,8 @@ foreach name $sram_names {
 set sram_clock_pins [lmap name $sram_names {get_pins $name/clk}]
 puts $channel [join {kind clock sinks srams least mean most skew insertion} \t]
 foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
-  if {![string match ck_core $clock] && ![string match ck_wr* $clock]} {
+  if {![string match ck_core $clock] && ![string match ck_wr* $clock]
+      && ![string match ck_ring $clock]} {
     continue
   }
   set times [lmap pin [register_clock_pins $clock] {arrival $pin $clock}]

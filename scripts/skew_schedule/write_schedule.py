@@ -133,6 +133,8 @@ def judge(targets, tables):
         for clock, row in tables[corner][1].items():
             limits = next((tree for tree in targets["tree"] if fnmatch.fnmatch(clock, tree["clock"])), None)
             if limits is None:
+                # measured and listed, with no target to judge it by
+                tree_verdicts[(clock, corner)] = (None, [])
                 continue
             faults = []
             if float(row["insertion"]) > float(limits["insertion_ps"]):
@@ -143,7 +145,8 @@ def judge(targets, tables):
             tree_verdicts[(clock, corner)] = (limits, faults)
             misses.extend(f"``{clock}``: {fault}" for fault in faults)
     for tree in targets["tree"]:
-        if not any(fnmatch.fnmatch(clock, tree["clock"]) for clock, _ in tree_verdicts):
+        if not any(fnmatch.fnmatch(clock, tree["clock"]) for (clock, _), (limits, _) in tree_verdicts.items()
+                   if limits is not None):
             misses.append(f"no clock matches ``{tree['clock']}``")
     return misses, sram_verdicts, tree_verdicts
 
@@ -246,15 +249,21 @@ def document(targets, tables, misses, sram_verdicts, tree_verdicts):
     out.append(paragraph(
         "Insertion delay is the latest clock arrival at a register or SRAM. Skew is the spread of the "
         "registers' arrivals, partition registers included and SRAMs left out, since their offsets are "
-        "scheduled. Each clock is listed in the table below with its limits."))
+        "scheduled. Each clock is listed in the table below with its limits; the specification sets none "
+        "for ``ck_ring``, which is listed as measured."))
     out.append("")
     rows = []
     for (clock, corner), (limits, faults) in sorted(tree_verdicts.items(),
                                                     key=lambda item: (item[0][0], CORNERS.index(item[0][1]))):
         row = tables[corner][1][clock]
+        if limits is None:
+            insertion_limit, skew_limit, verdict = "none", "none", "no target"
+        else:
+            insertion_limit = f"{float(limits['insertion_ps']):.0f}"
+            skew_limit = f"{float(limits['skew_ps']):.0f}"
+            verdict = "missed" if faults else "met"
         rows.append([f"``{clock}``", corner, row["sinks"], ps(float(row["least"])), ps(float(row["insertion"])),
-                     f"{float(limits['insertion_ps']):.0f}", ps(float(row["skew"])),
-                     f"{float(limits['skew_ps']):.0f}", "missed" if faults else "met"])
+                     insertion_limit, ps(float(row["skew"])), skew_limit, verdict])
     out.append(table(["Clock", "Corner", "Registers", "Earliest", "Insertion", "Limit", "Skew", "Limit",
                       "Verdict"], rows))
     out.append("")
