@@ -24,6 +24,7 @@ r05  217e3ab     wds_top      GDS, whole sign-off  -525     -2539   -135    0   
 r06  3218344     wds_top      GDS, partial runs    -185     n/a     -126    0         0      2151
 r07  a3ac23b     both         make signoff         -183     -1647   -126    0         0      2151
 r08  f290710     both         make signoff         -183     -1643   -126    0         0      2151
+r09  98a5799     wds_top      slack check alone    -183     -1643   -126    n/a       n/a    n/a
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -178,3 +179,30 @@ check too::
 
    PASS  record       17 of 17 items passed
    SIGNOFF OPEN wds_top (not signed off): 29 passed; open: slack
+
+2.8 r09, the top's slack check again, and the skew schedule with ck_ring
+------------------------------------------------------------------------
+
+The top's slack check ran again alone (``signoff run --only slack``,
+version 1.6d) on the r08 layout, checked out at commit 98a5799. Its
+netlists, parasitics and DEF are byte for byte those of r08. The figures
+did not move: setup -183.1 ps and hold -125.5 ps at SS, on the same
+ports. The worst hold path shows the cause in the report's own terms::
+
+   clock ck_wr2 (rise edge)                      0.0000
+   clock network delay (propagated)              0.0000   (launch, ideal)
+   input external delay                          0.0000
+   u_pc2/hw_data[46] (wds_pc)                    0.0441   data arrival
+   u_pc2/ck_wr (wds_pc)                          0.0326   capture clock at the pin
+   library hold time                             0.1290   the view's arc, with the
+                                                          partition's own insertion
+   slack (VIOLATED)                             -0.1255
+
+The launch counts from the ideal edge, since ``ck_wr2`` reaches no register
+of the top, while the capture side carries the partition's insertion
+inside its hold arc. The row in ``signoff/pending`` stays.
+
+The skew schedule was measured again on commit 54eaada, on the same
+layouts, and now lists ``ck_ring``, for which the specification sets no
+target: insertion 229.4 ps and skew 14.0 ps at SS, 141.6 and 8.1 ps at FF,
+over 518 registers. Every other figure equals r08's.

@@ -10,7 +10,7 @@ The partition `wds_pc` is **signed off** (SIGNOFF PASS). The top `wds_top` is **
 
 The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by `make layout`, and the skew schedule stands in `doc/skew_schedule.rst`. CI (`.ci/run`) passed on a clean clone of commit 0c88b9a: 9 steps passed, 0 failed.
 
-Figures come from run r08, `make signoff` on a clean checkout of commit f290710 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`).
+Figures come from run r08, `make signoff` on a clean checkout of commit f290710 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`), except the `ck_ring` row, from run r09: the skew schedule measured again on commit 54eaada, on the same layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,6 +25,7 @@ Figures come from run r08, `make signoff` on a clean checkout of commit f290710 
 | Flat setup / hold, shift, SS | at least 0 | +419.0 / +21.9 ps | `make flat-timing` |
 | ck_core insertion / skew | 595 / 100 ps | 387.9 / 23.8 ps (SS), 234.8 / 12.5 ps (FF) | `make skew-schedule` |
 | ck_wr insertion / skew | 350 / 80 ps | 212.8 / 9.2 ps (SS), 126.9 / 9.4 ps (FF) | `make skew-schedule` |
+| ck_ring insertion / skew | none set | 229.4 / 14.0 ps (SS), 141.6 / 8.1 ps (FF) | `make skew-schedule` (run r09) |
 | SRAM clock offsets | 80 ps SS, about 40 ps FF, each within 15 ps | 78.9 to 80.9 ps SS, 47.8 to 49.0 ps FF (intent 41) | `make skew-schedule` |
 | Hold buffers | under 10% of cell area | 4.63% of the block (partition 4.94%, top 3.38%) | `make budgets` |
 | SLVT share | at most 28% | 1.00% of the block | `make budgets` |
@@ -39,13 +40,13 @@ Figures come from run r08, `make signoff` on a clean checkout of commit f290710 
 | Control outputs after reset | no unknown | none unknown | `make xcheck` |
 
 Open items (each stands in `signoff/pending`):
-- `wds_top:slack`, a fault of the sign-off command. It counts port budgets from the mean clock arrival at the level's own registers and leaves the registers of blocks out. The host clocks `ck_wr0` to `ck_wr3` reach registers only inside the partitions, so at the top the host ports and the host-clock scan ports are timed from the ideal clock edge, while each partition's timing view adds that partition's own insertion (194 ps at SS). The port check holds every `-min` at 0 ns, so the constraints cannot add that mean by number. The specification counts these budgets from the registers' mean arrival. Flat timing (`make flat-timing`) sees the partitions' registers, times these ports from their mean arrival, and stands in for this item; it passes in both modes at SS and FF. The layout flow times these ports the same way (see `flow/common.tcl`).
+- `wds_top:slack`, a fault of the sign-off command. It counts port budgets from the mean clock arrival at the level's own registers and leaves the registers of blocks out. The host clocks `ck_wr0` to `ck_wr3` reach registers only inside the partitions, so at the top the host ports and the host-clock scan ports are timed from the ideal clock edge, while each partition's timing view adds that partition's own insertion (194 ps at SS). The port check holds every `-min` at 0 ns, so the constraints cannot add that mean by number. The specification counts these budgets from the registers' mean arrival. A run of the check alone with the same version on the unchanged layout (r09) gave the same figures. Flat timing (`make flat-timing`) sees the partitions' registers, times these ports from their mean arrival, and stands in for this item; it passes in both modes at SS and FF. The layout flow times these ports the same way (see `flow/common.tcl`).
 
 Weaknesses found and not removed:
 - One top mutant survives: the host reset's gate on the FIFO's write enable. With it stuck, an entry under the write pointer is written during a host reset, but no pointer publishes that entry, and at the specified clock periods the clear's acknowledge falls before the reset can end, so no output differs. It would show only with a shorter reset or a much slower `ck_core`, both outside the specification.
 - The host FIFO's clear handshake closes the pointer race by fixed delays that hold for the specified clock periods; the protocol model's rule, which holds at any clock ratio, is not in the RTL.
 - The kit's SRAM has no layout, so the GDS holds it as an empty box, and its timing rests on a typical-only view taken with a 10% derate; every SRAM figure is an estimate.
-- The top's IR drop passes with 0.07 points to spare, on the bump sites that the block proposes (`doc/integration.rst`, section 8).
+- The top's IR drop passes with 0.07 points to spare, on the bump sites that the block proposes (Lazulite-WDS integration notes, section 8).
 - The partition is far under its planned 21,000 cells; nothing was added to reach it.
 
 ## Use
