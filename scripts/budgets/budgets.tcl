@@ -47,27 +47,8 @@ if {[catch {
 }
 
 set lefs [concat [list $kit_tech_lef] $kit_cell_lefs [list $sram_lef $pc_lef]]
-foreach lef $lefs {
-  if {![file readable $lef]} {
-    unreadable "no LEF $lef"
-  }
-}
-
-# Each layout goes into a database of its own.
-proc load_layout {def} {
-  set db [odb::dbDatabase_create]
-  foreach lef $::lefs {
-    odb::read_lef $db $lef
-  }
-  if {[catch {odb::read_def [$db getTech] $def} chip] || $chip eq "NULL"} {
-    unreadable "DEF $def: $chip"
-  }
-  set block [$chip getBlock]
-  if {[llength [$block getInsts]] == 0} {
-    unreadable "DEF $def holds no instance"
-  }
-  return $block
-}
+source [file join [file dirname [file normalize [info script]]] ../common/odb_layout.tcl]
+require_lefs $lefs
 
 proc um {block value} {
   expr {$value / double([$block getDbUnitsPerMicron])}
