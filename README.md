@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 The partition `wds_pc` is **signed off** (SIGNOFF PASS). The top `wds_top` is **not signed off**: every check of its whole run passes except slack, which stays open as a fault of the sign-off command (below). The RTL is frozen at commit 4679c9e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or a failing test.
 
-The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by `make layout`, and the skew schedule stands in `doc/skew_schedule.rst`. CI (`.ci/run`) passed on a clean clone of commit 0c88b9a: 9 steps passed, 0 failed.
+The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by `make layout`, and the skew schedule stands in `doc/skew_schedule.rst`. CI (`.ci/run`) passed on a clean clone of commit 236b749: 9 steps passed, 0 failed.
 
 Figures come from run r08, `make signoff` on a clean checkout of commit f290710 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`), except the `ck_ring` row, from run r09: the skew schedule measured again on commit 54eaada, on the same layouts.
 
