@@ -43,7 +43,7 @@ Open items (each stands in `signoff/pending`):
 - `wds_top:slack`, a fault of the sign-off command. It counts port budgets from the mean clock arrival at the level's own registers and leaves the registers of blocks out. The host clocks `ck_wr0` to `ck_wr3` reach registers only inside the partitions, so at the top the host ports and the host-clock scan ports are timed from the ideal clock edge, while each partition's timing view adds that partition's own insertion (194 ps at SS). The port check holds every `-min` at 0 ns, so the constraints cannot add that mean by number. The specification counts these budgets from the registers' mean arrival. A run of the check alone with the same version on the unchanged layout (r09) gave the same figures. Flat timing (`make flat-timing`) sees the partitions' registers, times these ports from their mean arrival, and stands in for this item; it passes in both modes at SS and FF. The layout flow times these ports the same way (see `flow/common.tcl`).
 
 Weaknesses found and not removed:
-- One top mutant survives: the host reset's gate on the FIFO's write enable. With it stuck, an entry under the write pointer is written during a host reset, but no pointer publishes that entry, and at the specified clock periods the clear's acknowledge falls before the reset can end, so no output differs. It would show only with a shorter reset or a much slower `ck_core`, both outside the specification.
+- One top mutant survives: the host reset's term in the FIFO's run flag (`wr_run`), stuck at 1. The run flag then stays 1 for one more `ck_wr` edge after a host reset asserts (or after a clear's acknowledge falls during a reset), so the entry under the frozen write pointer can be written once more. The pointer does not step (`hw_rdy` keeps the reset term), the clear loads it with 0, and that entry is written again before any pointer publishes it. By this reasoning no output differs at any clock ratio or reset length, so no test at the ports can catch it, and the mutated netlist keeps no inner names for an assertion. The sign-off command's equivalence proof did not decide it within its time; no proof of the project's own was run.
 - The host FIFO's clear handshake closes the pointer race by fixed delays that hold for the specified clock periods; the protocol model's rule, which holds at any clock ratio, is not in the RTL.
 - The kit's SRAM has no layout, so the GDS holds it as an empty box, and its timing rests on a typical-only view taken with a 10% derate; every SRAM figure is an estimate.
 - The top's IR drop passes with 0.07 points to spare, on the bump sites that the block proposes (Lazulite-WDS integration notes, section 8).
