@@ -30,3 +30,8 @@ name = "ck_scan*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen at RTL freeze: 82.08 x 39.96 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3300.0

@@ -91,3 +91,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_gbps"
 min = 144.0
+
+# outline frozen at RTL freeze: 380.16 x 180.36 um, four slots of partition
+# and SRAM block with channels of at most 12 um, at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 68600.0
