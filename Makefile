@@ -226,6 +226,53 @@ views-top: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP
 
 layout: finish-pc views finish-top views-top
 
+# constraints of each mode, written out on the finished layout
+MODE_SDC_wds_pc_func   := $(PC_SDC)
+MODE_SDC_wds_pc_shift  := constraints/wds_pc_shift.sdc
+MODE_SDC_wds_top_func  := $(TOP_SDC)
+MODE_SDC_wds_top_shift := constraints/wds_top_shift.sdc
+
+$(BUILD)/sums/%_mode.sdc.sum: FORCE
+	$(call write_sums,$(MODE_SDC_$*))
+
+$(PC_VIEWS)/$(PC)_func.sdc $(PC_VIEWS)/$(PC)_shift.sdc: $(PC_VIEWS)/$(PC)_%.sdc: \
+    $(PC_DIR)/12_finish.odb.sum $(PC_DIR)/sums/views.script.sum $(BUILD)/sums/$(PC)_%_mode.sdc.sum
+	$(call run_pnr,$(PC),$(PC_DIR),views_sdc_$*,$(PC_DIR)/final.odb,$(MODE_SDC_$(PC)_$*),views)
+
+$(TOP_VIEWS)/$(TOP)_func.sdc $(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEWS)/$(TOP)_%.sdc: \
+    $(TOP_DIR)/12_finish.odb.sum $(TOP_DIR)/sums/views.script.sum $(BUILD)/sums/$(TOP)_%_mode.sdc.sum
+	$(call run_pnr,$(TOP),$(TOP_DIR),views_sdc_$*,$(TOP_DIR)/final.odb,$(MODE_SDC_$(TOP)_$*),views)
+
+# --------------------------------------------------------------------------
+# Hand-off
+# --------------------------------------------------------------------------
+# Each level's GDS, abstract, timing views at SS, TT and FF, netlist,
+# parasitics at each corner and constraints of each mode, with the skew
+# schedule, copied into one folder with a list of sizes and sums.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
+    $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_schedule.rst
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/$(PC) $(HANDOFF_DIR)/$(TOP)
+	cp $(call handoff_files,$(PC)) $(HANDOFF_DIR)/$(PC)/
+	cp $(call handoff_files,$(TOP)) $(HANDOFF_DIR)/$(TOP)/
+	mv $(HANDOFF_DIR)/$(PC)/final.gds $(HANDOFF_DIR)/$(PC)/$(PC).gds
+	mv $(HANDOFF_DIR)/$(TOP)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp doc/skew_schedule.rst $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.txt | sort | \
+	  while read -r file; do \
+	    printf '%-28s %12s  %s\n' "$${file#./}" "$$(stat -c %s "$$file")" "$$(md5sum < "$$file" | cut -d' ' -f1)"; \
+	  done > manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
+
 # --------------------------------------------------------------------------
 # Sign-off of both levels
 # --------------------------------------------------------------------------

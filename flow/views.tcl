@@ -14,6 +14,11 @@ if {$::env(STAGE) eq "views_lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] $view_dir/$level.v
   write_sdc -no_timestamp $view_dir/$level.sdc
+} elseif {[regexp {^views_sdc_(.+)$} $::env(STAGE) -> mode]} {
+  # The committed constraints count port budgets from the registers' mean
+  # clock arrival through a helper of the sign-off command. Written out on
+  # the finished layout, each mode's constraints hold plain values.
+  write_sdc -no_timestamp $view_dir/${level}_$mode.sdc
 } else {
   extract_parasitics -ext_model_file $kit_rcx_rules
   set view_name ${level}_[string tolower $corner]
