@@ -44,6 +44,7 @@ include scripts/checks.mk
 include tests/unit/unit.mk
 include model/murphi/model.mk
 include scripts/timing.mk
+include scripts/handoff/handoff.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
@@ -248,7 +249,8 @@ $(TOP_VIEWS)/$(TOP)_func.sdc $(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEWS)/$(TOP)_
 # --------------------------------------------------------------------------
 # Each level's GDS, abstract, timing views at SS, TT and FF, netlist,
 # parasitics at each corner and constraints of each mode, with the skew
-# schedule, copied into one folder with a list of sizes and sums.
+# schedule, copied into one folder with a list of sizes and sums. The top's
+# abstract and Liberty views are first read as the chip reads them.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
@@ -260,6 +262,7 @@ handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(
 
 .PHONY: handoff
 handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_schedule.rst
+	$(MAKE) --no-print-directory -j3 handoff-read
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PC) $(HANDOFF_DIR)/$(TOP)
 	cp $(call handoff_files,$(PC)) $(HANDOFF_DIR)/$(PC)/
