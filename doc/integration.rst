@@ -16,28 +16,54 @@ description, and its structure in the Lazulite-WDS specification.
 1. Hand-off views
 =================
 
-The views are built by ``make layout`` into ``build/wds_top/views/`` for the
-top and ``build/wds_pc/views/`` for the partition. The chip needs the top's
-views. The partition's views are those from which the top is built, and are
-handed over for flat timing across the hierarchy. Each file is named after
-its level and, for Liberty, its corner (``wds_top_ss.lib``). The views are
-listed in the table below.
+``make handoff`` collects the views of both levels from the routed
+databases into ``build/handoff/``, with one folder a level, the skew
+schedule and ``manifest.txt``, which gives each file's size and MD5 sum.
+The chip needs the top's views. The partition's views are those from which
+the top is built, and they are handed over for flat timing across the
+hierarchy. SS is 0.63 V at 100 °C, TT 0.7 V at 25 °C and FF 0.77 V at 0 °C.
+The files are listed in the table below, where *L* stands for ``wds_top``
+and ``wds_pc`` alike.
 
-=========  ================================================================
-View       Content
-=========  ================================================================
-GDS        layout of the level, with the partition layouts and the SRAM
-           abstracts merged in
-LEF        abstract with the pins and the routing obstructions
-Liberty    timing model at SS (0.63 V, 100 °C), typical and FF (0.77 V,
-           0 °C), with the insertion delay of each clock
-netlist    Verilog netlist of the final layout, scan chains stitched
-SPEF       parasitics of the routed layout
-SDC        constraints of the ``func`` and ``shift`` modes at the level's ports
-=========  ================================================================
+==========================  ==========  ==========  ==============================
+File                        Level       Corner or   Written by
+                                        mode
+==========================  ==========  ==========  ==============================
+``L/L.gds``                 both        none        GDS merge of the final DEF with
+                                                    the kit's cells (and, at the
+                                                    top, the partition's GDS)
+``L/L.lef``                 both        none        abstract of the final database
+``L/L.v``                   both        none        netlist of the final database,
+                                                    without taps and fill
+``L/L_ss.lib``              both        SS          timing view, session of its own
+``L/L_tt.lib``              both        TT          timing view, session of its own
+``L/L_ff.lib``              both        FF          timing view, session of its own
+``L/L_ss.spef``             both        SS          extraction, in the SS session
+``L/L_tt.spef``             both        TT          extraction, in the TT session
+``L/L_ff.spef``             both        FF          extraction, in the FF session
+``L/L_func.sdc``            both        func        the mode's constraints, written
+                                                    out on the final database
+``L/L_shift.sdc``           both        shift       the same for scan shift
+``skew_schedule.rst``       top         SS, FF      flat measurement of the routed
+                                                    levels (section 9)
+``manifest.txt``            both        none        ``make handoff``
+==========================  ==========  ==========  ==============================
 
-The skew schedule and the hold-buffer area are handed over with the views
-(section 9).
+Each timing view is written from the level's functional constraints
+without their driving cells, because a driving cell on the clock ports
+would add its delay to every arc. The constraints of the block count port
+budgets from a register's clock pin (``-reference_pin``), so they serve the
+netlist and SPEF, not the abstract. ASAP7 has one set of extraction rules,
+so the three SPEF files of a level carry the same parasitics, apart from a
+few values of the partition's that differ in their last digits.
+
+Before the files are copied, ``make handoff`` reads the top's views as the
+chip does (``make handoff-read``). The abstract LEF is read over the kit's
+technology LEF, and the Liberty view of SS and of FF is each linked under a
+one-instance wrapper and timed with ideal clocks. The arcs of every port
+group are taken from the Liberty text and held against the timed run. The
+check does not read the GDS, the netlists, the SPEF or the TT view. The
+port timing that it gives is in sections 5 to 7.
 
 2. Placement in the chip
 ========================
