@@ -45,7 +45,7 @@ File                        Level       Corner or   Written by
                                                     out on the final database
 ``L/L_shift.sdc``           both        shift       the same for scan shift
 ``skew_schedule.rst``       top         SS, FF      flat measurement of the routed
-                                                    levels (section 9)
+                                                    levels (section 10)
 ``manifest.txt``            both        none        ``make handoff``
 ==========================  ==========  ==========  ==============================
 
@@ -167,7 +167,69 @@ the core keeps its image, and ``STALE`` stays 1 until software has written
 the registers again and sent them with ``COMMIT``. The frames and registers
 are in the Lazulite-WDS interface description, section 8.
 
-8. Power
+8. Port timing
+==============
+
+8.1 Arcs of the timing views
+----------------------------
+
+The top's Liberty views give every port its arcs against the block's own
+clock pin, with the clock tree inside the block included. The figures below
+are read from the views of run r11 by ``make handoff-read``, at a zero
+clock transition, with the block's own port loads (4 fF, and 10 fF on the
+TSV groups). They carry the block's on-chip variation derates but no clock
+uncertainty, which the chip adds (the block's constraints use 27 ps for
+setup and 8 ps for hold at 1.125 GHz). Each row gives the range over the
+bits of the group and over the four PCs where there are four. The input
+requirements are listed in the table below, in ps.
+
+========================  ============  ================  ==============  ===============  ==============
+Inputs                    Clock         Setup, SS         Hold, SS        Setup, FF        Hold, FF
+========================  ============  ================  ==============  ===============  ==============
+``hw{p}_*``               ``ck_wr{p}``  13.9 to 273.9     15.5 to 112.2   -11.5 to 131.7   11.4 to 75.2
+``cmd{p}_*``, ``rsv{p}``  ``ck_core``   -140.9 to -115.7  213.4 to 236.9  -111.7 to -98.7  154.1 to 165.8
+``ring_i``                ``ck_ring``   -9.3 to 4.6       78.4 to 88.3    -36.2 to -30.3   73.5 to 79.8
+========================  ============  ================  ==============  ===============  ==============
+
+The clock-to-output times are listed in the table below, in ps, as the
+earliest and the latest change after the clock pin's edge.
+
+============================  ============  ==============  ==============
+Outputs                       Clock         SS              FF
+============================  ============  ==============  ==============
+``hw{p}_rdy``                 ``ck_wr{p}``  400.1 to 598.2  218.0 to 312.4
+``cmd_rdy``                   ``ck_core``   535.2 to 567.0  322.7 to 339.9
+``tsv{p}_g0``, ``tsv{p}_g1``  ``ck_core``   568.9 to 671.1  321.0 to 385.9
+``ring_o``                    ``ck_ring``   588.2 to 807.0  321.7 to 418.0
+============================  ============  ==============  ==============
+
+The views' clock insertion, from the clock pin to the registers, is
+187 to 209 ps at SS and 110 to 125 ps at FF for each ``ck_wr{p}``, 249 to
+354 ps and 154 to 220 ps for ``ck_core``, and 201 to 222 ps and 126 to
+139 ps for ``ck_ring``. The command inputs have negative setup and large
+hold requirements, because their registers sit at the end of that
+``ck_core`` insertion.
+
+8.2 Clock balancing that the ports ask of the chip
+--------------------------------------------------
+
+The block's budgets count from the mean arrival of each clock at its
+registers (sections 5 to 7), not from its pin. Each clock pin must
+therefore be balanced as a clock-tree node with the insertion above, not as
+a leaf. For ``ck_wr{p}`` the chip must clock the PHY registers that launch
+``hw{p}_*`` and capture ``hw{p}_rdy`` at the arrival inside the block,
+which is 187 to 209 ps after the block's pin at SS and 110 to 125 ps at FF.
+With that balance the views let the host bus reach the pins up to 406 ps
+after the launching edge at SS, against the budget of 355 ps, and
+``hw{p}_rdy`` is valid 390 ps after the edge, against the 534 ps that the
+budget allows. A chip that balances ``ck_wr{p}`` to the block's pin
+instead must give every host input at least 112 ps of delay at SS and 75 ps
+at FF, so that hold is met, and loses the same time from the setup window.
+``ck_core`` and ``ck_ring`` are balanced the same way against the
+controller's command registers and the ring controller. The four
+``ck_wr{p}`` are independent of each other and of ``ck_core``.
+
+9. Power
 ========
 
 The block takes VDD and VSS from 60 microbumps, each at a crossing of an M9
@@ -184,8 +246,16 @@ at the top and 0.75% inside each partition. The drop up to the bumps
 belongs to the chip. Each of the 16 SRAMs counts 3 mW in every cycle,
 because their clocks are not gated.
 
-9. Skew schedule and hold buffers
-=================================
+M9 and M8 straps are 2.0 µm wide, the widest that their rules allow. In
+run r11 the block drew 98.7 mW at TT on the sign-off workload, 84.7 mW of
+it in the partitions and SRAMs (3.03 mW an SRAM, from its Liberty clock
+energy). With that power and the bump sites above as ideal sources, the
+static drop was 1.95% of VDD (13.7 mV) at the worst point, the supply node
+of ``u_pc0``, and 1.69% on VSS. Each partition adds at most 0.29% inside
+(run r11 of the partition).
+
+10. Skew schedule and hold buffers
+==================================
 
 The ``ck_core`` tree clocks every SRAM ahead of the registers around it, by
 80 ps at SS and about 40 ps at FF. The skew schedule lists, for each of the
@@ -202,7 +272,34 @@ The ``ck_core`` tree clocks every SRAM ahead of the registers around it, by
 The hold-buffer area is measured on the final database of each level and
 given against the budget of 10% of standard-cell area.
 
-10. Known limitations
+11. Scan
+========
+
+The block has 23 scan chains, with ``scan_in[22:0]``, ``scan_out[22:0]``
+and one ``scan_en``, which is 1 in shift. Every chain is shifted by the
+clock of its registers, given on that clock's own port at 100 MHz, so the
+tester drives ``ck_core``, the four ``ck_wr{p}`` and ``ck_ring`` as six scan
+clocks. The chains are listed in the table below. Chain lengths are in
+flops, and an inverting chain gives at ``scan_out`` the complement of what
+entered, because the scan flops of the kit have only an inverted output.
+
+======================  ============  ======  =========
+Chains                  Clock         Length  Inverting
+======================  ============  ======  =========
+5p (p = 0 to 3)         ``ck_wr{p}``  1,051   yes
+5p + 1                  ``ck_wr{p}``  1,050   no
+5p + 2, 5p + 3, 5p + 4  ``ck_core``   480     no
+20                      ``ck_core``   797     yes
+21                      ``ck_core``   796     no
+22                      ``ck_ring``   516     no
+======================  ============  ======  =========
+
+The four reset synchronizers of the top and of each partition stay off the
+chains (20 flops in all). In run r11 every chain was flushed end to end in
+simulation of the routed netlists (``make scanshift``). No pattern set or
+fault coverage is handed over.
+
+12. Known limitations
 =====================
 
 The kit's SRAM (``fakeram7_64x256``) is an abstract with a typical-only
@@ -217,7 +314,7 @@ cycles. DRC and LVS in the ASAP7 kit are judged against the classes of
 error that a stock block shows, because the kit has no sign-off deck beyond
 that of its flow.
 
-11. Open items
+13. Open items
 ==============
 
 The results of layout and sign-off are recorded in the README and in

@@ -25,12 +25,14 @@ r06  3218344     wds_top      GDS, partial runs    -185     n/a     -126    0   
 r07  a3ac23b     both         make signoff         -183     -1647   -126    0         0      2151
 r08  f290710     both         make signoff         -183     -1643   -126    0         0      2151
 r09  98a5799     wds_top      slack check alone    -183     -1643   -126    n/a       n/a    n/a
+r10  0809bb7     both         GDS, partial runs    +22.3    0       +5.1    0         0      n/a
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
 Hold is the worst over SS, TT and FF. DRC counts judged markers only. From
 r06 on, the top's WNS, TNS and hold are those of its own sign-off on the
-host-clock ports (section 2.5); flat timing meets on every path.
+host-clock ports (section 2.5); flat timing meets on every path. The r10
+slack figures are the partition's, from its slack check alone.
 
 2. Records
 ==========
@@ -89,7 +91,7 @@ mutant score was 24 of 30 (bar 26) before the bench gained the tests of
 commit e07a26f, and has not been rerun since.
 
 2.5 r06, the top's host-clock ports and power grid
--------------------------------------------------
+--------------------------------------------------
 
 The top has no register on ``ck_wr0`` to ``ck_wr3``. The sign-off command
 counts port budgets from the mean arrival at the level's own registers, so
@@ -206,3 +208,60 @@ The skew schedule was measured again on commit 54eaada, on the same
 layouts, and now lists ``ck_ring``, for which the specification sets no
 target: insertion 229.4 ps and skew 14.0 ps at SS, 141.6 and 8.1 ps at FF,
 over 518 registers. Every other figure equals r08's.
+
+2.9 r10, the thin margins
+-------------------------
+
+Three margins of r08 were thin: the top's IR drop (2.18% against 2.25%),
+the partition's hold at FF (+4.4 ps) and flat setup at SS (+8.4 ps). Each
+worst path and the IR map were read on the r08 layouts, and two changes
+were tried together in a layout of their own from commit 0809bb7.
+
+The top's worst VDD drop lay inside ``u_pc0``, at (60.0, 53.8), the point
+farthest from the four VDD bumps around it at (38.58 or 88.58, 26.08 or
+76.08). Its current climbs from those bumps along M9 and M8 straps of
+1.6 um, which at 0.4 ohm a square carry most of the drop. The layers'
+rules allow 2.0 um. With M8 and M9 at 2.0 um and the same bump sites, the
+IR check alone (``--only ir``) read 1.64% at top cells between the SRAM
+rows, and the deck of the DRC check passed on that grid. That figure is
+not comparable with r08, because the check run alone put almost no power
+into the partitions (0.8 mV at their nodes, against 13 to 15 mV in a whole
+run). The whole run r11 gives the drop with the wider straps::
+
+   r08  pass drop/VDD: 2.1817 % (at most 2.25), 15.3 mV at u_pc0 (60.048, 53.808)
+   r10  pass drop/VDD: 1.6409 % (at most 2.25), 11.5 mV at rebuffer6352 (235.98, 109.89)   ir alone
+   r11  pass drop/VDD: 1.9536 % (at most 2.25), 13.7 mV at u_pc0 (60.048, 53.808)
+   r10  PASS  drc          3 of 3 items passed
+
+Flat setup at SS is set by the host data inputs of every partition, through
+the 33-input parity check into the error bit of all eight FIFO entries. In
+flat timing the top's port buffer takes 48 ps at SS, where the partition's
+host budget (390 ps) counted 25 ps for it, and the gated entry registers
+take their clock about 38 ps ahead of the mean ``ck_wr`` arrival from which
+the budget counts. The second change raised the partition's host budget to
+415 ps, the measured buffer. The partition's repair then rebuilt the
+parity tree from XOR gates in place of full-adder cells, but its hold arcs
+at the host pins grew, the top placed a 30 ps hold buffer ahead of its port
+buffer, and flat setup came out at +7.9 ps. That change gained nothing and
+was not kept.
+
+The partition's hold at FF is set by input ports with a zero minimum
+budget (``mr_data`` into the egress capture registers, ``scan_in`` into the
+first scan flop), repaired to a margin of 6 ps that sign-off reads as
+4.4 ps. A larger margin mainly buys the scan shift paths: at 10 ps an
+earlier layout of the partition took 1,200 more hold buffers, which would
+bring the partition's hold-buffer area from 4.9% to about 8.8% of its cells.
+The margin was left at 6 ps, and flat timing keeps +6.0 ps on these paths
+at FF.
+
+======================  ===========  ===========  =======================
+Margin                  r08          r10          Kept
+======================  ===========  ===========  =======================
+IR drop, top (VDD)      2.18%        1.95% (r11)  yes, M8 and M9 at 2.0 um
+Flat setup, func, SS    +8.4 ps      +7.9 ps      no, budget back at 390
+Partition hold, FF      +4.4 ps      +5.1 ps      no change made
+======================  ===========  ===========  =======================
+
+The r10 partition was rebuilt from its changed constraints, so its hold
+figure moved with the new netlist, not with a change of margin.
+
