@@ -26,6 +26,7 @@ r07  a3ac23b     both         make signoff         -183     -1647   -126    0   
 r08  f290710     both         make signoff         -183     -1643   -126    0         0      2151
 r09  98a5799     wds_top      slack check alone    -183     -1643   -126    n/a       n/a    n/a
 r10  0809bb7     both         GDS, partial runs    +22.3    0       +5.1    0         0      n/a
+r11  b0ea01f     both         make signoff         -182     -1624   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -264,4 +265,51 @@ Partition hold, FF      +4.4 ps      +5.1 ps      no change made
 
 The r10 partition was rebuilt from its changed constraints, so its hold
 figure moved with the new netlist, not with a change of margin.
+
+2.10 r11, make signoff with the frozen outline
+----------------------------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of b0ea01f, with
+the outline goals in the limits and the top's M8 and M9 straps at 2.0 um.
+The partition passed every check, its outline goal among them, and the
+top's only open check is again the slack of its host-clock ports::
+
+   wds_pc           SIGNOFF PASS wds_pc: 27 passed
+   wds_top          SIGNOFF OPEN wds_top (not signed off): 28 passed; open: slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   fail output_setup/func/SS: -0.18199 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.12594 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+   PASS  goals        2 of 2 items passed
+
+The partition's layout is byte for byte that of r08, so its figures did
+not move. The top was rebuilt from its power grid on, and its figures
+moved as listed in the table below.
+
+============================  ===============  ===============
+Figure                        r08              r11
+============================  ===============  ===============
+IR drop, top, VDD             2.18%            1.95%
+IR drop, top, VSS             1.85%            1.69%
+Top power, workload           97.8 mW          98.7 mW
+Top standard-cell area        2150.8 um2       2211.0 um2
+Flat setup, func, SS / FF     +8.4 / +192.1    +8.1 / +191.5
+Flat hold, func, SS / FF      +21.9 / +6.0     +21.9 / +6.0
+Flat setup, shift, SS / FF    +419.0 / +649.2  +299.3 / +584.0
+ck_core insertion / skew, SS  387.9 / 23.8     369.4 / 26.6
+SRAM offsets, SS              78.9 to 80.9     83.1 to 85.8
+SRAM offsets, FF              47.8 to 49.0     49.6 to 51.3
+Hold buffers, block           4.63%            4.65%
+SLVT, block                   1.00%            1.15%
+============================  ===============  ===============
+
+The wider straps take routing tracks on M8 and M9 only, but the top's
+placement and repair ran again on the new grid and came out slightly
+different, which moved the clock and flat figures by a few picoseconds. The
+skew schedule, the budgets and the layout pictures in ``doc/`` come from
+this run. The run's figures are in ``runs/signoff.csv``.
 

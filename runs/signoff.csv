@@ -16,16 +16,16 @@ wds_pc,timed_endpoints,15316
 wds_pc,wire_length_um,65413.1
 wds_top,bench_block_gbps,144
 wds_top,bench_cycles,3201
-wds_top,cell_area_um2,2150.83
+wds_top,cell_area_um2,2210.95
 wds_top,core_area_um2,67359.6
 wds_top,die_area_um2,68565.7
 wds_top,excepted_endpoints,1442
 wds_top,exceptions,16
-wds_top,hold_slack_ns,-0.125527
+wds_top,hold_slack_ns,-0.125938
 wds_top,max_delays_ns,0.889
 wds_top,period_ns,0.889
-wds_top,power_mw,97.7588
-wds_top,setup_slack_ns,-0.183087
+wds_top,power_mw,98.67
+wds_top,setup_slack_ns,-0.181987
 wds_top,synth_cells,11094
 wds_top,timed_endpoints,23856
-wds_top,wire_length_um,560326
+wds_top,wire_length_um,561022
