@@ -243,6 +243,13 @@ acknowledge to fall, because an old acknowledge would otherwise answer a
 second host reset, and the core's late reply would clear the pointers of a
 FIFO that had restarted.
 
+The clear model of section 12 confirms this at every clock ratio for
+crossings of 2 or 3 edges. The extra ``ck_core`` cycle of the acknowledge
+is what the race needs, and without it the head opens over a discarded
+entry. The one-cycle delay of the request is margin for a crossing of
+4 edges, which the clear then survives only while ``ck_core`` is at least as
+fast as ``ck_wr``.
+
 3.2 Ingress
 -----------
 
@@ -878,7 +885,7 @@ TSV pins of all four PCs over a steady-state window and prints
 ===================
 
 The per-SID write order, the slot reservations and the FIFO clear handshake
-are checked in two Murphi models, which ``make model`` runs. The message
+are checked in three Murphi models, which ``make model`` runs. The message
 model (``model/murphi/wds_msg.m``) holds the host, the FIFO with its clear
 handshake, the SID buffers, the scheduler, reservations, holds and each
 domain's reset, and lets every crossing take either of its possible delays.
@@ -890,3 +897,20 @@ check that every accepted burst leaves exactly once unless a core reset
 discards it, in SID order, on its own group, never in a reserved burst slot
 and with its own poison bit, and that no deadlock occurs while its SID is
 released and its group has free burst slots.
+
+The clear model (``model/murphi/wds_clear.m``) follows the host FIFO's
+clear register by register at the depth of 8. Single edges of ``ck_wr``
+and ``ck_core`` interleave freely, so the clocks take any ratio, and each
+synchronizer bit takes 2 or 3 edges of its receiving clock on its own. The
+host reset asserts and releases at any time, and an assertion close to a
+``ck_wr`` edge can reach each register fed by ``wr_rst_n`` on either side
+of it. The host writes and the core pops at any edge. The model checks that
+the head is valid only over data written since the clear, that the host
+never writes an entry that holds unread data, that the core pops only
+written entries and discards only data written before the last host reset,
+and that the host restarts only with both pointers and the read pointer
+copy at 0. It leaves out the data values, the SID buffers, the core reset,
+glitches on the reset input, metastability beyond the third edge of a
+crossing, the clock periods and the power-up values of flops without a
+reset. It passes in 13,779,981 states with all 13 covers reached, among
+them a second host reset while the acknowledge is up.

@@ -4,7 +4,7 @@
 
 MODEL_SRC     := model/murphi
 MODEL_OUT     := build/model
-MODEL_NAMES   := wds_msg wds_pipe
+MODEL_NAMES   := wds_msg wds_pipe wds_clear
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
