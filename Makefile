@@ -45,6 +45,7 @@ include tests/unit/unit.mk
 include model/murphi/model.mk
 include scripts/timing.mk
 include scripts/handoff/handoff.mk
+include tests/formal/fifo_mutant/formal.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
