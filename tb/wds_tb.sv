@@ -2173,6 +2173,21 @@ module wds_tb;
     cycles(200);
   endtask
 
+  // The period changes at a falling edge with the port idle, so the next
+  // low phase already has the new length and no pulse is cut short.
+  task automatic host_period(int p, real value);
+    source(p, SRC_OFF, 0, 0, 0);
+    while (offer_valid[p] || src_queue[p].size() > 0)
+      @(posedge ck_core);
+    @(negedge ck_wr[p]);
+    wr_period[p] = value;
+    wr_high[p]   = ps_round(value / 2.0);
+    wr_low[p]    = ps_round(value - wr_high[p]);
+    repeat (4)
+      @(posedge ck_wr[p]);
+    source(p, SRC_ALT, 0, 100, 0);
+  endtask
+
   task automatic test_rst_wr();
     real deltas [8];
     int  stalls_before [PCS];
@@ -2222,6 +2237,30 @@ module wds_tb;
                        (8 + gap % 5) * wr_period[p] + 0.17);
       cycles(60);
       check_others_ready(p, stalls_early, stalls_before);
+    end
+
+    // second resets with ck_wr three times as fast as ck_core
+    // At this ratio a reset of 8 or 9 ck_wr cycles can end in the cycle where
+    // the acknowledge of the first clear falls. A burst accepted just after
+    // such a release must still leave.
+    for (int k = 0; k < 2; k++) begin
+      int p;
+      p = 2 * k;
+      host_period(p, ps_round(period / 3.0));
+      for (int gap = 0; gap < 14; gap++)
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int q = 0; q < PCS; q++)
+            stalls_early[q] = host_stalls[q];
+          cycles(24);
+          for (int q = 0; q < PCS; q++)
+            stalls_before[q] = host_stalls[q];
+          before_core_edge(0.02 + 0.21 * phase + 0.03 * k);
+          host_reset_again(p, gap, 0.03 + 0.037 * ((gap + phase) % 7), (8 + gap % 2) * wr_period[p] + 0.05,
+                           (8 + phase / 2) * wr_period[p] + 0.02 + 0.011 * (gap % 5));
+          cycles(40);
+          check_others_ready(p, stalls_early, stalls_before);
+        end
+      host_period(p, period);
     end
 
     // FIFO contents behind a held SID, emptied by resets close together
