@@ -11,7 +11,9 @@ The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it. The micro-architecture then
 changed it in places and was reviewed in the same way. Rows R1 to R14 come
 from the first review and S1 to S5 from the second. Row H1 covers the change
-that removes the core reset from the host FIFO. Each row gives the failing
+that removes the core reset from the host FIFO. Rows C1, C2 and T1 come
+from a reading of the landed documents, constraints, flow scripts, run
+records and layout pictures, with no flow run. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -235,3 +237,55 @@ The findings are listed in the table below.
        host resets with ``ck_core`` running, which sets the read side.
      - tb/wds_tb.sv run test=rst_core, run test=rst_wr,
        model/murphi/wds_msg.m
+   * - C1
+     - The message model checks a clear rule that holds at any clock ratio,
+       while the RTL closes the pointer race by the order of its
+       synchronizer delays. Cases: ``ck_wr`` several times faster than
+       ``ck_core`` and the reverse, the write pointer's synchronizer
+       resolving one edge late while the request's resolves early, and a
+       second host reset while the first acknowledge is up. The model said
+       nothing about the clear as built.
+     - serious, had it failed
+     - None needed in the RTL. The clear model follows the clear register
+       by register, with the clocks at any ratio and each synchronizer bit
+       taking 2 or 3 edges on its own, and finds no stale pointer in any
+       case. The extra ``ck_core`` cycle of the acknowledge is what closes
+       the race. With crossings of 4 edges the clear still holds while
+       ``ck_core`` is at least as fast as ``ck_wr``, and fails otherwise.
+     - model/murphi/wds_clear.m (``make model``) and its broken copies,
+       tb/wds_tb.sv run test=rst_wr
+   * - C2
+     - One top mutant survived the bench: the host reset's term in the
+       FIFO's run flag ``wr_run``, stuck at 1. It was argued equal at the
+       ports by reasoning alone. A host reset asserted after the clear's
+       request has fallen and released just before the acknowledge falls
+       raises the mutant's ``hw{p}_rdy`` for one ``ck_wr`` cycle, and a
+       burst taken then is lost to the next clear. That needs a host reset
+       under 4 cycles at equal periods, or ``ck_core`` more than twice as
+       slow as ``ck_wr`` with a reset of 8 cycles.
+     - minor
+     - None in the design. The bench's ``rst_wr`` run gained a phase with a
+       host clock three times as fast as ``ck_core``, which the integration
+       notes allow. Within resets of 8 cycles and clocks within a factor
+       of two, a sequential proof at the FIFO's ports finds the two
+       versions equal.
+     - tb/wds_tb.sv run test=rst_wr, tests/formal/fifo_mutant
+       (``make formal-mutant``, ``make formal-mutant-trace``)
+   * - T1
+     - The top's own sign-off times the host ports and the host-clock scan
+       ports from the ideal ``ck_wr{p}`` edge, because ``ck_wr0`` to
+       ``ck_wr3`` reach no register of the top, while each partition's
+       timing view carries the partition's insertion (about 190 ps at SS)
+       in its arcs. Hold misses by up to 126 ps at 1,076 host and scan
+       inputs and output setup by up to 182 ps at ``hw{p}_rdy`` and eight
+       scan outputs.
+     - none in silicon; open in sign-off
+     - None in the design. The specification counts these budgets from
+       the registers' mean arrival, which the sign-off command leaves out
+       at a level whose clocks reach only blocks. Padding 1,076 inputs by
+       about 145 ps at SS, or adding registers at the top, would serve no
+       function and push hold buffers toward their budget. The item stays
+       open as a fault of the command.
+     - flat timing (``make flat-timing``) in both modes at SS and FF, and
+       the view read of the hand-off (``make handoff-read``)
+

@@ -24,3 +24,12 @@ Lazulite-WDS integration notes
 
 Lazulite-WDS design review
    The review findings with their fixes and the runs that cover them.
+
+Lazulite-WDS release 1.0
+   The deliverables of the release with their state, the hand-off files and
+   the open items.
+
+Lazulite-WDS skew schedule
+   The scheduled SRAM clock offsets and the clock trees, generated from a
+   flat measurement of the routed levels.
+

@@ -175,7 +175,7 @@ are in the Lazulite-WDS interface description, section 8.
 
 The top's Liberty views give every port its arcs against the block's own
 clock pin, with the clock tree inside the block included. The figures below
-are read from the views of run r11 by ``make handoff-read``, at a zero
+are read from the views of run r12 by ``make handoff-read``, at a zero
 clock transition, with the block's own port loads (4 fF, and 10 fF on the
 TSV groups). They carry the block's on-chip variation derates but no clock
 uncertainty, which the chip adds (the block's constraints use 27 ps for
@@ -247,12 +247,12 @@ belongs to the chip. Each of the 16 SRAMs counts 3 mW in every cycle,
 because their clocks are not gated.
 
 M9 and M8 straps are 2.0 µm wide, the widest that their rules allow. In
-run r11 the block drew 98.7 mW at TT on the sign-off workload, 84.7 mW of
+run r12 the block drew 98.7 mW at TT on the sign-off workload, 84.7 mW of
 it in the partitions and SRAMs (3.03 mW an SRAM, from its Liberty clock
 energy). With that power and the bump sites above as ideal sources, the
 static drop was 1.95% of VDD (13.7 mV) at the worst point, the supply node
 of ``u_pc0``, and 1.69% on VSS. Each partition adds at most 0.29% inside
-(run r11 of the partition).
+(run r12 of the partition).
 
 10. Skew schedule and hold buffers
 ==================================
@@ -295,7 +295,7 @@ Chains                  Clock         Length  Inverting
 ======================  ============  ======  =========
 
 The four reset synchronizers of the top and of each partition stay off the
-chains (20 flops in all). In run r11 every chain was flushed end to end in
+chains (20 flops in all). In run r12 every chain was flushed end to end in
 simulation of the routed netlists (``make scanshift``). No pattern set or
 fault coverage is handed over.
 
@@ -317,5 +317,26 @@ that of its flow.
 13. Open items
 ==============
 
-The results of layout and sign-off are recorded in the README and in
-``runs/``.
+The partition is signed off. The top is not, and its open items and the
+weaknesses that stand are listed below with their reasons. The results of
+layout and sign-off are recorded in the README and in ``runs/``.
+
+- The sign-off command's slack check of the top fails on the host and
+  host-clock scan ports. It counts port budgets from the mean clock arrival
+  at the level's own registers, and ``ck_wr0`` to ``ck_wr3`` reach
+  registers only inside the partitions, so it times those ports from the
+  ideal edge while the partition's view carries its insertion. Flat timing
+  of the whole block passes in both modes at SS and FF and stands in.
+- Flat setup at SS keeps +8.1 ps, on the host data inputs through the
+  parity check into the FIFO entries, and the partition's hold at FF keeps
+  +4.4 ps, on input ports with a zero minimum budget. The chip's own clock
+  uncertainty at the host pins comes on top of section 8.
+- The SRAM figures rest on the kit's typical-only model (section 12).
+- The FIFO clear is checked by a model of the RTL at any clock ratio with
+  crossings of 2 or 3 edges. A crossing that takes 4 edges would break it
+  while ``ck_wr`` runs faster than ``ck_core``.
+- The run-flag mutant of the host FIFO shows only with a host reset under
+  4 cycles or with ``ck_core`` more than twice as slow as ``ck_wr``. The
+  bench covers the second case, and under the specified resets and clocks
+  within a factor of two a proof at the FIFO's ports finds it equal to the
+  design, with each synchronizer taken as a plain two-flop delay.

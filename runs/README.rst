@@ -27,6 +27,7 @@ r08  f290710     both         make signoff         -183     -1643   -126    0   
 r09  98a5799     wds_top      slack check alone    -183     -1643   -126    n/a       n/a    n/a
 r10  0809bb7     both         GDS, partial runs    +22.3    0       +5.1    0         0      n/a
 r11  b0ea01f     both         make signoff         -182     -1624   -126    0         0      2211
+r12  34789c4     both         make signoff         -182     -1624   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -312,4 +313,36 @@ placement and repair ran again on the new grid and came out slightly
 different, which moved the clock and flat figures by a few picoseconds. The
 skew schedule, the budgets and the layout pictures in ``doc/`` come from
 this run. The run's figures are in ``runs/signoff.csv``.
+
+2.11 r12, the release run
+-------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of 34789c4,
+which adds to r11 the clear model, the proof of the FIFO mutant, the
+hand-off read and a faster host clock in the bench's ``rst_wr`` run, with
+no change to the RTL, the constraints or the flow. Both levels' layouts and
+views came out byte for byte those of r11, so every layout, timing, power
+and budget figure repeated, and ``runs/signoff.csv`` was rewritten with the
+same values. The mutation test of the top now catches all 30 mutants,
+where r11 caught 29::
+
+   wds_pc           SIGNOFF PASS wds_pc: 27 passed
+   wds_top          SIGNOFF OPEN wds_top (not signed off): 28 passed; open: slack
+   PASS  mutants      2 of 2 items passed
+           all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+``make handoff`` then collected the views of this run and read the top's
+abstract and its SS and FF views under a one-instance wrapper::
+
+   abstract: wds_top, class BLOCK, 380.160 x 180.360 um, 68565.7 um2
+   link: 2308 wrapper port bits, 2308 instance pins of wds_top_ss/wds_top
+   PASS 23 port groups at SS, FF
+
+The skew schedule in ``doc/`` comes from this run. The layout pictures were
+drawn from r11, whose layouts are the same.
 
