@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 This is release 1.0. The partition `wds_pc` is **signed off** (SIGNOFF PASS). The top `wds_top` is **not signed off**: every check of its whole run passes except slack, which stays open as a fault of the sign-off command (below). The RTL is frozen at commit 4679c9e, the last change to `rtl/`. The release note is `doc/release.rst`, and the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) with the skew schedule are built by `make handoff` (`doc/integration.rst`, section 1).
 
-Figures come from run r12, `make signoff` with `--record` on a clean checkout of commit 34789c4 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`); the layout pictures come from run r11, whose layouts are byte for byte those of r12. CI (`.ci/run`) @CI@
+Figures come from run r12, `make signoff` with `--record` on a clean checkout of commit 34789c4 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`); the layout pictures come from run r11, whose layouts are byte for byte those of r12. CI (`.ci/run`) passed on a clean clone of commit 34789c4 with an empty HOME in 628 s: 9 steps passed, 0 failed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
