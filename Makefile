@@ -46,6 +46,7 @@ include model/murphi/model.mk
 include scripts/timing.mk
 include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
+include eco/eco.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test

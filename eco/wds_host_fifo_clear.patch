@@ -1,0 +1,36 @@
+--- a/rtl/wds_host_fifo.sv
++++ b/rtl/wds_host_fifo.sv
+@@ -110,15 +110,15 @@
+     end
+   end
+ 
+-  // The request falls one cycle after the pointer has cleared, and the core
+-  // waits a cycle more for its acknowledge to fall, so the cleared pointer
+-  // is through its synchronizer before the core compares it again.
++  // The request falls one cycle after the pointer has cleared.
+   always_ff @(posedge ck_wr) begin
+     ack_seen <= ack_sync;
+   end
+ 
++  // Writes restart only once the read pointer copy reads its cleared value,
++  // so a copy that is still crossing can never pass for the cleared FIFO.
+   always_ff @(posedge ck_wr) begin
+-    wr_run <= wr_rst_n & ~wr_req & ~ack_sync;
++    wr_run <= wr_rst_n & ~wr_req & ~ack_sync & (wr_run | (rd_ptr_sync == '0));
+   end
+ 
+   // write pointer, frozen by the reset and cleared under the acknowledge
+@@ -190,8 +190,12 @@
+   );
+ 
+   // clear acknowledge
++  // The acknowledge, and with it head_vld, stays up after the request falls
++  // until the write pointer copy reads its cleared value. The pointer has
++  // stood still since the request rose and clears to 0 by dropping bits
++  // only, so the copy reads 0 once every bit of the clear has crossed.
+   always_ff @(posedge ck_core) begin
+-    ack <= req_sync;
++    ack <= req_sync | (ack & (wr_ptr_sync != '0));
+   end
+ 
+   // head
