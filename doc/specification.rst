@@ -220,35 +220,53 @@ Step  Side          Action
                     flag is 0 and nothing is pushed. The write pointer is
                     frozen and is not reset by the host reset.
 2     ``ck_core``   While the synchronized request is 1, the head is closed and
-                    the read pointer is loaded with 0. The acknowledge follows
-                    the synchronized request one edge later.
+                    the read pointer is loaded with 0. The acknowledge rises
+                    one edge after the synchronized request.
 3     ``ck_wr``     While the synchronized acknowledge is 1, the write pointer is
                     loaded with 0. Once the host reset is released and the
                     acknowledge has been seen on two edges, ``wr_req`` falls,
                     one cycle after the pointer was cleared.
-4     ``ck_core``   The head stays closed while the acknowledge is up, one edge
-                    after the synchronized request has fallen.
+4     ``ck_core``   After the synchronized request has fallen, the acknowledge
+                    stays up until the synchronized write pointer reads 0. The
+                    head stays closed while the acknowledge is up.
 5     ``ck_wr``     The run flag rises once the reset, ``wr_req`` and the
-                    synchronized acknowledge are all low.
+                    synchronized acknowledge are all low and the synchronized
+                    read pointer reads 0. It then stays up until the next host
+                    reset.
 ====  ============  ===============================================================
 
-The pointers thus clear only while both sides are stopped. The cleared
-write pointer and the falling request cross through separate
-synchronizers, and either can resolve a cycle late. The request therefore
-falls one ``ck_wr`` cycle after the pointer has cleared, and the head opens
-one ``ck_core`` cycle after the request is seen to fall, so the cleared
-pointer has passed its synchronizer before the core compares it again,
-whatever the ratio of the clocks. A new request waits for the last
-acknowledge to fall, because an old acknowledge would otherwise answer a
-second host reset, and the core's late reply would clear the pointers of a
-FIFO that had restarted.
+The pointers thus clear only while both sides are stopped, and each side
+reopens on a state that it observes rather than after a number of edges.
+The write pointer stands still from the edge after the host reset asserts
+until the acknowledge returns, and a Johnson pointer that clears to 0 only
+drops bits. Its copy on the core side therefore reads 0 only once every bit
+of the clear has crossed, however many edges each bit takes and whatever
+the ratio of the clocks. The same holds for the read pointer, which stops
+and clears at the edge at which the core sees the request, and whose copy
+the write side reads before it reopens the port. The only bound is that no
+bit of a pointer copy may still show a value from before the host reset
+when the request has made its round trip. A crossing would have to take
+longer than that round trip, which is at least five ``ck_core`` edges and
+four ``ck_wr`` edges.
 
-The clear model of section 12 confirms this at every clock ratio for
-crossings of 2 or 3 edges. The extra ``ck_core`` cycle of the acknowledge
-is what the race needs, and without it the head opens over a discarded
-entry. The one-cycle delay of the request is margin for a crossing of
-4 edges, which the clear then survives only while ``ck_core`` is at least as
-fast as ``ck_wr``.
+A new request waits for the last acknowledge to fall, because an old
+acknowledge would otherwise answer a second host reset, and the core's late
+reply would clear the pointers of a FIFO that had restarted.
+
+In the normal case the cleared write pointer crosses with the falling
+request, so the acknowledge falls one edge after the request is seen to
+fall and the wait of step 4 adds nothing. It adds time only when a pointer
+bit resolves late, by the edges that the bit is late.
+
+Release 1.0 closed the same race by counting edges. Its acknowledge
+followed the synchronized request by one edge, its run flag rose on the
+acknowledge alone, and the cleared pointer was taken to have crossed
+because the request fell one ``ck_wr`` cycle after the clear and the head
+opened one ``ck_core`` cycle after the request fell. That holds for
+crossings of 2 or 3 edges at every clock ratio. With a crossing of 4 edges
+and ``ck_wr`` faster than ``ck_core``, the head opened over a discarded
+entry. Release 1.1 changes only the acknowledge and the run flag, by a
+patch on the frozen RTL (section 12 gives the models of both).
 
 3.2 Ingress
 -----------

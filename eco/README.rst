@@ -1,0 +1,59 @@
+..
+   ==========================================================================
+   README.rst : release 1.1 change to the host FIFO's clear
+   ==========================================================================
+
+=====================================
+Lazulite-WDS release 1.1 clear change
+=====================================
+
+Release 1.1 changes the clear handshake of the host FIFO (``wds_host_fifo``)
+so that it no longer depends on how many edges a crossing takes. The change
+is kept as a patch on the frozen RTL of release 1.0, and the layout takes it
+as a functional ECO on the routed partition.
+
+1. Change
+=========
+
+In release 1.0 the core's acknowledge followed its synchronized request by
+one edge, and the write side's run flag rose once the reset, the request
+and the synchronized acknowledge were low. The cleared write pointer was
+taken to have crossed because the request fell one ``ck_wr`` cycle after
+the clear and the head opened one ``ck_core`` cycle after the request fell.
+That order holds only while every crossing takes 2 or 3 edges of its
+receiving clock. With a crossing of 4 edges and ``ck_wr`` faster than
+``ck_core``, the clear and the fall of the request come within one
+``ck_core`` cycle, the cleared pointer copy arrives one edge after the
+acknowledge falls, and the head opens over an entry that the clear
+discarded.
+
+The patch changes two registers and their next-state logic. Ports, widths,
+the pointers, the synchronizers and every other register stay as they are.
+The changed registers are listed in the table below.
+
+==========  ===========  =========================================  =======================================
+Register    Clock        Next state in release 1.1                  Effect
+==========  ===========  =========================================  =======================================
+``ack``     ``ck_core``  ``req_sync | (ack & (wr_ptr_sync != 0))``  after the request falls, the
+                                                                    acknowledge and the closed head stay up
+                                                                    until the write pointer copy reads 0
+``wr_run``  ``ck_wr``    ``wr_rst_n & ~wr_req & ~ack_sync &``       writes restart only once the read
+                         ``(wr_run | (rd_ptr_sync == 0))``          pointer copy reads 0, and the flag then
+                                                                    holds until the next host reset
+==========  ===========  =========================================  =======================================
+
+The write pointer stands still from the host reset until the acknowledge
+returns and then clears to 0 by dropping bits, so its copy reads 0 only
+once the whole clear has crossed. The read pointer stops and clears at the
+edge at which the core sees the request, and the write side waits for its
+copy in the same way. In the normal case both copies are at 0 before the
+other condition is met, so the clear takes as long as in release 1.0.
+
+2. Files
+========
+
+``wds_host_fifo_clear.patch`` applies with ``patch -p1`` to a copy of the
+repository's ``rtl/`` folder. ``make eco-rtl`` writes that copy to
+``build/eco/src/rtl/``, from which release 1.1 is synthesized, simulated
+and signed off. ``rtl/`` itself stays at release 1.0, so ``make layout``
+still builds the release 1.0 databases, on which the ECO is applied.
