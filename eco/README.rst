@@ -57,3 +57,40 @@ repository's ``rtl/`` folder. ``make eco-rtl`` writes that copy to
 ``build/eco/src/rtl/``, from which release 1.1 is synthesized, simulated
 and signed off. ``rtl/`` itself stays at release 1.0, so ``make layout``
 still builds the release 1.0 databases, on which the ECO is applied.
+
+3. Layout ECO
+=============
+
+The partition's routed database of release 1.0 is changed in place, with
+no new placement of its existing cells. The changed registers keep their
+names, so the next-state logic of each one is taken from a synthesis of
+the patched RTL and copied into the database, with its inputs joined to the
+same-named registers' outputs. Gates that fed only the old logic are
+removed. The new cells are placed with every existing cell fixed, the
+changed nets are routed incrementally, the fill is restored, and the
+partition's views are written again.
+
+3.1 Estimate
+------------
+
+The estimate below was written from the patched netlist's cones before the
+first ECO run, and it bounds the goals of the ECO's sign-off. The
+synthesis of the patched RTL gives ``ack`` three gates (two wide ANDs of the
+write pointer copy and an OAI) and ``wr_run`` six (two wide ANDs of the read
+pointer copy, an AO21, an AND4 and two inverters). The old logic is one
+inverter in front of ``ack`` and one AND3 in front of ``wr_run``. A hold
+buffer may be needed on each of the short paths into the two registers.
+The estimated figures are listed in the table below.
+
+=================  ========  =====  ==============================================
+Figure             Estimate  Goal   Basis
+=================  ========  =====  ==============================================
+cells added        9         12     the two cones, and up to three hold buffers
+cells removed      2         4      the old inverter and AND3, and any buffer on
+                                    their outputs
+cells resized      0         2      no existing cell needs a new size
+cells moved        0         0      existing cells are fixed while the new ones are
+                                    placed
+nets rerouted      30        60     about 20 new or changed nets, and their
+                                    neighbours where the router makes room
+=================  ========  =====  ==============================================

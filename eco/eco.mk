@@ -31,3 +31,15 @@ $(ECO_BUILD)/sums/src.sum: $(ECO_BUILD)/sums/patch.sum
 	$(call write_sums,$(ECO_SRC)/rtl/*.sv)
 
 $(ECO_PC_RTL) $(ECO_TOP_RTL): $(ECO_BUILD)/sums/src.sum
+
+# --------------------------------------------------------------------------
+# Partition netlist of release 1.1
+# --------------------------------------------------------------------------
+ECO_PC_DIR := $(ECO_BUILD)/$(PC)
+
+$(ECO_PC_DIR)/1_synth.v: $(ECO_BUILD)/sums/src.sum $(PC_DIR)/sums/sdc.sum $(PC_DIR)/sums/synth.sum
+	rm -rf $(ECO_PC_DIR)/stages
+	$(call run_synth,$(PC),$(ECO_PC_DIR),$(PC_SDC),$(ECO_PC_RTL),,no)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_PC_DIR)/1_synth.v
