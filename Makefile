@@ -10,6 +10,10 @@ SHELL       := /bin/bash
 # Runs repeat exactly only at a fixed thread count.
 THREADS ?= 8
 
+# The release that sign-off and hand-off take: 1.1 is release 1.0's layout
+# with the ECO of eco/ on the partition.
+RELEASE ?= 1.1
+
 BUILD   := build
 PC      := wds_pc
 TOP     := wds_top
@@ -46,7 +50,7 @@ include model/murphi/model.mk
 include scripts/timing.mk
 include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
-include eco/eco.mk
+include tb/late_sync.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
@@ -252,19 +256,23 @@ $(TOP_VIEWS)/$(TOP)_func.sdc $(TOP_VIEWS)/$(TOP)_shift.sdc: $(TOP_VIEWS)/$(TOP)_
 # Each level's GDS, abstract, timing views at SS, TT and FF, netlist,
 # parasitics at each corner and constraints of each mode, with the skew
 # schedule, copied into one folder with a list of sizes and sums. The top's
-# abstract and Liberty views are first read as the chip reads them.
+# abstract and Liberty views are first read as the chip reads them. The
+# files are those of the release that RELEASE names.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
-    $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(BUILD)/eco)
+
+handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
+  $(HANDOFF_FROM)/$(1)/views/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/$(1)/views/$(1)_$(corner).lib \
+    $(HANDOFF_FROM)/$(1)/views/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FROM)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: handoff
 handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_schedule.rst
-	$(MAKE) --no-print-directory -j3 handoff-read
+	$(MAKE) --no-print-directory -j3 handoff-read HANDOFF_VIEWS=$(HANDOFF_FROM)/$(TOP)/views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PC) $(HANDOFF_DIR)/$(TOP)
 	cp $(call handoff_files,$(PC)) $(HANDOFF_DIR)/$(PC)/
@@ -306,18 +314,37 @@ define signoff_step
 	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
+# Release 1.1 signs off the ECO'd partition and the top around it, and
+# runs the own checks on them. RELEASE=1.0 signs off the release 1.0
+# layout of both levels as it was released.
+ifeq ($(RELEASE),1.0)
+SIGNOFF_LAYOUT  := layout
+SIGNOFF_PC      := $(PC)
+SIGNOFF_TOP     := $(TOP)
+SIGNOFF_INPUTS  :=
+else
+SIGNOFF_LAYOUT  := eco
+SIGNOFF_PC      := $(PC)_eco
+SIGNOFF_TOP     := $(TOP)_eco
+SIGNOFF_INPUTS  = PC_NETLIST=$(ECO_PC_DIR)/final.v pc_spef=$(ECO_PC_DIR)/final.spef \
+  BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(ECO_TOP_DIR)/final.def,$(subst \
+    $(PC_DIR)/final.def,$(ECO_PC_DIR)/final.def,$(subst $(PC_VIEWS)/,$(ECO_PC_VIEWS)/,$(BUDGET_INPUTS))))" \
+  SCANSHIFT_NETLISTS=$(PC)=$(ECO_PC_DIR)/final.v XCHECK_RTL=$(ECO_SRC)/rtl
+endif
+
 .PHONY: signoff
-signoff: layout
+signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,$(PC),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(PC).toml)
-	$(call signoff_step,$(TOP),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(TOP).toml)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j4 flat-timing)
-	$(call signoff_step,skew-schedule,$(MAKE) --no-print-directory -j2 skew-schedule)
-	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets)
-	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift)
-	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
-	@if grep -v -E '^\S+ +(SIGNOFF )?PASS' $(SIGNOFF_SUMMARY) | grep -q .; then \
+	@echo "release $(RELEASE)" | tee -a $(SIGNOFF_SUMMARY)
+	$(call signoff_step,$(SIGNOFF_PC),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(SIGNOFF_PC).toml)
+	$(call signoff_step,$(SIGNOFF_TOP),$(SIGNOFF_CMD) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) signoff/$(SIGNOFF_TOP).toml)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j4 flat-timing $(SIGNOFF_INPUTS))
+	$(call signoff_step,skew-schedule,$(MAKE) --no-print-directory -j2 skew-schedule $(SIGNOFF_INPUTS))
+	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets $(SIGNOFF_INPUTS))
+	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift $(SIGNOFF_INPUTS))
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck $(SIGNOFF_INPUTS))
+	@if grep -v -E '^release |^\S+ +(SIGNOFF )?PASS' $(SIGNOFF_SUMMARY) | grep -q .; then \
 	  echo "sign-off: not passed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
 	@echo "sign-off: every step passed"
 
@@ -371,3 +398,6 @@ clean-pc:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# release 1.1: the patched sources and the ECO on the routed partition
+include eco/eco.mk

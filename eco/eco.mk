@@ -43,3 +43,82 @@ $(ECO_PC_DIR)/1_synth.v: $(ECO_BUILD)/sums/src.sum $(PC_DIR)/sums/sdc.sum $(PC_D
 
 .PHONY: eco-synth
 eco-synth: $(ECO_PC_DIR)/1_synth.v
+
+# --------------------------------------------------------------------------
+# ECO on the routed partition
+# --------------------------------------------------------------------------
+# The patched netlist's cones of the changed registers go into the routed
+# database of release 1.0, which stays as it is in build/wds_pc.
+$(ECO_PC_DIR)/sums/13_eco.script.sum: FORCE
+	$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(PC)/settings.tcl flow/13_eco.tcl \
+	  flow/$(PC)/eco.tcl)
+
+$(ECO_PC_DIR)/13_eco.odb: export ECO_NETLIST := $(ECO_PC_DIR)/1_synth.v
+$(ECO_PC_DIR)/13_eco.odb: $(PC_DIR)/12_finish.odb.sum $(ECO_PC_DIR)/1_synth.v.sum \
+    $(PC_DIR)/sums/sdc.sum $(ECO_PC_DIR)/sums/13_eco.script.sum
+	$(call run_pnr,$(PC),$(ECO_PC_DIR),13_eco,$(PC_DIR)/12_finish.odb,$(PC_SDC),,SS FF)
+
+$(ECO_PC_DIR)/final.gds: $(ECO_PC_DIR)/13_eco.odb.sum $(BUILD)/sums/stream.sum
+	$(call stream_gds,$(PC),$(ECO_PC_DIR),)
+
+# views of the partition after the ECO, each from a session of its own
+ECO_PC_VIEWS := $(ECO_PC_DIR)/views
+
+$(ECO_PC_VIEWS)/$(PC).lef: $(ECO_PC_DIR)/13_eco.odb.sum $(PC_DIR)/sums/views.script.sum \
+                          $(PC_VIEWS)/$(PC).views.sdc
+	$(call run_pnr,$(PC),$(ECO_PC_DIR),views_lef,$(ECO_PC_DIR)/final.odb,$(PC_VIEWS)/$(PC).views.sdc,views)
+
+$(ECO_PC_VIEWS)/$(PC)_%.lib: $(ECO_PC_DIR)/13_eco.odb.sum $(PC_DIR)/sums/views.script.sum \
+                            $(PC_VIEWS)/$(PC).views.sdc
+	$(call run_pnr,$(PC),$(ECO_PC_DIR),views_$*,$(ECO_PC_DIR)/final.odb,$(PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
+
+$(ECO_PC_VIEWS)/$(PC)_func.sdc $(ECO_PC_VIEWS)/$(PC)_shift.sdc: $(ECO_PC_VIEWS)/$(PC)_%.sdc: \
+    $(ECO_PC_DIR)/13_eco.odb.sum $(PC_DIR)/sums/views.script.sum $(BUILD)/sums/$(PC)_%_mode.sdc.sum
+	$(call run_pnr,$(PC),$(ECO_PC_DIR),views_sdc_$*,$(ECO_PC_DIR)/final.odb,$(MODE_SDC_$(PC)_$*),views)
+
+.PHONY: eco-pc eco-views-pc
+eco-pc: $(ECO_PC_DIR)/final.gds
+eco-views-pc: $(ECO_PC_VIEWS)/$(PC).lef $(ECO_PC_VIEWS)/$(PC)_ss.lib $(ECO_PC_VIEWS)/$(PC)_tt.lib \
+              $(ECO_PC_VIEWS)/$(PC)_ff.lib
+
+# --------------------------------------------------------------------------
+# Top with the ECO'd partition
+# --------------------------------------------------------------------------
+# The top's own cells, placement and routing are those of release 1.0. Its
+# database is taken as it is, and only its GDS and views are made again,
+# with the partition's new layout and timing views.
+ECO_TOP_DIR   := $(ECO_BUILD)/$(TOP)
+ECO_TOP_VIEWS := $(ECO_TOP_DIR)/views
+
+$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/12_finish.odb.sum
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(@D)/
+	cp $(TOP_DIR)/final.odb $@
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb.sum $(BUILD)/sums/stream.sum \
+                          $(ECO_PC_DIR)/final.gds.sum $(ECO_PC_VIEWS)/$(PC).lef.sum
+	$(call stream_gds,$(TOP),$(ECO_TOP_DIR),$(ECO_PC_VIEWS)/$(PC).lef $(ECO_PC_DIR)/final.gds)
+
+ECO_PC_VIEW_SUMS := $(ECO_PC_VIEWS)/$(PC).lef.sum $(ECO_PC_VIEWS)/$(PC)_ss.lib.sum \
+                    $(ECO_PC_VIEWS)/$(PC)_tt.lib.sum $(ECO_PC_VIEWS)/$(PC)_ff.lib.sum
+
+$(ECO_TOP_VIEWS)/$(TOP).lef: $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum \
+                            $(TOP_VIEWS)/$(TOP).views.sdc $(ECO_PC_VIEW_SUMS)
+	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_lef,$(ECO_TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views)
+
+$(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum \
+                              $(TOP_VIEWS)/$(TOP).views.sdc $(ECO_PC_VIEW_SUMS)
+	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_$*,$(ECO_TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views,$(shell echo $* | tr a-z A-Z))
+
+$(ECO_TOP_VIEWS)/$(TOP)_func.sdc $(ECO_TOP_VIEWS)/$(TOP)_shift.sdc: $(ECO_TOP_VIEWS)/$(TOP)_%.sdc: \
+    $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum $(BUILD)/sums/$(TOP)_%_mode.sdc.sum \
+    $(ECO_PC_VIEW_SUMS)
+	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_sdc_$*,$(ECO_TOP_DIR)/final.odb,$(MODE_SDC_$(TOP)_$*),views)
+
+.PHONY: eco eco-top eco-views-top
+eco-top: $(ECO_TOP_DIR)/final.gds
+eco-views-top: $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP)_ss.lib $(ECO_TOP_VIEWS)/$(TOP)_tt.lib \
+               $(ECO_TOP_VIEWS)/$(TOP)_ff.lib
+
+# release 1.1: release 1.0's layout of both levels, then the ECO
+eco: layout eco-pc eco-views-pc eco-top eco-views-top

@@ -50,11 +50,12 @@ SIM ?= $(error SIM is not set, tools/tools.mk must give the simulator command)
 
 XCHECK_DIR  := build/xcheck
 XCHECK_CASE ?=
+XCHECK_RTL  ?= rtl
 
 .PHONY: xcheck scanshift
 
 xcheck:
-	bash scripts/xcheck/run_xcheck.sh "$(SIM)" $(XCHECK_DIR)$(if $(XCHECK_CASE),/case) $(XCHECK_CASE)
+	XCHECK_RTL=$(XCHECK_RTL) bash scripts/xcheck/run_xcheck.sh "$(SIM)" $(XCHECK_DIR)$(if $(XCHECK_CASE),/case) $(XCHECK_CASE)
 
 # --------------------------------------------------------------------------
 # Scan shift through the stitched netlists

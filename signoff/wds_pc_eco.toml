@@ -10,3 +10,35 @@ design  = "designs/wds_pc_eco.json"
 synth = "build/eco/wds_pc/1_synth.v"
 def   = "build/eco/wds_pc/final.def"
 gds   = "build/eco/wds_pc/final.gds"
+
+# ==========================================================================
+# Frozen layout
+# ==========================================================================
+# The ECO starts from the routed partition of release 1.0 and may add and
+# remove logic only around the two changed registers.
+[frozen]
+start  = "build/wds_pc/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_14661_", "_14706_"]
+reason = "the inverter before ack and the AND3 before wr_run fed only the release 1.0 next state of those registers, and the ECO removes them"
+
+# ECO size, bounded by the estimate written before the first ECO run
+[[goal]]
+figure = "cells_added"
+max    = 12
+
+[[goal]]
+figure = "cells_removed"
+max    = 4
+
+[[goal]]
+figure = "cells_resized"
+max    = 2
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60

@@ -22,13 +22,14 @@ summary_fail() {
 rm -rf "$out"
 mkdir -p "$out"
 
-# RTL, patched in a scratch copy when a bad case is given
-rtl=rtl
+# RTL (XCHECK_RTL, else rtl/), patched in a scratch copy when a bad case
+# is given
+rtl=${XCHECK_RTL:-rtl}
 if [ -n "$patch_file" ]; then
   mkdir -p "$out/case"
-  cp -r rtl "$out/case/rtl"
+  cp -r "$rtl" "$out/case/rtl"
   patch -s -p1 -d "$out/case" < "$patch_file" > "$out/patch.log" 2>&1 \
-    || summary_fail "$patch_file does not apply to rtl/, see $out/patch.log"
+    || summary_fail "$patch_file does not apply to $rtl, see $out/patch.log"
   rtl=$out/case/rtl
   echo "rtl patched with $patch_file"
 fi
