@@ -122,3 +122,27 @@ eco-views-top: $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP)_ss.lib $(ECO_
 
 # release 1.1: release 1.0's layout of both levels, then the ECO
 eco: layout eco-pc eco-views-pc eco-top eco-views-top
+
+# --------------------------------------------------------------------------
+# Bad inputs of the ECO stage
+# --------------------------------------------------------------------------
+# Each case runs the stage in a scratch folder with settings of its own and
+# must stop with its message.
+ECO_CASES := unknown_register:not.in.the.database slack_floor:timing.misses.after.the.ECO
+
+.PHONY: eco-fails
+eco-fails: $(ECO_PC_DIR)/1_synth.v
+	@for case in $(ECO_CASES); do \
+	  name=$${case%%:*}; message=$${case#*:}; dir=$(ECO_BUILD)/cases/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  status=0; ECO_SETTINGS=tests/cases/eco/$$name.tcl ECO_NETLIST=$(ECO_PC_DIR)/1_synth.v \
+	    $(MAKE) --no-print-directory -s eco-case ECO_CASE_DIR=$$dir > $$dir/make.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q -E "$$message" $$dir/logs/13_eco.log; then \
+	    echo "case $$name was not detected (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "case $$name: exit $$status, $$(grep -m 1 -E "$$message" $$dir/logs/13_eco.log)"; \
+	done
+
+.PHONY: eco-case
+eco-case:
+	$(call run_pnr,$(PC),$(ECO_CASE_DIR),13_eco,$(PC_DIR)/12_finish.odb,$(PC_SDC),,SS FF)

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
-source flow/$level/eco.tcl
+source [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "flow/$level/eco.tcl"}]
 
 set block [ord::get_db_block]
 set eco_netlist $::env(ECO_NETLIST)
@@ -359,3 +359,35 @@ foreach register $eco_registers {
       -fields {slew cap} -digits 1 >> $eco_report
   }
 }
+
+# The ECO repairs nothing that it did not break. Its own paths and the
+# level as a whole must meet timing at each corner, or the stage stops with
+# the misses for a repair of their own.
+set misses {}
+foreach scene [sta::scenes] {
+  set corner [$scene name]
+  foreach side {max min} {
+    foreach register $eco_registers {
+      foreach path [find_timing_paths -to [get_pins $register/D] -path_delay $side -corner $corner] {
+        set slack [get_property $path slack]
+        if {$slack < $eco_min_slack} {
+          lappend misses "$register/D $corner $side [format %.1f $slack] ps"
+        }
+      }
+    }
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $side -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst < $eco_min_slack} {
+      lappend misses "level $corner $side [format %.1f $worst] ps"
+    }
+  }
+}
+foreach miss $misses {
+  puts "13_eco: timing miss $miss"
+}
+if {[llength $misses] > 0} {
+  error "[llength $misses] timing misses after the ECO, below $eco_min_slack ps"
+}
+puts "13_eco: ECO paths and the level meet timing at every corner"

@@ -7,3 +7,6 @@ set eco_registers {
   u_host_fifo.ack$_DFF_P_
   u_host_fifo.wr_run$_DFF_P_
 }
+
+# least slack that the ECO may leave, in ps
+set eco_min_slack 0.0
