@@ -2270,6 +2270,61 @@ module wds_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // clear_race: host resets against the FIFO clear, ck_wr three times as fast
+  // --------------------------------------------------------------------------
+  // This run is also built with the late synchronizer model, whose crossings
+  // take up to 4 edges. The rise of hw_rdy is therefore not timed and the
+  // other PCs are not held to full rate, since both bounds assume crossings
+  // of 2 or 3 edges.
+  localparam int CLEAR_ROUNDS = 96;
+
+  int clear_resets_done [PCS];
+
+  task automatic clear_resets(int p);
+    for (int round = 0; round < CLEAR_ROUNDS; round++) begin
+      int  phase;
+      real hold_ns;
+      phase   = (round + 3 * p) % 8;
+      hold_ns = (8 + (round / 8) % 4) * wr_period[p] + 0.013 * (round % 7);
+      cycles(16 + $urandom % 16);
+      before_core_edge(0.02 + 0.108 * phase);
+      settle_away();
+      host_reset(p, hold_ns, 1'b0);
+      clear_resets_done[p]++;
+
+      // every fourth round a second reset, gap ck_wr edges after the release
+      if (round % 4 == 3) begin
+        repeat ((round / 4) % 16)
+          @(posedge ck_wr[p]);
+        #(0.03 + 0.037 * (round % 7));
+        settle_away();
+        host_reset(p, (8 + round % 3) * wr_period[p] + 0.02, 1'b0);
+        clear_resets_done[p]++;
+      end
+    end
+  endtask
+
+  task automatic test_clear_race();
+    for (int p = 0; p < PCS; p++) begin
+      clear_resets_done[p] = 0;
+      host_period(p, ps_round(period / 3.0));
+    end
+    cycles(100);
+
+    // each PC on its own, bursts waiting in every FIFO
+    fork
+      clear_resets(0);
+      clear_resets(1);
+      clear_resets(2);
+      clear_resets(3);
+    join
+
+    for (int p = 0; p < PCS; p++)
+      $display("NOTE PC%0d: %0d host resets with ck_wr at %0.3f ns", p, clear_resets_done[p], wr_period[p]);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // rst_ring: ring reset alone
   // --------------------------------------------------------------------------
   task automatic test_rst_ring();
@@ -2733,19 +2788,20 @@ module wds_tb;
   task automatic run_test();
     power_up();
     case (test_name)
-      "workload": test_workload();
-      "half":     test_half();
-      "trains":   test_trains();
-      "poison":   test_poison();
-      "hold":     test_hold();
-      "rst_core": test_rst_core();
-      "rst_wr":   test_rst_wr();
-      "rst_ring": test_rst_ring();
-      "repair":   test_repair();
-      "reserve":  test_reserve();
-      "sched":    test_sched();
-      "ring":     test_ring();
-      default:    fail("bench", {"unknown test ", test_name});
+      "workload":   test_workload();
+      "half":       test_half();
+      "trains":     test_trains();
+      "poison":     test_poison();
+      "hold":       test_hold();
+      "rst_core":   test_rst_core();
+      "rst_wr":     test_rst_wr();
+      "rst_ring":   test_rst_ring();
+      "repair":     test_repair();
+      "reserve":    test_reserve();
+      "sched":      test_sched();
+      "ring":       test_ring();
+      "clear_race": test_clear_race();
+      default:      fail("bench", {"unknown test ", test_name});
     endcase
   endtask
 

@@ -1,0 +1,97 @@
+# ==========================================================================
+# late_sync.mk : clear race under late synchronizers, both releases
+# ==========================================================================
+
+LATE_SYNC_DIR   := $(BUILD)/eco/late_sync
+LATE_SYNC_MODEL ?= tb/wds_sync2_late.sv
+LATE_SYNC_SEEDS ?= 1 2 3 4 5 6 7 8
+LATE_SYNC_TEST  := clear_race
+LATE_SYNC_LIMIT ?= 120
+
+# first message of a failing run that counts as the scoreboard's
+LATE_SYNC_SCOREBOARD := beat [01] |left although|lost although|never left|bursts (lost|survived)
+
+.PHONY: bench-late-sync
+
+# The release RTL is run first and is expected to fail. The target passes
+# when every seed passes on the patched RTL and the release RTL fails in
+# the scoreboard on at least one seed and nowhere else. The patched copy
+# is brought up to date by a make call of its own, since eco.mk may be
+# read after this file.
+bench-late-sync:
+	@$(MAKE) --no-print-directory eco-rtl
+	@test -n "$(strip $(LATE_SYNC_SEEDS))" || { echo "[late-sync] no seeds given"; exit 1; }
+	@test -f $(LATE_SYNC_MODEL) || { echo "[late-sync] $(LATE_SYNC_MODEL) is missing"; exit 1; }
+	@rm -rf $(LATE_SYNC_DIR)
+	@mkdir -p $(LATE_SYNC_DIR)
+
+# file lists, the synchronizer model in place of wds_sync2.sv
+	@for rtl in release patched; do \
+	  if [ $$rtl = release ]; then src=rtl; else src=$(ECO_SRC)/rtl; fi; \
+	  sed -e "s|^rtl/|$$src/|" -e "s|^$$src/wds_sync2\.sv$$|$(LATE_SYNC_MODEL)|" tb/wds_tb.f \
+	    > $(LATE_SYNC_DIR)/$$rtl.f; \
+	  if [ "$$(grep -c -x -F '$(LATE_SYNC_MODEL)' $(LATE_SYNC_DIR)/$$rtl.f)" != 1 ] || \
+	     [ "$$(grep -c 'wds_sync2' $(LATE_SYNC_DIR)/$$rtl.f)" != 1 ] || \
+	     ! grep -q -x -F "$$src/wds_host_fifo.sv" $(LATE_SYNC_DIR)/$$rtl.f; then \
+	    echo "[late-sync] file list $(LATE_SYNC_DIR)/$$rtl.f is not as expected"; exit 1; \
+	  fi; \
+	done
+
+# runs
+	@: > $(LATE_SYNC_DIR)/results.txt
+	@for rtl in release patched; do \
+	  if [ $$rtl = release ]; then \
+	    echo "[late-sync] release RTL (rtl/), expected to fail in the scoreboard"; \
+	  else \
+	    echo "[late-sync] patched RTL ($(ECO_SRC)/rtl), every seed must pass"; \
+	  fi; \
+	  for seed in $(LATE_SYNC_SEEDS); do \
+	    log=$(LATE_SYNC_DIR)/$$rtl.seed$$seed.log; \
+	    status=0; \
+	    timeout $(LATE_SYNC_LIMIT) $(SIM) wds_tb -f $(LATE_SYNC_DIR)/$$rtl.f \
+	      +test=$(LATE_SYNC_TEST) +seed=$$seed > $$log 2>&1 || status=$$?; \
+	    first=$$(grep -m 1 '^ERROR' $$log || true); \
+	    if [ $$status -eq 0 ] && [ -z "$$first" ] && grep -q '^BENCH PASS' $$log; then \
+	      result=PASS; \
+	    elif [ $$status -eq 124 ]; then \
+	      result="FAIL time-out after $(LATE_SYNC_LIMIT) s"; \
+	    elif [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^ERROR .* watchdog:' $$log && \
+	         echo "$$first" | grep -q -E '$(LATE_SYNC_SCOREBOARD)'; then \
+	      result="FAIL scoreboard"; \
+	    else \
+	      result="FAIL other (exit $$status)"; \
+	    fi; \
+	    printf '%-8s  %4s  %s\n' $$rtl $$seed "$$result" | tee -a $(LATE_SYNC_DIR)/results.txt; \
+	  done; \
+	done
+
+# summary and verdict
+	@{ \
+	  echo "Clear race under late synchronizers"; \
+	  echo "test $(LATE_SYNC_TEST), model $(LATE_SYNC_MODEL), seeds $(strip $(LATE_SYNC_SEEDS))"; \
+	  echo "release: rtl/, expected to fail in the scoreboard"; \
+	  echo "patched: $(ECO_SRC)/rtl/, must pass every seed"; \
+	  echo; \
+	  printf '%-8s  %4s  %s\n' RTL Seed Result; \
+	  cat $(LATE_SYNC_DIR)/results.txt; \
+	  echo; \
+	  for rtl in release patched; do \
+	    for seed in $(LATE_SYNC_SEEDS); do \
+	      if grep -q '^ERROR' $(LATE_SYNC_DIR)/$$rtl.seed$$seed.log; then \
+	        echo "$$rtl seed $$seed, first messages:"; \
+	        grep -m 3 '^ERROR' $(LATE_SYNC_DIR)/$$rtl.seed$$seed.log | sed 's/^/  /'; \
+	      fi; \
+	    done; \
+	  done; \
+	} > $(LATE_SYNC_DIR)/summary.txt
+	@seeds=$(words $(LATE_SYNC_SEEDS)); \
+	patched=$$(grep -c '^patched .* PASS$$' $(LATE_SYNC_DIR)/results.txt || true); \
+	caught=$$(grep -c '^release .* FAIL scoreboard$$' $(LATE_SYNC_DIR)/results.txt || true); \
+	passed=$$(grep -c '^release .* PASS$$' $(LATE_SYNC_DIR)/results.txt || true); \
+	verdict="patched $$patched of $$seeds passed, release failed in the scoreboard on $$caught and passed on $$passed"; \
+	if [ $$patched -eq $$seeds ] && [ $$caught -ge 1 ] && [ $$((caught + passed)) -eq $$seeds ]; then \
+	  echo "PASS: $$verdict" | tee -a $(LATE_SYNC_DIR)/summary.txt; \
+	else \
+	  echo "FAIL: $$verdict" | tee -a $(LATE_SYNC_DIR)/summary.txt; \
+	  echo "[late-sync] see $(LATE_SYNC_DIR)/summary.txt"; exit 1; \
+	fi
