@@ -34,6 +34,7 @@ if [ -n "$patch_file" ]; then
   echo "rtl patched with $patch_file"
 fi
 
+echo "rtl from $rtl"
 sources=(scripts/xcheck/wds_xcheck_tb.sv "$rtl/wds_pkg.sv")
 for file in "$rtl"/*.sv; do
   [ "$(basename "$file")" = wds_pkg.sv ] || sources+=("$file")
