@@ -15,7 +15,8 @@ gds   = "build/eco/wds_pc/final.gds"
 # Frozen layout
 # ==========================================================================
 # The ECO starts from the routed partition of release 1.0 and may add and
-# remove logic only around the two changed registers.
+# remove logic only around the two changed registers. The start is read as
+# DEF, since the sign-off's database reader is older than the layout's.
 [frozen]
 start  = "build/wds_pc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
