@@ -94,3 +94,43 @@ cells moved        0         0      existing cells are fixed while the new ones 
 nets rerouted      30        60     about 20 new or changed nets, and their
                                     neighbours where the router makes room
 =================  ========  =====  ==============================================
+
+3.2 Stage
+---------
+
+``make eco`` runs the stage (``flow/13_eco.tcl``, with the changed
+registers named in ``flow/wds_pc/eco.tcl``) after the release 1.0 layout,
+and ``make signoff`` includes it. Its steps are listed in the table below.
+
+====  ==================================================================
+Step  Action
+====  ==================================================================
+1     Synthesize the patched RTL with the release's synthesis script
+      (``make eco-synth``, ``build/eco/wds_pc/1_synth.v``).
+2     Read the partition's routed and filled database of release 1.0
+      (``build/wds_pc/12_finish.odb``) with both corners.
+3     For each changed register, trace the patched netlist from its D pin
+      back to registers and ports. Copy the gates into the database under
+      new names, join the leaves to the same-named registers' outputs and
+      move the register's D pin onto the copy.
+4     Remove each gate whose outputs are left with no load, and repeat on
+      its inputs. Registers, kept cells and the clock tree never go.
+5     Remove the fill, place each new cell at the mean of its pins'
+      neighbours, and legalize with every other cell locked.
+6     Destroy the wires of every net that gained or lost a pin, route the
+      new and changed nets incrementally, and stop on any router marker.
+7     Restore the fill, connect the supplies and check placement, the grid
+      and antennas.
+8     Extract, time both corners, and stop if a changed register's path or
+      the level misses timing. No repair runs unless the change broke a
+      path, and then the stage stops with the misses instead.
+9     Write the final database, DEF, netlist and SPEF. The GDS, abstract,
+      timing views at SS, TT and FF and the constraints of each mode are
+      then written from it, each view in a session of its own.
+====  ==================================================================
+
+The top's own layout does not change. Its database is taken from release
+1.0, and only its GDS, abstract and timing views are written again, with
+the partition's new layout and views. ``make eco-fails`` runs the stage on
+two bad inputs, a register that is not in the database and a slack floor
+of 25 ps, and both stop it.
