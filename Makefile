@@ -51,6 +51,7 @@ include scripts/timing.mk
 include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
 include tb/late_sync.mk
+include tests/mutants/mutants.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test

@@ -1,0 +1,127 @@
+# ==========================================================================
+# mutants.mk : targeted mutants of the release 1.1 host FIFO
+# ==========================================================================
+
+MUTANT_DIR        := $(BUILD)/eco/mutants
+MUTANT_LIST       ?= $(sort $(wildcard tests/mutants/fifo_eco/*.patch))
+MUTANT_JOBS       ?= 6
+MUTANT_LIMIT      ?= 120
+MUTANT_LATE_SEEDS ?= 1 2 3 4
+MUTANT_LATE_MODEL ?= tb/wds_sync2_late.sv
+MUTANT_DESIGN     ?= designs/wds_pc_eco.json
+
+# the draws of the sign-off's mutation check, also run on the release RTL
+MUTANT_DRAWN = $(foreach patch,$(MUTANT_LIST),$(if $(findstring _draw,$(notdir $(patch))),$(patch)))
+
+# Mutants that no run can tell from the patched FIFO (Lazulite-WDS top-level
+# testbench, section 5.4). Each must survive, or the target fails.
+MUTANT_EQUIVALENT ?= 15_run_hold_stuck1 20_run_compare_bit
+
+# the bench's runs in the design description, in its order
+MUTANT_TESTS = $(shell python3 -c 'import json, sys; \
+  print(" ".join(arg[6:] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+  if arg.startswith("+test=")))' $(MUTANT_DESIGN))
+
+MUTANT_ENV = MUTANT_DIR=$(MUTANT_DIR) MUTANT_PATCHED_RTL=$(ECO_SRC)/rtl MUTANT_RELEASE_RTL=rtl \
+  MUTANT_TESTS="$(MUTANT_TESTS)" MUTANT_LATE_SEEDS="$(MUTANT_LATE_SEEDS)" \
+  MUTANT_LATE_MODEL=$(MUTANT_LATE_MODEL) MUTANT_LIMIT=$(MUTANT_LIMIT) \
+  UNIT_FILES="$(UNIT_FIFO)" SIM="$(SIM)"
+
+.PHONY: fifo-mutants
+
+# The unmutated copies run first and must pass every run. The release RTL
+# takes the sign-off draws only, and without the late-synchronizer run,
+# which its unmutated copy fails by design.
+fifo-mutants:
+	@$(MAKE) --no-print-directory eco-rtl
+	@test -n "$(strip $(MUTANT_LIST))" || { echo "[mutants] no mutants given"; exit 1; }
+	@test -n "$(strip $(MUTANT_TESTS))" || { echo "[mutants] no bench runs read from $(MUTANT_DESIGN)"; exit 1; }
+	@test -f $(MUTANT_LATE_MODEL) || { echo "[mutants] $(MUTANT_LATE_MODEL) is missing"; exit 1; }
+	@test "$(MUTANT_JOBS)" -ge 1 -a "$(MUTANT_JOBS)" -le 6 || { echo "[mutants] MUTANT_JOBS must be 1 to 6"; exit 1; }
+	@for patch in $(MUTANT_LIST); do \
+	  test -f $$patch || { echo "[mutants] $$patch is missing"; exit 1; }; \
+	done
+	@names=$$(for patch in $(MUTANT_LIST); do basename $$patch .patch; done); \
+	if [ "$$(echo "$$names" | sort | uniq -d)" != "" ]; then \
+	  echo "[mutants] mutant names repeat: $$(echo "$$names" | sort | uniq -d)"; exit 1; \
+	fi
+	@rm -rf $(MUTANT_DIR)
+	@mkdir -p $(MUTANT_DIR)
+
+# unmutated copies
+	@echo "[mutants] unmutated copies, $(words $(MUTANT_TESTS)) bench runs, wds_host_fifo_tb, late seeds $(MUTANT_LATE_SEEDS)"
+	@{ echo patched unmutated; if [ -n "$(strip $(MUTANT_DRAWN))" ]; then echo release unmutated; fi; } | \
+	  env $(MUTANT_ENV) xargs -P 2 -L 1 tests/mutants/run_mutant.sh
+	@for set in patched $(if $(strip $(MUTANT_DRAWN)),release); do \
+	  verdict=$$(cut -d'|' -f1 $(MUTANT_DIR)/$$set/unmutated/result.txt); \
+	  echo "[mutants] unmutated $$set copy $$verdict"; \
+	  if [ "$$verdict" != passes ]; then \
+	    grep -v ' pass ' $(MUTANT_DIR)/$$set/unmutated/runs.txt; exit 1; \
+	  fi; \
+	done
+
+# mutants
+	@echo "[mutants] $(words $(MUTANT_LIST)) mutants of the patched RTL, $(words $(MUTANT_DRAWN)) of the release RTL, $(MUTANT_JOBS) at a time"
+	@{ for patch in $(MUTANT_LIST); do echo patched $$(basename $$patch .patch) $$patch; done; \
+	   for patch in $(MUTANT_DRAWN); do echo release $$(basename $$patch .patch) $$patch; done; } | \
+	  env $(MUTANT_ENV) xargs -P $(MUTANT_JOBS) -L 1 tests/mutants/run_mutant.sh || true
+
+# summary and verdict
+	@{ \
+	  echo "Host FIFO mutants of release 1.1"; \
+	  echo; \
+	  echo "patched RTL: $(ECO_SRC)/rtl, runs: $(strip $(MUTANT_TESTS)), wds_host_fifo_tb,"; \
+	  echo "  clear_race with $(MUTANT_LATE_MODEL) seeds $(strip $(MUTANT_LATE_SEEDS))"; \
+	  echo "unmutated patched copy: $$(cut -d'|' -f1,2 --output-delimiter=' ' $(MUTANT_DIR)/patched/unmutated/result.txt)"; \
+	  if [ -n "$(strip $(MUTANT_DRAWN))" ]; then \
+	    echo "release RTL: rtl, the same runs without clear_race, sign-off draws only"; \
+	    echo "unmutated release copy: $$(cut -d'|' -f1,2 --output-delimiter=' ' $(MUTANT_DIR)/release/unmutated/result.txt)"; \
+	  fi; \
+	  for set in patched release; do \
+	    if [ $$set = patched ]; then list="$(strip $(MUTANT_LIST))"; else list="$(strip $(MUTANT_DRAWN))"; fi; \
+	    [ -n "$$list" ] || continue; \
+	    echo; \
+	    echo "$$set RTL"; \
+	    printf '%-26s  %-10s  %-30s  %s\n' Mutant Verdict Run Detail; \
+	    for patch in $$list; do \
+	      name=$$(basename $$patch .patch); \
+	      file=$(MUTANT_DIR)/$$set/$$name/result.txt; \
+	      if [ -f $$file ]; then \
+	        IFS='|' read -r verdict run detail < $$file; \
+	      else \
+	        verdict="no result"; run=-; detail=; \
+	      fi; \
+	      printf '%-26s  %-10s  %-30s  %s\n' $$name "$$verdict" "$$run" "$$detail"; \
+	    done; \
+	  done; \
+	} > $(MUTANT_DIR)/summary.txt
+	@problems=""; \
+	caught=0; survived=0; \
+	for patch in $(MUTANT_LIST); do \
+	  name=$$(basename $$patch .patch); \
+	  verdict=$$(cut -d'|' -f1 $(MUTANT_DIR)/patched/$$name/result.txt 2>/dev/null || echo "no result"); \
+	  equivalent=no; \
+	  for listed in $(MUTANT_EQUIVALENT); do [ $$listed = $$name ] && equivalent=yes; done; \
+	  case "$$verdict/$$equivalent" in \
+	    caught/no) caught=$$((caught + 1)) ;; \
+	    survived/yes) survived=$$((survived + 1)) ;; \
+	    caught/yes) problems="$$problems; $$name is listed as equivalent but was caught" ;; \
+	    survived/no) problems="$$problems; $$name survived" ;; \
+	    *) problems="$$problems; $$name $$verdict" ;; \
+	  esac; \
+	done; \
+	for patch in $(MUTANT_DRAWN); do \
+	  name=$$(basename $$patch .patch); \
+	  verdict=$$(cut -d'|' -f1 $(MUTANT_DIR)/release/$$name/result.txt 2>/dev/null || echo "no result"); \
+	  case $$verdict in \
+	    caught|survived) ;; \
+	    *) problems="$$problems; $$name $$verdict on the release RTL" ;; \
+	  esac; \
+	done; \
+	verdict="$(words $(MUTANT_LIST)) mutants of the patched RTL, $$caught caught, $$survived equivalent"; \
+	if [ -z "$$problems" ]; then \
+	  echo "PASS: $$verdict" | tee -a $(MUTANT_DIR)/summary.txt; \
+	else \
+	  echo "FAIL: $$verdict$$problems" | tee -a $(MUTANT_DIR)/summary.txt; \
+	  echo "[mutants] see $(MUTANT_DIR)/summary.txt"; exit 1; \
+	fi

@@ -1,0 +1,173 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run_mutant.sh : one host FIFO mutant through the bench runs
+# ==========================================================================
+# Usage: run_mutant.sh patched|release NAME [PATCH], from mutants.mk.
+# Without PATCH the unmutated copy is run, and every run must pass.
+set -u -o pipefail
+
+set_name=$1
+name=$2
+patch_file=${3:-}
+
+for variable in MUTANT_DIR MUTANT_PATCHED_RTL MUTANT_RELEASE_RTL MUTANT_TESTS \
+                MUTANT_LATE_MODEL MUTANT_LIMIT UNIT_FILES SIM; do
+  if [ -z "${!variable:-}" ]; then
+    echo "[mutants] $variable is not set" >&2
+    exit 2
+  fi
+done
+
+case $set_name in
+  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-} ;;
+  release) base=$MUTANT_RELEASE_RTL; late_seeds= ;;
+  *) echo "[mutants] unknown set $set_name" >&2; exit 2 ;;
+esac
+
+dir=$MUTANT_DIR/$set_name/$name
+result=$dir/result.txt
+rm -rf "$dir"
+mkdir -p "$dir/logs"
+
+# Writes the verdict line: verdict, run, detail.
+record() {
+  printf '%s|%s|%s\n' "$1" "$2" "$3" > "$result"
+}
+
+# --------------------------------------------------------------------------
+# Mutated copy
+# --------------------------------------------------------------------------
+cp -r "$base" "$dir/rtl"
+if [ -n "$patch_file" ]; then
+  if ! head -n 1 "$patch_file" | grep -q '^#.*deliberate test bug'; then
+    record "bad patch" "-" "first line is not a 'deliberate test bug' comment"
+    exit 1
+  fi
+  if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -d "$dir" < "$patch_file" > "$dir/logs/patch.log" 2>&1; then
+    record "bad patch" "-" "does not apply to $base: $(grep -m 1 -i -E 'fail|garbage|malformed' "$dir/logs/patch.log")"
+    exit 1
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# File lists
+# --------------------------------------------------------------------------
+sed -e "s|^rtl/|$dir/rtl/|" tb/wds_tb.f > "$dir/bench.f"
+sed -e "s|^$dir/rtl/wds_sync2\.sv\$|$MUTANT_LATE_MODEL|" "$dir/bench.f" > "$dir/late.f"
+: > "$dir/unit.f"
+for file in $UNIT_FILES; do
+  echo "$file" | sed -e "s|^rtl/|$dir/rtl/|" >> "$dir/unit.f"
+done
+
+for list in bench late unit; do
+  if ! grep -q -x -F "$dir/rtl/wds_host_fifo.sv" "$dir/$list.f" || grep -q '^rtl/' "$dir/$list.f"; then
+    record "bad list" "-" "$dir/$list.f does not take the copy's FIFO"
+    exit 1
+  fi
+done
+if [ -n "$late_seeds" ] && { ! grep -q -x -F "$MUTANT_LATE_MODEL" "$dir/late.f" ||
+                             grep -q "^$dir/rtl/wds_sync2" "$dir/late.f"; }; then
+  record "bad list" "-" "$dir/late.f does not take $MUTANT_LATE_MODEL"
+  exit 1
+fi
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+# Each run ends as pass, caught, watchdog, time-out or crash. Only the
+# bench's own verdict counts as caught; the watchdog is one of its checks.
+run_outcome() {
+  local kind=$1 log=$2 status=$3 first
+  if [ "$status" -eq 124 ]; then
+    echo "time-out"
+    return
+  fi
+  if [ "$kind" = unit ]; then
+    if [ "$status" -eq 0 ] && grep -q -E '^wds_host_fifo_tb: [0-9]+ passed, 0 failed$' "$log"; then
+      echo "pass"
+    elif [ "$status" -ne 0 ] && grep -q -E '^wds_host_fifo_tb: [0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
+      echo "caught"
+    else
+      echo "crash"
+    fi
+    return
+  fi
+  first=$(grep -m 1 '^ERROR' "$log" || true)
+  if [ "$status" -eq 0 ] && [ -z "$first" ] && grep -q '^BENCH PASS' "$log"; then
+    echo "pass"
+  elif [ "$status" -ne 0 ] && grep -q '^BENCH FAIL' "$log"; then
+    if echo "$first" | grep -q ' watchdog: '; then
+      echo "watchdog"
+    else
+      echo "caught"
+    fi
+  else
+    echo "crash"
+  fi
+}
+
+runs=()
+for test in $MUTANT_TESTS; do
+  runs+=("bench:$test")
+done
+runs+=("unit:wds_host_fifo_tb")
+for seed in $late_seeds; do
+  runs+=("late:$seed")
+done
+
+failures=0
+missed=""
+for run in "${runs[@]}"; do
+  kind=${run%%:*}
+  what=${run#*:}
+  case $kind in
+    bench)
+      label="test=$what"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_tb -f "$dir/bench.f" "+test=$what") ;;
+    unit)
+      label="$what"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f") ;;
+    late)
+      label="late clear_race seed=$what"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_tb -f "$dir/late.f" +test=clear_race "+seed=$what") ;;
+  esac
+  log=$dir/logs/${label// /_}.log
+  status=0
+  start=$(date +%s)
+  "${command[@]}" > "$log" 2>&1 || status=$?
+  outcome=$(run_outcome "$kind" "$log" "$status")
+  echo "$label $outcome (exit $status, $(( $(date +%s) - start )) s)" >> "$dir/runs.txt"
+
+  if [ -z "$patch_file" ]; then
+    [ "$outcome" = pass ] || failures=$((failures + 1))
+    continue
+  fi
+  case $outcome in
+    caught)
+      record "caught" "$label" "$(grep -m 1 -E '^ERROR|^%?Error|failed' "$log" | cut -c 1-150)$missed"
+      exit 0 ;;
+    watchdog)
+      record "caught" "$label (watchdog)" "$(grep -m 1 '^ERROR' "$log" | cut -c 1-150)$missed"
+      exit 0 ;;
+    time-out)
+      missed="$missed, $label time-out after $MUTANT_LIMIT s" ;;
+    crash)
+      missed="$missed, $label crash (exit $status)" ;;
+  esac
+done
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+if [ -z "$patch_file" ]; then
+  if [ "$failures" -eq 0 ]; then
+    record "passes" "all ${#runs[@]} runs" ""
+  else
+    record "fails" "$failures of ${#runs[@]} runs" "see $dir/runs.txt"
+  fi
+elif [ -n "$missed" ]; then
+  record "undecided" "-" "no run caught it${missed}"
+else
+  record "survived" "-" "all ${#runs[@]} runs pass"
+fi
+exit 0
