@@ -408,13 +408,34 @@ reset.
 --------------------
 
 When ``rst_wr{p}_n`` falls, ``hw{p}_rdy`` falls at once and stays 0. The
-FIFO of PC p stops, and is emptied once the core has seen the reset (up
-to 4 ``ck_core`` cycles); bursts that the core wrote into the SID buffers
-before that are kept and launched. ``hw{p}_rdy`` rises only after
-``rst_wr{p}_n`` is high again and both sides of the FIFO have cleared,
-within 12 cycles of the slower clock after a reset of at least 8
-``ck_wr{p}`` cycles. Other PCs, the SID buffers and the
-ring are not affected.
+FIFO of PC p stops, and is emptied once the core has seen the reset, within
+one ``ck_wr{p}`` cycle and 3 ``ck_core`` cycles. Bursts that the core wrote
+into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
+only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
+cleared, within 12 cycles of the slower clock after a reset of at least 8
+``ck_wr{p}`` cycles. Other PCs, the SID buffers and the ring are not
+affected.
+
+The clear times at ``ck_wr{p}`` to ``ck_core`` frequency ratios of 1/3, 1
+and 3 are listed in the table below, for a reset of 8 ``ck_wr{p}`` cycles
+at any phase between the clocks. Each range is rounded outward to 0.1. The
+last column gives the greatest time after release when every synchronizer
+bit of the FIFO resolves one edge late.
+
+=====  ============  ==============  ==============  ==============  ==============
+Ratio  ``ck_wr{p}``  Emptied after   ``hw{p}_rdy``   ``hw{p}_rdy``   Late crossings
+       period        assertion (ns)  after release   after release   (slower clock
+                                     (ns)            (slower clock   cycles)
+                                                     cycles)
+=====  ============  ==============  ==============  ==============  ==============
+1/3    2.667 ns      1.0 to 4.3      13.5 to 15.9    5.0 to 6.0      9.0
+1      0.889 ns      0.9 to 2.6      6.2 to 7.1      7.0 to 8.0      11.0
+3      0.296 ns      0.9 to 2.1      3.8 to 4.8      4.3 to 5.4      7.7
+=====  ============  ==============  ==============  ==============  ==============
+
+A longer reset changes these figures only at a ratio of 3, where a reset of
+8 ``ck_wr{p}`` cycles ends before the core has answered. After a reset of
+40 ``ck_core`` cycles, ``hw{p}_rdy`` rises 3.2 to 4.2 ns after release.
 
 9.4 Ring reset alone
 --------------------

@@ -258,6 +258,37 @@ request, so the acknowledge falls one edge after the request is seen to
 fall and the wait of step 4 adds nothing. It adds time only when a pointer
 bit resolves late, by the edges that the bit is late.
 
+The clear time was measured by simulation of the release 1.1 FIFO
+(``make clear-time``) at ``ck_wr`` to ``ck_core`` frequency ratios of 1/3,
+1 and 3, with bursts waiting at a host reset of 8 ``ck_wr`` cycles, over 32
+phases of ``ck_core`` against ``ck_wr`` and 8 points of the ``ck_wr`` cycle
+at which the reset asserts and releases. The figures are listed in the
+table below, rounded outward to 0.1. The closing of the head and the
+clearing of the pointers are timed from the assertion, and the rise of
+``hw_rdy`` from the release. The pointers count as cleared once both
+pointers and both of their copies read 0. Every crossing takes 2 edges,
+except in the last column, which gives the greatest rise time of ``hw_rdy``
+when every bit takes 3.
+
+=====  ==========  ===========  ===========  ============  =============  ==============
+Ratio  ``ck_wr``   Head closed  Pointers     ``hw_rdy``    ``hw_rdy``     Late crossings
+       period      (ns)         cleared      (ns)          (slower clock  (slower clock
+                                (ns)                       cycles)        cycles)
+=====  ==========  ===========  ===========  ============  =============  ==============
+1/3    2.667 ns    1.0 to 4.3   9.0 to 12.3  13.5 to 15.9  5.0 to 6.0     9.0
+1      0.889 ns    0.9 to 2.6   5.4 to 7.1   6.2 to 7.1    7.0 to 8.0     11.0
+3      0.296 ns    0.9 to 2.1   3.6 to 4.8   3.8 to 4.8    4.3 to 5.4     7.7
+=====  ==========  ===========  ===========  ============  =============  ==============
+
+At a ratio of 3 a reset of 8 ``ck_wr`` cycles ends before the acknowledge
+returns, and after a reset of 40 ``ck_core`` cycles ``hw_rdy`` rises 3.2 to
+4.2 ns after the release. The other figures do not change with the length of
+the reset. Release 1.0 gives the same figures, with crossings of 2 edges and
+of 3, so the change adds no clear time unless a pointer bit crosses later
+than the request or acknowledge beside it. The slowest case, 11 cycles at
+equal clocks with every crossing late, stays within the 12 cycles of the
+Lazulite-WDS interface description, section 9.3.
+
 Release 1.0 closed the same race by counting edges. Its acknowledge
 followed the synchronized request by one edge, its run flag rose on the
 acknowledge alone, and the cleared pointer was taken to have crossed

@@ -43,3 +43,33 @@ unit-wds_pc_sched_tb:
 
 unit-wds_top_units_tb:
 	$(call run_unit,wds_top_units_tb,$(UNIT_TOP))
+
+# --------------------------------------------------------------------------
+# Clear time of the host FIFO, release 1.1 and release 1.0
+# --------------------------------------------------------------------------
+# make clear-time runs the bench with crossings of 2 edges and with every
+# changed synchronizer bit one edge late. CLEAR_ARGS passes plusargs, such as
+# +timeout_cycles=N or +phases=N.
+CLEAR_DIR   := $(BUILD)/eco/clear_time
+CLEAR_LATE  ?= 0 100
+CLEAR_ARGS  ?=
+CLEAR_FILES  = $(addprefix $(1)/,wds_pkg.sv wds_icg.sv wds_and_keep.sv wds_sync2.sv \
+               wds_rst_sync.sv wds_host_fifo.sv) $(KIT_MODELS) tests/unit/wds_clear_time_tb.sv
+
+.PHONY: clear-time
+
+clear-time: $(BUILD)/eco/sums/src.sum
+	@rm -rf $(CLEAR_DIR)
+	@mkdir -p $(CLEAR_DIR)
+	@for run in 1.1:$(BUILD)/eco/src/rtl 1.0:rtl; do \
+	  release=$${run%%:*}; dir=$${run#*:}; \
+	  for late in $(CLEAR_LATE); do \
+	    log=$(CLEAR_DIR)/release_$${release}_late_$${late}.log; \
+	    echo "[clear-time] release $$release from $$dir, $$late% of crossings late"; \
+	    $(SIM) wds_clear_time_tb $(call CLEAR_FILES,$$dir) +release=$$release +late=$$late \
+	      $(CLEAR_ARGS) > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	    grep -q -E '^(.*: )?[0-9]+ passed, 0 failed$$' $$log || { tail -n 30 $$log; exit 1; }; \
+	    sed -n '/^clear time/,/^$$/p' $$log >> $(CLEAR_DIR)/clear_time.txt; \
+	  done; \
+	done
+	@cat $(CLEAR_DIR)/clear_time.txt
