@@ -27,7 +27,7 @@ receiving clock. With a crossing of 4 edges and ``ck_wr`` faster than
 acknowledge falls, and the head opens over an entry that the clear
 discarded.
 
-The patch changes two registers and their next-state logic. Ports, widths,
+The patch changes three registers and their next-state logic. Ports, widths,
 the pointers, the synchronizers and every other register stay as they are.
 The changed registers are listed in the table below.
 
@@ -40,6 +40,9 @@ Register    Clock        Next state in release 1.1                  Effect
 ``wr_run``  ``ck_wr``    ``wr_rst_n & ~wr_req & ~ack_sync &``       writes restart only once the read
                          ``(wr_run | (rd_ptr_sync == 0))``          pointer copy reads 0, and the flag then
                                                                     holds until the next host reset
+``wr_req``  ``ck_wr``    as before, and also set when               a stopped write side with no clear under
+                         ``~wr_run & ~ack_sync &``                  way asks for a clear while the read
+                         ``(rd_ptr_sync != 0)``                     pointer copy is not 0
 ==========  ===========  =========================================  =======================================
 
 The write pointer stands still from the host reset until the acknowledge
@@ -48,6 +51,16 @@ once the whole clear has crossed. The read pointer stops and clears at the
 edge at which the core sees the request, and the write side waits for its
 copy in the same way. In the normal case both copies are at 0 before the
 other condition is met, so the clear takes as long as in release 1.0.
+
+After power-up every flop of the FIFO may hold any value. An acknowledge
+left up by the unknown start is held by the new term of ``ack`` until the
+write pointer copy reads 0, and it can outlast a host reset of the
+shortest allowed length. The request of that reset then waits for the old
+acknowledge and is never raised, and the read pointer keeps its power-up
+value. The write side therefore asks for a clear of its own whenever it is
+stopped with no clear under way and the read pointer copy is not 0. After a
+normal clear the copy is 0 before the acknowledge falls, so the term never
+acts there.
 
 2. Files
 ========
@@ -73,27 +86,38 @@ partition's views are written again.
 3.1 Estimate
 ------------
 
-The estimate below was written from the patched netlist's cones before the
-first ECO run, and it bounds the goals of the ECO's sign-off. The
-synthesis of the patched RTL gives ``ack`` three gates (two wide ANDs of the
-write pointer copy and an OAI) and ``wr_run`` six (two wide ANDs of the read
-pointer copy, an AO21, an AND4 and two inverters). The old logic is one
-inverter in front of ``ack`` and one AND3 in front of ``wr_run``. A hold
-buffer may be needed on each of the short paths into the two registers.
-The estimated figures are listed in the table below.
+The estimates below were written from the patched netlist's cones before
+each ECO run, and the later one bounds the goals of the ECO's sign-off. The
+first patch changed ``ack`` and ``wr_run``. Its synthesis gives ``ack``
+three gates (two wide ANDs of the write pointer copy and an OAI) and
+``wr_run`` six (two wide ANDs of the read pointer copy, an AO21, an AND4 and
+two inverters), and the old logic was one inverter before ``ack`` and one
+AND3 before ``wr_run``. Its ECO run gave 9 cells added, 2 removed, none
+resized or moved and 34 nets rerouted.
 
-=================  ========  =====  ==============================================
-Figure             Estimate  Goal   Basis
-=================  ========  =====  ==============================================
-cells added        9         12     the two cones, and up to three hold buffers
-cells removed      2         4      the old inverter and AND3, and any buffer on
-                                    their outputs
-cells resized      0         2      no existing cell needs a new size
-cells moved        0         0      existing cells are fixed while the new ones are
-                                    placed
-nets rerouted      30        60     about 20 new or changed nets, and their
-                                    neighbours where the router makes room
-=================  ========  =====  ==============================================
+A review of the change (Lazulite-WDS design review, row E1) then found that
+a short host reset after power-up could lose its request, and the patch
+gained the request term of
+``wr_req``. Its synthesis shares the wide ANDs of the read pointer copy, an
+OR2 and two inverters between ``wr_req`` and ``wr_run``, so the three cones
+hold 13 gates once each is copied once. The old logic of ``wr_req`` is an
+AO221, an OA211 and an inverter, beside the inverter and the AND3 above. A
+hold buffer may be needed on the short paths into the three registers. The
+estimated figures are listed in the table below.
+
+=================  ===========  ========  =====  ==========================================
+Figure             First patch  Estimate  Goal   Basis
+=================  ===========  ========  =====  ==========================================
+cells added        9            13        16     the three cones, and up to three hold
+                                                 buffers
+cells removed      2            5         6      the old gates of the three registers, and
+                                                 a buffer on their outputs
+cells resized      0            0         2      no existing cell needs a new size
+cells moved        0            0         0      existing cells are fixed while the new ones
+                                                 are placed
+nets rerouted      34           45        70     about 30 new or changed nets, and their
+                                                 neighbours where the router makes room
+=================  ===========  ========  =====  ==========================================
 
 3.2 Stage
 ---------

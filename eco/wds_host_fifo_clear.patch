@@ -1,6 +1,22 @@
 --- a/rtl/wds_host_fifo.sv
 +++ b/rtl/wds_host_fifo.sv
-@@ -110,15 +110,15 @@
+@@ -98,6 +98,10 @@
+   // because a request pulse that the core saw late would clear the pointers
+   // again after the FIFO had restarted. The if form lets simulation leave an
+   // unknown power-up state during the reset.
++  // A stopped write side with no clear under way asks for one more whenever
++  // the read pointer copy is not 0. After power-up an acknowledge left up by
++  // the unknown start can outlast a short host reset and swallow its
++  // request, and the read pointer would then never be cleared.
+   always_ff @(posedge ck_wr) begin
+     if (!wr_rst_n) begin
+       if (ack_sync && !wr_req) begin
+@@ -107,18 +111,20 @@
+       end
+     end else if (ack_sync && ack_seen) begin
+       wr_req <= 1'b0;
++    end else if (!wr_run && !ack_sync && rd_ptr_sync != '0) begin
++      wr_req <= 1'b1;
      end
    end
  
@@ -20,7 +36,7 @@
    end
  
    // write pointer, frozen by the reset and cleared under the acknowledge
-@@ -190,8 +190,12 @@
+@@ -190,8 +196,12 @@
    );
  
    // clear acknowledge

@@ -121,10 +121,14 @@ proc leaf_net {leaf} {
 # --------------------------------------------------------------------------
 # Copy of the new logic
 # --------------------------------------------------------------------------
+# A gate that feeds several changed registers is copied once. Nets and
+# copies are kept by their names in the patched netlist.
 set new_insts {}
 set touched_nets {}
 set old_nets {}
 set count 0
+set nets [dict create]
+set copies [dict create]
 
 foreach register $eco_registers {
   set target [$block findInst $register]
@@ -133,12 +137,12 @@ foreach register $eco_registers {
   }
   lassign [register_cone $register] root gates leaves
 
-  # nets of the copy, by their names in the patched netlist
-  set nets [dict create]
   dict for {net leaf} $leaves {
-    set db_net [leaf_net $leaf]
-    dict set nets $net $db_net
-    lappend touched_nets $db_net
+    if {![dict exists $nets $net]} {
+      set db_net [leaf_net $leaf]
+      dict set nets $net $db_net
+      lappend touched_nets $db_net
+    }
   }
   foreach gate $gates {
     foreach {pin net} [lindex [dict get $netlist $gate] 1] {
@@ -148,13 +152,19 @@ foreach register $eco_registers {
     }
   }
 
+  set added 0
   foreach gate $gates {
+    if {[dict exists $copies $gate]} {
+      continue
+    }
     lassign [dict get $netlist $gate] master pins
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_[incr count]]
     foreach {pin net} $pins {
       [$inst findITerm $pin] connect [dict get $nets $net]
     }
+    dict set copies $gate $inst
     lappend new_insts $inst
+    incr added
     puts $changes [format "added    %-12s %-24s for %s" [$inst getName] $master $register]
   }
 
@@ -163,7 +173,7 @@ foreach register $eco_registers {
   lappend old_nets [$d_pin getNet]
   $d_pin disconnect
   $d_pin connect [dict get $nets $root]
-  puts $changes "register $register: [llength $gates] gates, [dict size $leaves] leaves"
+  puts $changes "register $register: [llength $gates] gates, $added of them new, [dict size $leaves] leaves"
 }
 
 # --------------------------------------------------------------------------
