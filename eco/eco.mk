@@ -85,33 +85,51 @@ eco-views-pc: $(ECO_PC_VIEWS)/$(PC).lef $(ECO_PC_VIEWS)/$(PC)_ss.lib $(ECO_PC_VI
 # Top with the ECO'd partition
 # --------------------------------------------------------------------------
 # The top's own cells, placement and routing are those of release 1.0. Its
-# database is taken as it is, and only its GDS and views are made again,
-# with the partition's new layout and timing views.
+# database is read again from its final DEF around the partition's new
+# abstract, and its GDS and views are made again with the partition's new
+# layout and timing views.
 ECO_TOP_DIR   := $(ECO_BUILD)/$(TOP)
 ECO_TOP_VIEWS := $(ECO_TOP_DIR)/views
 
-$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/12_finish.odb.sum
-	@mkdir -p $(@D)
-	cp $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(@D)/
-	cp $(TOP_DIR)/final.odb $@
+$(ECO_TOP_DIR)/sums/13_eco_top.script.sum: FORCE
+	$(call write_sums,flow/kit.tcl flow/$(TOP)/settings.tcl flow/13_eco_top.tcl)
 
-$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb.sum $(BUILD)/sums/stream.sum \
+# The sign-off's frozen check refuses a final layout equal to its start,
+# so the top's DEF, written again from the rebuilt database, is held to
+# release 1.0's byte for byte here.
+ECO_TOP_SAME_DEF ?= $(ECO_TOP_DIR)/final.def
+
+$(ECO_TOP_DIR)/13_eco_top.odb: $(TOP_DIR)/12_finish.odb.sum $(ECO_PC_VIEWS)/$(PC).lef.sum \
+    $(ECO_TOP_DIR)/sums/13_eco_top.script.sum
+	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),13_eco_top,$(TOP_DIR)/final.def,$(TOP_SDC))
+	$(MAKE) --no-print-directory eco-top-same
+
+.PHONY: eco-top-same
+eco-top-same:
+	@if cmp -s $(ECO_TOP_SAME_DEF) $(TOP_DIR)/final.def; then \
+	  echo "eco-top-same: $(ECO_TOP_SAME_DEF) equals $(TOP_DIR)/final.def"; \
+	else \
+	  echo "eco-top-same: $(ECO_TOP_SAME_DEF) differs from $(TOP_DIR)/final.def"; \
+	  cmp $(ECO_TOP_SAME_DEF) $(TOP_DIR)/final.def || true; exit 1; \
+	fi
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/13_eco_top.odb.sum $(BUILD)/sums/stream.sum \
                           $(ECO_PC_DIR)/final.gds.sum $(ECO_PC_VIEWS)/$(PC).lef.sum
 	$(call stream_gds,$(TOP),$(ECO_TOP_DIR),$(ECO_PC_VIEWS)/$(PC).lef $(ECO_PC_DIR)/final.gds)
 
 ECO_PC_VIEW_SUMS := $(ECO_PC_VIEWS)/$(PC).lef.sum $(ECO_PC_VIEWS)/$(PC)_ss.lib.sum \
                     $(ECO_PC_VIEWS)/$(PC)_tt.lib.sum $(ECO_PC_VIEWS)/$(PC)_ff.lib.sum
 
-$(ECO_TOP_VIEWS)/$(TOP).lef: $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum \
+$(ECO_TOP_VIEWS)/$(TOP).lef: $(ECO_TOP_DIR)/13_eco_top.odb.sum $(TOP_DIR)/sums/views.script.sum \
                             $(TOP_VIEWS)/$(TOP).views.sdc $(ECO_PC_VIEW_SUMS)
 	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_lef,$(ECO_TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views)
 
-$(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum \
+$(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_DIR)/13_eco_top.odb.sum $(TOP_DIR)/sums/views.script.sum \
                               $(TOP_VIEWS)/$(TOP).views.sdc $(ECO_PC_VIEW_SUMS)
 	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_$*,$(ECO_TOP_DIR)/final.odb,$(TOP_VIEWS)/$(TOP).views.sdc,views,$(shell echo $* | tr a-z A-Z))
 
 $(ECO_TOP_VIEWS)/$(TOP)_func.sdc $(ECO_TOP_VIEWS)/$(TOP)_shift.sdc: $(ECO_TOP_VIEWS)/$(TOP)_%.sdc: \
-    $(ECO_TOP_DIR)/final.odb.sum $(TOP_DIR)/sums/views.script.sum $(BUILD)/sums/$(TOP)_%_mode.sdc.sum \
+    $(ECO_TOP_DIR)/13_eco_top.odb.sum $(TOP_DIR)/sums/views.script.sum $(BUILD)/sums/$(TOP)_%_mode.sdc.sum \
     $(ECO_PC_VIEW_SUMS)
 	$(call run_pnr,$(TOP),$(ECO_TOP_DIR),views_sdc_$*,$(ECO_TOP_DIR)/final.odb,$(MODE_SDC_$(TOP)_$*),views)
 
@@ -142,6 +160,20 @@ eco-fails: $(ECO_PC_DIR)/1_synth.v
 	  fi; \
 	  echo "case $$name: exit $$status, $$(grep -m 1 -E "$$message" $$dir/logs/13_eco.log)"; \
 	done
+
+# the top's DEF with one component moved by a site must differ
+$(ECO_BUILD)/cases/top_moved.def: $(TOP_DIR)/final.def
+	@mkdir -p $(@D)
+	awk '!done && / u_pc1 wds_pc / { $$7 = $$7 + 54; done = 1 } { print }' $< > $@
+
+.PHONY: eco-top-same-fails
+eco-top-same-fails: $(ECO_BUILD)/cases/top_moved.def
+	@status=0; $(MAKE) --no-print-directory eco-top-same ECO_TOP_SAME_DEF=$< \
+	  > $(ECO_BUILD)/cases/top_moved.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q differs $(ECO_BUILD)/cases/top_moved.log; then \
+	  echo "case top_moved was not detected (exit $$status)"; exit 1; \
+	fi; \
+	echo "case top_moved: exit $$status, $$(grep -m 1 differs $(ECO_BUILD)/cases/top_moved.log)"
 
 .PHONY: eco-case
 eco-case:
