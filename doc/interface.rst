@@ -413,8 +413,10 @@ one ``ck_wr{p}`` cycle and 3 ``ck_core`` cycles. Bursts that the core wrote
 into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
 only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
 cleared, within 12 cycles of the slower clock after a reset of at least 8
-``ck_wr{p}`` cycles. Other PCs, the SID buffers and the ring are not
-affected.
+``ck_wr{p}`` cycles. A reset that asserts while the last clear's
+acknowledge is still up waits for it, and then takes up to 15 cycles of
+the slower clock after its release. Other PCs, the SID buffers and the ring
+are not affected.
 
 The clear times at ``ck_wr{p}`` to ``ck_core`` frequency ratios of 1/3, 1
 and 3 are listed in the table below, for a reset of 8 ``ck_wr{p}`` cycles

@@ -218,7 +218,9 @@ Step  Side          Action
                     acknowledge of the last one has fallen. While the reset,
                     ``wr_req`` or the synchronized acknowledge is up, the run
                     flag is 0 and nothing is pushed. The write pointer is
-                    frozen and is not reset by the host reset.
+                    frozen and is not reset by the host reset. A write side
+                    that is stopped with no clear under way also sets
+                    ``wr_req`` while the read pointer copy is not 0.
 2     ``ck_core``   While the synchronized request is 1, the head is closed and
                     the read pointer is loaded with 0. The acknowledge rises
                     one edge after the synchronized request.
@@ -241,13 +243,26 @@ The write pointer stands still from the edge after the host reset asserts
 until the acknowledge returns, and a Johnson pointer that clears to 0 only
 drops bits. Its copy on the core side therefore reads 0 only once every bit
 of the clear has crossed, however many edges each bit takes and whatever
-the ratio of the clocks. The same holds for the read pointer, which stops
-and clears at the edge at which the core sees the request, and whose copy
-the write side reads before it reopens the port. The only bound is that no
-bit of a pointer copy may still show a value from before the host reset
-when the request has made its round trip. A crossing would have to take
-longer than that round trip, which is at least five ``ck_core`` edges and
-four ``ck_wr`` edges.
+the ratio of the clocks. The read pointer stops and is loaded with 0 at the
+edge at which the core sees the request, and its copy is read by the write
+side before it reopens the port. A pop at the edge before can step the
+read pointer once just ahead of its clear, so its copy may pass through 0
+early. The only bound for both pointers is that no bit of a copy may still
+show a value from before the host reset when the request has made its
+round trip. A crossing would have to take longer than that round trip,
+which is at least five ``ck_core`` edges and four ``ck_wr`` edges, and
+within it the read pointer copy is 0 long before the acknowledge falls.
+
+After power-up every flop of the FIFO may hold any value, and the FIFO's
+``ck_core`` flops take no core reset. An acknowledge left up by the unknown
+start is held until the write pointer copy reads 0, and it can outlast a
+host reset of the shortest allowed length. The request of that reset then
+waits for the old acknowledge and is not raised, and the read pointer would
+keep its power-up value. The write side therefore also sets ``wr_req``
+whenever it is stopped with no clear under way (the run flag and the
+synchronized acknowledge at 0) while the read pointer copy is not 0. The
+clear then follows as in the table. After a normal clear the copy is 0
+before the acknowledge falls, so this term does not act.
 
 A new request waits for the last acknowledge to fall, because an old
 acknowledge would otherwise answer a second host reset, and the core's late
@@ -296,8 +311,8 @@ because the request fell one ``ck_wr`` cycle after the clear and the head
 opened one ``ck_core`` cycle after the request fell. That holds for
 crossings of 2 or 3 edges at every clock ratio. With a crossing of 4 edges
 and ``ck_wr`` faster than ``ck_core``, the head opened over a discarded
-entry. Release 1.1 changes only the acknowledge and the run flag, by a
-patch on the frozen RTL (section 12 gives the models of both).
+entry. Release 1.1 changes only the acknowledge, the request and the run
+flag, by a patch on the frozen RTL (section 12 gives the models of both).
 
 3.2 Ingress
 -----------

@@ -47,9 +47,12 @@ Register    Clock        Next state in release 1.1                  Effect
 
 The write pointer stands still from the host reset until the acknowledge
 returns and then clears to 0 by dropping bits, so its copy reads 0 only
-once the whole clear has crossed. The read pointer stops and clears at the
-edge at which the core sees the request, and the write side waits for its
-copy in the same way. In the normal case both copies are at 0 before the
+once the whole clear has crossed. The read pointer stops and is loaded with
+0 at the edge at which the core sees the request, and the write side waits
+for its copy in the same way. A pop just before can step it once ahead of
+its clear, so its copy may pass through 0 early, but within the bound of
+the Lazulite-WDS specification, section 3.1, the copy is 0 long before the
+acknowledge falls. In the normal case both copies are at 0 before the
 other condition is met, so the clear takes as long as in release 1.0.
 
 After power-up every flop of the FIFO may hold any value. An acknowledge
