@@ -13,7 +13,15 @@ changed it in places and was reviewed in the same way. Rows R1 to R14 come
 from the first review and S1 to S5 from the second. Row H1 covers the change
 that removes the core reset from the host FIFO. Rows C1, C2 and T1 come
 from a reading of the landed documents, constraints, flow scripts, run
-records and layout pictures, with no flow run. Each row gives the failing
+records and layout pictures, with no flow run. Rows E1 onwards come from a
+review of the release 1.1 clear change against the requirements, the
+specification's clear section and the change's own description, by working
+these cases through them: a host reset in mid-traffic with bursts waiting, a
+second host reset before and after ``wr_req`` falls, a core reset during the
+clear, the first write after it, ``ck_wr`` three times faster and three
+times slower than ``ck_core``, one pointer bit resolving late, power-up from
+an unknown state, a host reset shorter than allowed and the entries' clock
+gates under ``scan_en``. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -288,4 +296,77 @@ The findings are listed in the table below.
        open as a fault of the command.
      - flat timing (``make flat-timing``) in both modes at SS and FF, and
        the view read of the hand-off (``make handoff-read``)
-
+   * - E1
+     - Power-up with ``ck_wr`` at 1 ns, ``ck_core`` at 3 ns and a host reset
+       of 8 ns, from a state with ``wr_req`` at 0, ``ack`` and both stages of
+       its host-side synchronizer at 1, a write pointer copy that is not 0,
+       and ``rd_ptr`` at 01100001, which is not a Johnson state. At every
+       reset edge ``ack_sync`` is 1 and ``wr_req`` is 0, so the request
+       waits. The write pointer clears at the first ``ck_wr`` edge and its
+       copy reads 0 at the second ``ck_core`` edge after that (6.1 ns). The
+       new hold term keeps ``ack`` up until 9.1 ns, and ``ack_sync`` falls
+       at 10.1 ns, one edge after the synchronized reset has released, so no
+       request is ever raised. The read pointer keeps its power-up value and
+       the head stays valid over entries that were never written, which the
+       core pops as bursts. The stepped read pointer never reads 0, so the
+       new term in ``wr_run`` holds ``hw_rdy`` at 0 until the next host
+       reset. From the same start, release 1.0 drops ``ack`` at the first
+       ``ck_core`` edge and clears the FIFO.
+     - serious
+     - Proposed. At power-up each host reset is held for a length derived
+       edge by edge from the round trip of a stale acknowledge (about 8
+       ``ck_wr`` plus 8 ``ck_core`` cycles), and ``rst_core_n`` is released
+       no earlier than the host resets, in the interface description,
+       section 9.1, and the specification, section 2.4. The other way is in
+       the RTL, where a host reset that ends while an old acknowledge is up
+       still raises its request once ``ack_sync`` has read 0 on two edges,
+       and ``wr_run`` waits for that request. Step 1 of the clear table then
+       says which of the two applies.
+     - none yet
+   * - E2
+     - ``ck_wr`` at 3 ns and ``ck_core`` at 1 ns. ``rst_wr_n`` falls just
+       after a ``ck_wr`` edge, ``wr_req`` rises at the next one 3 ns later,
+       and its synchronizer takes 2 or 3 ``ck_core`` edges. The core goes on
+       popping bursts, which are kept, up to the edge at which ``req_sync``
+       rises, up to 6 ``ck_core`` cycles after the reset. The interface
+       description, section 9.3, gives up to 4. The patch does not change
+       this window.
+     - note
+     - Proposed. Section 9.3 gives the window as up to 1 ``ck_wr`` cycle
+       plus 3 ``ck_core`` cycles.
+     - none yet
+   * - E3
+     - Both clocks near 1 ns, with some crossings taking 3 edges. A second
+       host reset of 8 ``ck_wr`` cycles asserts just after ``wr_req`` of a
+       first clear in mid-traffic falls at ``ck_wr`` edge F. The new request
+       waits for ``ack_sync``, which falls at F + 6, and rises at F + 7, one
+       edge before ``rst_wr_n`` rises. The whole handshake therefore runs
+       after the release, and ``hw_rdy`` rises at F + 22, nearly 14 cycles
+       of the slower clock after ``rst_wr_n`` rose. The interface
+       description, section 9.3, gives 12 cycles for any reset of at least
+       8 cycles. Release 1.0 behaves in the same way, and the patch can add
+       one ``ck_core`` edge when a write pointer bit is late.
+     - note
+     - Proposed. Section 9.3 gives the 12 cycles for a reset that asserts
+       after ``hw_rdy`` has risen from the previous clear, and a longer
+       bound, derived edge by edge, for a reset that asserts while the
+       previous acknowledge is still up.
+     - none yet
+   * - E4
+     - The specification, section 3.1, the change's description and the
+       patch's comment on ``wr_run`` say that the read pointer, like the
+       write pointer, reaches 0 only by dropping bits, so that its copy
+       reads 0 only once the clear has crossed. The read pointer can step at
+       the ``ck_core`` edge at which ``req_sync`` rises and clears one edge
+       later. With ``rd_ptr`` at 00000000 and one burst waiting, that pop
+       sets it to 00000001 and the clear returns it to 00000000, so the
+       host-side copy can read 00000000 before the clear has crossed. The
+       run flag is still safe, because it tests the copy only after the
+       acknowledge has made its round trip, which is the bound that the
+       specification states. Within that bound the new term in ``wr_run``
+       never holds the flag, and it acts only on a power-up state (E1).
+     - note
+     - Proposed. The three texts say that the read pointer may step once at
+       the edge at which the request is seen and clears at the next, and
+       that its copy is safe through the round-trip bound alone.
+     - none yet
