@@ -20,8 +20,8 @@ gds   = "build/eco/wds_pc/final.gds"
 [frozen]
 start  = "build/wds_pc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_14661_", "_14706_"]
-reason = "the inverter before ack and the AND3 before wr_run fed only the release 1.0 next state of those registers, and the ECO removes them"
+except = ["_14661_", "_14706_", "_14709_", "_14710_"]
+reason = "the inverter before ack, the AND3 before wr_run and the OA211 and AO221 before wr_req fed only the release 1.0 next state of those registers, and the ECO removes them"
 
 # ECO size, bounded by the estimate written before the first ECO run
 [[goal]]
