@@ -28,13 +28,16 @@ r09  98a5799     wds_top      slack check alone    -183     -1643   -126    n/a 
 r10  0809bb7     both         GDS, partial runs    +22.3    0       +5.1    0         0      n/a
 r11  b0ea01f     both         make signoff         -182     -1624   -126    0         0      2211
 r12  34789c4     both         make signoff         -182     -1624   -126    0         0      2211
+r13  ed8da72     wds_pc ECO   whole sign-off       +24.0    0       +4.4    0         0      2158
+r14  64bbd25     wds_pc ECO   whole sign-off       +24.0    0       +4.3    0         0      2158
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
 Hold is the worst over SS, TT and FF. DRC counts judged markers only. From
 r06 on, the top's WNS, TNS and hold are those of its own sign-off on the
 host-clock ports (section 2.5); flat timing meets on every path. The r10
-slack figures are the partition's, from its slack check alone.
+slack figures are the partition's, from its slack check alone. From r13 on,
+the partition is release 1.0's layout with the ECO of release 1.1.
 
 2. Records
 ==========
@@ -346,3 +349,51 @@ abstract and its SS and FF views under a one-instance wrapper::
 The skew schedule in ``doc/`` comes from this run. The layout pictures were
 drawn from r11, whose layouts are the same.
 
+
+2.12 r13, the first ECO
+-----------------------
+
+The first revision of the release 1.1 clear change, which changes ``ack``
+and ``wr_run``, was applied by the new ECO stage to the routed partition of
+r12 and signed off under the ECO's own configuration. The stage copied 9
+gates and removed 2, routed its 34 nets with no marker in two passes of
+the router, and kept the setup and hold of its own paths at +590.1/+29.9 ps
+(``ack``) and +576.3/+46.2 ps (``wr_run``) at SS and FF. The frozen check
+then gave::
+
+   PASS  frozen       7 of 7 items passed
+           placement: frozen.except allows 2 changes
+   PASS  goals        cells_added 9 (at most 12), cells_removed 2 (at most 4),
+                      cells_resized 0, cells_moved 0, nets_rerouted 34 (at most 60)
+   SIGNOFF PASS wds_pc_eco: 28 passed
+
+Its first try failed only because the frozen start was given as the
+release's database, which the sign-off's reader refused (``incompatible
+database schema revision 0.139 > 0.129``), so the start is the release's
+DEF. Setup stayed at +24.0 ps at SS and hold at +4.4 ps at FF. A review of
+the change then found the power-up fault of design review row E1, so this
+layout was not released.
+
+2.13 r14, the second ECO
+------------------------
+
+The second revision adds the request term of ``wr_req``. The stage copied
+13 gates, among them the wide ANDs of the read pointer copy that ``wr_req``
+and ``wr_run`` share, removed 4 (the estimate was 5, since one inverter of
+the old ``wr_req`` logic also feeds other gates), and touched 38 nets. The
+partition's sign-off passed every check but two. The frozen check listed
+the two removed gates of the old ``wr_req`` logic, which the exceptions did
+not yet name, and the record had no row for the new configuration. Setup
+stayed at +24.0 ps at SS (+32.8 against +33.1 ps on the host data path),
+and hold at FF fell from +4.38 to +4.28 ps. The worst hold endpoint moved
+from ``mr_data[33]`` into ``u_egress.capture_data[33]`` to ``scan_in[1]``
+into the scan input of ``u_host_fifo.u_ack_sync.meta``, an input port with
+a zero minimum budget. The ECO adds no cell on that path. Its new cells sit
+by the synchronizers, and the routing around them moved the latest
+``ck_wr`` arrival by 0.2 ps at FF and 0.5 ps at SS (199.4 to 199.9 ps), which takes
+the 0.1 ps from that hold check.
+The top's first sign-off under its own configuration stopped its frozen
+check with ``frozen.start is the final layout itself``, because the top's
+DEF written again around the new abstract equals release 1.0's byte for
+byte. That item is pending as a fault of the command, and ``make
+eco-top-same`` holds the two DEFs equal.
