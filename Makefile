@@ -55,7 +55,7 @@ include tests/mutants/mutants.mk
 
 # the project's own tests: unit benches and the four-state check after reset
 .PHONY: test
-test: unit xcheck
+test: unit unit-eco xcheck
 
 # --------------------------------------------------------------------------
 # Content stamps

@@ -15,7 +15,7 @@ MUTANT_DRAWN = $(foreach patch,$(MUTANT_LIST),$(if $(findstring _draw,$(notdir $
 
 # Mutants that no run can tell from the patched FIFO (Lazulite-WDS top-level
 # testbench, section 5.4). Each must survive, or the target fails.
-MUTANT_EQUIVALENT ?= 15_run_hold_stuck1 20_run_compare_bit
+MUTANT_EQUIVALENT ?= 33_request_ack_stuck1
 
 # the bench's runs in the design description, in its order
 MUTANT_TESTS = $(shell python3 -c 'import json, sys; \
@@ -30,8 +30,8 @@ MUTANT_ENV = MUTANT_DIR=$(MUTANT_DIR) MUTANT_PATCHED_RTL=$(ECO_SRC)/rtl MUTANT_R
 .PHONY: fifo-mutants
 
 # The unmutated copies run first and must pass every run. The release RTL
-# takes the sign-off draws only, and without the late-synchronizer run,
-# which its unmutated copy fails by design.
+# takes the sign-off draws only, and without the power-up case and the
+# late-synchronizer run, which its unmutated copy fails.
 fifo-mutants:
 	@$(MAKE) --no-print-directory eco-rtl
 	@test -n "$(strip $(MUTANT_LIST))" || { echo "[mutants] no mutants given"; exit 1; }
@@ -49,7 +49,7 @@ fifo-mutants:
 	@mkdir -p $(MUTANT_DIR)
 
 # unmutated copies
-	@echo "[mutants] unmutated copies, $(words $(MUTANT_TESTS)) bench runs, wds_host_fifo_tb, late seeds $(MUTANT_LATE_SEEDS)"
+	@echo "[mutants] unmutated copies, $(words $(MUTANT_TESTS)) bench runs, wds_host_fifo_tb and its power-up case, late seeds $(MUTANT_LATE_SEEDS)"
 	@{ echo patched unmutated; if [ -n "$(strip $(MUTANT_DRAWN))" ]; then echo release unmutated; fi; } | \
 	  env $(MUTANT_ENV) xargs -P 2 -L 1 tests/mutants/run_mutant.sh
 	@for set in patched $(if $(strip $(MUTANT_DRAWN)),release); do \
@@ -71,10 +71,11 @@ fifo-mutants:
 	  echo "Host FIFO mutants of release 1.1"; \
 	  echo; \
 	  echo "patched RTL: $(ECO_SRC)/rtl, runs: $(strip $(MUTANT_TESTS)), wds_host_fifo_tb,"; \
+	  echo "  wds_host_fifo_tb +case=powerup,"; \
 	  echo "  clear_race with $(MUTANT_LATE_MODEL) seeds $(strip $(MUTANT_LATE_SEEDS))"; \
 	  echo "unmutated patched copy: $$(cut -d'|' -f1,2 --output-delimiter=' ' $(MUTANT_DIR)/patched/unmutated/result.txt)"; \
 	  if [ -n "$(strip $(MUTANT_DRAWN))" ]; then \
-	    echo "release RTL: rtl, the same runs without clear_race, sign-off draws only"; \
+	    echo "release RTL: rtl, the same runs without the power-up case and clear_race, sign-off draws only"; \
 	    echo "unmutated release copy: $$(cut -d'|' -f1,2 --output-delimiter=' ' $(MUTANT_DIR)/release/unmutated/result.txt)"; \
 	  fi; \
 	  for set in patched release; do \
@@ -82,7 +83,7 @@ fifo-mutants:
 	    [ -n "$$list" ] || continue; \
 	    echo; \
 	    echo "$$set RTL"; \
-	    printf '%-26s  %-10s  %-30s  %s\n' Mutant Verdict Run Detail; \
+	    printf '%-28s  %-10s  %-30s  %s\n' Mutant Verdict Run Detail; \
 	    for patch in $$list; do \
 	      name=$$(basename $$patch .patch); \
 	      file=$(MUTANT_DIR)/$$set/$$name/result.txt; \
@@ -91,7 +92,7 @@ fifo-mutants:
 	      else \
 	        verdict="no result"; run=-; detail=; \
 	      fi; \
-	      printf '%-26s  %-10s  %-30s  %s\n' $$name "$$verdict" "$$run" "$$detail"; \
+	      printf '%-28s  %-10s  %-30s  %s\n' $$name "$$verdict" "$$run" "$$detail"; \
 	    done; \
 	  done; \
 	} > $(MUTANT_DIR)/summary.txt

@@ -19,8 +19,8 @@ for variable in MUTANT_DIR MUTANT_PATCHED_RTL MUTANT_RELEASE_RTL MUTANT_TESTS \
 done
 
 case $set_name in
-  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-} ;;
-  release) base=$MUTANT_RELEASE_RTL; late_seeds= ;;
+  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-}; powerup=yes ;;
+  release) base=$MUTANT_RELEASE_RTL; late_seeds=; powerup= ;;
   *) echo "[mutants] unknown set $set_name" >&2; exit 2 ;;
 esac
 
@@ -111,6 +111,9 @@ for test in $MUTANT_TESTS; do
   runs+=("bench:$test")
 done
 runs+=("unit:wds_host_fifo_tb")
+if [ -n "$powerup" ]; then
+  runs+=("powerup:wds_host_fifo_tb")
+fi
 for seed in $late_seeds; do
   runs+=("late:$seed")
 done
@@ -127,6 +130,9 @@ for run in "${runs[@]}"; do
     unit)
       label="$what"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f") ;;
+    powerup)
+      label="$what powerup"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f" +case=powerup) ;;
     late)
       label="late clear_race seed=$what"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_tb -f "$dir/late.f" +test=clear_race "+seed=$what") ;;
@@ -135,7 +141,7 @@ for run in "${runs[@]}"; do
   status=0
   start=$(date +%s)
   "${command[@]}" > "$log" 2>&1 || status=$?
-  outcome=$(run_outcome "$kind" "$log" "$status")
+  outcome=$(run_outcome "${kind/powerup/unit}" "$log" "$status")
   echo "$label $outcome (exit $status, $(( $(date +%s) - start )) s)" >> "$dir/runs.txt"
 
   if [ -z "$patch_file" ]; then

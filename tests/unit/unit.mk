@@ -20,13 +20,13 @@ UNIT_BENCHES := wds_host_fifo_tb wds_secded_tb wds_repair_shift_tb wds_pc_sched_
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
-# $(call run_unit,TOP,FILES)
+# $(call run_unit,TOP,FILES[,PLUSARGS,LOG])
 define run_unit
 	@mkdir -p $(UNIT_DIR)
-	@echo "[unit] $(1)"
-	@$(SIM) $(1) $(2) > $(UNIT_DIR)/$(1).log 2>&1 || { tail -n 30 $(UNIT_DIR)/$(1).log; exit 1; }
-	@tail -n 1 $(UNIT_DIR)/$(1).log
-	@grep -q -E '^(.*: )?[0-9]+ passed, 0 failed$$' $(UNIT_DIR)/$(1).log
+	@echo "[unit] $(or $(4),$(1))"
+	@$(SIM) $(1) $(2) $(3) > $(UNIT_DIR)/$(or $(4),$(1)).log 2>&1 || { tail -n 30 $(UNIT_DIR)/$(or $(4),$(1)).log; exit 1; }
+	@tail -n 1 $(UNIT_DIR)/$(or $(4),$(1)).log
+	@grep -q -E '^(.*: )?[0-9]+ passed, 0 failed$$' $(UNIT_DIR)/$(or $(4),$(1)).log
 endef
 
 unit-wds_host_fifo_tb:
@@ -43,6 +43,21 @@ unit-wds_pc_sched_tb:
 
 unit-wds_top_units_tb:
 	$(call run_unit,wds_top_units_tb,$(UNIT_TOP))
+
+# --------------------------------------------------------------------------
+# Host FIFO of release 1.1
+# --------------------------------------------------------------------------
+# make unit-eco runs the host FIFO bench on the patched copy, with its
+# power-up case. That case stays out of the run on rtl/, because release
+# 1.0 fails it (Unit testbenches, section 1.1).
+UNIT_ECO_FIFO = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(UNIT_FIFO))
+
+.PHONY: unit-eco
+
+unit-eco: UNIT_DIR := $(BUILD)/eco/unit
+unit-eco: $(BUILD)/eco/sums/src.sum
+	$(call run_unit,wds_host_fifo_tb,$(UNIT_ECO_FIFO))
+	$(call run_unit,wds_host_fifo_tb,$(UNIT_ECO_FIFO),+case=powerup,wds_host_fifo_tb_powerup)
 
 # --------------------------------------------------------------------------
 # Clear time of the host FIFO, release 1.1 and release 1.0

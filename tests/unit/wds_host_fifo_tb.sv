@@ -1,5 +1,5 @@
 // ==========================================================================
-// wds_host_fifo_tb.sv : host FIFO order, rate and host reset
+// wds_host_fifo_tb.sv : host FIFO order, rate, host reset and power-up
 // ==========================================================================
 `timescale 1ps/100fs
 
@@ -31,12 +31,67 @@ module wds_host_fifo_tb;
   logic measure   = 1'b0;
   logic armed     = 1'b0;
 
+  // power-up case
+  localparam int      NAMED_STARTS = 10;
+  localparam realtime CORE_PERIOD  = 889.0;
+
+  logic    powering        = 1'b0;
+  logic    forcing         = 1'b0;
+  logic    core_held       = 1'b0;
+  logic    host_quiet      = 1'b0;
+  bit      core_early      = 1'b0;
+  bit      verbose         = 1'b0;
+  int      phases          = 12;
+  int      random_starts   = 4;
+  int      core_reset      = 8;
+  int      ratio_now       = 0;
+  int      trials          = 0;
+  realtime powerup_release = 0.0;
+  realtime slow_period     = CORE_PERIOD;
+  string   trial           = "";
+
+  // ck_wr periods at ck_wr : ck_core of 1/3, 1 and 3
+  realtime powerup_wr [3]  = '{3.0 * CORE_PERIOD, CORE_PERIOD, CORE_PERIOD / 3.0};
+  string   ratio_names [3] = '{"1/3", "1", "3"};
+
+  typedef struct packed {
+    logic       wr_req;
+    logic       ack_seen;
+    logic       wr_run;
+    logic       ack;
+    logic       ack_meta;
+    logic       ack_q;
+    logic       req_meta;
+    logic       req_q;
+    logic [7:0] wr_ptr;
+    logic [7:0] wr_meta;
+    logic [7:0] wr_q;
+    logic [7:0] rd_ptr;
+    logic [7:0] rd_meta;
+    logic [7:0] rd_q;
+  } start_t;
+
+  // Both clocks stop low for a power-up start and rise again wr_first and
+  // core_first after they are let go.
+  logic    clocks_stopped = 1'b0;
+  logic    wr_parked      = 1'b0;
+  logic    core_parked    = 1'b0;
+  realtime wr_first       = 0.0;
+  realtime core_first     = 0.0;
+
   // ------------------------------------------------------------------------
   // clocks
   // ------------------------------------------------------------------------
   initial begin
     forever begin
-      #(wr_period / 2.0);
+      if (clocks_stopped) begin
+        wr_parked = 1'b1;
+        wait (!clocks_stopped);
+        wr_parked = 1'b0;
+        #(wr_first);
+      end else begin
+        #(wr_period / 2.0);
+      end
       ck_wr = 1'b1;
       wr_rise = $realtime;
       #(wr_period / 2.0);
@@ -49,6 +104,12 @@ module wds_host_fifo_tb;
   initial begin
     #(300.0);
     forever begin
+      if (clocks_stopped) begin
+        core_parked = 1'b1;
+        wait (!clocks_stopped);
+        core_parked = 1'b0;
+        #(core_first);
+      end
       ck_core = 1'b1;
       #(core_period / 2.0);
       ck_core = 1'b0;
@@ -146,7 +207,7 @@ module wds_host_fifo_tb;
         rdy_low += int'(!hw_rdy);
       end
       serial++;
-      hw_vld  <= full_rate || ($urandom_range(99) < 70);
+      hw_vld  <= !host_quiet && (full_rate || ($urandom_range(99) < 70));
       hw_sid  <= 2'($urandom);
       hw_par  <= 8'($urandom);
       hw_data <= {$urandom, $urandom, $urandom, $urandom,
@@ -154,7 +215,7 @@ module wds_host_fifo_tb;
     end
 
     // core, with stray pops while the head is empty
-    assign pop = pop_en & (head_vld | stray);
+    assign pop = pop_en & (head_vld | stray) & ~core_held;
 
     always @(posedge ck_core) begin
       logic [ENTRY_BITS-1:0] word;
@@ -249,6 +310,171 @@ module wds_host_fifo_tb;
   end
 
   // ------------------------------------------------------------------------
+  // power-up start and checks of each FIFO
+  // ------------------------------------------------------------------------
+  // These sit apart from the FIFOs above, so that the clear sequence keeps
+  // its random draws.
+  for (genvar i = 0; i < 3; i++) begin : g_start
+    localparam int DEPTH = 6 + i;
+
+    start_t                start;
+    logic [ENTRY_BITS-1:0] start_entry [DEPTH];
+    bit                    rdy_seen     = 1'b0;
+    int                    core_edges   = 0;
+    int                    unwritten    = 0;
+    int                    trial_pushes = 0;
+    real                   rdy_worst [3];
+    int                    unwritten_worst [3];
+
+    initial begin
+      rdy_worst       = '{0.0, 0.0, 0.0};
+      unwritten_worst = '{0, 0, 0};
+    end
+
+    // start state, forced while both clocks are stopped
+    always @(posedge forcing) begin
+      force g_fifo[i].dut.wr_req             = start.wr_req;
+      force g_fifo[i].dut.ack_seen           = start.ack_seen;
+      force g_fifo[i].dut.wr_run             = start.wr_run;
+      force g_fifo[i].dut.ack                = start.ack;
+      force g_fifo[i].dut.u_ack_sync.meta    = start.ack_meta;
+      force g_fifo[i].dut.u_ack_sync.q       = start.ack_q;
+      force g_fifo[i].dut.u_req_sync.meta    = start.req_meta;
+      force g_fifo[i].dut.u_req_sync.q       = start.req_q;
+      force g_fifo[i].dut.wr_ptr             = start.wr_ptr[DEPTH-1:0];
+      force g_fifo[i].dut.u_wr_ptr_sync.meta = start.wr_meta[DEPTH-1:0];
+      force g_fifo[i].dut.u_wr_ptr_sync.q    = start.wr_q[DEPTH-1:0];
+      force g_fifo[i].dut.rd_ptr             = start.rd_ptr[DEPTH-1:0];
+      force g_fifo[i].dut.u_rd_ptr_sync.meta = start.rd_meta[DEPTH-1:0];
+      force g_fifo[i].dut.u_rd_ptr_sync.q    = start.rd_q[DEPTH-1:0];
+    end
+
+    always @(negedge forcing) begin
+      release g_fifo[i].dut.wr_req;
+      release g_fifo[i].dut.ack_seen;
+      release g_fifo[i].dut.wr_run;
+      release g_fifo[i].dut.ack;
+      release g_fifo[i].dut.u_ack_sync.meta;
+      release g_fifo[i].dut.u_ack_sync.q;
+      release g_fifo[i].dut.u_req_sync.meta;
+      release g_fifo[i].dut.u_req_sync.q;
+      release g_fifo[i].dut.wr_ptr;
+      release g_fifo[i].dut.u_wr_ptr_sync.meta;
+      release g_fifo[i].dut.u_wr_ptr_sync.q;
+      release g_fifo[i].dut.rd_ptr;
+      release g_fifo[i].dut.u_rd_ptr_sync.meta;
+      release g_fifo[i].dut.u_rd_ptr_sync.q;
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry_start
+      always @(posedge forcing) begin
+        force g_fifo[i].dut.g_entry[e].word = start_entry[e];
+      end
+      always @(negedge forcing) begin
+        release g_fifo[i].dut.g_entry[e].word;
+      end
+    end
+
+    // A named start, or random flops from start NAMED_STARTS on. Every
+    // entry takes random data.
+    function automatic void load(int number);
+      logic [63:0] bits;
+      if (number < NAMED_STARTS) begin
+        start = named_start(number);
+      end else begin
+        bits  = {$urandom, $urandom};
+        start = bits[$bits(start_t)-1:0];
+      end
+      for (int e = 0; e < DEPTH; e++) begin
+        start_entry[e] = ENTRY_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom,
+                                      $urandom, $urandom, $urandom, $urandom});
+      end
+      g_fifo[i].expected.delete();
+      rdy_seen     = 1'b0;
+      core_edges   = 0;
+      unwritten    = 0;
+      trial_pushes = g_fifo[i].pushes;
+    endfunction
+
+    function automatic bit accepted(logic [ENTRY_BITS-1:0] word);
+      foreach (g_fifo[i].expected[n]) begin
+        if (g_fifo[i].expected[n] == word) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // head and pops, against the bursts accepted since the power-up
+    always @(posedge ck_core) begin
+      logic [ENTRY_BITS-1:0] word;
+      bit                    known;
+      if (powering) begin
+        core_edges++;
+        word  = {g_fifo[i].head_sid, g_fifo[i].head_perr, g_fifo[i].head_data};
+        known = accepted(word);
+        if (g_fifo[i].head_vld && !known) begin
+          unwritten = core_edges;
+        end
+        if (g_fifo[i].head_vld && !core_held) begin
+          g_fifo[i].check(g_fifo[i].expected.size() > 0 && word == g_fifo[i].expected[0],
+                          known ? {trial, ": head is not the oldest burst accepted since the power-up"} :
+                                  {trial, ": head valid over an entry not written since the power-up"});
+        end
+        if (g_fifo[i].pop && g_fifo[i].head_vld && g_fifo[i].expected.size() > 0) begin
+          void'(g_fifo[i].expected.pop_front());
+          g_fifo[i].pops++;
+        end
+      end
+    end
+
+    // ready 0 in the reset, and once up never dropped unless the FIFO is full
+    always @(posedge ck_wr) begin
+      if (powering) begin
+        if (!rst_wr_n) begin
+          g_fifo[i].check(g_fifo[i].hw_rdy == 1'b0, {trial, ": ready up during the reset"});
+        end else if (rdy_seen) begin
+          g_fifo[i].check(g_fifo[i].hw_rdy == 1'b1 || g_fifo[i].dut.full == 1'b1,
+                          {trial, ": ready fell after it rose"});
+        end
+      end
+    end
+
+    always @(posedge g_fifo[i].hw_rdy) begin
+      real cycles;
+      if (powering && rst_wr_n && !rdy_seen) begin
+        rdy_seen = 1'b1;
+        cycles   = ($realtime - powerup_release) / slow_period;
+        rdy_worst[ratio_now] = (cycles > rdy_worst[ratio_now]) ? cycles : rdy_worst[ratio_now];
+      end
+    end
+
+    function automatic void ready_check();
+      g_fifo[i].check(rdy_seen, $sformatf("%s: ready not up %0d cycles of the slower clock after the release",
+                                          trial, RDY_LIMIT));
+    endfunction
+
+    function automatic void trial_done();
+      g_fifo[i].check(g_fifo[i].expected.size() == 0,
+                      $sformatf("%s: %0d bursts accepted after the release never popped",
+                                trial, g_fifo[i].expected.size()));
+      g_fifo[i].check(g_fifo[i].pushes > trial_pushes, {trial, ": no burst accepted after the release"});
+      unwritten_worst[ratio_now] = (unwritten > unwritten_worst[ratio_now]) ?
+                                   unwritten : unwritten_worst[ratio_now];
+      if (verbose) begin
+        $display("depth %0d, %s (%h): ready %0d, unwritten head up to ck_core edge %0d",
+                 DEPTH, trial, start, rdy_seen, unwritten);
+      end
+    endfunction
+
+    function automatic void power_up_summary();
+      $display("depth %0d after power-up: ready %0.2f, %0.2f and %0.2f cycles of the slower clock after release, unwritten head up to ck_core edge %0d, %0d and %0d, at 1/3, 1 and 3",
+               DEPTH, rdy_worst[0], rdy_worst[1], rdy_worst[2],
+               unwritten_worst[0], unwritten_worst[1], unwritten_worst[2]);
+    endfunction
+  end
+
+  // ------------------------------------------------------------------------
   // sequence helpers
   // ------------------------------------------------------------------------
   task automatic wr_cycles(int count);
@@ -309,13 +535,209 @@ module wds_host_fifo_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // power-up case
+  // ------------------------------------------------------------------------
+  // Starts that a power-up can leave. Pointers are given at depth 8, and the
+  // smaller FIFOs take their low bits.
+  function automatic start_t named_start(int number);
+    start_t s;
+    s = '0;
+    case (number)
+      // acknowledge up on both sides, request low, write pointer copy not
+      // 0, read pointer off the Johnson cycle
+      0: begin
+        s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.wr_ptr = 8'b1111_0000; s.wr_meta = 8'b0000_0001; s.wr_q = 8'b0000_0001;
+        s.rd_ptr = 8'b0110_0001; s.rd_meta = 8'b1100_0111; s.rd_q = 8'b1100_0111;
+      end
+      // the same with the read pointer on the cycle and bit 0 clear
+      1: begin
+        s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.wr_ptr = 8'b1111_0000; s.wr_meta = 8'b0000_0001; s.wr_q = 8'b0000_0001;
+        s.rd_ptr = 8'b1111_1100; s.rd_meta = 8'b1111_1100; s.rd_q = 8'b1111_1100;
+      end
+      // acknowledge synchronizer split, request copy at 1
+      2: begin
+        s.ack = 1'b1; s.ack_q = 1'b1; s.req_q = 1'b1;
+        s.wr_ptr = 8'b0011_0101; s.wr_meta = 8'b0001_1110; s.wr_q = 8'b1011_0111;
+        s.rd_ptr = 8'b1111_0010; s.rd_meta = 8'b0010_1000; s.rd_q = 8'b1000_1110;
+      end
+      // acknowledge on its way to a running write side
+      3: begin
+        s.wr_run = 1'b1; s.ack = 1'b1; s.ack_meta = 1'b1;
+        s.wr_ptr = 8'b0000_0111; s.wr_meta = 8'b0000_0011; s.wr_q = 8'b0000_0001;
+        s.rd_ptr = 8'b0101_0101;
+      end
+      // clear under way, pointers at all ones
+      4: begin
+        s.wr_req = 1'b1; s.ack_seen = 1'b1; s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.req_meta = 1'b1; s.req_q = 1'b1;
+        s.wr_ptr = 8'hff; s.wr_meta = 8'hff; s.wr_q = 8'hff;
+        s.rd_ptr = 8'b1000_0001; s.rd_meta = 8'b1000_0001; s.rd_q = 8'b1000_0001;
+      end
+      // request falling at the core, pointer copies off the cycle
+      5: begin
+        s.ack_seen = 1'b1; s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1; s.req_q = 1'b1;
+        s.wr_meta = 8'b0000_1000; s.wr_q = 8'b1110_0111; s.rd_meta = 8'b0011_0000;
+      end
+      // write side running, head open over unwritten entries
+      6: begin
+        s.wr_run = 1'b1;
+        s.wr_ptr = 8'b0001_1111; s.wr_meta = 8'b0000_1111; s.wr_q = 8'b0000_0111;
+        s.rd_ptr = 8'b1100_0011; s.rd_meta = 8'b0000_0001; s.rd_q = 8'b0000_0011;
+      end
+      // stale acknowledge, both pointer copies at 0
+      7: begin
+        s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.rd_ptr = 8'b1001_0011;
+      end
+      // every flop at 1
+      8: begin
+        s = '1;
+      end
+      // stale acknowledge with a request pulse in the core's synchronizer
+      9: begin
+        s.ack_seen = 1'b1; s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1; s.req_meta = 1'b1;
+        s.wr_ptr = 8'b1010_1010; s.wr_meta = 8'b0101_0101; s.wr_q = 8'b1100_1100;
+        s.rd_ptr = 8'b0011_1100; s.rd_meta = 8'b1000_0000;
+      end
+      default: begin
+        $fatal(1, "no power-up start %0d", number);
+      end
+    endcase
+    return s;
+  endfunction
+
+  function automatic bit drained();
+    return g_fifo[0].expected.size() == 0 && g_fifo[1].expected.size() == 0 &&
+           g_fifo[2].expected.size() == 0;
+  endfunction
+
+  // One power-up: both clocks stopped, the start forced and let go, the
+  // host reset held for exactly 8 ck_wr cycles from the start, then bursts
+  // in and out. The core pops from the first ck_core edge after its own
+  // reset of core_reset edges and, without +core_early, after the host
+  // reset as well.
+  task automatic power_up(int ratio, realtime lag, int number);
+    clocks_stopped = 1'b1;
+    wait (wr_parked && core_parked);
+    powering   = 1'b0;
+    core_held  = 1'b1;
+    host_quiet = 1'b0;
+    rst_wr_n   = 1'b0;
+
+    wr_period   = powerup_wr[ratio];
+    core_period = CORE_PERIOD;
+    slow_period = (wr_period > core_period) ? wr_period : core_period;
+    wr_first    = 0.25 * wr_period;
+    core_first  = lag;
+    ratio_now   = ratio;
+    trial       = $sformatf("power-up at ratio %s, first ck_core edge at %0.1f ps, start %0d",
+                            ratio_names[ratio], lag, number);
+
+    g_start[0].load(number);
+    g_start[1].load(number);
+    g_start[2].load(number);
+    forcing = 1'b1;
+    #(1.0);
+    forcing = 1'b0;
+    #(1.0);
+
+    // power-up
+    powering       = 1'b1;
+    clocks_stopped = 1'b0;
+    fork
+      begin
+        repeat (core_reset) @(posedge ck_core);
+        if (!core_early) begin
+          wait (rst_wr_n === 1'b1);
+        end
+        #(1.0);
+        core_held = 1'b0;
+      end
+    join_none
+    #(LONG_RESET * wr_period);
+    rst_wr_n        = 1'b1;
+    powerup_release = $realtime;
+
+    fork : ready_wait
+      wait (g_start[0].rdy_seen && g_start[1].rdy_seen && g_start[2].rdy_seen);
+      #(RDY_LIMIT * slow_period);
+    join_any
+    disable ready_wait;
+    g_start[0].ready_check();
+    g_start[1].ready_check();
+    g_start[2].ready_check();
+    wait (!core_held);
+
+    // bursts, then a drain of up to 100 ck_core cycles, and the head
+    // watched for 10 cycles more
+    #(40.0 * slow_period);
+    host_quiet = 1'b1;
+    repeat (2) @(posedge ck_wr);
+    for (int cycle = 0; cycle < 100 && !drained(); cycle++) begin
+      @(posedge ck_core);
+    end
+    #(10.0 * slow_period);
+    g_start[0].trial_done();
+    g_start[1].trial_done();
+    g_start[2].trial_done();
+    trials++;
+  endtask
+
+  // The first ck_core edge is placed over one cycle of the slower clock.
+  // The 3.7 ps offset keeps every ck_core edge off the ck_wr edges at the
+  // default 12 points.
+  task automatic power_up_case();
+    realtime slow;
+    void'($value$plusargs("phases=%d", phases));
+    void'($value$plusargs("random_starts=%d", random_starts));
+    void'($value$plusargs("core_reset=%d", core_reset));
+    core_early = $test$plusargs("core_early");
+    verbose    = $test$plusargs("verbose");
+    for (int ratio = 0; ratio < 3; ratio++) begin
+      slow = (powerup_wr[ratio] > CORE_PERIOD) ? powerup_wr[ratio] : CORE_PERIOD;
+      for (int phase = 0; phase < phases; phase++) begin
+        for (int number = 0; number < NAMED_STARTS + random_starts; number++) begin
+          power_up(ratio, slow * (real'(phase) + 0.5) / real'(phases) + 3.7, number);
+        end
+      end
+    end
+    $display("%0d power-ups: %0d starts, %0d phases at each of 3 ratios, first pop after ck_core edge %0d%s",
+             trials, NAMED_STARTS + random_starts, phases, core_reset,
+             core_early ? "" : " and the host reset");
+    g_start[0].power_up_summary();
+    g_start[1].power_up_summary();
+    g_start[2].power_up_summary();
+  endtask
+
+  // ------------------------------------------------------------------------
   // sequence
   // ------------------------------------------------------------------------
   realtime lags [6] = '{0.0, 1.0, 150.0, 444.5, 600.0, 850.0};
+  string   test_case = "clears";
   int      passed;
   int      failed;
 
+  task automatic finish();
+    failed = g_fifo[0].errors + g_fifo[1].errors + g_fifo[2].errors;
+    passed = g_fifo[0].checks + g_fifo[1].checks + g_fifo[2].checks - failed;
+    $display("wds_host_fifo_tb: %0d passed, %0d failed", passed, failed);
+    if (failed > 0) begin
+      $fatal(1, "wds_host_fifo_tb failed");
+    end
+    $finish;
+  endtask
+
   initial begin
+    void'($value$plusargs("case=%s", test_case));
+    if (test_case == "powerup") begin
+      power_up_case();
+      finish();
+    end else if (test_case != "clears") begin
+      $fatal(1, "unknown case %s", test_case);
+    end
+
     // power-up
     wr_cycles(10);
     rst_wr_n = 1'b1;
@@ -375,13 +797,7 @@ module wds_host_fifo_tb;
     g_fifo[0].summary();
     g_fifo[1].summary();
     g_fifo[2].summary();
-    failed = g_fifo[0].errors + g_fifo[1].errors + g_fifo[2].errors;
-    passed = g_fifo[0].checks + g_fifo[1].checks + g_fifo[2].checks - failed;
-    $display("wds_host_fifo_tb: %0d passed, %0d failed", passed, failed);
-    if (failed > 0) begin
-      $fatal(1, "wds_host_fifo_tb failed");
-    end
-    $finish;
+    finish();
   end
 
 endmodule
