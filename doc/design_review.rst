@@ -13,7 +13,7 @@ changed it in places and was reviewed in the same way. Rows R1 to R14 come
 from the first review and S1 to S5 from the second. Row H1 covers the change
 that removes the core reset from the host FIFO. Rows C1, C2 and T1 come
 from a reading of the landed documents, constraints, flow scripts, run
-records and layout pictures, with no flow run. Rows E1 onwards come from a
+records and layout pictures, with no flow run. Rows E1 to E4 come from a
 review of the release 1.1 clear change against the requirements, the
 specification's clear section and the change's own description, by working
 these cases through them: a host reset in mid-traffic with bursts waiting, a
@@ -21,7 +21,8 @@ second host reset before and after ``wr_req`` falls, a core reset during the
 clear, the first write after it, ``ck_wr`` three times faster and three
 times slower than ``ck_core``, one pointer bit resolving late, power-up from
 an unknown state, a host reset shorter than allowed and the entries' clock
-gates under ``scan_en``. Each row gives the failing
+gates under ``scan_en``. Rows E5 to E7 come from the power-up case of the
+host FIFO unit bench, written after that review. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -313,16 +314,15 @@ The findings are listed in the table below.
        reset. From the same start, release 1.0 drops ``ack`` at the first
        ``ck_core`` edge and clears the FIFO.
      - serious
-     - Proposed. At power-up each host reset is held for a length derived
-       edge by edge from the round trip of a stale acknowledge (about 8
-       ``ck_wr`` plus 8 ``ck_core`` cycles), and ``rst_core_n`` is released
-       no earlier than the host resets, in the interface description,
-       section 9.1, and the specification, section 2.4. The other way is in
-       the RTL, where a host reset that ends while an old acknowledge is up
-       still raises its request once ``ack_sync`` has read 0 on two edges,
-       and ``wr_run`` waits for that request. Step 1 of the clear table then
-       says which of the two applies.
-     - none yet
+     - In the RTL, by the patch's second revision. A write side that is
+       stopped with no clear under way (``wr_run`` and ``ack_sync`` at 0)
+       sets ``wr_req`` while the read pointer copy is not 0, so the lost
+       request is raised once the old acknowledge has fallen
+       (specification, section 3.1, step 1). The longer power-up reset was
+       not taken, since it would change the interface.
+     - power-up case of the host FIFO unit bench (``make unit-eco``), which
+       fails on the first revision and passes on release 1.1; mutants 31
+       and 36 of ``make fifo-mutants``
    * - E2
      - ``ck_wr`` at 3 ns and ``ck_core`` at 1 ns. ``rst_wr_n`` falls just
        after a ``ck_wr`` edge, ``wr_req`` rises at the next one 3 ns later,
@@ -332,9 +332,10 @@ The findings are listed in the table below.
        description, section 9.3, gives up to 4. The patch does not change
        this window.
      - note
-     - Proposed. Section 9.3 gives the window as up to 1 ``ck_wr`` cycle
-       plus 3 ``ck_core`` cycles.
-     - none yet
+     - Interface description, section 9.3: the FIFO is emptied within one
+       ``ck_wr`` cycle and 3 ``ck_core`` cycles of the reset.
+     - ``make clear-time``, whose head closes 1.0 to 4.3 ns after the
+       assertion at a ratio of 1/3
    * - E3
      - Both clocks near 1 ns, with some crossings taking 3 edges. A second
        host reset of 8 ``ck_wr`` cycles asserts just after ``wr_req`` of a
@@ -347,11 +348,11 @@ The findings are listed in the table below.
        8 cycles. Release 1.0 behaves in the same way, and the patch can add
        one ``ck_core`` edge when a write pointer bit is late.
      - note
-     - Proposed. Section 9.3 gives the 12 cycles for a reset that asserts
-       after ``hw_rdy`` has risen from the previous clear, and a longer
-       bound, derived edge by edge, for a reset that asserts while the
-       previous acknowledge is still up.
-     - none yet
+     - Interface description, section 9.3: a reset that asserts while the
+       last clear's acknowledge is still up takes up to 15 cycles of the
+       slower clock after its release. The bound covers this case's 14.7
+       cycles and was not derived edge by edge.
+     - none: ``make clear-time`` runs no second reset
    * - E4
      - The specification, section 3.1, the change's description and the
        patch's comment on ``wr_run`` say that the read pointer, like the
@@ -366,7 +367,49 @@ The findings are listed in the table below.
        specification states. Within that bound the new term in ``wr_run``
        never holds the flag, and it acts only on a power-up state (E1).
      - note
-     - Proposed. The three texts say that the read pointer may step once at
-       the edge at which the request is seen and clears at the next, and
-       that its copy is safe through the round-trip bound alone.
-     - none yet
+     - Specification, section 3.1, the change's description and the
+       patch's comment on ``wr_run`` say that the read pointer may step once
+       just ahead of its clear, and that its copy is safe through the
+       round-trip bound alone.
+     - documentation only
+   * - E5
+     - Release 1.0 at power-up, ``ck_wr`` three times as fast as
+       ``ck_core``, from a start with ``wr_req`` at 0, ``ack`` and both
+       stages of its synchronizer at 1, and 1 then 0 in the two stages of
+       the core's request synchronizer, with the first ``ck_core`` edge
+       0.71 to 0.86 ns after the clocks start. The leftover request pulse
+       clears the read pointer and sends back an acknowledge of its own,
+       which is still up when the synchronized reset ends and drops the
+       real request. Writes restart, and the real acknowledge then clears
+       the write pointer under bursts already accepted, which are lost.
+       Found by the power-up case of the unit bench, also from 25 of 200
+       random starts.
+     - serious
+     - Release 1.1 passes every such start, since its acknowledge waits for
+       the cleared write pointer and its write side asks again for a clear
+       that went missing. Release 1.0 keeps the fault, which its release
+       note lists.
+     - power-up case (``make unit-eco``) on release 1.1; the same case
+       fails on ``rtl/`` and is not in ``make unit``
+   * - E6
+     - Release 1.1 at power-up with ``ck_wr`` five times as fast as
+       ``ck_core``, outside the ratios of 1/3 to 3 that the integration
+       notes allow. From many unknown starts the acknowledge synchronizer's
+       two stages start split and the clear loses bursts. Found in a
+       scratch run of the power-up case.
+     - note
+     - None in the design. The integration notes keep the host clock
+       within 1/3 to 3 times ``ck_core``.
+     - none: scratch run only
+   * - E7
+     - The power-up case lets the core pop only once its own reset of 8
+       edges and the host reset have both ended. If the core could pop from
+       its ninth edge while the host reset is still asserted, both releases
+       show unwritten entries at a ratio of 1/3, up to ``ck_core`` edge 13
+       in release 1.1. At the top the first pop comes no earlier than
+       ``ck_core`` edge 15 after a power-up reset of 8 edges, because the
+       core reset passes the top's register and the partition's
+       synchronizer, and with that timing release 1.1 passes.
+     - note
+     - None in the design. The unit bench's README states the assumption.
+     - power-up case with ``+core_reset=14 +core_early``, run by hand

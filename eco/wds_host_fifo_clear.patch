@@ -11,7 +11,7 @@
    always_ff @(posedge ck_wr) begin
      if (!wr_rst_n) begin
        if (ack_sync && !wr_req) begin
-@@ -107,18 +111,20 @@
+@@ -107,18 +111,21 @@
        end
      end else if (ack_sync && ack_seen) begin
        wr_req <= 1'b0;
@@ -28,15 +28,16 @@
      ack_seen <= ack_sync;
    end
  
-+  // Writes restart only once the read pointer copy reads its cleared value,
-+  // so a copy that is still crossing can never pass for the cleared FIFO.
++  // Writes restart only once the read pointer copy reads 0. The pointer can
++  // step once just ahead of its clear, so the copy may pass through 0 early,
++  // but it reads 0 long before the acknowledge has made its round trip.
    always_ff @(posedge ck_wr) begin
 -    wr_run <= wr_rst_n & ~wr_req & ~ack_sync;
 +    wr_run <= wr_rst_n & ~wr_req & ~ack_sync & (wr_run | (rd_ptr_sync == '0));
    end
  
    // write pointer, frozen by the reset and cleared under the acknowledge
-@@ -190,8 +196,12 @@
+@@ -190,8 +197,12 @@
    );
  
    // clear acknowledge
