@@ -178,3 +178,14 @@ eco-top-same-fails: $(ECO_BUILD)/cases/top_moved.def
 .PHONY: eco-case
 eco-case:
 	$(call run_pnr,$(PC),$(ECO_CASE_DIR),13_eco,$(PC_DIR)/12_finish.odb,$(PC_SDC),,SS FF)
+
+# --------------------------------------------------------------------------
+# Picture of the ECO'd partition
+# --------------------------------------------------------------------------
+doc/img/$(PC)_eco_layout.png: $(ECO_PC_DIR)/13_eco.odb.sum $(BUILD)/sums/image.sum
+	@mkdir -p $(@D)
+	env LEVEL=$(PC) DEF_FILE=$(ECO_PC_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(ECO_PC_DIR)/logs/image_layout.log 2>&1
+
+.PHONY: eco-images
+eco-images: doc/img/$(PC)_eco_layout.png
