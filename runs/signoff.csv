@@ -14,6 +14,21 @@ wds_pc,setup_slack_ns,0.023972
 wds_pc,synth_cells,9296
 wds_pc,timed_endpoints,15316
 wds_pc,wire_length_um,65413.1
+wds_pc_eco,bench_block_gbps,144
+wds_pc_eco,bench_cycles,3201
+wds_pc_eco,cell_area_um2,2157.87
+wds_pc_eco,core_area_um2,3020.98
+wds_pc_eco,die_area_um2,3279.92
+wds_pc_eco,excepted_endpoints,1964
+wds_pc_eco,exceptions,16
+wds_pc_eco,hold_slack_ns,0.004282
+wds_pc_eco,max_delays_ns,0.889
+wds_pc_eco,period_ns,0.889
+wds_pc_eco,power_mw,8.30318
+wds_pc_eco,setup_slack_ns,0.023972
+wds_pc_eco,synth_cells,9437
+wds_pc_eco,timed_endpoints,15316
+wds_pc_eco,wire_length_um,65461.3
 wds_top,bench_block_gbps,144
 wds_top,bench_cycles,3201
 wds_top,cell_area_um2,2210.95
@@ -29,3 +44,18 @@ wds_top,setup_slack_ns,-0.181987
 wds_top,synth_cells,11094
 wds_top,timed_endpoints,23856
 wds_top,wire_length_um,561022
+wds_top_eco,bench_block_gbps,144
+wds_top_eco,bench_cycles,3201
+wds_top_eco,cell_area_um2,2210.95
+wds_top_eco,core_area_um2,67359.6
+wds_top_eco,die_area_um2,68565.7
+wds_top_eco,excepted_endpoints,1442
+wds_top_eco,exceptions,16
+wds_top_eco,hold_slack_ns,-0.126008
+wds_top_eco,max_delays_ns,0.889
+wds_top_eco,period_ns,0.889
+wds_top_eco,power_mw,98.6733
+wds_top_eco,setup_slack_ns,-0.183346
+wds_top_eco,synth_cells,11094
+wds_top_eco,timed_endpoints,23856
+wds_top_eco,wire_length_um,561022
