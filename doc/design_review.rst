@@ -393,13 +393,14 @@ The findings are listed in the table below.
        fails on ``rtl/`` and is not in ``make unit``
    * - E6
      - Release 1.1 at power-up with ``ck_wr`` five times as fast as
-       ``ck_core``, outside the ratios of 1/3 to 3 that the integration
-       notes allow. From many unknown starts the acknowledge synchronizer's
+       ``ck_core``, outside the ratios of 1/3 to 3 over which the power-up
+       case runs. From many unknown starts the acknowledge synchronizer's
        two stages start split and the clear loses bursts. Found in a
        scratch run of the power-up case.
      - note
-     - None in the design. The integration notes keep the host clock
-       within 1/3 to 3 times ``ck_core``.
+     - None in the design. The integration notes, section 3, and the
+       interface description, section 9.1, now keep each host clock within
+       1/3 to 3 times the frequency of ``ck_core``.
      - none: scratch run only
    * - E7
      - The power-up case lets the core pop only once its own reset of 8

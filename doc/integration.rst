@@ -11,13 +11,18 @@ Lazulite-WDS is handed to the chip as one hard block, ``wds_top``, of
 380.16 × 180.36 µm, which contains the four hardened partitions
 ``wds_pc`` and 16 SRAM macros. The base die carries 16 copies. The block's
 ports and registers are specified in the Lazulite-WDS interface
-description, and its structure in the Lazulite-WDS specification.
+description, and its structure in the Lazulite-WDS specification. These
+notes are for release 1.1, which is release 1.0 with a functional ECO on
+the partition that changes the host FIFO's clear handshake (Lazulite-WDS
+release 1.1, section 1). The ports, the pins, the outline and the top's
+own layout are those of release 1.0.
 
 1. Hand-off views
 =================
 
-``make handoff`` collects the views of both levels from the routed
-databases into ``build/handoff/``, with one folder a level, the skew
+``make handoff`` collects the views of both levels of release 1.1 from the
+ECO'd partition and the top rebuilt around it (under ``build/eco/``) into
+``build/handoff/``, with one folder a level, the skew
 schedule and ``manifest.txt``, which gives each file's size and MD5 sum.
 The chip needs the top's views. The partition's views are those from which
 the top is built, and they are handed over for flat timing across the
@@ -95,9 +100,11 @@ Clock           Frequency     Source and boundary rule
 scan clocks     100 MHz       the tester, on each clock port in shift mode
 ==============  ============  ==================================================
 
-A host clock may not run faster than ``ck_core`` if full rate is to be held.
-A faster host clock loses nothing, but ``hw{p}_rdy`` then falls now and
-then. ``ck_core`` must run whenever a host reset is asserted, at power-up
+Each host clock must run between a third of and three times the frequency
+of ``ck_core``, the range over which the host FIFO's clear from an unknown
+power-up state is simulated. A host clock may not run faster than
+``ck_core`` if full rate is to be held. A faster host clock loses nothing,
+but ``hw{p}_rdy`` then falls now and then. ``ck_core`` must run whenever a host reset is asserted, at power-up
 too, because the host FIFO is cleared by a handshake with the core side.
 
 4. Resets
@@ -108,6 +115,13 @@ time. Each is synchronized inside the block, so the chip need not
 synchronize its release. At power-up all resets are asserted together, each
 for at least 8 cycles of its own clock with the clock running. The same
 length applies to a reset asserted alone.
+
+At power-up the host FIFO of release 1.1 cleared from every start state
+that its power-up case tries (ten named ones and random ones), with a host
+reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within
+1/3 to 3 times the frequency of ``ck_core``. Its simulation lets the core
+pop only once the core reset and the host reset have both ended, which the
+block's own reset path gives when all resets are asserted together.
 
 A reset of one domain affects only that domain and what the Lazulite-WDS
 interface description, section 9, states. A core reset discards the bursts
@@ -175,7 +189,7 @@ are in the Lazulite-WDS interface description, section 8.
 
 The top's Liberty views give every port its arcs against the block's own
 clock pin, with the clock tree inside the block included. The figures below
-are read from the views of run r12 by ``make handoff-read``, at a zero
+are read from the views of run r15 by ``make handoff-read``, at a zero
 clock transition, with the block's own port loads (4 fF, and 10 fF on the
 TSV groups). They carry the block's on-chip variation derates but no clock
 uncertainty, which the chip adds (the block's constraints use 27 ps for
@@ -186,7 +200,7 @@ requirements are listed in the table below, in ps.
 ========================  ============  ================  ==============  ===============  ==============
 Inputs                    Clock         Setup, SS         Hold, SS        Setup, FF        Hold, FF
 ========================  ============  ================  ==============  ===============  ==============
-``hw{p}_*``               ``ck_wr{p}``  13.9 to 273.9     15.5 to 112.2   -11.5 to 131.7   11.4 to 75.2
+``hw{p}_*``               ``ck_wr{p}``  13.9 to 273.8     15.6 to 112.2   -11.5 to 131.6   11.5 to 75.3
 ``cmd{p}_*``, ``rsv{p}``  ``ck_core``   -140.9 to -115.7  213.4 to 236.9  -111.7 to -98.7  154.1 to 165.8
 ``ring_i``                ``ck_ring``   -9.3 to 4.6       78.4 to 88.3    -36.2 to -30.3   73.5 to 79.8
 ========================  ============  ================  ==============  ===============  ==============
@@ -197,7 +211,7 @@ earliest and the latest change after the clock pin's edge.
 ============================  ============  ==============  ==============
 Outputs                       Clock         SS              FF
 ============================  ============  ==============  ==============
-``hw{p}_rdy``                 ``ck_wr{p}``  400.1 to 598.2  218.0 to 312.4
+``hw{p}_rdy``                 ``ck_wr{p}``  410.3 to 599.1  222.5 to 312.8
 ``cmd_rdy``                   ``ck_core``   535.2 to 567.0  322.7 to 339.9
 ``tsv{p}_g0``, ``tsv{p}_g1``  ``ck_core``   568.9 to 671.1  321.0 to 385.9
 ``ring_o``                    ``ck_ring``   588.2 to 807.0  321.7 to 418.0
@@ -247,12 +261,12 @@ belongs to the chip. Each of the 16 SRAMs counts 3 mW in every cycle,
 because their clocks are not gated.
 
 M9 and M8 straps are 2.0 µm wide, the widest that their rules allow. In
-run r12 the block drew 98.7 mW at TT on the sign-off workload, 84.7 mW of
+run r15 the block drew 98.7 mW at TT on the sign-off workload, 84.7 mW of
 it in the partitions and SRAMs (3.03 mW an SRAM, from its Liberty clock
 energy). With that power and the bump sites above as ideal sources, the
 static drop was 1.95% of VDD (13.7 mV) at the worst point, the supply node
 of ``u_pc0``, and 1.69% on VSS. Each partition adds at most 0.29% inside
-(run r12 of the partition).
+(run r15 of the partition).
 
 10. Skew schedule and hold buffers
 ==================================
@@ -295,7 +309,7 @@ Chains                  Clock         Length  Inverting
 ======================  ============  ======  =========
 
 The four reset synchronizers of the top and of each partition stay off the
-chains (20 flops in all). In run r12 every chain was flushed end to end in
+chains (20 flops in all). In run r15 every chain was flushed end to end in
 simulation of the routed netlists (``make scanshift``). No pattern set or
 fault coverage is handed over.
 
@@ -327,16 +341,17 @@ layout and sign-off are recorded in the README and in ``runs/``.
   registers only inside the partitions, so it times those ports from the
   ideal edge while the partition's view carries its insertion. Flat timing
   of the whole block passes in both modes at SS and FF and stands in.
-- Flat setup at SS keeps +8.1 ps, on the host data inputs through the
+- The sign-off command's frozen check of the top stops, because the top's
+  final DEF equals release 1.0's, which it takes as its start. ``make
+  eco-top-same`` holds the two equal byte for byte.
+- Flat setup at SS keeps +8.0 ps, on the host data inputs through the
   parity check into the FIFO entries, and the partition's hold at FF keeps
-  +4.4 ps, on input ports with a zero minimum budget. The chip's own clock
+  +4.3 ps, on a scan input with a zero minimum budget. The chip's own clock
   uncertainty at the host pins comes on top of section 8.
 - The SRAM figures rest on the kit's typical-only model (section 12).
-- The FIFO clear is checked by a model of the RTL at any clock ratio with
-  crossings of 2 or 3 edges. A crossing that takes 4 edges would break it
-  while ``ck_wr`` runs faster than ``ck_core``.
-- The run-flag mutant of the host FIFO shows only with a host reset under
-  4 cycles or with ``ck_core`` more than twice as slow as ``ck_wr``. The
-  bench covers the second case, and under the specified resets and clocks
-  within a factor of two a proof at the FIFO's ports finds it equal to the
-  design, with each synchronizer taken as a plain two-flop delay.
+- The FIFO clear of release 1.1 is proved at any clock ratio for crossings
+  of 2 to 4 edges. With crossings of 5 edges the pointer copies, not the
+  clear, can show an unwritten entry, in both releases.
+- Power-up from an unknown state is simulated at clock ratios of 1/3, 1 and
+  3 only. At a ratio of 5, outside the range that section 3 gives, release
+  1.1 loses bursts from many starts.

@@ -384,9 +384,11 @@ next image.
 
 All four kinds of reset are asserted together at power-up, each for at
 least 8 cycles of its own clock with the clock running. A reset asserted
-alone later must also last at least 8 cycles of its own clock. Outputs
-driven by registers reach their reset values at the first edge of their
-clock after the reset asserts, because no flop of the design other than
+alone later must also last at least 8 cycles of its own clock. Each
+``ck_wr{p}`` runs between a third of and three times the frequency of
+``ck_core``, the range over which the host FIFO's clear from an unknown
+power-up state is simulated. Outputs driven by registers reach their reset
+values at the first edge of their clock after the reset asserts, because no flop of the design other than
 the reset synchronizers has an asynchronous reset.
 
 9.2 Core reset alone
