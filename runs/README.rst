@@ -30,6 +30,7 @@ r11  b0ea01f     both         make signoff         -182     -1624   -126    0   
 r12  34789c4     both         make signoff         -182     -1624   -126    0         0      2211
 r13  ed8da72     wds_pc ECO   whole sign-off       +24.0    0       +4.4    0         0      2158
 r14  64bbd25     wds_pc ECO   whole sign-off       +24.0    0       +4.3    0         0      2158
+r15  9e43cb6     both, ECO    make signoff         -183     -1634   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -397,3 +398,55 @@ check with ``frozen.start is the final layout itself``, because the top's
 DEF written again around the new abstract equals release 1.0's byte for
 byte. That item is pending as a fault of the command, and ``make
 eco-top-same`` holds the two DEFs equal.
+
+2.14 r15, the release 1.1 run
+-----------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of 9e43cb6. It
+built release 1.0's layout of both levels, which came out byte for byte
+that of r12, then the ECO of the second revision on the routed partition and
+the top rebuilt around it, and signed both off under their release 1.1
+configurations. The ECO's DEF equals that of r14::
+
+   release 1.1
+   wds_pc_eco       SIGNOFF PASS wds_pc_eco: 28 passed
+   wds_top_eco      SIGNOFF OPEN wds_top_eco (not signed off): 28 passed; open: frozen, slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   PASS  frozen       7 of 7 items passed
+           placement: frozen.except allows 4 changes
+   PASS  goals        cells_added 13 (at most 16), cells_removed 4 (at most 6),
+                      cells_resized 0 (at most 2), cells_moved 0 (at most 0),
+                      nets_rerouted 43 (at most 70)
+   OPEN  frozen       frozen.start is the final layout itself        (wds_top_eco)
+   fail output_setup/func/SS: -0.18335 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.12601 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+
+The figures that moved are listed in the table below. Every other figure of
+the partition, the top and the block's own checks repeated r12's.
+
+==============================  ===============  ===============
+Figure                          r12              r15
+==============================  ===============  ===============
+Partition cells, synthesis      9,296            9,437
+Partition hold, FF              +4.38            +4.28
+Partition hold, SS              +20.19           +19.99
+Top output setup, own, SS       -182.0           -183.3
+Top hold, own, SS               -125.9           -126.0
+Flat setup, func, SS / FF       +8.1 / +191.5    +8.0 / +190.8
+``ck_wr`` skew, top, SS / FF    9.2 / 9.4        9.7 / 9.5
+``hw{p}_rdy`` earliest, SS      400.1            410.3
+==============================  ===============  ===============
+
+The top's own output setup miss is on the partition's ``scan_out[1]``,
+which the second flop of the acknowledge synchronizer drives at the end of
+its chain. The ECO's new gates of ``wr_req`` and ``wr_run`` load that
+flop's output, and the partition's view carries the 1.3 ps to the top. ``make
+handoff`` then read the top's views of this run (``PASS 23 port groups at
+SS, FF``) and wrote the files of the release note. The skew schedule in
+``doc/`` comes from this run. The patched clear model, the power-up case and
+the mutants of the patched FIFO are not read by ``make signoff``.
