@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 This is release 1.1. It is release 1.0's layout with one functional ECO on the routed partition, which makes the host FIFO's clear handshake independent of how many edges each crossing takes: the core now holds its acknowledge until the write pointer copy reads 0, the write side reopens only once the read pointer copy reads 0, and a stopped write side asks for a clear again while that copy is not 0 (after power-up). The change is a patch on the frozen RTL (`eco/`, described in `eco/README.rst`), applied as a scripted stage on release 1.0's routed database (`make eco`). The top's own layout is unchanged. The partition `wds_pc` is **signed off** under the ECO's configuration (SIGNOFF PASS). The top `wds_top` is **not signed off**: every check of its whole run passes except slack and frozen, which stay open as faults of the sign-off command (below). The release note is `doc/release.rst`, and the hand-off views of both levels with the skew schedule are built by `make handoff` (`doc/integration.rst`, section 1).
 
-Figures come from run r15, `make signoff` with `--record` on a clean checkout of commit 9e43cb6 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`). The partition picture `doc/img/wds_pc_eco_layout.png` is drawn from the ECO's final DEF, which r15 rebuilt byte for byte; the top's picture is release 1.0's, whose layout r15 rebuilt byte for byte. Release 1.0 stays buildable: `make layout` still builds its databases from `rtl/`, and a checkout of its commit 34789c4 runs its own `make signoff`.
+Figures come from run r15, `make signoff` with `--record` on a clean checkout of commit 9e43cb6 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`). The partition picture `doc/img/wds_pc_eco_layout.png` is drawn from the ECO's final DEF, which r15 rebuilt byte for byte; the top's picture is release 1.0's, whose layout r15 rebuilt byte for byte. Release 1.0 stays buildable: `make layout` still builds its databases from `rtl/`, and a checkout of its commit 34789c4 runs its own `make signoff`. CI (`.ci/run`) passed on a clean clone of commit fe8ffa3 with an empty HOME in 883 s: 15 steps passed, 0 failed, among them the bench, mutants and coverage of both levels on the patched RTL, the late-synchronizer run, the FIFO mutants, the ECO on the routed partition with its frozen check and `make test`. CI on the commit before it (7b5343d) failed one step, the FIFO mutants, whose patches did not apply after a comment change; fe8ffa3 mended them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
