@@ -25,9 +25,13 @@ Lazulite-WDS integration notes
 Lazulite-WDS design review
    The review findings with their fixes and the runs that cover them.
 
-Lazulite-WDS release 1.0
-   The deliverables of the release with their state, the hand-off files and
-   the open items.
+Lazulite-WDS release 1.1
+   The change of the release, its sign-off against release 1.0, the
+   deliverables with their state, the hand-off files and the open items.
+
+Lazulite-WDS release 1.1 clear change
+   The clear change itself, kept beside the frozen RTL in ``eco/``, and the
+   ECO stage that lays it into the routed partition.
 
 Lazulite-WDS skew schedule
    The scheduled SRAM clock offsets and the clock trees, generated from a
