@@ -1,0 +1,758 @@
+-- ==========================================================================
+-- wds_clear_eco.m : patched host FIFO clear, register by register
+-- ==========================================================================
+
+-- --------------------------------------------------------------------------
+-- Sizes
+-- --------------------------------------------------------------------------
+
+const
+  -- The RTL has 8 entries. The model has 5, because at 8 the run with
+  -- LATE_EDGES at 2 takes over an hour.
+  DEPTH         : 5;
+  ONES          : (1 << DEPTH) - 1;
+
+  -- Destination edges that a synchronizer's first flop may stay behind a
+  -- changed input. Every crossing takes 2 to LATE_EDGES + 2 destination
+  -- edges.
+  LATE_EDGES    : 2;
+
+  -- Power-up from an unknown state. The host reset is held for at least
+  -- RESET_EDGES ck_wr edges, the host must restart by edge READY_EDGES of
+  -- the slower clock after its release, and the core pops from ck_core edge
+  -- CORE_EDGES + 1 on, as the top does after a core reset of 8 cycles.
+  -- Until the first clear has ended, each clock keeps a period of 1 to
+  -- PERIOD units and its phase, and a first flop stays behind its input for
+  -- at most POWER_UP_LATE edges. REQUEST_PULSE admits starts with a request
+  -- pulse in the core's request synchronizer.
+  RESET_EDGES   : 8;
+  READY_EDGES   : 12;
+  CORE_EDGES    : 14;
+  PERIOD        : 3;
+  POWER_UP_LATE : 0;
+  REQUEST_PULSE : false;
+
+-- --------------------------------------------------------------------------
+-- Types
+-- --------------------------------------------------------------------------
+
+type
+  -- The bits of a pointer copy, bit i of the RTL vector as bit i here. The
+  -- value ONES + 1 never occurs. It is in the range because rumur passes a
+  -- parameter of a 256-value range wrongly.
+  vec_t         : 0 .. ONES + 1;
+
+  -- wr_ptr and rd_ptr only ever hold Johnson codes, so each is kept as the
+  -- step count of its code and expanded to bits where the RTL reads it.
+  step_t        : 0 .. 2 * DEPTH - 1;
+
+  slot_t        : 0 .. DEPTH - 1;
+  late_t        : 0 .. LATE_EDGES;
+  period_t      : 1 .. PERIOD;
+  offset_t      : -2 * PERIOD .. 2 * PERIOD;
+  ratio_t       : 0 .. 6;
+  phase_t       : 0 .. 2 * PERIOD - 1;
+  lates_t       : array [slot_t] of late_t;
+
+  -- the clock whose edge has just fired, while its first flops settle
+  edge_t        : enum { SETTLED, CK_WR, CK_CORE };
+
+  -- OLD data was written before the last host reset. The core may still
+  -- read it until its side of the FIFO clears.
+  entry_t       : enum { EMPTY, OLD, LIVE };
+
+-- --------------------------------------------------------------------------
+-- State
+-- --------------------------------------------------------------------------
+
+var
+  -- ck_wr side
+  rst_in        : boolean;
+  rst_meta_n    : boolean;
+  rst_late      : late_t;
+  wr_rst_n      : boolean;
+  wr_req        : boolean;
+  ack_seen      : boolean;
+  wr_run        : boolean;
+  wr_ptr        : step_t;
+  ack_meta      : boolean;
+  ack_late      : late_t;
+  ack_sync      : boolean;
+  rd_meta       : vec_t;
+  rd_late       : lates_t;
+  rd_ptr_sync   : vec_t;
+
+  -- ck_core side
+  req_meta      : boolean;
+  req_late      : late_t;
+  req_sync      : boolean;
+  ack           : boolean;
+  rd_ptr        : step_t;
+  wr_meta       : vec_t;
+  wr_late       : lates_t;
+  wr_ptr_sync   : vec_t;
+
+  -- first flops that took a changed input at the last edge
+  edge          : edge_t;
+  fresh_rst     : boolean;
+  fresh_ack     : boolean;
+  fresh_req     : boolean;
+  fresh_bus     : vec_t;
+
+  -- scoreboard
+  entry         : array [slot_t] of entry_t;
+
+  -- power-up from an unknown state, until its first clear has ended
+  -- A unit of period is 2 ticks. offset is the time to the next ck_wr edge
+  -- less the time to the next ck_core edge, in ticks, and stays odd, so
+  -- that no two edges are due together. The moved flags mark the bits that
+  -- the last edge of their clock changed.
+  power_up      : boolean;
+  restarted     : boolean;
+  reset_edges   : 0 .. RESET_EDGES;
+  ready_edges   : 0 .. READY_EDGES;
+  core_edges    : 0 .. CORE_EDGES;
+  wr_period     : period_t;
+  core_period   : period_t;
+  offset        : offset_t;
+  req_moved     : boolean;
+  ack_moved     : boolean;
+  wr_moved      : vec_t;
+  rd_moved      : vec_t;
+
+-- --------------------------------------------------------------------------
+-- Johnson code
+-- --------------------------------------------------------------------------
+
+function code(k : step_t) : vec_t;
+begin
+  if k <= DEPTH then
+    return (1 << k) - 1;
+  else
+    return ONES + 1 - (1 << (k - DEPTH));
+  end;
+end;
+
+-- A code is a run of ones from bit 0 or a run of ones up to the top bit,
+-- so p + 1 or 2^DEPTH - p is a power of two. Each & has a sum on its left,
+-- because rumur reads & after a bare name as a boolean AND.
+function is_code(p : vec_t) : boolean;
+begin
+  return ((p + 1) & p) = 0 | ((ONES + 1 - p) & (ONES - p)) = 0;
+end;
+
+function fill() : step_t;
+begin
+  return (wr_ptr + 2 * DEPTH - rd_ptr) % (2 * DEPTH);
+end;
+
+-- --------------------------------------------------------------------------
+-- Combinational outputs
+-- --------------------------------------------------------------------------
+
+function full() : boolean;
+begin
+  return code(wr_ptr) = (ONES ^ rd_ptr_sync);
+end;
+
+function head_vld() : boolean;
+begin
+  return !req_sync & !ack & code(rd_ptr) != wr_ptr_sync;
+end;
+
+-- --------------------------------------------------------------------------
+-- Power-up
+-- --------------------------------------------------------------------------
+
+function core_ready() : boolean;
+begin
+  return !power_up | core_edges = CORE_EDGES;
+end;
+
+-- The host has restarted since power-up, or the model started at 0. Covers
+-- that a start state could reach by itself count only from then on.
+function after_restart() : boolean;
+begin
+  return !power_up | restarted;
+end;
+
+function handshake_idle() : boolean;
+begin
+  return wr_run & !wr_req & !ack_seen & !ack_meta & !ack_sync & !req_meta & !req_sync
+         & !ack;
+end;
+
+-- The edges of the slower clock since the release of the power-up reset
+-- are counted until the host restarts. The restart may come at the last
+-- ck_wr edge counted, or before the last ck_core edge counted, so the check
+-- is never looser than READY_EDGES cycles of the slower clock.
+procedure count_ready(slower : boolean);
+begin
+  if slower & reset_edges = RESET_EDGES & !rst_in & !restarted then
+    ready_edges := ready_edges + 1;
+    assert ready_edges < READY_EDGES "host restarts in time after the power-up reset";
+  end;
+end;
+
+procedure end_power_up();
+begin
+  power_up := false;
+  restarted := false;
+  reset_edges := 0;
+  ready_edges := 0;
+  core_edges := 0;
+  wr_period := 1;
+  core_period := 1;
+  offset := 1;
+  req_moved := false;
+  ack_moved := false;
+  wr_moved := 0;
+  rd_moved := 0;
+end;
+
+-- The power-up ends as soon as the host has restarted, the core may pop
+-- and every flop of the handshake is at rest. Its counts are then dropped,
+-- so that the states from then on are those of a start at 0, and the
+-- clocks interleave freely again.
+procedure check_power_up();
+begin
+  if power_up & edge = SETTLED & restarted & core_ready() & handshake_idle() then
+    cover "first clear after power-up ends" true;
+    end_power_up();
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- Synchronizers
+-- --------------------------------------------------------------------------
+
+-- A first flop takes a changed input at the edge and is marked fresh. A
+-- fresh flop may then fall back to its old value before any other edge,
+-- which stands for an input inside the sampling window. A flop falls back
+-- at most LATE_EDGES edges in a row, and a change of its input restarts
+-- the count, because the new value may again arrive inside the window.
+-- During the power-up only an input bit that changed at the last edge of
+-- its own clock can be inside the window, so near masks the others.
+
+function late_limit() : late_t;
+begin
+  return (power_up ? POWER_UP_LATE : LATE_EDGES);
+end;
+
+procedure sample(d : boolean; near : boolean; var meta : boolean; var q : boolean;
+                 var late : late_t; var fresh : boolean);
+begin
+  q := meta;
+  fresh := d != meta & near & late < late_limit();
+  if !fresh then
+    late := 0;
+  end;
+  meta := d;
+end;
+
+procedure sample_bus(d : vec_t; near : vec_t; var meta : vec_t; var q : vec_t;
+                     var late : lates_t);
+var
+  differ : vec_t;
+begin
+  differ := d ^ meta;
+  q := meta;
+  meta := d;
+  fresh_bus := 0;
+  for i : slot_t do
+    if (differ >> i) % 2 = 1 & (near >> i) % 2 = 1 & late[i] < late_limit() then
+      fresh_bus := fresh_bus + (1 << i);
+    else
+      late[i] := 0;
+    end;
+  end;
+end;
+
+procedure input_changed(changed : vec_t; var late : lates_t);
+begin
+  for i : slot_t do
+    if (changed >> i) % 2 = 1 then
+      late[i] := 0;
+    end;
+  end;
+end;
+
+procedure settle();
+begin
+  for i : slot_t do
+    if (fresh_bus >> i) % 2 = 1 then
+      if edge = CK_WR then
+        rd_late[i] := 0;
+      else
+        wr_late[i] := 0;
+      end;
+    end;
+  end;
+  if fresh_rst then
+    rst_late := 0;
+  end;
+  if fresh_ack then
+    ack_late := 0;
+  end;
+  if fresh_req then
+    req_late := 0;
+  end;
+  fresh_rst := false;
+  fresh_ack := false;
+  fresh_req := false;
+  fresh_bus := 0;
+  edge := SETTLED;
+end;
+
+-- --------------------------------------------------------------------------
+-- Scoreboard
+-- --------------------------------------------------------------------------
+
+function entries_match() : boolean;
+var
+  used : step_t;
+begin
+  used := fill();
+  if used > DEPTH then
+    return false;
+  end;
+  for f : slot_t do
+    if (entry[f] != EMPTY) != ((f + 2 * DEPTH - rd_ptr) % DEPTH < used) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure host_reset();
+begin
+  for f : slot_t do
+    if entry[f] = LIVE then
+      entry[f] := OLD;
+    end;
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- ck_wr edge
+-- --------------------------------------------------------------------------
+
+-- The three views of wr_rst_n differ only at an edge that the asynchronous
+-- reset assertion reaches inside the sampling window.
+
+procedure ck_wr_edge(hw_vld : boolean; req_rst_n : boolean; run_rst_n : boolean;
+                     push_rst_n : boolean);
+var
+  write     : boolean;
+  push      : boolean;
+  slot      : slot_t;
+  next_req  : boolean;
+  next_seen : boolean;
+  next_run  : boolean;
+  next_ptr  : step_t;
+begin
+  -- write and push
+  write := hw_vld & !full() & wr_run;
+  push := write & push_rst_n;
+  slot := wr_ptr % DEPTH;
+  if write then
+    assert entry[slot] = EMPTY "host writes an entry that holds unread data";
+    cover "entry written at an edge whose push sees the reset"
+      after_restart() & !push_rst_n;
+  end;
+  if push then
+    entry[slot] := LIVE;
+  end;
+
+  -- clear request
+  if !req_rst_n then
+    next_req := !(ack_sync & !wr_req);
+  elsif ack_sync & ack_seen then
+    next_req := false;
+  elsif !wr_run & !ack_sync & rd_ptr_sync != 0 then
+    cover "stopped write side asks for a clear" !wr_req;
+    next_req := true;
+  else
+    next_req := wr_req;
+  end;
+  if next_req != wr_req then
+    req_late := 0;
+  end;
+  next_seen := ack_sync;
+
+  -- run flag
+  next_run := run_rst_n & !wr_req & !ack_sync & (wr_run | rd_ptr_sync = 0);
+  cover "host waits for the read pointer copy"
+    run_rst_n & !wr_req & !ack_sync & !wr_run & rd_ptr_sync != 0;
+
+  -- write pointer
+  if ack_sync then
+    next_ptr := 0;
+  elsif push then
+    next_ptr := (wr_ptr + 1) % (2 * DEPTH);
+  else
+    next_ptr := wr_ptr;
+  end;
+  if next_ptr != wr_ptr then
+    input_changed(code(next_ptr) ^ code(wr_ptr), wr_late);
+  end;
+
+  -- restart
+  -- rd_meta is checked because it loads the rd_ptr_sync that the first
+  -- write after the restart compares against.
+  if next_run & !wr_run then
+    assert next_ptr = 0 & rd_ptr = 0 & rd_meta = 0
+           "host restarts before the pointers and rd_meta have cleared";
+    cover "host restarts after a clear" true;
+  end;
+
+  -- power-up counts
+  if power_up then
+    offset := offset + 2 * wr_period;
+    if POWER_UP_LATE > 0 then
+      req_moved := next_req != wr_req;
+      wr_moved := code(next_ptr) ^ code(wr_ptr);
+    end;
+    if rst_in & reset_edges < RESET_EDGES then
+      reset_edges := reset_edges + 1;
+    end;
+    if next_run & !wr_run then
+      restarted := true;
+    end;
+    count_ready(wr_period >= core_period);
+  end;
+
+  -- synchronizers
+  sample(!rst_in, true, rst_meta_n, wr_rst_n, rst_late, fresh_rst);
+  sample(ack, !power_up | ack_moved, ack_meta, ack_sync, ack_late, fresh_ack);
+  sample_bus(code(rd_ptr), (power_up ? rd_moved : ONES), rd_meta, rd_ptr_sync, rd_late);
+  if fresh_bus != 0 | fresh_rst | fresh_ack then
+    edge := CK_WR;
+  end;
+
+  ack_seen := next_seen;
+  wr_req := next_req;
+  wr_run := next_run;
+  wr_ptr := next_ptr;
+end;
+
+ruleset hw_vld : boolean do
+  rule "ck_wr edge"
+    edge = SETTLED & (!power_up | offset < 0)
+  ==>
+  begin
+    ck_wr_edge(hw_vld, wr_rst_n, wr_rst_n, wr_rst_n);
+    check_power_up();
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- ck_core edge
+-- --------------------------------------------------------------------------
+
+ruleset pop : boolean do
+  rule "ck_core edge"
+    edge = SETTLED & (!power_up | offset > 0)
+  ==>
+  var
+    step     : boolean;
+    slot     : slot_t;
+    next_ack : boolean;
+    next_rd  : step_t;
+  begin
+    -- pop
+    step := pop & head_vld() & core_ready();
+    slot := rd_ptr % DEPTH;
+    if step then
+      assert entry[slot] != EMPTY "core pops an entry with no data written since the clear";
+      cover "core pops data written before a host reset" entry[slot] = OLD;
+      entry[slot] := EMPTY;
+    end;
+
+    -- read pointer
+    if req_sync then
+      for f : slot_t do
+        assert entry[f] != LIVE "core discards data written after the last host reset";
+        cover "core discards data written before a host reset" entry[f] = OLD;
+        entry[f] := EMPTY;
+      end;
+      next_rd := 0;
+    elsif step then
+      next_rd := (rd_ptr + 1) % (2 * DEPTH);
+    else
+      next_rd := rd_ptr;
+    end;
+    if next_rd != rd_ptr then
+      input_changed(code(next_rd) ^ code(rd_ptr), rd_late);
+    end;
+
+    -- acknowledge
+    next_ack := req_sync | (ack & wr_ptr_sync != 0);
+    cover "acknowledge held after the request has fallen"
+      after_restart() & !req_sync & next_ack;
+    if next_ack != ack then
+      ack_late := 0;
+    end;
+
+    -- power-up counts
+    if power_up then
+      offset := offset - 2 * core_period;
+      if POWER_UP_LATE > 0 then
+        ack_moved := next_ack != ack;
+        rd_moved := code(next_rd) ^ code(rd_ptr);
+      end;
+      if core_edges < CORE_EDGES then
+        core_edges := core_edges + 1;
+      end;
+      count_ready(core_period > wr_period);
+    end;
+
+    -- synchronizers
+    sample(wr_req, !power_up | req_moved, req_meta, req_sync, req_late, fresh_req);
+    sample_bus(code(wr_ptr), (power_up ? wr_moved : ONES), wr_meta, wr_ptr_sync, wr_late);
+    if fresh_bus != 0 | fresh_req then
+      edge := CK_CORE;
+    end;
+
+    ack := next_ack;
+    rd_ptr := next_rd;
+    check_power_up();
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- First flops resolving late
+-- --------------------------------------------------------------------------
+
+ruleset i : slot_t do
+  rule "rd_meta bit resolves late"
+    edge = CK_WR & (fresh_bus >> i) % 2 = 1
+  ==>
+  begin
+    rd_meta := rd_meta ^ (1 << i);
+    rd_late[i] := rd_late[i] + 1;
+    fresh_bus := fresh_bus - (1 << i);
+  end;
+end;
+
+ruleset i : slot_t do
+  rule "wr_meta bit resolves late"
+    edge = CK_CORE & (fresh_bus >> i) % 2 = 1
+  ==>
+  begin
+    wr_meta := wr_meta ^ (1 << i);
+    wr_late[i] := wr_late[i] + 1;
+    fresh_bus := fresh_bus - (1 << i);
+  end;
+end;
+
+rule "rst_meta_n resolves late"
+  edge = CK_WR & fresh_rst
+==>
+begin
+  rst_meta_n := !rst_meta_n;
+  rst_late := rst_late + 1;
+  fresh_rst := false;
+end;
+
+rule "ack_meta resolves late"
+  edge = CK_WR & fresh_ack
+==>
+begin
+  ack_meta := !ack_meta;
+  ack_late := ack_late + 1;
+  fresh_ack := false;
+end;
+
+rule "req_meta resolves late"
+  edge = CK_CORE & fresh_req
+==>
+begin
+  req_meta := !req_meta;
+  req_late := req_late + 1;
+  fresh_req := false;
+end;
+
+rule "first flops settle"
+  edge != SETTLED
+==>
+begin
+  settle();
+  check_power_up();
+end;
+
+-- --------------------------------------------------------------------------
+-- Host reset
+-- --------------------------------------------------------------------------
+
+-- A reset that finds wr_req or ack_sync up follows an earlier one whose
+-- clear has not finished.
+procedure reset_covers();
+begin
+  cover "host reset again before the core sees the request"
+    wr_req & !req_sync & !ack & !ack_sync;
+  cover "host reset again while the request and acknowledge are up" wr_req & ack_sync;
+  cover "host reset again while the acknowledge is up and the request has fallen"
+    !wr_req & ack_sync;
+  cover "host reset with data in the FIFO" wr_run & wr_ptr != rd_ptr;
+end;
+
+procedure assert_reset();
+begin
+  rst_in := true;
+  rst_meta_n := false;
+  rst_late := 0;
+  fresh_rst := false;
+  wr_rst_n := false;
+  host_reset();
+end;
+
+rule "rst_wr_n asserts"
+  edge = SETTLED & !rst_in & !power_up
+==>
+begin
+  reset_covers();
+  assert_reset();
+end;
+
+rule "rst_wr_n releases"
+  edge = SETTLED & rst_in & (!power_up | reset_edges = RESET_EDGES)
+==>
+begin
+  rst_in := false;
+  rst_late := 0;
+end;
+
+-- Each register that wr_rst_n feeds may see it before or after the fall.
+
+ruleset hw_vld : boolean; req_new : boolean; run_new : boolean; push_new : boolean do
+  rule "rst_wr_n asserts inside a ck_wr edge"
+    edge = SETTLED & !rst_in & !power_up & wr_rst_n
+    & !(req_new = run_new & run_new = push_new)
+  ==>
+  begin
+    reset_covers();
+    ck_wr_edge(hw_vld, !req_new, !run_new, !push_new);
+    assert_reset();
+    if fresh_bus = 0 & !fresh_ack then
+      edge := SETTLED;
+    end;
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- Start states
+-- --------------------------------------------------------------------------
+
+-- The host reset is asserted, which clears its synchronizer at once. A
+-- pointer copy is overwritten within two edges, and none of its start
+-- values can be late. Until then only the acknowledge reads the write
+-- pointer copy, and only whether it is 0, so each of its flops starts at 0
+-- or at code 1. The read pointer copy starts at the read pointer.
+procedure start(handshake : 0 .. 255; wr_step : step_t; rd_step : step_t;
+                wr_copies : 0 .. 3);
+begin
+  rst_in := true;
+  rst_meta_n := false;
+  rst_late := 0;
+  wr_rst_n := false;
+  wr_req := handshake % 2 = 1;
+  ack_seen := (handshake >> 1) % 2 = 1;
+  wr_run := (handshake >> 2) % 2 = 1;
+  wr_ptr := wr_step;
+  ack_meta := (handshake >> 3) % 2 = 1;
+  ack_late := 0;
+  ack_sync := (handshake >> 4) % 2 = 1;
+  rd_meta := code(rd_step);
+  rd_ptr_sync := code(rd_step);
+
+  req_meta := (handshake >> 5) % 2 = 1;
+  req_late := 0;
+  req_sync := (handshake >> 6) % 2 = 1;
+  ack := (handshake >> 7) % 2 = 1;
+  rd_ptr := rd_step;
+  wr_meta := wr_copies % 2;
+  wr_ptr_sync := (wr_copies >> 1) % 2;
+
+  for i : slot_t do
+    rd_late[i] := 0;
+    wr_late[i] := 0;
+    entry[i] := EMPTY;
+  end;
+
+  edge := SETTLED;
+  fresh_rst := false;
+  fresh_ack := false;
+  fresh_req := false;
+  fresh_bus := 0;
+  end_power_up();
+end;
+
+-- Ratio r picks the periods, with ck_wr at 1/3 to 3 times the frequency
+-- of ck_core. Phase p runs the offset over the odd values at which the
+-- first edge of each clock is due within its own period, and a phase
+-- beyond the last repeats the last.
+procedure set_timing(r : ratio_t; p : phase_t);
+begin
+  switch r
+    case 0: wr_period := 1; core_period := 1;
+    case 1: wr_period := 1; core_period := 2;
+    case 2: wr_period := 2; core_period := 1;
+    case 3: wr_period := 1; core_period := 3;
+    case 4: wr_period := 3; core_period := 1;
+    case 5: wr_period := 2; core_period := 3;
+    case 6: wr_period := 3; core_period := 2;
+  end;
+  if p < wr_period + core_period then
+    offset := 2 * p + 1 - 2 * core_period;
+  else
+    offset := 2 * wr_period - 1;
+  end;
+end;
+
+startstate "power-up with every flop at 0"
+begin
+  start(0, 0, 0, 0);
+end;
+
+-- The entries count as empty, so that the checks apply to data written
+-- after power-up. A start with 1 in the first flop of the request
+-- synchronizer and 0 in the second takes 0 in both unless REQUEST_PULSE is
+-- set, because release 1.1 loses bursts after such a start.
+ruleset handshake : 0 .. 255; wr_step : step_t; rd_step : step_t; wr_copies : 0 .. 3;
+        ratio : ratio_t; phase : phase_t do
+  startstate "power-up from an unknown state"
+  begin
+    start(handshake, wr_step, rd_step, wr_copies);
+    if !REQUEST_PULSE & req_meta & !req_sync then
+      req_meta := false;
+    end;
+    power_up := true;
+    set_timing(ratio, phase);
+  end;
+end;
+
+-- --------------------------------------------------------------------------
+-- Properties
+-- --------------------------------------------------------------------------
+
+invariant "head valid only over data written since the clear"
+  core_ready() & head_vld() -> entry[rd_ptr % DEPTH] != EMPTY;
+
+invariant "FIFO entries lie between the pointers"
+  !after_restart() | req_sync | ack | ack_sync | entries_match();
+
+cover "write and pop after a clear"
+  after_restart() & rd_ptr != 0;
+
+cover "FIFO full"
+  after_restart() & full() & fill() = DEPTH;
+
+cover "request seen to fall before the cleared write pointer has crossed"
+  after_restart() & !req_sync & ack & wr_ptr_sync != 0;
+
+cover "write pointer copy that is no Johnson code"
+  after_restart() & !is_code(wr_ptr_sync);
+
+cover "read pointer copy that is no Johnson code"
+  after_restart() & !is_code(rd_ptr_sync);
