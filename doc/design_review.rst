@@ -22,7 +22,8 @@ clear, the first write after it, ``ck_wr`` three times faster and three
 times slower than ``ck_core``, one pointer bit resolving late, power-up from
 an unknown state, a host reset shorter than allowed and the entries' clock
 gates under ``scan_en``. Rows E5 to E7 come from the power-up case of the
-host FIFO unit bench, written after that review. Each row gives the failing
+host FIFO unit bench, written after that review, and row E8 from the
+patched clear model's power-up starts. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -385,10 +386,9 @@ The findings are listed in the table below.
        Found by the power-up case of the unit bench, also from 25 of 200
        random starts.
      - serious
-     - Release 1.1 passes every such start, since its acknowledge waits for
-       the cleared write pointer and its write side asks again for a clear
-       that went missing. Release 1.0 keeps the fault, which its release
-       note lists.
+     - Release 1.1 passes these starts, since its acknowledge waits for the
+       cleared write pointer while the copy is not 0. It does not pass every
+       start of this kind (row E8). Release 1.0 keeps the fault.
      - power-up case (``make unit-eco``) on release 1.1; the same case
        fails on ``rtl/`` and is not in ``make unit``
    * - E6
@@ -414,3 +414,30 @@ The findings are listed in the table below.
      - note
      - None in the design. The unit bench's README states the assumption.
      - power-up case with ``+core_reset=14 +core_early``, run by hand
+   * - E8
+     - Release 1.1 at power-up, ``ck_wr`` three times as fast as
+       ``ck_core``, from a start with a request pulse in the core's request
+       synchronizer (first stage 1, second stage 0), a stale acknowledge and
+       the write pointer and its copy at 0. The core answers the pulse, and
+       its acknowledge then drops for one ``ck_core`` cycle, because the new
+       term samples the old ``req_sync`` while ``wr_ptr_sync`` already reads
+       0. The write side takes the pulse's acknowledge for its own, drops
+       ``wr_req`` and restarts in that gap, and the real acknowledge then
+       clears the write pointer under bursts already accepted, which are
+       lost. Found by the patched clear model from its power-up starts in 21
+       steps with crossings of 2 edges, and confirmed in a scratch copy of
+       the unit bench at the three phases at which release 1.0 fails (row
+       E5).
+     - serious
+     - Open in release 1.1. The fix must keep the write side from taking an
+       acknowledge that answers no request of its own after power-up, for
+       example by counting the acknowledge only once ``wr_req`` has been
+       seen up at the core. It was not made, because it would change the
+       RTL after the release run. The margin at power-up is also thin: a
+       request already in the second synchronizer stage passes by one edge
+       and fails with a host reset of 7 cycles or ``ck_wr`` at 4 times
+       ``ck_core``, and the first pop at ``ck_core`` edge 15 is one edge
+       clear.
+     - ``make model-power-pulse``, which passes only while the patched
+       model fails on this start; the unit bench's power-up case does not
+       try it

@@ -117,11 +117,12 @@ for at least 8 cycles of its own clock with the clock running. The same
 length applies to a reset asserted alone.
 
 At power-up the host FIFO of release 1.1 cleared from every start state
-that its power-up case tries (ten named ones and random ones), with a host
-reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within
-1/3 to 3 times the frequency of ``ck_core``. Its simulation lets the core
-pop only once the core reset and the host reset have both ended, which the
-block's own reset path gives when all resets are asserted together.
+that its unit bench's power-up case tries (ten named ones and random ones),
+with a host reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within 1/3 to 3
+times the frequency of ``ck_core``. The clear model finds one kind of start
+from which it does not (section 13). Its simulation lets the core pop only
+once the core reset and the host reset have both ended, which the block's
+own reset path gives when all resets are asserted together.
 
 A reset of one domain affects only that domain and what the Lazulite-WDS
 interface description, section 9, states. A core reset discards the bursts
@@ -354,4 +355,7 @@ layout and sign-off are recorded in the README and in ``runs/``.
   clear, can show an unwritten entry, in both releases.
 - Power-up from an unknown state is simulated at clock ratios of 1/3, 1 and
   3 only. At a ratio of 5, outside the range that section 3 gives, release
-  1.1 loses bursts from many starts.
+  1.1 loses bursts from many starts. At a ratio of 3 it loses bursts when
+  the power-up leaves a request pulse in the core's request synchronizer, a
+  stale acknowledge and the write pointer at 0 (Lazulite-WDS design review,
+  row E8). No chip-level measure against it has been verified.

@@ -217,10 +217,15 @@ The weaknesses that stand in this release are listed below.
 - The clear is proved for crossings of 2 to 4 edges. With 5 edges both
   releases fail in the pointer copies, where two writes within one
   ``ck_core`` cycle can leave the write pointer copy at no Johnson code.
-- Release 1.0 loses bursts after power-up from some unknown starts at a
-  clock ratio of 3, which release 1.1 passes. Release 1.1 fails from many
-  starts with ``ck_wr`` five times as fast as ``ck_core``, outside the
-  allowed range (design review rows E5 to E7).
+- Power-up from an unknown state is not fully closed. At a clock ratio of
+  3, release 1.1 loses bursts when the power-up leaves a request pulse in
+  the core's request synchronizer, a stale acknowledge and the write
+  pointer at 0, because the write side takes the pulse's acknowledge for
+  its own (design review row E8, shown by ``make model-power-pulse`` and
+  confirmed in simulation). Release 1.0 loses bursts from such starts and
+  from more. The fix was not made after the release run. Release 1.1 also
+  fails from many starts with ``ck_wr`` five times as fast as ``ck_core``,
+  outside the allowed range (rows E5 to E7).
 - The kit's SRAM has no layout and only a typical Liberty view, taken with a
   10% derate, so the GDS holds it as an empty box and every SRAM timing
   figure is an estimate.

@@ -949,7 +949,7 @@ TSV pins of all four PCs over a steady-state window and prints
 ===================
 
 The per-SID write order, the slot reservations and the FIFO clear handshake
-are checked in three Murphi models, which ``make model`` runs. The message
+are checked in four Murphi models, which ``make model`` runs. The message
 model (``model/murphi/wds_msg.m``) holds the host, the FIFO with its clear
 handshake, the SID buffers, the scheduler, reservations, holds and each
 domain's reset, and lets every crossing take either of its possible delays.
@@ -978,3 +978,24 @@ glitches on the reset input, metastability beyond the third edge of a
 crossing, the clock periods and the power-up values of flops without a
 reset. It passes in 13,779,981 states with all 13 covers reached, among
 them a second host reset while the acknowledge is up.
+
+The patched clear model (``model/murphi/wds_clear_eco.m``) follows the same
+clear with the three changed registers of release 1.1, at a depth of 5 with
+every synchronizer bit taking 2 to 4 edges, and passes in 10,586,152 states
+with all 17 covers reached. Besides the start at 0 it starts from unknown
+power-up states, with any values in the flops of the handshake and any
+Johnson step in each pointer, the host reset held for at least 8 ``ck_wr``
+cycles and the core popping from its 15th edge, while the clocks keep a
+fixed ratio between 1/3 and 3 and every crossing takes 2 edges until the
+first clear has ended. From these starts it checks that the head is valid
+only over data written after power-up and that the host reopens within 12
+cycles of the slower clock after the release, and it shows that the
+request term of the second revision recovers the request lost in the
+design review's row E1. It also finds that release 1.1, like release 1.0,
+loses bursts at a ratio of 3 when the power-up leaves a request pulse in
+the core's request synchronizer and the write pointer at 0 (row E8). Those
+starts are kept out of the passing run, and ``make model-power-pulse``
+keeps the violation shown until the clear is changed. With the same
+crossings of up to 4 edges the release 1.0 clear fails, and ``make
+model-release-late`` checks that it still does. With crossings of 5 edges
+both releases fail in the pointer copies rather than in the clear.

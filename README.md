@@ -41,7 +41,7 @@ Figures come from run r15, `make signoff` with `--record` on a clean checkout of
 | Scan chains | at most 1,100 flops, each flushed | 23 chains, longest 1,051, all pass | `make scanshift` |
 | Control outputs after reset | no unknown | none unknown | `make xcheck` |
 | FIFO clear, crossings of 2 to 4 edges | no stale pointer | none; release 1.0 fails with 4 edges | `make model` (patched clear model), `make bench-late-sync` |
-| FIFO power-up from unknown states | no lost or false burst | none in 504 power-ups at ratios 1/3, 1 and 3 | `make unit-eco` |
+| FIFO power-up from unknown states | no lost or false burst | none in 504 power-ups at ratios 1/3, 1 and 3; the patched model finds one kind of start that loses bursts (open, row E8) | `make unit-eco`, `make model` |
 
 Open items (each stands in `signoff/pending`):
 - `wds_top_eco:slack` (and `wds_top:slack` of release 1.0), a fault of the sign-off command. It counts port budgets from the mean clock arrival at the level's own registers and leaves the registers of blocks out. The host clocks `ck_wr0` to `ck_wr3` reach registers only inside the partitions, so at the top the host ports and the host-clock scan ports are timed from the ideal clock edge, while each partition's timing view adds that partition's own insertion (194 ps at SS). The port check holds every `-min` at 0 ns, so the constraints cannot add that mean by number. The specification counts these budgets from the registers' mean arrival. In run r15 it gave -183.3 ps of output setup and -126.0 ps of hold at SS, against -182.0 and -125.9 ps in release 1.0 (run r12), on the same 12 outputs and 1,076 inputs. Flat timing (`make flat-timing`) sees the partitions' registers, times these ports from their mean arrival, and stands in for this item; it passes in both modes at SS and FF. The layout flow times these ports the same way (see `flow/common.tcl`).
@@ -49,7 +49,7 @@ Open items (each stands in `signoff/pending`):
 
 Weaknesses found and not removed:
 - The clear is proved for crossings of 2 to 4 edges of the receiving clock, at a FIFO depth of 5 in `make model` and once at the depth of 8 outside it. With crossings of 5 edges both releases fail in the pointer copies, not in the clear: two writes within one `ck_core` cycle can leave the write pointer copy at a value that is no Johnson code, and the head opens over an unwritten entry.
-- Release 1.0 loses bursts after power-up from some unknown starts (a leftover request pulse in the core's request synchronizer) at a clock ratio of 3; release 1.1 passes those starts. Release 1.1 itself fails from many starts with `ck_wr` five times as fast as `ck_core`, outside the allowed range of 1/3 to 3 (design review rows E5 and E6). The power-up case assumes that the core pops only once its own reset and the host reset have ended, which the top's reset path gives.
+- Power-up from an unknown state is not fully closed. Release 1.1 loses bursts at a clock ratio of 3 when the power-up leaves a request pulse in the core's request synchronizer, a stale acknowledge and the write pointer at 0: the write side takes the pulse's acknowledge for its own and restarts in a one-cycle gap (design review row E8, found by the patched clear model and confirmed in simulation; `make model-power-pulse` keeps it shown). Release 1.0 loses bursts from such starts too (row E5), and from more of them. The fix was not made, since it would change the RTL after the release run. Release 1.1 also fails from many starts with `ck_wr` five times as fast as `ck_core`, outside the allowed range of 1/3 to 3 (row E6), and its power-up margins are thin (row E8).
 - The kit's SRAM has no layout, so the GDS holds it as an empty box, and its timing rests on a typical-only view taken with a 10% derate; every SRAM figure is an estimate.
 - Thin margins that stand: flat setup of +8.0 ps at SS, set by the host data inputs through the parity check into the FIFO entries' error bit, and partition hold of +4.3 ps at FF on a scan input with a zero minimum budget. Neither has a change at its cause that gained margin (runs r10 and r14 in `runs/README.rst`).
 - The partition is far under its planned 21,000 cells; nothing was added to reach it.
