@@ -402,3 +402,4 @@ clean-top:
 
 # release 1.1: the patched sources and the ECO on the routed partition
 include eco/eco.mk
+include eco/eco2.mk
