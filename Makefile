@@ -273,7 +273,7 @@ handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).l
 
 .PHONY: handoff
 handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_schedule.rst
-	$(MAKE) --no-print-directory -j3 handoff-read HANDOFF_VIEWS=$(HANDOFF_FROM)/$(TOP)/views
+	$(MAKE) --no-print-directory -j$(HANDOFF_READ_JOBS) handoff-read HANDOFF_READ_FROM=$(HANDOFF_FROM)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PC) $(HANDOFF_DIR)/$(TOP)
 	cp $(call handoff_files,$(PC)) $(HANDOFF_DIR)/$(PC)/

@@ -62,13 +62,35 @@ netlist and SPEF, not the abstract. ASAP7 has one set of extraction rules,
 so the three SPEF files of a level carry the same parasitics, apart from a
 few values of the partition's that differ in their last digits.
 
-Before the files are copied, ``make handoff`` reads the top's views as the
-chip does (``make handoff-read``). The abstract LEF is read over the kit's
-technology LEF, and the Liberty view of SS and of FF is each linked under a
-one-instance wrapper and timed with ideal clocks. The arcs of every port
-group are taken from the Liberty text and held against the timed run. The
-check does not read the GDS, the netlists, the SPEF or the TT view. The
-port timing that it gives is in sections 5 to 7.
+1.1 Read-back
+-------------
+
+Before the files are copied, ``make handoff`` reads every view of both
+levels back (``make handoff-read``), each in the tool that its user runs.
+The reads are listed in the table below.
+
+==============  ==========================================================
+View            Read and checked
+==============  ==========================================================
+GDS             KLayout: one top cell of the level's name, outline within
+                0.001 µm of the LEF's, every layer in the kit's layer list,
+                no empty cell but the SRAM, which has no layout in the kit
+LEF             OpenROAD over the kit's technology LEF: size, pins and
+                obstructions
+Liberty         OpenSTA, SS, TT and FF each under a one-instance wrapper,
+                with the arcs of every port group held against the timed run
+Netlist, SPEF   OpenSTA at each corner: the netlist linked on the kit's
+                Liberty, the SRAM view and, at the top, the partition's
+                Liberty view, every loaded net annotated, worst setup and
+                hold reported
+SDC             OpenSTA: each mode read on the linked netlist without a
+                warning or an error
+==============  ==========================================================
+
+Only drivers without a load may lack parasitics (the 263 unused full-adder
+outputs of the partition). A read that fails ends ``make handoff`` with a
+non-zero status before anything is copied, and ``build/handoff/`` keeps
+the files it had. The port arcs of section 8.1 are taken from these reads.
 
 2. Placement in the chip
 ========================

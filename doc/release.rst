@@ -185,6 +185,14 @@ another order, since the top's database is read again from its DEF. Its
 written-out constraints count the host port budgets from the partition's
 new clock means, which moved by 0.1 ps.
 
+``make handoff`` reads every one of these files back before it copies
+them (Lazulite-WDS integration notes, section 1.1). The GDS is read in
+KLayout against the LEF and the kit's layers, the LEF in OpenROAD, and the
+Liberty views, the netlists with the SPEF of each corner and the
+constraints of both modes in OpenSTA. A read that fails stops
+``make handoff`` with a non-zero status before ``build/handoff/`` is
+replaced, and its log under ``build/handoff_read/`` names the fault.
+
 5. Release 1.0
 ==============
 

@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# make_stub.py : one-instance chip wrapper around wds_top
+# make_stub.py : one-instance wrapper around a level's module
 # ==========================================================================
 
 import argparse
+import ast
+import operator
 import re
 import sys
 from pathlib import Path
 
-PORT = re.compile(r"^(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?$")
+PORT = re.compile(r"^(input|output)\s+logic\s*(?:\[([^:\]]+):([^\]]+)\])?\s*(\w+)\s*,?$")
 SKIPPED = re.compile(r"^(//.*|import\s+[\w:*]+;|\(|)$")
+PARAMETER = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);")
+OPERATORS = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul,
+             ast.FloorDiv: operator.floordiv}
 
 
 def fail(text):
@@ -17,7 +22,37 @@ def fail(text):
     sys.exit(2)
 
 
-def read_ports(rtl, module):
+def evaluate(text, parameters, where):
+    # integer widths of the package's parameters, + - * and / only
+    def value(node):
+        if isinstance(node, ast.Constant) and isinstance(node.value, int):
+            return node.value
+        if isinstance(node, ast.Name) and node.id in parameters:
+            return parameters[node.id]
+        if isinstance(node, ast.BinOp) and type(node.op) in OPERATORS:
+            return OPERATORS[type(node.op)](value(node.left), value(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -value(node.operand)
+        fail(f"{where}: width {text} is not a sum of package parameters")
+
+    try:
+        tree = ast.parse(text.replace("/", "//"), mode="eval")
+    except SyntaxError:
+        fail(f"{where}: width {text} does not parse")
+    return value(tree.body)
+
+
+def read_parameters(package):
+    parameters = {}
+    for number, line in enumerate(package.read_text().splitlines(), 1):
+        match = PARAMETER.match(line)
+        if match:
+            parameters[match.group(1)] = evaluate(match.group(2).split("//")[0].strip(), parameters,
+                                                  f"{package}:{number}")
+    return parameters
+
+
+def read_ports(rtl, module, parameters):
     lines = rtl.read_text().splitlines()
     start = next((number for number, line in enumerate(lines)
                   if re.match(rf"^module\s+{module}\b", line.strip())), None)
@@ -32,7 +67,10 @@ def read_ports(rtl, module):
         match = PORT.match(text)
         if match:
             direction, msb, lsb, name = match.groups()
-            ports.append((direction, None if msb is None else (int(msb), int(lsb)), name))
+            where = f"{rtl}:{number}"
+            bits = None if msb is None else (evaluate(msb.strip(), parameters, where),
+                                             evaluate(lsb.strip(), parameters, where))
+            ports.append((direction, bits, name))
         elif not SKIPPED.match(text):
             fail(f"{rtl}:{number}: unparsed port line: {text}")
     fail(f"{rtl}: port list of {module} has no end")
@@ -65,11 +103,17 @@ def main():
     parser.add_argument("--instance", default="u_wds_top")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--ports", type=Path, required=True, help="port bits, one a line")
+    parser.add_argument("--package", type=Path, action="append", default=[],
+                        help="package whose parameters size the ports")
     args = parser.parse_args()
 
-    if not args.rtl.is_file():
-        fail(f"no file {args.rtl}")
-    ports = read_ports(args.rtl, args.module)
+    parameters = {}
+    for path in [args.rtl] + args.package:
+        if not path.is_file():
+            fail(f"no file {path}")
+    for package in args.package:
+        parameters.update(read_parameters(package))
+    ports = read_ports(args.rtl, args.module, parameters)
     if not ports:
         fail(f"{args.rtl}: {args.module} has no ports")
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# read_abstract.tcl : top's abstract LEF over the kit's technology
+# read_abstract.tcl : a level's abstract LEF over the kit's technology
 # ==========================================================================
 
 proc input_error {text} {
@@ -11,11 +11,12 @@ proc input_error {text} {
 # --------------------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------------------
-foreach variable {HANDOFF_LEF HANDOFF_OUT FLOW_HOME} {
+foreach variable {HANDOFF_CELL HANDOFF_LEF HANDOFF_OUT FLOW_HOME} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     input_error "$variable is not set"
   }
 }
+set cell     $::env(HANDOFF_CELL)
 set abstract $::env(HANDOFF_LEF)
 set out_dir  $::env(HANDOFF_OUT)
 
@@ -40,9 +41,9 @@ foreach path [list $kit_tech_lef $abstract] {
 }
 
 set db [ord::get_db]
-set master [$db findMaster wds_top]
+set master [$db findMaster $cell]
 if {$master eq "NULL"} {
-  input_error "LEF $abstract: no macro wds_top"
+  input_error "LEF $abstract: no macro $cell"
 }
 set units [[$db getTech] getDbUnitsPerMicron]
 
@@ -52,8 +53,8 @@ set units [[$db getTech] getDbUnitsPerMicron]
 
 set width  [expr {double([$master getWidth]) / $units}]
 set height [expr {double([$master getHeight]) / $units}]
-puts [format "abstract: wds_top, class %s, %.3f x %.3f um, %.1f um2" \
-  [$master getType] $width $height [expr {$width * $height}]]
+puts [format "abstract: %s, class %s, %.3f x %.3f um, %.1f um2" \
+  $cell [$master getType] $width $height [expr {$width * $height}]]
 
 set faults {}
 set signal_pins {}

@@ -1,5 +1,5 @@
 # ==========================================================================
-# read_views.tcl : top's Liberty view timed under a chip wrapper
+# read_views.tcl : a level's Liberty view timed under a wrapper
 # ==========================================================================
 
 # Exit status 2 stands for an input that is missing or can't be read, and
@@ -24,10 +24,18 @@ proc input_file {variable} {
 # --------------------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------------------
-if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {SS FF}} {
-  input_error "HANDOFF_CORNER must be SS or FF"
+if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni {SS TT FF}} {
+  input_error "HANDOFF_CORNER must be SS, TT or FF"
+}
+foreach variable {HANDOFF_CELL HANDOFF_WRAPPER} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    input_error "$variable is not set"
+  }
 }
 set corner    $::env(HANDOFF_CORNER)
+set cell      $::env(HANDOFF_CELL)
+set wrapper   $::env(HANDOFF_WRAPPER)
+set instance_name u_$cell
 set liberty   [input_file HANDOFF_LIB]
 set stub      [input_file HANDOFF_STUB]
 set block_sdc [input_file HANDOFF_SDC]
@@ -48,9 +56,9 @@ file delete -force $slack_file $report_file
 if {[catch {read_liberty $liberty} message]} {
   input_error "Liberty $liberty: $message"
 }
-set cells [get_lib_cells -quiet */wds_top]
+set cells [get_lib_cells -quiet */$cell]
 if {[llength $cells] != 1} {
-  input_error "Liberty $liberty: [llength $cells] cells wds_top"
+  input_error "Liberty $liberty: [llength $cells] cells $cell"
 }
 
 with_output_to_variable units {report_units}
@@ -60,7 +68,7 @@ if {![regexp -line {^\s*time\s+1ps\s*$} $units]} {
 
 if {[catch {
   read_verilog $stub
-  link_design wds_chip_stub
+  link_design $wrapper
 } message]} {
   input_error "wrapper $stub: $message"
 }
@@ -74,13 +82,13 @@ set instances [get_cells -quiet *]
 if {[llength $instances] != 1} {
   lappend faults "wrapper holds [llength $instances] instances, not one"
 }
-set instance [get_cells -quiet u_wds_top]
+set instance [get_cells -quiet $instance_name]
 if {[llength $instance] == 0} {
-  input_error "wrapper has no instance u_wds_top"
+  input_error "wrapper has no instance $instance_name"
 }
 set library_cell [get_property $instance liberty_cell]
 if {$library_cell eq "NULL"} {
-  lappend faults "u_wds_top ([get_property $instance ref_name]) is bound to no Liberty cell"
+  lappend faults "$instance_name ([get_property $instance ref_name]) is bound to no Liberty cell"
 }
 
 # every wrapper port reaches the instance pin of its own name
@@ -88,25 +96,25 @@ set port_count 0
 foreach port [get_ports *] {
   incr port_count
   set name [get_full_name $port]
-  set pin [get_pins -quiet "u_wds_top/$name"]
+  set pin [get_pins -quiet "$instance_name/$name"]
   if {[llength $pin] == 0} {
-    lappend faults "port $name: no pin u_wds_top/$name"
+    lappend faults "port $name: no pin $instance_name/$name"
     continue
   }
   set net [$pin net]
   if {$net eq "NULL"} {
-    lappend faults "pin u_wds_top/$name is unconnected"
+    lappend faults "pin $instance_name/$name is unconnected"
     continue
   }
   set reached [lmap other [get_ports -quiet -of_objects $net] {get_full_name $other}]
   if {$reached ne [list $name]} {
-    lappend faults "pin u_wds_top/$name reaches ports {$reached}"
+    lappend faults "pin $instance_name/$name reaches ports {$reached}"
   }
 }
 
 # every instance pin has its Liberty pin and a wrapper port
 set pin_count 0
-foreach pin [get_pins -quiet u_wds_top/*] {
+foreach pin [get_pins -quiet $instance_name/*] {
   incr pin_count
   set name [get_property $pin lib_pin_name]
   if {$name eq ""} {
@@ -254,7 +262,7 @@ foreach name $group_names {
   foreach port $members {
     set port_name [get_full_name $port]
     if {$direction eq "input"} {
-      set point [get_pins "u_wds_top/$port_name"]
+      set point [get_pins "$instance_name/$port_name"]
       set load ""
     } else {
       set point $port

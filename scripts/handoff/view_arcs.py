@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# view_arcs.py : port arcs of the top's Liberty view, by group
+# view_arcs.py : port arcs of a level's Liberty view, by group
 # ==========================================================================
 
 import argparse
@@ -463,10 +463,9 @@ def rst_table(header, lines, text_columns):
     return "\n".join(text)
 
 
-def write_rst(path, rows, insertions, sources):
-    text = ["=========================================",
-            "wds_top port arcs from the hand-off views",
-            "=========================================", ""]
+def write_rst(path, cell, rows, insertions, sources):
+    title = f"{cell} port arcs from the hand-off views"
+    text = ["=" * len(title), title, "=" * len(title), ""]
     text.append("Figures in ps, read from " + ", ".join(f"{corner} ``{source}``"
                                                          for corner, source in sources) + ".")
     text.append("Setup and hold are the larger of the rise and fall requirement of each bit,")
@@ -558,7 +557,7 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     write_csv(args.out / "port_arcs.csv", rows)
-    write_rst(args.out / "port_arcs.rst", rows, insertions, sources)
+    write_rst(args.out / "port_arcs.rst", args.cell, rows, insertions, sources)
     print(f"tables: {args.out / 'port_arcs.csv'}, {args.out / 'port_arcs.rst'}")
 
     if faults:
