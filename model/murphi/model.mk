@@ -5,15 +5,15 @@
 MODEL_SRC     := model/murphi
 MODEL_OUT     := build/model
 MODEL_NAMES   := wds_msg wds_pipe wds_clear wds_clear_eco
-MODEL_THREADS := 4
+MODEL_THREADS := 8
 MODEL_TIMEOUT := 300
 
 MODEL_BINS    := $(MODEL_NAMES:%=$(MODEL_OUT)/%)
 MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_OUT)/%.log)
 
-.PHONY: model model-release-late model-power-pulse
+.PHONY: model model-release-late model-power-pulse model-power-up-timing
 
-model: $(MODEL_LOGS) model-release-late model-power-pulse
+model: $(MODEL_LOGS) model-release-late model-power-pulse model-power-up-timing
 
 # generate the verifier
 $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m
@@ -32,39 +32,93 @@ $(MODEL_LOGS): %.log: %
 	grep -A 2 "State Space Explored" $@
 
 # --------------------------------------------------------------------------
-# Known violations
+# Copies with other settings
 # --------------------------------------------------------------------------
 
-# $(call expect_violation,COPY,SOURCE,CONSTANT,VALUE,VIOLATION) copies
-# SOURCE with CONSTANT set to VALUE, and passes only if the copy fails on
-# VIOLATION. A pass, a time-out or the failure of any other check fails it.
-define expect_violation
+# $(call model_copy,COPY,SOURCE,SETTINGS) writes COPY.m from SOURCE with each
+# NAME=VALUE of SETTINGS set, fails if a constant is not found exactly once,
+# and builds the verifier.
+define model_copy
 	mkdir -p $(MODEL_OUT)
-	sed 's/^\(  $(3) *: *\)[a-z0-9]*;/\1$(4);/' $(2) > $(1).m
-	test "$$(grep -c '^  $(3) *: *$(4);' $(1).m)" = 1
+	cp $(2) $(1).m
+	for setting in $(3); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  sed -i "s/^\(  $$name *: *\)[a-z0-9]*;/\1$$value;/" $(1).m; \
+	  test "$$(grep -c "^  $$name *: *$$value;" $(1).m)" = 1; \
+	done
 	rumur $(1).m --threads $(MODEL_THREADS) --output $(1).c
 	cc -O2 -mcx16 -o $(1) $(1).c -lpthread
+endef
+
+# $(call expect_violation,COPY,SOURCE,SETTINGS,VIOLATION) passes only if the
+# copy fails on VIOLATION. A pass, a time-out or the failure of any other
+# check fails it.
+define expect_violation
+	$(call model_copy,$(1),$(2),$(3))
 	status=0; timeout $(MODEL_TIMEOUT) $(1) > $(1).log || status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -qF '$(5)' $(1).log; then \
+	if [ $$status -ne 1 ] || ! grep -qF '$(4)' $(1).log; then \
 	  tail -n 20 $(1).log; \
 	  echo "$@: exit $$status, expected the known violation"; \
 	  exit 1; \
 	fi
-	grep -F '$(5)' $(1).log
+	grep -F '$(4)' $(1).log
 	grep -A 2 "State Space Explored" $(1).log
 endef
+
+# $(call expect_pass,COPY,SOURCE,SETTINGS,COVERS) passes only if the copy
+# finds no error but the covers named in COVERS (separated by |), which
+# only the starts left out can reach.
+define expect_pass
+	$(call model_copy,$(1),$(2),$(3))
+	status=0; timeout $(MODEL_TIMEOUT) $(1) > $(1).log || status=$$?; \
+	expected=$$(echo '$(4)' | tr '|' '\n' | grep -c .); \
+	unhit=$$(grep -c 'not hit' $(1).log || true); \
+	errors=$$(sed -n 's/^\t*\([0-9]*\) error(s) found\./\1/p' $(1).log); \
+	if [ $$status -ne 1 ] || [ "$$errors" != "$$expected" ] || [ "$$unhit" != "$$expected" ]; then \
+	  tail -n 20 $(1).log; \
+	  echo "$@: exit $$status, $$errors errors, $$unhit covers not hit, expected $$expected"; \
+	  exit 1; \
+	fi; \
+	echo '$(4)' | tr '|' '\n' | while read -r name; do \
+	  grep -qF "cover \"$$name\" not hit" $(1).log || { echo "$@: cover \"$$name\" was hit"; exit 1; }; \
+	done
+	grep -A 2 "State Space Explored" $(1).log
+endef
+
+# --------------------------------------------------------------------------
+# Known violations
+# --------------------------------------------------------------------------
 
 # release 1.0 clear with crossings of up to 4 edges
 MODEL_LATE_SRC   := $(MODEL_SRC)/wds_clear.m
 MODEL_LATE_ERROR := invariant "head valid only over data written since the clear" failed
 
 model-release-late:
-	$(call expect_violation,$(MODEL_OUT)/wds_clear_late,$(MODEL_LATE_SRC),LATE_EDGES,2,$(MODEL_LATE_ERROR))
+	$(call expect_violation,$(MODEL_OUT)/wds_clear_late,$(MODEL_LATE_SRC),LATE_EDGES=2,$(MODEL_LATE_ERROR))
 
-# release 1.1 after a power-up with a request pulse in the core's
-# request synchronizer
-MODEL_PULSE_SRC   := $(MODEL_SRC)/wds_clear_eco.m
-MODEL_PULSE_ERROR := core discards data written after the last host reset
+# Power-up with every crossing taking exactly 2 edges until the first clear
+# has ended, against the top's first pop at ck_core edge 15 and a restart
+# within 12 cycles of the slower clock. The cover of a request seen again
+# needs a late crossing at power-up.
+MODEL_TIMING_COVERS := request seen again over data written since the clear
 
-model-power-pulse:
-	$(call expect_violation,$(MODEL_OUT)/wds_clear_pulse,$(MODEL_PULSE_SRC),REQUEST_PULSE,true,$(MODEL_PULSE_ERROR))
+model-power-up-timing:
+	$(call expect_pass,$(MODEL_OUT)/wds_clear_timing,$(MODEL_SRC)/wds_clear_eco.m,POWER_UP_LATE=0 CORE_EDGES=14 READY_EDGES=12,$(MODEL_TIMING_COVERS))
+
+# Power-up with a request pulse in the core's request synchronizer: release
+# 1.1 loses bursts with every crossing at 2 edges, as the design review's
+# row E8 states, and the write pointer clear under them leaves entries
+# outside the pointers. Release 1.2 passes with crossings of 2 to 4 edges.
+# The two covers of a stopped write side need starts without the pulse.
+MODEL_PULSE_SRC    := $(MODEL_SRC)/wds_clear_eco.m
+MODEL_PULSE_ERROR  := invariant "FIFO entries lie between the pointers" failed
+MODEL_PULSE_COVERS := stopped write side asks for a clear|host waits for the read pointer copy
+
+.PHONY: model-power-pulse-1.1 model-power-pulse-1.2
+model-power-pulse: model-power-pulse-1.1 model-power-pulse-1.2
+
+model-power-pulse-1.1:
+	$(call expect_violation,$(MODEL_OUT)/wds_clear_pulse_1.1,$(MODEL_PULSE_SRC),ACK_WAITS_CORE_RESET=false PULSE_ONLY=true POWER_UP_LATE=0 CORE_EDGES=14 READY_EDGES=12,$(MODEL_PULSE_ERROR))
+
+model-power-pulse-1.2:
+	$(call expect_pass,$(MODEL_OUT)/wds_clear_pulse_1.2,$(MODEL_PULSE_SRC),PULSE_ONLY=true,$(MODEL_PULSE_COVERS))

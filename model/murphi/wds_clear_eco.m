@@ -19,18 +19,34 @@ const
 
   -- Power-up from an unknown state. The host reset is held for at least
   -- RESET_EDGES ck_wr edges, the host must restart by edge READY_EDGES of
-  -- the slower clock after its release, and the core pops from ck_core edge
-  -- CORE_EDGES + 1 on, as the top does after a core reset of 8 cycles.
-  -- Until the first clear has ended, each clock keeps a period of 1 to
-  -- PERIOD units and its phase, and a first flop stays behind its input for
-  -- at most POWER_UP_LATE edges. REQUEST_PULSE admits starts with a request
-  -- pulse in the core's request synchronizer.
+  -- the slower clock after the later release of the two resets, and the
+  -- core pops from ck_core edge CORE_EDGES + 1 on. Until the first clear
+  -- has ended, each clock keeps a period of 1 to PERIOD units and its
+  -- phase, and a first flop stays behind its input for at most
+  -- POWER_UP_LATE edges. REQUEST_PULSE admits starts with a request pulse
+  -- in the core's request synchronizer. With crossings late at power-up the
+  -- first pop and the restart come later than the top's edge 15 and the
+  -- interface's 12 cycles, so this run takes looser bounds, and a copy
+  -- with POWER_UP_LATE at 0 checks those two (make model-power-up-timing).
   RESET_EDGES   : 8;
-  READY_EDGES   : 12;
-  CORE_EDGES    : 14;
+  READY_EDGES   : 40;
+  CORE_EDGES    : 30;
   PERIOD        : 3;
-  POWER_UP_LATE : 0;
-  REQUEST_PULSE : false;
+  POWER_UP_LATE : 2;
+  REQUEST_PULSE : true;
+
+  -- Release 1.2 lets the acknowledge rise only while the synchronized core
+  -- reset is released; false gives release 1.1, whose acknowledge ignores
+  -- it. The core reset is asserted at power-up and released at a ck_core
+  -- edge from CORE_RESET_EDGES + 1 to CORE_RESET_LAST + 1, and after the
+  -- power-up it asserts and releases at any time. The scheduler does not
+  -- pop while it is asserted. PULSE_ONLY keeps only the power-up starts
+  -- with a request pulse in the core's request synchronizer (the first
+  -- stage 1, the second 0).
+  ACK_WAITS_CORE_RESET : true;
+  CORE_RESET_EDGES     : 8;
+  CORE_RESET_LAST      : 12;
+  PULSE_ONLY           : false;
 
 -- --------------------------------------------------------------------------
 -- Types
@@ -99,8 +115,24 @@ var
   fresh_req     : boolean;
   fresh_bus     : vec_t;
 
+  -- synchronized core reset
+  core_rst      : boolean;
+
   -- scoreboard
   entry         : array [slot_t] of entry_t;
+
+  -- The request synchronizer's stages hold a sample of the current request
+  -- (wr_req at 1, taken since it last rose), and the core has used such a
+  -- sample at an edge.
+  req_real_meta : boolean;
+  req_real_sync : boolean;
+  core_saw_req  : boolean;
+
+  -- a stage of a pointer copy may still hold a bit of its power-up value
+  rd_start_meta : boolean;
+  rd_start_sync : boolean;
+  wr_start_meta : boolean;
+  wr_start_sync : boolean;
 
   -- power-up from an unknown state, until its first clear has ended
   -- A unit of period is 2 ticks. offset is the time to the next ck_wr edge
@@ -166,7 +198,7 @@ end;
 
 function core_ready() : boolean;
 begin
-  return !power_up | core_edges = CORE_EDGES;
+  return !core_rst & (!power_up | core_edges = CORE_EDGES);
 end;
 
 -- The host has restarted since power-up, or the model started at 0. Covers
@@ -182,13 +214,13 @@ begin
          & !ack;
 end;
 
--- The edges of the slower clock since the release of the power-up reset
--- are counted until the host restarts. The restart may come at the last
+-- The edges of the slower clock since the release of the later of the two
+-- power-up resets are counted until the host restarts. The restart may come at the last
 -- ck_wr edge counted, or before the last ck_core edge counted, so the check
 -- is never looser than READY_EDGES cycles of the slower clock.
 procedure count_ready(slower : boolean);
 begin
-  if slower & reset_edges = RESET_EDGES & !rst_in & !restarted then
+  if slower & reset_edges = RESET_EDGES & !rst_in & !core_rst & !restarted then
     ready_edges := ready_edges + 1;
     assert ready_edges < READY_EDGES "host restarts in time after the power-up reset";
   end;
@@ -352,6 +384,8 @@ var
   next_ptr  : step_t;
 begin
   -- write and push
+  assert !rd_start_sync | (!req_rst_n & !run_rst_n & !push_rst_n)
+         "read pointer copy used before its power-up value is overwritten";
   write := hw_vld & !full() & wr_run;
   push := write & push_rst_n;
   slot := wr_ptr % DEPTH;
@@ -368,6 +402,10 @@ begin
   if !req_rst_n then
     next_req := !(ack_sync & !wr_req);
   elsif ack_sync & ack_seen then
+    if wr_req then
+      assert core_saw_req | req_real_sync | req_real_meta
+             "write side takes an acknowledge before the core has sampled its request";
+    end;
     next_req := false;
   elsif !wr_run & !ack_sync & rd_ptr_sync != 0 then
     cover "stopped write side asks for a clear" !wr_req;
@@ -377,6 +415,9 @@ begin
   end;
   if next_req != wr_req then
     req_late := 0;
+  end;
+  if next_req & !wr_req then
+    core_saw_req := false;
   end;
   next_seen := ack_sync;
 
@@ -426,6 +467,8 @@ begin
   sample(!rst_in, true, rst_meta_n, wr_rst_n, rst_late, fresh_rst);
   sample(ack, !power_up | ack_moved, ack_meta, ack_sync, ack_late, fresh_ack);
   sample_bus(code(rd_ptr), (power_up ? rd_moved : ONES), rd_meta, rd_ptr_sync, rd_late);
+  rd_start_sync := rd_start_meta;
+  rd_start_meta := false;
   if fresh_bus != 0 | fresh_rst | fresh_ack then
     edge := CK_WR;
   end;
@@ -453,6 +496,7 @@ end;
 ruleset pop : boolean do
   rule "ck_core edge"
     edge = SETTLED & (!power_up | offset > 0)
+    & !(power_up & core_rst & core_edges >= CORE_RESET_LAST)
   ==>
   var
     step     : boolean;
@@ -461,7 +505,12 @@ ruleset pop : boolean do
     next_rd  : step_t;
   begin
     -- pop
+    assert !wr_start_sync | !core_ready()
+           "write pointer copy compared before its power-up value is overwritten";
     step := pop & head_vld() & core_ready();
+    if req_sync & req_real_sync then
+      core_saw_req := true;
+    end;
     slot := rd_ptr % DEPTH;
     if step then
       assert entry[slot] != EMPTY "core pops an entry with no data written since the clear";
@@ -470,11 +519,21 @@ ruleset pop : boolean do
     end;
 
     -- read pointer
+    -- A request seen again with the read pointer already at 0 and the head
+    -- closed changes nothing, so the bursts written since stay in the FIFO.
+    -- Data written before a host reset counts as discarded all the same, so
+    -- that a later pop of it fails.
     if req_sync then
       for f : slot_t do
-        assert entry[f] != LIVE "core discards data written after the last host reset";
+        if rd_ptr != 0 then
+          assert entry[f] != LIVE "core discards data written after the last host reset";
+        end;
         cover "core discards data written before a host reset" entry[f] = OLD;
-        entry[f] := EMPTY;
+        cover "request seen again over data written since the clear"
+          rd_ptr = 0 & entry[f] = LIVE;
+        if rd_ptr != 0 | entry[f] = OLD then
+          entry[f] := EMPTY;
+        end;
       end;
       next_rd := 0;
     elsif step then
@@ -487,9 +546,19 @@ ruleset pop : boolean do
     end;
 
     -- acknowledge
-    next_ack := req_sync | (ack & wr_ptr_sync != 0);
+    if ACK_WAITS_CORE_RESET then
+      next_ack := (!core_rst & req_sync) | (ack & (req_sync | wr_ptr_sync != 0));
+    else
+      next_ack := req_sync | (ack & wr_ptr_sync != 0);
+    end;
     cover "acknowledge held after the request has fallen"
       after_restart() & !req_sync & next_ack;
+    cover "request waits for the release of the core reset"
+      after_restart() & core_rst & req_sync & !ack;
+    cover "core reset while the acknowledge is up"
+      after_restart() & core_rst & ack;
+    cover "request pulse from power-up meets the core reset"
+      power_up & core_rst & req_sync & !req_real_sync;
     if next_ack != ack then
       ack_late := 0;
     end;
@@ -509,7 +578,11 @@ ruleset pop : boolean do
 
     -- synchronizers
     sample(wr_req, !power_up | req_moved, req_meta, req_sync, req_late, fresh_req);
+    req_real_sync := req_real_meta;
+    req_real_meta := wr_req;
     sample_bus(code(wr_ptr), (power_up ? wr_moved : ONES), wr_meta, wr_ptr_sync, wr_late);
+    wr_start_sync := wr_start_meta;
+    wr_start_meta := false;
     if fresh_bus != 0 | fresh_req then
       edge := CK_CORE;
     end;
@@ -530,6 +603,7 @@ ruleset i : slot_t do
   ==>
   begin
     rd_meta := rd_meta ^ (1 << i);
+    rd_start_meta := rd_start_meta | rd_start_sync;
     rd_late[i] := rd_late[i] + 1;
     fresh_bus := fresh_bus - (1 << i);
   end;
@@ -541,6 +615,7 @@ ruleset i : slot_t do
   ==>
   begin
     wr_meta := wr_meta ^ (1 << i);
+    wr_start_meta := wr_start_meta | wr_start_sync;
     wr_late[i] := wr_late[i] + 1;
     fresh_bus := fresh_bus - (1 << i);
   end;
@@ -569,6 +644,7 @@ rule "req_meta resolves late"
 ==>
 begin
   req_meta := !req_meta;
+  req_real_meta := req_real_sync;
   req_late := req_late + 1;
   fresh_req := false;
 end;
@@ -641,14 +717,36 @@ ruleset hw_vld : boolean; req_new : boolean; run_new : boolean; push_new : boole
 end;
 
 -- --------------------------------------------------------------------------
+-- Core reset
+-- --------------------------------------------------------------------------
+
+-- The partition's synchronized core reset changes only at ck_core edges, so
+-- a change between two edges stands for one at the next edge.
+
+rule "core reset asserts"
+  edge = SETTLED & !core_rst & !power_up
+==>
+begin
+  core_rst := true;
+end;
+
+rule "core reset releases"
+  edge = SETTLED & core_rst & (!power_up | core_edges >= CORE_RESET_EDGES)
+==>
+begin
+  core_rst := false;
+end;
+
+-- --------------------------------------------------------------------------
 -- Start states
 -- --------------------------------------------------------------------------
 
--- The host reset is asserted, which clears its synchronizer at once. A
--- pointer copy is overwritten within two edges, and none of its start
--- values can be late. Until then only the acknowledge reads the write
--- pointer copy, and only whether it is 0, so each of its flops starts at 0
--- or at code 1. The read pointer copy starts at the read pointer.
+-- The host reset is asserted, which clears its synchronizer at once. Each
+-- pointer copy's power-up value is used by nothing but the acknowledge's
+-- test of the write pointer copy for 0 until it is overwritten, which the
+-- two assertions on the copies check. Each flop of the write pointer copy
+-- therefore starts at 0 or at code 1, and the read pointer copy at the
+-- read pointer.
 procedure start(handshake : 0 .. 255; wr_step : step_t; rd_step : step_t;
                 wr_copies : 0 .. 3);
 begin
@@ -679,6 +777,15 @@ begin
     wr_late[i] := 0;
     entry[i] := EMPTY;
   end;
+
+  core_rst := false;
+  req_real_meta := false;
+  req_real_sync := false;
+  core_saw_req := false;
+  rd_start_meta := false;
+  rd_start_sync := false;
+  wr_start_meta := false;
+  wr_start_sync := false;
 
   edge := SETTLED;
   fresh_rst := false;
@@ -716,9 +823,9 @@ begin
 end;
 
 -- The entries count as empty, so that the checks apply to data written
--- after power-up. A start with 1 in the first flop of the request
--- synchronizer and 0 in the second takes 0 in both unless REQUEST_PULSE is
--- set, because release 1.1 loses bursts after such a start.
+-- after power-up, and the core reset is asserted. A start with 1 in the
+-- first flop of the request synchronizer and 0 in the second takes 0 in
+-- both unless REQUEST_PULSE is set, and PULSE_ONLY keeps only such starts.
 ruleset handshake : 0 .. 255; wr_step : step_t; rd_step : step_t; wr_copies : 0 .. 3;
         ratio : ratio_t; phase : phase_t do
   startstate "power-up from an unknown state"
@@ -727,6 +834,15 @@ ruleset handshake : 0 .. 255; wr_step : step_t; rd_step : step_t; wr_copies : 0 
     if !REQUEST_PULSE & req_meta & !req_sync then
       req_meta := false;
     end;
+    if PULSE_ONLY & !(req_meta & !req_sync) then
+      req_meta := true;
+      req_sync := false;
+    end;
+    core_rst := true;
+    rd_start_meta := true;
+    rd_start_sync := true;
+    wr_start_meta := true;
+    wr_start_sync := true;
     power_up := true;
     set_timing(ratio, phase);
   end;

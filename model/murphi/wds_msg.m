@@ -26,6 +26,10 @@ const
   -- has left the FIFO but is not yet in its SID buffer.
   DROP_TAKEN    : true;
 
+  -- Release 1.2: the acknowledge rises only while the partition's core
+  -- reset is released, and one that is up stays as it would without it.
+  ACK_WAITS_CORE_RESET : true;
+
 -- --------------------------------------------------------------------------
 -- Types
 -- --------------------------------------------------------------------------
@@ -496,7 +500,9 @@ ruleset slot : 0 .. 2 do
         end;
       end;
       rd_ptr := 0;
-      ack := true;
+      if !ACK_WAITS_CORE_RESET | core != CORE_RESET then
+        ack := true;
+      end;
     else
       if pop then
         rd_ptr := (rd_ptr + 1) % PTR_STATES;
