@@ -11,8 +11,9 @@ SHELL       := /bin/bash
 THREADS ?= 8
 
 # The release that sign-off and hand-off take: 1.1 is release 1.0's layout
-# with the ECO of eco/ on the partition.
-RELEASE ?= 1.1
+# with the clear ECO of eco/ on the partition, and 1.2 is release 1.1's with
+# the core reset ECO on top of it.
+RELEASE ?= 1.2
 
 BUILD   := build
 PC      := wds_pc
@@ -263,7 +264,7 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
-HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(BUILD)/eco)
+HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(BUILD)/eco2))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -315,22 +316,33 @@ define signoff_step
 	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# Release 1.1 signs off the ECO'd partition and the top around it, and
-# runs the own checks on them. RELEASE=1.0 signs off the release 1.0
+# Releases 1.1 and 1.2 sign off their ECO'd partition and the top around
+# it, and run the own checks on them. RELEASE=1.0 signs off the release 1.0
 # layout of both levels as it was released.
 ifeq ($(RELEASE),1.0)
 SIGNOFF_LAYOUT  := layout
 SIGNOFF_PC      := $(PC)
 SIGNOFF_TOP     := $(TOP)
 SIGNOFF_INPUTS  :=
-else
-SIGNOFF_LAYOUT  := eco
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_LAYOUT  := layout eco-pc eco-views-pc eco-top eco-views-top
 SIGNOFF_PC      := $(PC)_eco
 SIGNOFF_TOP     := $(TOP)_eco
-SIGNOFF_INPUTS  = PC_NETLIST=$(ECO_PC_DIR)/final.v pc_spef=$(ECO_PC_DIR)/final.spef \
-  BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(ECO_TOP_DIR)/final.def,$(subst \
-    $(PC_DIR)/final.def,$(ECO_PC_DIR)/final.def,$(subst $(PC_VIEWS)/,$(ECO_PC_VIEWS)/,$(BUDGET_INPUTS))))" \
-  SCANSHIFT_NETLISTS=$(PC)=$(ECO_PC_DIR)/final.v XCHECK_RTL=$(ECO_SRC)/rtl
+SIGNOFF_ECO     := $(BUILD)/eco
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_LAYOUT  := eco
+SIGNOFF_PC      := $(PC)_eco2
+SIGNOFF_TOP     := $(TOP)_eco2
+SIGNOFF_ECO     := $(BUILD)/eco2
+else
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
+endif
+
+ifneq ($(RELEASE),1.0)
+SIGNOFF_INPUTS  = PC_NETLIST=$(SIGNOFF_ECO)/$(PC)/final.v pc_spef=$(SIGNOFF_ECO)/$(PC)/final.spef \
+  BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(SIGNOFF_ECO)/$(TOP)/final.def,$(subst \
+    $(PC_DIR)/final.def,$(SIGNOFF_ECO)/$(PC)/final.def,$(subst $(PC_VIEWS)/,$(SIGNOFF_ECO)/$(PC)/views/,$(BUDGET_INPUTS))))" \
+  SCANSHIFT_NETLISTS=$(PC)=$(SIGNOFF_ECO)/$(PC)/final.v XCHECK_RTL=$(SIGNOFF_ECO)/src/rtl
 endif
 
 .PHONY: signoff
@@ -400,6 +412,6 @@ clean-pc:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# release 1.1: the patched sources and the ECO on the routed partition
+# releases 1.1 and 1.2: the patched sources and the ECOs on the routed partition
 include eco/eco.mk
 include eco/eco2.mk

@@ -74,6 +74,12 @@ repository's ``rtl/`` folder. ``make eco-rtl`` writes that copy to
 and signed off. ``rtl/`` itself stays at release 1.0, so ``make layout``
 still builds the release 1.0 databases, on which the ECO is applied.
 
+``wds_host_fifo_core_reset.patch`` is applied after the clear patch.
+``make eco2-rtl`` writes the twice-patched copy to ``build/eco2/src/rtl/``,
+from which release 1.2 is synthesized and signed off. Its rules stand in
+``eco2.mk``, and every file of release 1.2 is built under ``build/eco2/``,
+so the files of release 1.1 under ``build/eco/`` stay as they were.
+
 3. Layout ECO
 =============
 
@@ -122,7 +128,64 @@ nets rerouted      34           45        70     about 30 new or changed nets, a
                                                  neighbours where the router makes room
 =================  ===========  ========  =====  ==========================================
 
-3.2 Stage
+3.2 Estimate of release 1.2
+---------------------------
+
+Release 1.2 (``wds_host_fifo_core_reset.patch``, applied after the clear
+patch) gives ``wds_host_fifo`` the partition's synchronized core reset as
+the input ``core_rst_n``, driven by ``u_rst_sync``, and changes one
+register. Its next state is listed in the table below. Ports of the
+partition and every other register stay as in release 1.1.
+
+==========  ===========  ====================================================
+Register    Clock        Next state in release 1.2
+==========  ===========  ====================================================
+``ack``     ``ck_core``  ``(core_rst_n & req_sync) |``
+                         ``(ack & (req_sync | (wr_ptr_sync != 0)))``
+==========  ===========  ====================================================
+
+The ECO of release 1.2 starts from the routed partition of release 1.1,
+not from that of release 1.0. The synthesis of the twice-patched RTL keeps
+every register name of release 1.1, and its cone of ``ack`` holds six
+gates: an AND4, an AND4 and an AND3 over the write pointer copy and the
+inverted request, an OAI22, and the two inverters through which the netlist
+takes the core reset from the synchronizer's inverted output. Its leaves are
+``ack``, ``req_sync``, the eight bits of ``wr_ptr_sync`` and the
+synchronizer's output. The three gates that release 1.1 copied for ``ack``
+(``eco_4``, ``eco_5`` and ``eco_6``) feed nothing else and are removed. Ten
+of the eleven leaf nets swap the pins of the old gates for those of the new
+ones. The synchronizer's output net, which drives three inverters of the
+reset tree about 20 um from ``ack``, gains one input.
+
+The new cone is as deep as the old one, and the core reset's path runs
+between two ``ck_core`` registers with most of the cycle to spare, so the
+partition's setup (+24.0 ps at SS) and hold (+4.28 ps at FF) of release 1.1
+should not move by more than the rerouting around the FIFO's synchronizers
+gives, a few tenths of a ps. The estimated figures are listed in the table
+below, beside those of release 1.1's sign-off.
+
+=================  ===========  ========  =====  ==========================================
+Figure             Release 1.1  Estimate  Goal   Basis
+=================  ===========  ========  =====  ==========================================
+cells added        13           6         8      the cone of ``ack``, and up to two hold
+                                                 buffers on the short paths from
+                                                 ``req_sync`` and ``ack``
+cells removed      4            3         3      release 1.1's gates of ``ack``; the sweep
+                                                 stops at the leaves, which are registers
+cells resized      0            0         1      no existing cell needs a new size, unless
+                                                 the synchronizer's added load breaks a
+                                                 slew limit
+cells moved        0            0         0      existing cells are fixed while the new ones
+                                                 are placed
+nets rerouted      43           20        30     11 leaf nets, 6 new nets and the 3 nets of
+                                                 the removed gates, and their neighbours
+                                                 where the router makes room
+=================  ===========  ========  =====  ==========================================
+
+Its ECO run gave 6 cells added, 3 removed, none resized or moved and 20
+nets rerouted, as estimated.
+
+3.3 Stage
 ---------
 
 ``make eco`` runs the stage (``flow/13_eco.tcl``, with the changed
@@ -161,3 +224,16 @@ The top's own layout does not change. Its database is taken from release
 the partition's new layout and views. ``make eco-fails`` runs the stage on
 two bad inputs, a register that is not in the database and a slack floor
 of 25 ps, and both stop it.
+
+Release 1.2 runs the same stage with ``flow/wds_pc/eco2.tcl`` on the final
+database of release 1.1 (``build/eco/wds_pc/final.odb``), after the
+synthesis of the twice-patched RTL (``make eco2-synth``). Its new cells and
+nets are named ``eco2_N`` and ``eco2_net_N``, beside the ``eco_N`` cells of
+release 1.1. The settings name those cells as the cells that the start must
+hold, and the stage stops before any change on a start that lacks them or
+that already holds a cell or net of its own prefix. The top is read again
+from release 1.1's DEF around the new abstract, and ``make eco2-top-same``
+holds the DEF written from it equal to that start. ``make eco2`` builds
+release 1.2, and ``make eco`` builds releases 1.0, 1.1 and 1.2 in turn.
+``make eco-fails`` also runs the stage with the settings of release 1.2 on
+release 1.0's partition and on release 1.2's own, and both stop it.

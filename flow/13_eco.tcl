@@ -8,6 +8,42 @@ source [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "flow/$
 
 set block [ord::get_db_block]
 set eco_netlist $::env(ECO_NETLIST)
+
+# --------------------------------------------------------------------------
+# Start database
+# --------------------------------------------------------------------------
+# An ECO stacked on an earlier one names that ECO's cells, which its start
+# must hold. New cells and nets take the settings' prefix (eco unless set),
+# and a start that already holds it has had this ECO, so either fault stops
+# the stage before any change.
+if {![info exists eco_prefix]} {
+  set eco_prefix eco
+}
+if {![info exists eco_start_cells]} {
+  set eco_start_cells {}
+}
+foreach pattern $eco_start_cells {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "start database $stage_in holds no cell matching $pattern"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ${eco_prefix}_* [$inst getName]]} {
+    error "start database $stage_in already holds [$inst getName], a cell of this ECO"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match ${eco_prefix}_* [$net getName]]} {
+    error "start database $stage_in already holds [$net getName], a net of this ECO"
+  }
+}
 set eco_report  $build_dir/reports/13_eco.changes.rpt
 set changes [open $eco_report w]
 
@@ -147,7 +183,7 @@ foreach register $eco_registers {
   foreach gate $gates {
     foreach {pin net} [lindex [dict get $netlist $gate] 1] {
       if {![dict exists $nets $net]} {
-        dict set nets $net [odb::dbNet_create $block eco_net_[incr count]]
+        dict set nets $net [odb::dbNet_create $block ${eco_prefix}_net_[incr count]]
       }
     }
   }
@@ -158,7 +194,7 @@ foreach register $eco_registers {
       continue
     }
     lassign [dict get $netlist $gate] master pins
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_[incr count]]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${eco_prefix}_[incr count]]
     foreach {pin net} $pins {
       [$inst findITerm $pin] connect [dict get $nets $net]
     }
