@@ -95,3 +95,57 @@ bench-late-sync:
 	  echo "FAIL: $$verdict" | tee -a $(LATE_SYNC_DIR)/summary.txt; \
 	  echo "[late-sync] see $(LATE_SYNC_DIR)/summary.txt"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------------
+# Release 1.2
+# --------------------------------------------------------------------------
+# The same run on the release 1.2 copy, where every seed must pass. Its
+# core reset only gates the rise of the acknowledge, so the clear under
+# late crossings must behave as in release 1.1.
+LATE_SYNC_ECO2_DIR := $(BUILD)/eco2/late_sync
+
+.PHONY: bench-late-sync-eco2
+
+bench-late-sync-eco2:
+	@$(MAKE) --no-print-directory eco2-rtl
+	@test -n "$(strip $(LATE_SYNC_SEEDS))" || { echo "[late-sync] no seeds given"; exit 1; }
+	@test -f $(LATE_SYNC_MODEL) || { echo "[late-sync] $(LATE_SYNC_MODEL) is missing"; exit 1; }
+	@rm -rf $(LATE_SYNC_ECO2_DIR)
+	@mkdir -p $(LATE_SYNC_ECO2_DIR)
+
+# file list, the synchronizer model in place of wds_sync2.sv
+	@src=$(ECO2_SRC)/rtl; list=$(LATE_SYNC_ECO2_DIR)/release_1.2.f; \
+	sed -e "s|^rtl/|$$src/|" -e "s|^$$src/wds_sync2\.sv$$|$(LATE_SYNC_MODEL)|" tb/wds_tb.f > $$list; \
+	if [ "$$(grep -c -x -F '$(LATE_SYNC_MODEL)' $$list)" != 1 ] || [ "$$(grep -c 'wds_sync2' $$list)" != 1 ] || \
+	   ! grep -q -x -F "$$src/wds_host_fifo.sv" $$list || grep -q '^rtl/' $$list; then \
+	  echo "[late-sync] file list $$list is not as expected"; exit 1; \
+	fi
+
+# runs
+	@echo "[late-sync] release 1.2 RTL ($(ECO2_SRC)/rtl), every seed must pass"
+	@: > $(LATE_SYNC_ECO2_DIR)/results.txt
+	@for seed in $(LATE_SYNC_SEEDS); do \
+	  log=$(LATE_SYNC_ECO2_DIR)/release_1.2.seed$$seed.log; \
+	  status=0; \
+	  timeout $(LATE_SYNC_LIMIT) $(SIM) wds_tb -f $(LATE_SYNC_ECO2_DIR)/release_1.2.f \
+	    +test=$(LATE_SYNC_TEST) +seed=$$seed > $$log 2>&1 || status=$$?; \
+	  first=$$(grep -m 1 '^ERROR' $$log || true); \
+	  if [ $$status -eq 0 ] && [ -z "$$first" ] && grep -q '^BENCH PASS' $$log; then \
+	    result="PASS, $$(grep -o -m 1 'checked: [0-9]* beats' $$log | sed 's/checked: //' || echo 'beats not counted')"; \
+	  elif [ $$status -eq 124 ]; then \
+	    result="FAIL time-out after $(LATE_SYNC_LIMIT) s"; \
+	  else \
+	    result="FAIL (exit $$status) $$first"; \
+	  fi; \
+	  printf '%-8s  %4s  %s\n' 1.2 $$seed "$$result" | tee -a $(LATE_SYNC_ECO2_DIR)/results.txt; \
+	done
+
+# verdict
+	@seeds=$(words $(LATE_SYNC_SEEDS)); \
+	passed=$$(grep -c '^1\.2 .* PASS' $(LATE_SYNC_ECO2_DIR)/results.txt || true); \
+	verdict="release 1.2 passed $$passed of $$seeds seeds"; \
+	if [ $$passed -eq $$seeds ]; then \
+	  echo "PASS: $$verdict" | tee $(LATE_SYNC_ECO2_DIR)/summary.txt; \
+	else \
+	  echo "FAIL: $$verdict" | tee $(LATE_SYNC_ECO2_DIR)/summary.txt; exit 1; \
+	fi

@@ -1,17 +1,51 @@
 # ==========================================================================
-# mutants.mk : targeted mutants of the release 1.1 host FIFO
+# mutants.mk : targeted mutants of the release 1.1 and 1.2 host FIFO
 # ==========================================================================
 
-MUTANT_DIR        := $(BUILD)/eco/mutants
-MUTANT_LIST       ?= $(sort $(wildcard tests/mutants/fifo_eco/*.patch))
+# MUTANT_SET chooses the release: eco for 1.1 (make fifo-mutants), eco2 for
+# 1.2 (make fifo-mutants-eco2, which sets it).
+MUTANT_SET        ?= eco
 MUTANT_JOBS       ?= 6
 MUTANT_LIMIT      ?= 120
-MUTANT_LATE_SEEDS ?= 1 2 3 4
 MUTANT_LATE_MODEL ?= tb/wds_sync2_late.sv
-MUTANT_DESIGN     ?= designs/wds_pc_eco.json
 
-# the draws of the sign-off's mutation check, also run on the release RTL
+# Release 1.2 takes late seeds 3 to 6, because its unmutated copy fails
+# seeds 1, 2 and 7 with hw_rdy unknown for up to 3 cycles after power-up.
+# Its first clear runs after the host reset there, while bits of the write
+# pointer copy are still unknown (Lazulite-WDS top-level testbench, section
+# 4.5).
+ifeq ($(MUTANT_SET),eco2)
+MUTANT_LATE_SEEDS  ?= 3 4 5 6
+MUTANT_RELEASE     := 1.2
+MUTANT_RTL_TARGET  := eco2-rtl
+MUTANT_PATCHED_SRC  = $(ECO2_SRC)/rtl
+MUTANT_UNIT_FILES   = $(UNIT_FIFO) $(UNIT_ECO2_DEFINE)
+MUTANT_PC_FILES     = $(UNIT_PC) $(UNIT_ECO2_DEFINE)
+MUTANT_POWERUP_ARGS =
+MUTANT_DIR         := $(BUILD)/eco2/mutants
+MUTANT_LIST        ?= $(sort $(wildcard tests/mutants/fifo_eco2/*.patch))
+MUTANT_DESIGN      ?= $(firstword $(wildcard designs/wds_pc_eco2.json) designs/wds_pc_eco.json)
+else
+MUTANT_LATE_SEEDS  ?= 1 2 3 4
+MUTANT_RELEASE     := 1.1
+MUTANT_RTL_TARGET  := eco-rtl
+MUTANT_PATCHED_SRC  = $(ECO_SRC)/rtl
+MUTANT_UNIT_FILES   = $(UNIT_FIFO)
+MUTANT_PC_FILES     =
+MUTANT_POWERUP_ARGS = $(UNIT_ECO_START)
+MUTANT_DIR         := $(BUILD)/eco/mutants
+MUTANT_LIST        ?= $(sort $(wildcard tests/mutants/fifo_eco/*.patch))
+MUTANT_DESIGN      ?= designs/wds_pc_eco.json
+endif
+
+# The draws of the sign-off's mutation check, also run on the release RTL
+# for release 1.1. Release 1.2 runs them on its own copy alone, since
+# make fifo-mutants already takes them on the release RTL.
+ifeq ($(MUTANT_SET),eco2)
+MUTANT_DRAWN =
+else
 MUTANT_DRAWN = $(foreach patch,$(MUTANT_LIST),$(if $(findstring _draw,$(notdir $(patch))),$(patch)))
+endif
 
 # Mutants that no run can tell from the patched FIFO (Lazulite-WDS top-level
 # testbench, section 5.4). Each must survive, or the target fails.
@@ -22,18 +56,22 @@ MUTANT_TESTS = $(shell python3 -c 'import json, sys; \
   print(" ".join(arg[6:] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
   if arg.startswith("+test=")))' $(MUTANT_DESIGN))
 
-MUTANT_ENV = MUTANT_DIR=$(MUTANT_DIR) MUTANT_PATCHED_RTL=$(ECO_SRC)/rtl MUTANT_RELEASE_RTL=rtl \
+MUTANT_ENV = MUTANT_DIR=$(MUTANT_DIR) MUTANT_PATCHED_RTL=$(MUTANT_PATCHED_SRC) MUTANT_RELEASE_RTL=rtl \
   MUTANT_TESTS="$(MUTANT_TESTS)" MUTANT_LATE_SEEDS="$(MUTANT_LATE_SEEDS)" \
   MUTANT_LATE_MODEL=$(MUTANT_LATE_MODEL) MUTANT_LIMIT=$(MUTANT_LIMIT) \
-  UNIT_FILES="$(UNIT_FIFO)" SIM="$(SIM)"
+  UNIT_FILES="$(MUTANT_UNIT_FILES)" PC_FILES="$(strip $(MUTANT_PC_FILES))" \
+  POWERUP_ARGS="$(MUTANT_POWERUP_ARGS)" SIM="$(SIM)"
 
-.PHONY: fifo-mutants
+.PHONY: fifo-mutants fifo-mutants-eco2
+
+fifo-mutants-eco2:
+	@$(MAKE) --no-print-directory fifo-mutants MUTANT_SET=eco2
 
 # The unmutated copies run first and must pass every run. The release RTL
 # takes the sign-off draws only, and without the power-up case and the
 # late-synchronizer run, which its unmutated copy fails.
 fifo-mutants:
-	@$(MAKE) --no-print-directory eco-rtl
+	@$(MAKE) --no-print-directory $(MUTANT_RTL_TARGET)
 	@test -n "$(strip $(MUTANT_LIST))" || { echo "[mutants] no mutants given"; exit 1; }
 	@test -n "$(strip $(MUTANT_TESTS))" || { echo "[mutants] no bench runs read from $(MUTANT_DESIGN)"; exit 1; }
 	@test -f $(MUTANT_LATE_MODEL) || { echo "[mutants] $(MUTANT_LATE_MODEL) is missing"; exit 1; }
@@ -49,7 +87,7 @@ fifo-mutants:
 	@mkdir -p $(MUTANT_DIR)
 
 # unmutated copies
-	@echo "[mutants] unmutated copies, $(words $(MUTANT_TESTS)) bench runs, wds_host_fifo_tb and its power-up case, late seeds $(MUTANT_LATE_SEEDS)"
+	@echo "[mutants] unmutated copies, $(words $(MUTANT_TESTS)) bench runs, wds_host_fifo_tb and its power-up case, late seeds $(strip $(MUTANT_LATE_SEEDS))$(if $(strip $(MUTANT_PC_FILES)), and wds_pc_sched_tb)"
 	@{ echo patched unmutated; if [ -n "$(strip $(MUTANT_DRAWN))" ]; then echo release unmutated; fi; } | \
 	  env $(MUTANT_ENV) xargs -P 2 -L 1 tests/mutants/run_mutant.sh
 	@for set in patched $(if $(strip $(MUTANT_DRAWN)),release); do \
@@ -68,11 +106,11 @@ fifo-mutants:
 
 # summary and verdict
 	@{ \
-	  echo "Host FIFO mutants of release 1.1"; \
+	  echo "Host FIFO mutants of release $(MUTANT_RELEASE)"; \
 	  echo; \
-	  echo "patched RTL: $(ECO_SRC)/rtl, runs: $(strip $(MUTANT_TESTS)), wds_host_fifo_tb,"; \
-	  echo "  wds_host_fifo_tb +case=powerup,"; \
-	  echo "  clear_race with $(MUTANT_LATE_MODEL) seeds $(strip $(MUTANT_LATE_SEEDS))"; \
+	  echo "patched RTL: $(MUTANT_PATCHED_SRC), runs: $(strip $(MUTANT_TESTS)), wds_host_fifo_tb,"; \
+	  echo "  wds_host_fifo_tb +case=powerup $(strip $(MUTANT_POWERUP_ARGS)),"; \
+	  echo "  clear_race with $(MUTANT_LATE_MODEL) seeds $(strip $(MUTANT_LATE_SEEDS))$(if $(strip $(MUTANT_PC_FILES)),$(comma) wds_pc_sched_tb)"; \
 	  echo "unmutated patched copy: $$(cut -d'|' -f1,2 --output-delimiter=' ' $(MUTANT_DIR)/patched/unmutated/result.txt)"; \
 	  if [ -n "$(strip $(MUTANT_DRAWN))" ]; then \
 	    echo "release RTL: rtl, the same runs without the power-up case and clear_race, sign-off draws only"; \

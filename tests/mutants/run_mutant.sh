@@ -4,6 +4,8 @@
 # ==========================================================================
 # Usage: run_mutant.sh patched|release NAME [PATCH], from mutants.mk.
 # Without PATCH the unmutated copy is run, and every run must pass.
+# PC_FILES, when set, adds the partition bench wds_pc_sched_tb as the last
+# run of the patched copy, and POWERUP_ARGS are added to the power-up case.
 set -u -o pipefail
 
 set_name=$1
@@ -19,8 +21,8 @@ for variable in MUTANT_DIR MUTANT_PATCHED_RTL MUTANT_RELEASE_RTL MUTANT_TESTS \
 done
 
 case $set_name in
-  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-}; powerup=yes ;;
-  release) base=$MUTANT_RELEASE_RTL; late_seeds=; powerup= ;;
+  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-}; powerup=yes; pc_files=${PC_FILES:-} ;;
+  release) base=$MUTANT_RELEASE_RTL; late_seeds=; powerup=; pc_files= ;;
   *) echo "[mutants] unknown set $set_name" >&2; exit 2 ;;
 esac
 
@@ -58,8 +60,20 @@ sed -e "s|^$dir/rtl/wds_sync2\.sv\$|$MUTANT_LATE_MODEL|" "$dir/bench.f" > "$dir/
 for file in $UNIT_FILES; do
   echo "$file" | sed -e "s|^rtl/|$dir/rtl/|" >> "$dir/unit.f"
 done
+lists="bench late unit"
+if [ -n "$pc_files" ]; then
+  : > "$dir/pc.f"
+  for file in $pc_files; do
+    echo "$file" | sed -e "s|^rtl/|$dir/rtl/|" >> "$dir/pc.f"
+  done
+  if ! grep -q -x -F "$dir/rtl/wds_pc.sv" "$dir/pc.f"; then
+    record "bad list" "-" "$dir/pc.f does not take the copy's partition"
+    exit 1
+  fi
+  lists="$lists pc"
+fi
 
-for list in bench late unit; do
+for list in $lists; do
   if ! grep -q -x -F "$dir/rtl/wds_host_fifo.sv" "$dir/$list.f" || grep -q '^rtl/' "$dir/$list.f"; then
     record "bad list" "-" "$dir/$list.f does not take the copy's FIFO"
     exit 1
@@ -77,15 +91,19 @@ fi
 # Each run ends as pass, caught, watchdog, time-out or crash. Only the
 # bench's own verdict counts as caught; the watchdog is one of its checks.
 run_outcome() {
-  local kind=$1 log=$2 status=$3 first
+  local kind=$1 log=$2 status=$3 first top=wds_host_fifo_tb
   if [ "$status" -eq 124 ]; then
     echo "time-out"
     return
   fi
+  if [ "$kind" = pc ]; then
+    kind=unit
+    top=wds_pc_sched_tb
+  fi
   if [ "$kind" = unit ]; then
-    if [ "$status" -eq 0 ] && grep -q -E '^wds_host_fifo_tb: [0-9]+ passed, 0 failed$' "$log"; then
+    if [ "$status" -eq 0 ] && grep -q -E "^$top: [0-9]+ passed, 0 failed\$" "$log"; then
       echo "pass"
-    elif [ "$status" -ne 0 ] && grep -q -E '^wds_host_fifo_tb: [0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
+    elif [ "$status" -ne 0 ] && grep -q -E "^$top: [0-9]+ passed, [1-9][0-9]* failed\$" "$log"; then
       echo "caught"
     else
       echo "crash"
@@ -117,6 +135,9 @@ fi
 for seed in $late_seeds; do
   runs+=("late:$seed")
 done
+if [ -n "$pc_files" ]; then
+  runs+=("pc:wds_pc_sched_tb")
+fi
 
 failures=0
 missed=""
@@ -132,10 +153,13 @@ for run in "${runs[@]}"; do
       command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f") ;;
     powerup)
       label="$what powerup"
-      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f" +case=powerup) ;;
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f" +case=powerup ${POWERUP_ARGS:-}) ;;
     late)
       label="late clear_race seed=$what"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_tb -f "$dir/late.f" +test=clear_race "+seed=$what") ;;
+    pc)
+      label="$what"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_pc_sched_tb -f "$dir/pc.f") ;;
   esac
   log=$dir/logs/${label// /_}.log
   status=0

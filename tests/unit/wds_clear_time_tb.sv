@@ -133,6 +133,18 @@ module wds_clear_time_tb;
   logic [255:0] head_data;
   logic         head_perr;
 
+  // Release 1.2's core reset, from a ck_core register, asserted at power-up
+  // alone so that the clear times compare with release 1.1's.
+  localparam int CORE_RESET = 8;
+
+  logic core_rst_n  = 1'b0;
+  int   core_edges  = 0;
+
+  always @(posedge ck_core) begin
+    core_edges <= core_edges + 1;
+    core_rst_n <= (core_edges + 1 >= CORE_RESET);
+  end
+
   wds_host_fifo dut (
     .ck_wr    (ck_wr),
     .rst_wr_n (rst_wr_n),
@@ -143,6 +155,9 @@ module wds_clear_time_tb;
     .hw_par   (8'h00),
     .scan_en  (1'b0),
     .ck_core  (ck_core),
+`ifdef WDS_FIFO_CORE_RESET
+    .core_rst_n(core_rst_n),
+`endif
     .pop      (pop),
     .head_vld (head_vld),
     .head_sid (head_sid),

@@ -31,8 +31,17 @@ module wds_host_fifo_tb;
   logic measure   = 1'b0;
   logic armed     = 1'b0;
 
+  // core reset
+  localparam int CORE_RESET = 8;
+
+  logic    core_rst_d      = 1'b0;
+  logic    core_rst_n      = 1'b0;
+  logic    core_alone      = 1'b0;
+  logic    clear_gated     = 1'b0;
+  realtime core_release_at = 0.0;
+
   // power-up case
-  localparam int      NAMED_STARTS = 10;
+  localparam int      NAMED_STARTS = 11;
   localparam realtime CORE_PERIOD  = 889.0;
 
   logic    powering        = 1'b0;
@@ -43,7 +52,10 @@ module wds_host_fifo_tb;
   bit      verbose         = 1'b0;
   int      phases          = 12;
   int      random_starts   = 4;
-  int      core_reset      = 8;
+  int      core_reset      = CORE_RESET;
+  int      only_start      = -1;
+  int      skip_start      = -1;
+  string   only_ratio      = "";
   int      ratio_now       = 0;
   int      trials          = 0;
   realtime powerup_release = 0.0;
@@ -121,6 +133,20 @@ module wds_host_fifo_tb;
     end
   end
 
+  // The core reset register asserts at once, as the partition's reset
+  // synchronizer does, and releases at a rising edge of ck_core.
+  always @(posedge ck_core or negedge core_rst_d) begin
+    if (!core_rst_d) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      if (!core_rst_n) begin
+        core_release_at = $realtime;
+        clear_gated     = 1'b0;
+      end
+      core_rst_n <= 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------------
   // one FIFO per depth, with host, core and scoreboard
   // ------------------------------------------------------------------------
@@ -159,6 +185,7 @@ module wds_host_fifo_tb;
     int                    window      = 0;
     int                    taken       = 0;
     int                    rdy_low     = 0;
+    logic                  head_held   = 1'b0;
 
     wds_host_fifo #(.DEPTH(DEPTH)) dut (
       .ck_wr    (ck_wr),
@@ -170,6 +197,9 @@ module wds_host_fifo_tb;
       .hw_par   (hw_par),
       .scan_en  (1'b0),
       .ck_core  (ck_core),
+`ifdef WDS_FIFO_CORE_RESET
+      .core_rst_n(core_rst_n),
+`endif
       .pop      (pop),
       .head_vld (head_vld),
       .head_sid (head_sid),
@@ -198,6 +228,14 @@ module wds_host_fifo_tb;
           restart_due  = 1'b1;
         end
       end
+      if (armed && core_alone) begin
+        check(hw_rdy == !dut.full, "ready fell in a core reset without a host reset");
+      end
+`ifdef WDS_FIFO_CORE_RESET
+      if (armed && clear_gated) begin
+        check(hw_rdy == 1'b0, "ready up before the release of a core reset that covered the clear");
+      end
+`endif
       if (hw_rdy) begin
         waiting = 1'b0;
       end
@@ -214,8 +252,8 @@ module wds_host_fifo_tb;
                   $urandom, $urandom, $urandom, serial};
     end
 
-    // core, with stray pops while the head is empty
-    assign pop = pop_en & (head_vld | stray) & ~core_held;
+    // core, with stray pops while the head is empty and none in its reset
+    assign pop = pop_en & (head_vld | stray) & ~core_held & core_rst_n;
 
     always @(posedge ck_core) begin
       logic [ENTRY_BITS-1:0] word;
@@ -237,6 +275,9 @@ module wds_host_fifo_tb;
           check(head_vld == 1'b0, "head still valid four core cycles after the host reset");
           empty_due = 1'b0;
         end
+        if (head_held) begin
+          check(head_vld == 1'b1, "head lost in a core reset without a host reset");
+        end
         if (reset_edges > 0) begin
           reset_edges--;
           if (reset_edges == 0) begin
@@ -247,6 +288,7 @@ module wds_host_fifo_tb;
           end
         end
       end
+      head_held = core_alone && !core_rst_n && head_vld;
       pop_en <= full_rate || ($urandom_range(99) < 60);
       stray  <= !full_rate && ($urandom_range(99) < 20);
     end
@@ -274,7 +316,7 @@ module wds_host_fifo_tb;
       real     cycles;
       if (armed && waiting) begin
         slow   = (core_period > wr_period) ? core_period : wr_period;
-        cycles = ($realtime - release_at) / slow;
+        cycles = ($realtime - later_release(release_at)) / slow;
         if (release_at - assert_at >= LONG_RESET * wr_period) begin
           rdy_long = (cycles > rdy_long) ? cycles : rdy_long;
         end else begin
@@ -298,6 +340,26 @@ module wds_host_fifo_tb;
     function automatic string window_rate();
       return $sformatf("%0d: %0.3f (%0d)", DEPTH, real'(taken) / real'(window), rdy_low);
     endfunction
+
+`ifdef WDS_FIFO_CORE_RESET
+    // The values read at a ck_core edge are those the FIFO samples there,
+    // so ack_last and reset_last hold the previous edge's.
+    logic ack_last   = 1'b1;
+    logic reset_last = 1'b1;
+
+    always @(posedge ck_core) begin
+      if ((armed || powering) && ack_last === 1'b0 && dut.ack === 1'b1) begin
+        check(reset_last === 1'b1, powering ? {trial, ": acknowledge rose in the core reset"} :
+                                              "acknowledge rose in the core reset");
+      end
+      ack_last   = dut.ack;
+      reset_last = core_rst_n;
+    end
+
+    always @(posedge forcing) begin
+      ack_last = 1'b1;
+    end
+`endif
 
     // head SID hidden while the head is empty
     a_sid_hidden_core : assert property (
@@ -324,10 +386,12 @@ module wds_host_fifo_tb;
     int                    unwritten    = 0;
     int                    trial_pushes = 0;
     real                   rdy_worst [3];
+    real                   rdy_host_worst [3];
     int                    unwritten_worst [3];
 
     initial begin
       rdy_worst       = '{0.0, 0.0, 0.0};
+      rdy_host_worst  = '{0.0, 0.0, 0.0};
       unwritten_worst = '{0, 0, 0};
     end
 
@@ -444,8 +508,11 @@ module wds_host_fifo_tb;
       real cycles;
       if (powering && rst_wr_n && !rdy_seen) begin
         rdy_seen = 1'b1;
-        cycles   = ($realtime - powerup_release) / slow_period;
+        cycles   = ($realtime - later_release(powerup_release)) / slow_period;
         rdy_worst[ratio_now] = (cycles > rdy_worst[ratio_now]) ? cycles : rdy_worst[ratio_now];
+        cycles   = ($realtime - powerup_release) / slow_period;
+        rdy_host_worst[ratio_now] = (cycles > rdy_host_worst[ratio_now]) ? cycles :
+                                    rdy_host_worst[ratio_now];
       end
     end
 
@@ -471,12 +538,27 @@ module wds_host_fifo_tb;
       $display("depth %0d after power-up: ready %0.2f, %0.2f and %0.2f cycles of the slower clock after release, unwritten head up to ck_core edge %0d, %0d and %0d, at 1/3, 1 and 3",
                DEPTH, rdy_worst[0], rdy_worst[1], rdy_worst[2],
                unwritten_worst[0], unwritten_worst[1], unwritten_worst[2]);
+`ifdef WDS_FIFO_CORE_RESET
+      $display("depth %0d after power-up: ready %0.2f, %0.2f and %0.2f cycles of the slower clock after the host reset's release alone",
+               DEPTH, rdy_host_worst[0], rdy_host_worst[1], rdy_host_worst[2]);
+`endif
     endfunction
   end
 
   // ------------------------------------------------------------------------
   // sequence helpers
   // ------------------------------------------------------------------------
+  // Release 1.2 holds back the acknowledge in a core reset, so its ready is
+  // timed from whichever of the two resets was released last.
+  function automatic realtime later_release(realtime host_release);
+`ifdef WDS_FIFO_CORE_RESET
+    if (core_rst_n === 1'b1 && core_release_at > host_release) begin
+      return core_release_at;
+    end
+`endif
+    return host_release;
+  endfunction
+
   task automatic wr_cycles(int count);
     repeat (count) @(posedge ck_wr);
     #(10.0);
@@ -532,6 +614,48 @@ module wds_host_fifo_tb;
     g_fifo[0].check(!g_fifo[0].restart_due, "first burst after the reset not popped");
     g_fifo[1].check(!g_fifo[1].restart_due, "first burst after the reset not popped");
     g_fifo[2].check(!g_fifo[2].restart_due, "first burst after the reset not popped");
+  endtask
+
+  // Started at a falling edge of ck_core, so the FIFO samples the core
+  // reset asserted at exactly edges rising edges.
+  task automatic core_reset_edges(int edges);
+    core_rst_d = 1'b0;
+    repeat (edges - 1) @(negedge ck_core);
+    core_rst_d = 1'b1;
+  endtask
+
+  // core reset in mid-traffic, no host reset
+  task automatic core_reset_alone(int edges);
+    @(negedge ck_core);
+    core_alone = 1'b1;
+    core_reset_edges(edges);
+    repeat (2) @(posedge ck_core);
+    core_alone = 1'b0;
+    wr_cycles(40);
+  endtask
+
+  // A host reset of LONG_RESET cycles, asserted offset after a falling
+  // edge of ck_core, and a core reset starting at edges after it (before it
+  // when at is negative). The next step waits until both are released.
+  task automatic clear_with_core_reset(int at, int edges, realtime offset);
+    @(negedge ck_core);
+    fork
+      begin
+        repeat ((at > 0) ? at : 0) @(negedge ck_core);
+        core_reset_edges(edges);
+      end
+      begin
+        repeat ((at < 0) ? -at : 0) @(negedge ck_core);
+        #(offset);
+        clear_gated = !core_rst_n;
+        rst_wr_n    = 1'b0;
+        #(LONG_RESET * wr_period);
+        rst_wr_n = 1'b1;
+      end
+    join
+    @(posedge ck_core);
+    wr_cycles(60);
+    restart_done();
   endtask
 
   // ------------------------------------------------------------------------
@@ -601,6 +725,13 @@ module wds_host_fifo_tb;
         s.wr_ptr = 8'b1010_1010; s.wr_meta = 8'b0101_0101; s.wr_q = 8'b1100_1100;
         s.rd_ptr = 8'b0011_1100; s.rd_meta = 8'b1000_0000;
       end
+      // The patched clear model's power-up counterexample for release 1.1
+      // (Lazulite-WDS design review, row E8): a request pulse in the core's
+      // synchronizer, a stale acknowledge and the write pointer at 0.
+      10: begin
+        s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1; s.req_meta = 1'b1;
+        s.wr_meta = 8'b0000_0001;
+      end
       default: begin
         $fatal(1, "no power-up start %0d", number);
       end
@@ -625,6 +756,7 @@ module wds_host_fifo_tb;
     core_held  = 1'b1;
     host_quiet = 1'b0;
     rst_wr_n   = 1'b0;
+    core_rst_d = 1'b0;
 
     wr_period   = powerup_wr[ratio];
     core_period = CORE_PERIOD;
@@ -648,7 +780,9 @@ module wds_host_fifo_tb;
     clocks_stopped = 1'b0;
     fork
       begin
-        repeat (core_reset) @(posedge ck_core);
+        repeat (core_reset - 1) @(negedge ck_core);
+        core_rst_d = 1'b1;
+        @(posedge ck_core);
         if (!core_early) begin
           wait (rst_wr_n === 1'b1);
         end
@@ -659,10 +793,13 @@ module wds_host_fifo_tb;
     #(LONG_RESET * wr_period);
     rst_wr_n        = 1'b1;
     powerup_release = $realtime;
+`ifdef WDS_FIFO_CORE_RESET
+    wait (core_rst_n === 1'b1);
+`endif
 
     fork : ready_wait
       wait (g_start[0].rdy_seen && g_start[1].rdy_seen && g_start[2].rdy_seen);
-      #(RDY_LIMIT * slow_period);
+      #(later_release(powerup_release) + RDY_LIMIT * slow_period - $realtime);
     join_any
     disable ready_wait;
     g_start[0].ready_check();
@@ -693,18 +830,34 @@ module wds_host_fifo_tb;
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("random_starts=%d", random_starts));
     void'($value$plusargs("core_reset=%d", core_reset));
+    void'($value$plusargs("start=%d", only_start));
+    void'($value$plusargs("skip_start=%d", skip_start));
+    void'($value$plusargs("ratio=%s", only_ratio));
     core_early = $test$plusargs("core_early");
     verbose    = $test$plusargs("verbose");
+    if (only_start >= NAMED_STARTS || skip_start >= NAMED_STARTS) begin
+      $fatal(1, "+start and +skip_start take named starts only");
+    end
+    if (only_ratio != "" && !(only_ratio inside {ratio_names[0], ratio_names[1], ratio_names[2]})) begin
+      $fatal(1, "+ratio=%s is not one of 1/3, 1 and 3", only_ratio);
+    end
+
     for (int ratio = 0; ratio < 3; ratio++) begin
+      if (only_ratio != "" && only_ratio != ratio_names[ratio]) begin
+        continue;
+      end
       slow = (powerup_wr[ratio] > CORE_PERIOD) ? powerup_wr[ratio] : CORE_PERIOD;
       for (int phase = 0; phase < phases; phase++) begin
         for (int number = 0; number < NAMED_STARTS + random_starts; number++) begin
-          power_up(ratio, slow * (real'(phase) + 0.5) / real'(phases) + 3.7, number);
+          if ((only_start < 0 || number == only_start) && number != skip_start) begin
+            power_up(ratio, slow * (real'(phase) + 0.5) / real'(phases) + 3.7, number);
+          end
         end
       end
     end
-    $display("%0d power-ups: %0d starts, %0d phases at each of 3 ratios, first pop after ck_core edge %0d%s",
-             trials, NAMED_STARTS + random_starts, phases, core_reset,
+    $display("%0d power-ups: %0d starts, %0d phases at %s, first pop after ck_core edge %0d%s",
+             trials, (only_start >= 0) ? 1 : NAMED_STARTS + random_starts - int'(skip_start >= 0), phases,
+             (only_ratio == "") ? "each of 3 ratios" : {"a ratio of ", only_ratio}, core_reset,
              core_early ? "" : " and the host reset");
     g_start[0].power_up_summary();
     g_start[1].power_up_summary();
@@ -715,6 +868,12 @@ module wds_host_fifo_tb;
   // sequence
   // ------------------------------------------------------------------------
   realtime lags [6] = '{0.0, 1.0, 150.0, 444.5, 600.0, 850.0};
+
+  // Core resets around a clear. The host resets fall at these offsets after
+  // a falling edge of ck_core, clear of the ck_wr edges 144.5 ps after it.
+  int      core_reset_lengths [4] = '{1, 2, 3, 24};
+  realtime clear_offsets [3]      = '{100.0, 400.0, 700.0};
+
   string   test_case = "clears";
   int      passed;
   int      failed;
@@ -739,6 +898,12 @@ module wds_host_fifo_tb;
     end
 
     // power-up
+    fork
+      begin
+        repeat (CORE_RESET - 1) @(negedge ck_core);
+        core_rst_d = 1'b1;
+      end
+    join_none
     wr_cycles(10);
     rst_wr_n = 1'b1;
     wait (g_fifo[0].hw_rdy === 1'b1 && g_fifo[1].hw_rdy === 1'b1 && g_fifo[2].hw_rdy === 1'b1);
@@ -788,6 +953,20 @@ module wds_host_fifo_tb;
     host_reset(555.0, LONG_RESET + 2);
     wr_cycles(60);
     restart_done();
+
+    // core resets alone, then around host clears
+    core_period = CORE_PERIOD;
+    set_phase(300.0);
+    full_rate = 1'b0;
+    wr_cycles(100);
+    core_reset_alone(3);
+    core_reset_alone(20);
+    foreach (core_reset_lengths[n]) begin
+      for (int at = -3; at <= 20; at++) begin
+        clear_with_core_reset(at, core_reset_lengths[n], clear_offsets[(at + 3) % 3]);
+      end
+    end
+    core_reset_alone(1);
 
     // drain
     full_rate = 1'b0;

@@ -349,6 +349,16 @@ module wds_pc_sched_tb;
     end
   end
 
+  // Release 1.2 holds the host FIFO's clear in a core reset, so a host
+  // reset that falls inside one leaves hw_rdy at 0 until it ends.
+  bit clear_held = 1'b0;
+
+  always @(posedge ck_wr) begin
+    if (clear_held) begin
+      expect_true(hw_rdy === 1'b0, "hw_rdy up while a core reset holds the clear");
+    end
+  end
+
   // ------------------------------------------------------------------------
   // test steps
   // ------------------------------------------------------------------------
@@ -616,6 +626,29 @@ module wds_pc_sched_tb;
     expect_true(poisoned_out == bad_sent && sts_par_err == 8'(bad_sent),
                 $sformatf("%0d poisoned sent, %0d left, count %0d", bad_sent, poisoned_out, sts_par_err));
     expect_true(map_switches == 4, $sformatf("%0d repair map switches", map_switches));
+
+`ifdef WDS_FIFO_CORE_RESET
+    // host reset inside a core reset, with no traffic left; the partition's
+    // synchronizer releases the FIFO two edges after rst_core_n rises
+    rst_core_n = 1'b0;
+    wait_edges(4);
+    clear_held = 1'b1;
+    @(negedge ck_wr);
+    rst_wr_n = 1'b0;
+    repeat (8) @(negedge ck_wr);
+    rst_wr_n = 1'b1;
+    wait_edges(20);
+    rst_core_n = 1'b1;
+    wait_edges(2);
+    clear_held = 1'b0;
+    base = edge_n;
+    while (hw_rdy !== 1'b1 && edge_n < base + 20) begin
+      wait_edges(1);
+    end
+    $display("host reset inside a core reset: hw_rdy up %0d edges after the partition's release",
+             edge_n - base);
+    expect_true(hw_rdy === 1'b1, "hw_rdy not up 20 edges after a core reset that held the clear");
+`endif
     $display("wds_pc_sched_tb: %0d bursts over %0d edges", bursts_out, edge_n);
     $display("wds_pc_sched_tb: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin

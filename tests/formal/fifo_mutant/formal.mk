@@ -58,3 +58,30 @@ formal-mutant-trace:
 	if [ $$status -ne 2 ] || [ ! -f $(CURDIR)/$(FORMAL_DIR)/$(FORMAL_MUTANT)/free_bmc/engine_0/trace.vcd ]; then \
 	  echo "[formal] no difference found (status $$status)"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------
+# Invariant behind the equivalent mutant 33, releases 1.1 and 1.2
+# ------------------------------------------------------------------------
+# Both releases must prove the invariant by k-induction, and the same
+# invariant without wr_run must fail (status FAIL with a trace), which shows
+# that the check can fail at all.
+REQUEST_DIR := build/formal/request_ack
+
+.PHONY: formal-request
+
+formal-request: $(BUILD)/eco/sums/src.sum $(BUILD)/eco2/sums/src.sum
+	@mkdir -p $(REQUEST_DIR)
+	@for task in release_11 release_12 without_run; do \
+	  log=$(CURDIR)/$(REQUEST_DIR)/$$task.log; status=0; \
+	  echo "[formal] request_ack $$task"; \
+	  ( cd $(FORMAL_SRC) && $(SBY) -f -d $(CURDIR)/$(REQUEST_DIR)/$$task request_ack.sby $$task ) \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -E 'DONE' $$log || true; \
+	  if [ $$task = without_run ]; then \
+	    if [ $$status -ne 2 ] || [ ! -f $(REQUEST_DIR)/$$task/engine_0/trace.vcd ]; then \
+	      echo "[formal] request_ack $$task found no failure (status $$status)"; exit 1; \
+	    fi; \
+	  elif [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $$log; then \
+	    tail -n 8 $$log; echo "[formal] request_ack $$task not proved (status $$status)"; exit 1; \
+	  fi; \
+	done
