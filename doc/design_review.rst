@@ -22,8 +22,8 @@ clear, the first write after it, ``ck_wr`` three times faster and three
 times slower than ``ck_core``, one pointer bit resolving late, power-up from
 an unknown state, a host reset shorter than allowed and the entries' clock
 gates under ``scan_en``. Rows E5 to E7 come from the power-up case of the
-host FIFO unit bench, written after that review, and row E8 from the
-patched clear model's power-up starts. Each row gives the failing
+host FIFO unit bench, written after that review, and rows E8 and E9 from
+the patched clear model's power-up starts. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -429,15 +429,39 @@ The findings are listed in the table below.
        the unit bench at the three phases at which release 1.0 fails (row
        E5).
      - serious
-     - Open in release 1.1. The fix must keep the write side from taking an
-       acknowledge that answers no request of its own after power-up, for
-       example by counting the acknowledge only once ``wr_req`` has been
-       seen up at the core. It was not made, because it would change the
-       RTL after the release run. The margin at power-up is also thin: a
-       request already in the second synchronizer stage passes by one edge
-       and fails with a host reset of 7 cycles or ``ck_wr`` at 4 times
-       ``ck_core``, and the first pop at ``ck_core`` edge 15 is one edge
-       clear.
-     - ``make model-power-pulse``, which passes only while the patched
-       model fails on this start; the unit bench's power-up case does not
-       try it
+     - Closed in release 1.2. The acknowledge rises only while the
+       synchronized core reset is released, and the core reset is asserted
+       at power-up for at least 8 edges, so the pulse leaves the request
+       synchronizer before any acknowledge can rise. A core reset in
+       mid-traffic only delays the rise. Specification, section 3.1;
+       interface description, sections 9.1 and 9.3. With crossings of up
+       to 4 edges during power-up the model also finds release 1.1 losing
+       bursts from starts without the pulse, with a request in the second
+       stage of the synchronizer; release 1.2 passes them.
+     - ``make model-power-pulse`` (release 1.1 fails on these starts,
+       release 1.2 passes), the clear model's passing run from every
+       power-up start, start 10 of the unit bench's power-up case
+       (``make unit-e8`` shows it failing on release 1.1 at the three
+       phases, ``make unit-eco2`` passes it on release 1.2), FIFO mutants
+       37 to 47 of release 1.2
+   * - E9
+     - Both releases at power-up when a synchronizer bit resolves late
+       before the first clear has ended. At a ratio of 1/3, from a stale
+       acknowledge held by a write pointer copy that is not 0 and a read
+       pointer that is not 0, the host's request waits for the old
+       acknowledge, and the head is valid over an unwritten entry at
+       ``ck_core`` edge 15, the first edge at which the top lets the core
+       pop. At other ratios the host's restart can take longer than the 12
+       cycles of the slower clock that the interface states. Found by the
+       clear model with crossings of 2 to 4 edges during power-up.
+     - serious
+     - Open. Release 1.2 keeps the data safe under late crossings only if
+       the core's first pop comes later. The model passes with pops from
+       ``ck_core`` edge 31 and a restart within 40 cycles, and in a copy
+       with pops from edge 21, but fails with pops from edge 18. A longer
+       power-up core reset at the top, or a head held closed until the
+       first clear after power-up, would close it and was not made.
+     - the clear model (its passing run allows pops from edge 31), and
+       ``make model-power-up-timing``, which proves edge 15 and 12 cycles
+       only with every crossing at 2 edges until the first clear has
+       ended

@@ -12,16 +12,16 @@ Lazulite-WDS is handed to the chip as one hard block, ``wds_top``, of
 ``wds_pc`` and 16 SRAM macros. The base die carries 16 copies. The block's
 ports and registers are specified in the Lazulite-WDS interface
 description, and its structure in the Lazulite-WDS specification. These
-notes are for release 1.1, which is release 1.0 with a functional ECO on
-the partition that changes the host FIFO's clear handshake (Lazulite-WDS
-release 1.1, section 1). The ports, the pins, the outline and the top's
+notes are for release 1.2, which is release 1.0 with two functional ECOs
+on the partition that change the host FIFO's clear handshake (Lazulite-WDS
+release 1.2, section 1). The ports, the pins, the outline and the top's
 own layout are those of release 1.0.
 
 1. Hand-off views
 =================
 
-``make handoff`` collects the views of both levels of release 1.1 from the
-ECO'd partition and the top rebuilt around it (under ``build/eco/``) into
+``make handoff`` collects the views of both levels of release 1.2 from the
+ECO'd partition and the top rebuilt around it (under ``build/eco2/``) into
 ``build/handoff/``, with one folder a level, the skew
 schedule and ``manifest.txt``, which gives each file's size and MD5 sum.
 The chip needs the top's views. The partition's views are those from which
@@ -138,13 +138,18 @@ synchronize its release. At power-up all resets are asserted together, each
 for at least 8 cycles of its own clock with the clock running. The same
 length applies to a reset asserted alone.
 
-At power-up the host FIFO of release 1.1 cleared from every start state
-that its unit bench's power-up case tries (ten named ones and random ones),
-with a host reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within 1/3 to 3
-times the frequency of ``ck_core``. The clear model finds one kind of start
-from which it does not (section 13). Its simulation lets the core pop only
-once the core reset and the host reset have both ended, which the block's
-own reset path gives when all resets are asserted together.
+At power-up the host FIFO of release 1.2 clears from every start state
+that its unit bench's power-up case tries (eleven named ones and random
+ones), with a host reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within
+1/3 to 3 times the frequency of ``ck_core``. The clear model proves from
+every start that no burst accepted after the release is lost or repeated
+(Lazulite-WDS specification, section 12), with the limit of section 13.
+The acknowledge waits for the core reset, so the core reset must be
+asserted at power-up together with the host resets, as stated above, and
+``hw{p}_rdy`` rises within 12 cycles of the slower clock after the later
+of the two releases. The simulation lets the core pop only once the core
+reset and the host reset have both ended, which the block's own reset path
+gives when all resets are asserted together.
 
 A reset of one domain affects only that domain and what the Lazulite-WDS
 interface description, section 9, states. A core reset discards the bursts
@@ -365,19 +370,27 @@ layout and sign-off are recorded in the README and in ``runs/``.
   ideal edge while the partition's view carries its insertion. Flat timing
   of the whole block passes in both modes at SS and FF and stands in.
 - The sign-off command's frozen check of the top stops, because the top's
-  final DEF equals release 1.0's, which it takes as its start. ``make
-  eco-top-same`` holds the two equal byte for byte.
+  final DEF equals that of the release before, which it takes as its
+  start. ``make eco-top-same`` and ``make eco2-top-same`` hold them equal
+  byte for byte.
 - Flat setup at SS keeps +8.0 ps, on the host data inputs through the
   parity check into the FIFO entries, and the partition's hold at FF keeps
   +4.3 ps, on a scan input with a zero minimum budget. The chip's own clock
   uncertainty at the host pins comes on top of section 8.
 - The SRAM figures rest on the kit's typical-only model (section 12).
-- The FIFO clear of release 1.1 is proved at any clock ratio for crossings
+- The FIFO clear of release 1.2 is proved at any clock ratio for crossings
   of 2 to 4 edges. With crossings of 5 edges the pointer copies, not the
   clear, can show an unwritten entry, in both releases.
 - Power-up from an unknown state is simulated at clock ratios of 1/3, 1 and
-  3 only. At a ratio of 5, outside the range that section 3 gives, release
-  1.1 loses bursts from many starts. At a ratio of 3 it loses bursts when
-  the power-up leaves a request pulse in the core's request synchronizer, a
-  stale acknowledge and the write pointer at 0 (Lazulite-WDS design review,
-  row E8). No chip-level measure against it has been verified.
+  3 and model-checked at fixed ratios from 1/3 to 3. At a ratio of 5,
+  outside the range that section 3 gives, release 1.1 lost bursts from
+  many starts, and release 1.2 was not tried there. Release 1.2 closes the
+  loss of release 1.1 after a request pulse left in the core's request
+  synchronizer (Lazulite-WDS design review, row E8).
+- When a synchronizer resolves late during power-up, the head can be valid
+  over an unwritten entry at ``ck_core`` edge 15, the first at which the
+  core pops after the top's core reset of 8 cycles, and ``hw{p}_rdy`` can
+  rise later than 12 cycles, in release 1.1 as in 1.2 (design review, row
+  E9). The model proves the data safe once the first pop comes at edge 21
+  or later, which a power-up core reset of about 14 cycles at the chip
+  would give; that length has not been simulated at the top.

@@ -387,7 +387,25 @@ least 8 cycles of its own clock with the clock running. A reset asserted
 alone later must also last at least 8 cycles of its own clock. Each
 ``ck_wr{p}`` runs between a third of and three times the frequency of
 ``ck_core``, the range over which the host FIFO's clear from an unknown
-power-up state is simulated. Outputs driven by registers reach their reset
+power-up state is simulated and model-checked. At power-up the FIFO's
+clear acknowledge waits for the core reset to be released, so
+``hw{p}_rdy`` rises within 12 cycles of the slower clock after the later
+of the two releases, with every synchronizer resolving on its first edge.
+
+The clear is proved from every power-up value of the FIFO's handshake
+flops (``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the
+request and acknowledge synchronizers), every step of each pointer, and
+every value of the pointer copies, which nothing but a test for 0 reads
+before they are overwritten, with the reset synchronizers cleared by the
+asserted resets. With every crossing taking 2 to 4 edges it proves that no
+burst accepted after the release is lost or repeated, and that none is
+invented once the core pops from its 31st edge. With every crossing taking
+2 edges until the first clear has ended, pops from ``ck_core`` edge 15 (the
+earliest after the top's core reset of 8 cycles) and the 12 cycles above
+are proved as well. A crossing that resolves late during power-up can leave
+the head valid over an unwritten entry at edge 15 and delay ``hw{p}_rdy``
+beyond 12 cycles, in release 1.1 as in release 1.2; this is open. The
+Lazulite-WDS design specification, section 12, gives the model. Outputs driven by registers reach their reset
 values at the first edge of their clock after the reset asserts, because no flop of the design other than
 the reset synchronizers has an asynchronous reset.
 
@@ -415,7 +433,8 @@ one ``ck_wr{p}`` cycle and 3 ``ck_core`` cycles. Bursts that the core wrote
 into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
 only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
 cleared, within 12 cycles of the slower clock after a reset of at least 8
-``ck_wr{p}`` cycles. A reset that asserts while the last clear's
+``ck_wr{p}`` cycles. A core reset during the clear holds the FIFO's
+acknowledge until the core reset is released, and adds that wait. A reset that asserts while the last clear's
 acknowledge is still up waits for it, and then takes up to 15 cycles of
 the slower clock after its release. Other PCs, the SID buffers and the ring
 are not affected.

@@ -108,8 +108,9 @@ changes only at ``ck_core`` edges, so the read pointer never samples a
 reset level that moves between edges.
 
 The host reset of a PC goes straight to its partition. The FIFO is cleared
-only by the handshake that this reset starts (section 3.1), and the core
-reset does not touch the FIFO.
+only by the handshake that this reset starts (section 3.1). The core reset
+keeps the FIFO's entries and both pointers, and only holds back the rise of
+the clear acknowledge while it is asserted.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -146,10 +147,12 @@ beat 1. For each PC the discarded bursts follow the last burst launched and
 precede the oldest burst still in the FIFO, so each SID's bursts after the
 reset continue its acceptance order with a gap and without a repeat.
 
-At power-up all resets are asserted together with the clocks running. The
-FIFO's read side has no core reset and is set by the clear handshake that
-the host reset starts, so ``ck_core`` must run while any host reset is
-asserted.
+At power-up all resets are asserted together with the clocks running, each
+for at least 8 cycles of its own clock. The FIFO's read pointer has no core
+reset and is set by the clear handshake that the host reset starts, so
+``ck_core`` must run while any host reset is asserted. The core reset holds
+the acknowledge down while the unknown start is shifted out of the request
+synchronizer (section 3.1).
 
 3. Data flow and pipeline
 =========================
@@ -223,7 +226,8 @@ Step  Side          Action
                     ``wr_req`` while the read pointer copy is not 0.
 2     ``ck_core``   While the synchronized request is 1, the head is closed and
                     the read pointer is loaded with 0. The acknowledge rises
-                    one edge after the synchronized request.
+                    one edge after the synchronized request, at the first
+                    edge at which the synchronized core reset is released.
 3     ``ck_wr``     While the synchronized acknowledge is 1, the write pointer is
                     loaded with 0. Once the host reset is released and the
                     acknowledge has been seen on two edges, ``wr_req`` falls,
@@ -253,10 +257,42 @@ round trip. A crossing would have to take longer than that round trip,
 which is at least five ``ck_core`` edges and four ``ck_wr`` edges, and
 within it the read pointer copy is 0 long before the acknowledge falls.
 
-After power-up every flop of the FIFO may hold any value, and the FIFO's
-``ck_core`` flops take no core reset. An acknowledge left up by the unknown
-start is held until the write pointer copy reads 0, and it can outlast a
-host reset of the shortest allowed length. The request of that reset then
+After power-up every flop of the FIFO may hold any value. The request
+synchronizer can then hold a pulse that no request sent, and in release 1.1
+the core answered it. Its acknowledge dropped for one ``ck_core`` cycle
+before the answer to the real request, the write side took the first for
+its own and restarted in the gap, and the second cleared the write pointer
+under accepted bursts. Since release 1.2 the acknowledge rises only while
+the synchronized core reset is released. The core reset is asserted at
+power-up for at least 8 edges, so any such pulse has left the synchronizer
+before an acknowledge can rise, and every acknowledge that rises answers a
+request that the write side sent. An acknowledge already up at power-up
+falls as before, and one that a core reset finds up in mid-traffic is kept
+until the request has fallen and the write pointer copy reads 0. A core
+reset therefore never lowers the acknowledge and never reorders the
+handshake. During a host clear it only delays the acknowledge to the edge
+after its release, and the clear then takes that much longer. Without a
+core reset the clear is that of release 1.1. At power-up the clear can
+only finish after the core reset is released, so ``hw_rdy`` rises within 12
+cycles of the slower clock after the later of the two releases, where
+release 1.1 counted from the host reset alone.
+
+The clear of release 1.2 is proved (section 12) from every power-up value
+of ``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the
+request and acknowledge synchronizers, every step of each pointer, and every
+value of the pointer copies, whose power-up values nothing but the
+acknowledge's test for 0 reads before they are overwritten. The reset
+synchronizers start cleared, since their resets are asserted. The proof
+takes the host reset for at least 8 ``ck_wr`` cycles, the core reset for at
+least 8 ``ck_core`` cycles and clocks at a ratio of 1/3 to 3, and every
+crossing 2 to 4 edges. A crossing that resolves late during power-up can
+still leave the head valid over an unwritten entry at the core's first pop
+and delay ``hw_rdy`` beyond 12 cycles, in both releases (design review row
+E9).
+
+An acknowledge left up by the unknown start is held until the write
+pointer copy reads 0, and it can outlast a host reset of the shortest
+allowed length. The request of that reset then
 waits for the old acknowledge and is not raised, and the read pointer would
 keep its power-up value. The write side therefore also sets ``wr_req``
 whenever it is stopped with no clear under way (the run flag and the
@@ -313,6 +349,8 @@ crossings of 2 or 3 edges at every clock ratio. With a crossing of 4 edges
 and ``ck_wr`` faster than ``ck_core``, the head opened over a discarded
 entry. Release 1.1 changes only the acknowledge, the request and the run
 flag, by a patch on the frozen RTL (section 12 gives the models of both).
+Release 1.2 adds a second patch, which makes the acknowledge wait for the
+core reset.
 
 3.2 Ingress
 -----------
@@ -980,22 +1018,32 @@ reset. It passes in 13,779,981 states with all 13 covers reached, among
 them a second host reset while the acknowledge is up.
 
 The patched clear model (``model/murphi/wds_clear_eco.m``) follows the same
-clear with the three changed registers of release 1.1, at a depth of 5 with
-every synchronizer bit taking 2 to 4 edges, and passes in 10,586,152 states
-with all 17 covers reached. Besides the start at 0 it starts from unknown
-power-up states, with any values in the flops of the handshake and any
-Johnson step in each pointer, the host reset held for at least 8 ``ck_wr``
-cycles and the core popping from its 15th edge, while the clocks keep a
-fixed ratio between 1/3 and 3 and every crossing takes 2 edges until the
-first clear has ended. From these starts it checks that the head is valid
-only over data written after power-up and that the host reopens within 12
-cycles of the slower clock after the release, and it shows that the
-request term of the second revision recovers the request lost in the
-design review's row E1. It also finds that release 1.1, like release 1.0,
-loses bursts at a ratio of 3 when the power-up leaves a request pulse in
-the core's request synchronizer and the write pointer at 0 (row E8). Those
-starts are kept out of the passing run, and ``make model-power-pulse``
-keeps the violation shown until the clear is changed. With the same
-crossings of up to 4 edges the release 1.0 clear fails, and ``make
-model-release-late`` checks that it still does. With crossings of 5 edges
-both releases fail in the pointer copies rather than in the clear.
+clear with the changed registers of releases 1.1 and 1.2 (a constant
+selects the acknowledge of either), at a depth of 5 with every synchronizer
+bit taking 2 to 4 edges, and with the core reset asserting and releasing at
+any time. Besides the start at 0 it starts from unknown power-up states with
+any values in the flops of the handshake and both stages of the request and
+acknowledge synchronizers, any Johnson step in each pointer, the host reset
+held for at least 8 ``ck_wr`` cycles and the core reset released at an edge
+from the 9th to the 13th. The clocks keep a fixed ratio between 1/3 and 3
+until the first clear has ended and interleave freely after it. Two
+assertions show that the power-up values of the pointer copies are used by
+nothing but the acknowledge's test of the write pointer copy for 0 before
+they are overwritten, so each flop of that copy starts at 0 or at code 1
+and the read pointer copy at the read pointer. The model checks that the
+head is valid only over data written after power-up, that no burst written
+after the last host reset is discarded or lost under a pointer clear, and
+that the write side takes an acknowledge only once the core has sampled its
+request. For release 1.2 it passes in 59,020,230 states with all 21 covers
+reached. With a crossing late during power-up the core's first pop and the
+host's restart come later than the top's edge 15 and the 12 cycles of the
+interface, in both releases (row E9), so this run allows a first pop from
+edge 31 and a restart within 40 cycles of the slower clock, and ``make
+model-power-up-timing`` checks the two bounds with every crossing at 2
+edges until the first clear has ended. ``make model-power-pulse`` runs the
+power-up starts with a request pulse in the core's request synchronizer
+(row E8): release 1.1 loses bursts and leaves entries outside the pointers,
+and release 1.2 passes. With the same crossings of up to 4 edges the
+release 1.0 clear fails, and ``make model-release-late`` checks that it
+still does. With crossings of 5 edges both releases fail in the pointer
+copies rather than in the clear.
