@@ -179,3 +179,14 @@ eco2-top-same-fails: $(ECO_BUILD)/cases/top_moved.def
 
 eco-fails: eco2-fails
 eco-top-same-fails: eco2-top-same-fails
+
+# --------------------------------------------------------------------------
+# Picture of the release 1.2 partition
+# --------------------------------------------------------------------------
+doc/img/$(PC)_eco2_layout.png: $(ECO2_PC_DIR)/13_eco.odb.sum $(BUILD)/sums/image.sum
+	@mkdir -p $(@D)
+	env LEVEL=$(PC) DEF_FILE=$(ECO2_PC_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(ECO2_PC_DIR)/logs/image_layout.log 2>&1
+
+.PHONY: eco2-images
+eco2-images: doc/img/$(PC)_eco2_layout.png

@@ -29,6 +29,21 @@ wds_pc_eco,setup_slack_ns,0.023972
 wds_pc_eco,synth_cells,9437
 wds_pc_eco,timed_endpoints,15316
 wds_pc_eco,wire_length_um,65461.3
+wds_pc_eco2,bench_block_gbps,144
+wds_pc_eco2,bench_cycles,3201
+wds_pc_eco2,cell_area_um2,2158.13
+wds_pc_eco2,core_area_um2,3020.98
+wds_pc_eco2,die_area_um2,3279.92
+wds_pc_eco2,excepted_endpoints,1964
+wds_pc_eco2,exceptions,16
+wds_pc_eco2,hold_slack_ns,0.00421
+wds_pc_eco2,max_delays_ns,0.889
+wds_pc_eco2,period_ns,0.889
+wds_pc_eco2,power_mw,8.30338
+wds_pc_eco2,setup_slack_ns,0.023972
+wds_pc_eco2,synth_cells,9454
+wds_pc_eco2,timed_endpoints,15316
+wds_pc_eco2,wire_length_um,65485.2
 wds_top,bench_block_gbps,144
 wds_top,bench_cycles,3201
 wds_top,cell_area_um2,2210.95
@@ -59,3 +74,18 @@ wds_top_eco,setup_slack_ns,-0.183346
 wds_top_eco,synth_cells,11094
 wds_top_eco,timed_endpoints,23856
 wds_top_eco,wire_length_um,561022
+wds_top_eco2,bench_block_gbps,144
+wds_top_eco2,bench_cycles,3201
+wds_top_eco2,cell_area_um2,2210.95
+wds_top_eco2,core_area_um2,67359.6
+wds_top_eco2,die_area_um2,68565.7
+wds_top_eco2,excepted_endpoints,1442
+wds_top_eco2,exceptions,16
+wds_top_eco2,hold_slack_ns,-0.126008
+wds_top_eco2,max_delays_ns,0.889
+wds_top_eco2,period_ns,0.889
+wds_top_eco2,power_mw,98.6741
+wds_top_eco2,setup_slack_ns,-0.183344
+wds_top_eco2,synth_cells,11094
+wds_top_eco2,timed_endpoints,23856
+wds_top_eco2,wire_length_um,561022
