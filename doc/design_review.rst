@@ -23,7 +23,16 @@ times slower than ``ck_core``, one pointer bit resolving late, power-up from
 an unknown state, a host reset shorter than allowed and the entries' clock
 gates under ``scan_en``. Rows E5 to E7 come from the power-up case of the
 host FIFO unit bench, written after that review, and rows E8 and E9 from
-the patched clear model's power-up starts. Each row gives the failing
+the patched clear model's power-up starts. Rows E10 and E11 come from a
+review of the release 1.2 change against the requirements, the
+specification's reset and clear sections and the change's description, by
+working power-up from the E5 and E8 starts, a host reset in mid-traffic, a
+second host reset while the acknowledge is up, a core reset at each step of
+a host clear, power-up with the core reset ending before and after the host
+reset, the first write after each reset and ratios of 1/3, 1 and 3 through
+it, with short simulations of its own. That review also found the fault of
+row E9 at a ratio of 1/3, and found no other loss, repeat or invented
+burst. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -443,7 +452,9 @@ The findings are listed in the table below.
        power-up start, start 10 of the unit bench's power-up case
        (``make unit-e8`` shows it failing on release 1.1 at the three
        phases, ``make unit-eco2`` passes it on release 1.2), FIFO mutants
-       37 to 47 of release 1.2
+       37 to 47 of release 1.2. The review of the release 1.2 change found
+       the E8 start failing on release 1.1 in 3 to 7 of 60 seeds of its own
+       simulation and passing on release 1.2.
    * - E9
      - Both releases at power-up when a synchronizer bit resolves late
        before the first clear has ended. At a ratio of 1/3, from a stale
@@ -453,15 +464,47 @@ The findings are listed in the table below.
        ``ck_core`` edge 15, the first edge at which the top lets the core
        pop. At other ratios the host's restart can take longer than the 12
        cycles of the slower clock that the interface states. Found by the
-       clear model with crossings of 2 to 4 edges during power-up.
+       clear model with crossings of 2 to 4 edges during power-up, and by
+       the review of the release 1.2 change in 3 to 5 of 400 random starts
+       at a ratio of 1/3 with late crossings, on both releases.
      - serious
      - Open. Release 1.2 keeps the data safe under late crossings only if
        the core's first pop comes later. The model passes with pops from
        ``ck_core`` edge 31 and a restart within 40 cycles, and in a copy
        with pops from edge 21, but fails with pops from edge 18. A longer
-       power-up core reset at the top, or a head held closed until the
-       first clear after power-up, would close it and was not made.
+       power-up core reset at the top, a core reset released only after
+       every host reset (which passed with a reset of 24 cycles in the
+       review's simulation), or a synchronized copy of the run flag ANDed
+       into the head, would close it, and none was made.
      - the clear model (its passing run allows pops from edge 31), and
        ``make model-power-up-timing``, which proves edge 15 and 12 cycles
        only with every crossing at 2 edges until the first clear has
        ended
+   * - E10
+     - Release 1.2 with a host clear that overlaps a core reset, which
+       every power-up at ratios of 1 and 3 does. The acknowledge waits for
+       the core reset, so ``hw_rdy`` rises up to 14.9 cycles of the slower
+       clock after the later port release at a ratio of 1 (17.9 with every
+       bit late), and 16.4 cycles after the host reset's release at power-up
+       at a ratio of 3, against 7.5 in release 1.1. The interface's 12 cycles
+       and "go on accepting until full" no longer held for this case.
+     - minor
+     - Documents only: interface description, sections 9.1 to 9.3, and the
+       specification, section 3.1, now state the wait and count from the
+       later release.
+     - the review's simulation only; the unit bench's normal sequence has
+       core resets during a clear and its power-up case counts from the
+       later release (``make unit-eco2``)
+   * - E11
+     - At the FIFO's first ``ck_core`` edge after power-up the partition's
+       core reset can still show its power-up value, because it passes a
+       register at the top. It is asserted from the second edge to about
+       the 13th for a port reset of 8 cycles. The change's description
+       claimed at least 2 edges from the first.
+     - note
+     - None needed: a pulse in the second request stage with a host reset
+       of 7 cycles failed 0 of 200 runs on release 1.2 against 21 of 200 on
+       release 1.1 in the review's simulation. The clear model still takes
+       the reset as asserted from the first edge, which is listed as a
+       limit.
+     - the review's simulation only

@@ -25,13 +25,14 @@ Lazulite-WDS integration notes
 Lazulite-WDS design review
    The review findings with their fixes and the runs that cover them.
 
-Lazulite-WDS release 1.1
-   The change of the release, its sign-off against release 1.0, the
+Lazulite-WDS release 1.2
+   The changes of the release, its sign-off against release 1.1, the
    deliverables with their state, the hand-off files and the open items.
 
-Lazulite-WDS release 1.1 clear change
-   The clear change itself, kept beside the frozen RTL in ``eco/``, and the
-   ECO stage that lays it into the routed partition.
+Lazulite-WDS clear changes
+   The two clear changes of releases 1.1 and 1.2, kept beside the frozen
+   RTL in ``eco/``, and the ECO stage that lays each into the routed
+   partition of the release before.
 
 Lazulite-WDS skew schedule
    The scheduled SRAM clock offsets and the clock trees, generated from a

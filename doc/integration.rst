@@ -146,10 +146,10 @@ every start that no burst accepted after the release is lost or repeated
 (Lazulite-WDS specification, section 12), with the limit of section 13.
 The acknowledge waits for the core reset, so the core reset must be
 asserted at power-up together with the host resets, as stated above, and
-``hw{p}_rdy`` rises within 12 cycles of the slower clock after the later
-of the two releases. The simulation lets the core pop only once the core
-reset and the host reset have both ended, which the block's own reset path
-gives when all resets are asserted together.
+``hw{p}_rdy`` rises only after the later of the two releases (Lazulite-WDS
+interface description, section 9.1). The simulation lets the core pop
+only once the core reset and the host reset have both ended, which the
+block's own reset path gives when all resets are asserted together.
 
 A reset of one domain affects only that domain and what the Lazulite-WDS
 interface description, section 9, states. A core reset discards the bursts
@@ -181,8 +181,10 @@ Each 32-bit word with its parity bit must have even weight, and a burst
 that breaks this is accepted and leaves poisoned while ``POISON_EN`` is 1.
 
 After a host reset ``hw{p}_rdy`` stays 0 until both sides of the FIFO have
-cleared, within 12 cycles of the slower clock after the release. During a
-core reset the FIFO goes on accepting bursts until it is full.
+cleared, within 12 cycles of the slower clock after the release when no
+core reset overlaps the clear. During a core reset the FIFO goes on
+accepting bursts until it is full, except while a clear is under way,
+which ends only after the core reset.
 
 6. Commands and reservations
 ============================

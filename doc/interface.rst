@@ -389,8 +389,10 @@ alone later must also last at least 8 cycles of its own clock. Each
 ``ck_core``, the range over which the host FIFO's clear from an unknown
 power-up state is simulated and model-checked. At power-up the FIFO's
 clear acknowledge waits for the core reset to be released, so
-``hw{p}_rdy`` rises within 12 cycles of the slower clock after the later
-of the two releases, with every synchronizer resolving on its first edge.
+``hw{p}_rdy`` rises only after the later of ``rst_core_n`` and
+``rst_wr{p}_n`` is released. A simulation of the design review found it
+within 15 cycles of the slower clock after that release, and 18 when every
+synchronizer bit resolves late (Lazulite-WDS design review, row E10).
 
 The clear is proved from every power-up value of the FIFO's handshake
 flops (``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the
@@ -416,7 +418,8 @@ While ``rst_core_n`` is low, all ``ck_core`` state outside the host FIFOs
 clears: SID buffer pointers and contents count as empty, the scheduler,
 holds and reservations clear, the core's configuration image is dropped,
 the TSV groups drive 0 and ``cmd_rdy`` is 0. The host FIFOs keep their
-contents and go on accepting bursts until full. A burst that the core took
+contents and go on accepting bursts until full, except one whose clear is
+under way, which stays closed until the core reset ends (9.3). A burst that the core took
 from a FIFO before it saw the reset (up to two per PC, in the write-issue
 register and in flight to the SRAM) is discarded with the SID buffers.
 After release the core asks the ring for an image. No burst is launched until that image is loaded and its schedule is
@@ -433,8 +436,9 @@ one ``ck_wr{p}`` cycle and 3 ``ck_core`` cycles. Bursts that the core wrote
 into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
 only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
 cleared, within 12 cycles of the slower clock after a reset of at least 8
-``ck_wr{p}`` cycles. A core reset during the clear holds the FIFO's
-acknowledge until the core reset is released, and adds that wait. A reset that asserts while the last clear's
+``ck_wr{p}`` cycles, when no core reset overlaps the clear. A core reset
+during the clear holds the FIFO's acknowledge until the core reset is
+released, and the FIFO stays closed until the clear then ends. A reset that asserts while the last clear's
 acknowledge is still up waits for it, and then takes up to 15 cycles of
 the slower clock after its release. Other PCs, the SID buffers and the ring
 are not affected.

@@ -273,9 +273,11 @@ reset therefore never lowers the acknowledge and never reorders the
 handshake. During a host clear it only delays the acknowledge to the edge
 after its release, and the clear then takes that much longer. Without a
 core reset the clear is that of release 1.1. At power-up the clear can
-only finish after the core reset is released, so ``hw_rdy`` rises within 12
-cycles of the slower clock after the later of the two releases, where
-release 1.1 counted from the host reset alone.
+only finish after the core reset is released, so ``hw_rdy`` rises only
+after the later of the two releases, where release 1.1 counted from the
+host reset alone. A simulation of the design review found it within 15
+cycles of the slower clock after the later port release, and 18 with every
+bit late (design review, row E10).
 
 The clear of release 1.2 is proved (section 12) from every power-up value
 of ``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the

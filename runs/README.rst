@@ -31,6 +31,7 @@ r12  34789c4     both         make signoff         -182     -1624   -126    0   
 r13  ed8da72     wds_pc ECO   whole sign-off       +24.0    0       +4.4    0         0      2158
 r14  64bbd25     wds_pc ECO   whole sign-off       +24.0    0       +4.3    0         0      2158
 r15  9e43cb6     both, ECO    make signoff         -183     -1634   -126    0         0      2211
+r16  c298115     both, ECO 2  make signoff         -183     -1634   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -450,3 +451,67 @@ handoff`` then read the top's views of this run (``PASS 23 port groups at
 SS, FF``) and wrote the files of the release note. The skew schedule in
 ``doc/`` comes from this run. The patched clear model, the power-up case and
 the mutants of the patched FIFO are not read by ``make signoff``.
+
+2.15 r16, the release 1.2 run
+-----------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of c298115. It
+built release 1.0's layout of both levels, the first ECO (release 1.1) on
+the routed partition, then the second ECO (release 1.2) on release 1.1's
+routed partition with the same stage script, rebuilt the top around it and
+signed both levels off under their release 1.2 configurations::
+
+   release 1.2
+   wds_pc_eco2      SIGNOFF PASS wds_pc_eco2: 28 passed
+   wds_top_eco2     SIGNOFF OPEN wds_top_eco2 (not signed off): 28 passed; open: frozen, slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 3 changes
+   PASS  goals        6 of 6 items passed
+   OPEN  frozen       frozen.start is the final layout itself        (wds_top_eco2)
+   fail output_setup/func/SS: -0.18334 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.12601 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+
+The second ECO copied the cone of ``ack`` (6 cells) into the database,
+removed the 3 gates of release 1.1's cone and rerouted 20 nets, exactly the
+estimate of ``eco/README.rst``, section 3.2. No repair ran. Both top items
+are the existing faults of the sign-off command, run again and still seen
+(``signoff/pending``). The figures that moved are listed in the table
+below. Every other figure of both levels and of the block's own checks
+repeated r15's.
+
+==============================  ===============  ===============
+Figure                          r15              r16
+==============================  ===============  ===============
+Cells added / removed           13 / 4           6 / 3
+Cells resized / moved           0 / 0            0 / 0
+Nets rerouted                   43               20
+Partition cells, synthesis      9,437            9,454
+Partition setup, SS / FF        +23.97 / +114.6  +23.97 / +114.8
+Partition hold, SS / FF         +19.99 / +4.28   +19.99 / +4.21
+Top setup / hold, own, SS       -183.3 / -126.0  -183.3 / -126.0
+Flat setup, func, SS / FF       +8.0 / +190.8    +8.0 / +190.8
+Flat hold, func, SS / FF        +21.9 / +6.0     +21.9 / +6.0
+Flat setup / hold, shift, SS    +299.3 / +21.9   +299.3 / +21.9
+IR drop, partition / top        0.29% / 1.95%    0.29% / 1.95%
+Hold buffers, block             4.65%            4.65%
+SLVT, block                     1.15%            1.16%
+==============================  ===============  ===============
+
+The partition's worst hold at FF fell by 0.07 ps to +4.21 ps, on
+``mr_data[33]`` into ``u_egress.capture_data[33]``. The path's cells,
+delays and capture clock are those of r15. The sign-off command ties the
+port budgets to the register nearest the mean ``ck_core`` arrival, and
+that mean moved by 0.001 ps with the new cells, so the reference moved from
+``u_ingress.mw_data[4]`` to ``u_egress.tsv[27]``, whose clock arrives 0.1
+to 0.2 ps earlier at FF. r15's worst path, ``scan_in[1]`` into the
+acknowledge synchronizer, keeps +4.3 ps. ``make handoff`` then read back
+every view of both levels (22 reads passed) and wrote the files of the
+release note. The clear models, the unit benches and the FIFO mutants are
+not read by ``make signoff``.
+
