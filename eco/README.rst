@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   README.rst : release 1.1 change to the host FIFO's clear
+   README.rst : release 1.1 and 1.2 changes to the FIFO clear
    ==========================================================================
 
-=====================================
-Lazulite-WDS release 1.1 clear change
-=====================================
+==========================
+Lazulite-WDS clear changes
+==========================
 
 Release 1.1 changes the clear handshake of the host FIFO (``wds_host_fifo``)
 so that it no longer depends on how many edges a crossing takes. The change
