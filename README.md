@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 This is release 1.2. It is release 1.0's layout with two functional ECOs on the routed partition, the second stacked on the first. Release 1.1 made the host FIFO's clear handshake independent of how many edges each crossing takes. Release 1.2 lets the FIFO's clear acknowledge rise only while the partition's synchronized core reset is released, which closes a loss of bursts after power-up with a request pulse left in the core's request synchronizer (design review row E8). Both changes are patches on the frozen RTL (`eco/`, described in `eco/README.rst`), applied by one scripted stage, release 1.2 on release 1.1's routed database (`make eco`). The top's own layout is unchanged. The partition `wds_pc` is **signed off** under release 1.2's configuration (SIGNOFF PASS). The top `wds_top` is **not signed off**: every check of its whole run passes except slack and frozen, which stay open as faults of the sign-off command (below). The release note is `doc/release.rst`, and the hand-off views of both levels with the skew schedule are built and read back by `make handoff` (`doc/integration.rst`, section 1).
 
-Figures come from run r16, `make signoff` with `--record` on a clean checkout of commit c298115 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`), and `make handoff` on the same checkout. The partition picture `doc/img/wds_pc_eco2_layout.png` is drawn from r16's final DEF of the second ECO; the top's picture is release 1.0's, whose own layout is unchanged. Releases 1.0 and 1.1 stay buildable: `make layout` builds release 1.0 from `rtl/`, `make eco` builds release 1.1 under `build/eco/` on the way to 1.2, `RELEASE=1.1` or `RELEASE=1.0` selects their sign-off and hand-off (not run for this release), and checkouts of 9e43cb6 and 34789c4 give them whole. CI (`.ci/run`) passed on a clean clone of commit eae582d with an empty HOME in 1,066 s: 15 steps passed, 0 failed, among them the bench, mutants and coverage of both levels on the release 1.2 RTL, the FIFO mutants of release 1.2, both ECOs on the routed partition with the second's frozen check, the ECO bad cases and `make test`.
+Figures come from run r16, `make signoff` with `--record` on a clean checkout of commit c298115 (records in `runs/README.rst`, recorded figures in `runs/signoff.csv`), and `make handoff` on the same checkout. The partition picture `doc/img/wds_pc_eco2_layout.png` is drawn from r16's final DEF of the second ECO; the top's picture is release 1.0's, whose own layout is unchanged. Releases 1.0 and 1.1 stay buildable: `make layout` builds release 1.0 from `rtl/`, `make eco` builds release 1.1 under `build/eco/` on the way to 1.2, `RELEASE=1.1` or `RELEASE=1.0` selects their sign-off and hand-off (not run for this release), and checkouts of 9e43cb6 and 34789c4 give them whole. CI (`.ci/run`) passed on a clean clone of commit 7991c8e with an empty HOME in 834 s (and on eae582d in 1,066 s): 15 steps passed, 0 failed, among them the bench, mutants and coverage of both levels on the release 1.2 RTL, the FIFO mutants of release 1.2, both ECOs on the routed partition with the second's frozen check, the ECO bad cases and `make test`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
