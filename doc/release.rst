@@ -1,31 +1,56 @@
 ..
    ==========================================================================
-   release.rst : release 1.2 of the block, deliverables and state
+   release.rst : releases of the block, deliverables and state
    ==========================================================================
 
-=============================
-Lazulite-WDS release 1.2
-=============================
+=======================
+Lazulite-WDS releases
+=======================
 
-Release 1.2 hands Lazulite-WDS to chip integration as the hard block
-``wds_top`` of 380.16 × 180.36 µm, which contains four copies of the
-hardened partition ``wds_pc`` and 16 SRAM macros. It is release 1.0 with two
-functional ECOs on the routed partition, the second stacked on the first.
-Every figure below comes from run r16, ``make signoff`` with ``--record`` on
-a clean checkout of commit c298115, and ``make handoff`` on the same
-checkout. Release 1.1's figures come from its run r15 on commit 9e43cb6.
+Lazulite-WDS is handed to chip integration as the hard block ``wds_top`` of
+380.16 × 180.36 µm, which contains four copies of the hardened partition
+``wds_pc`` and 16 SRAM macros. The RTL in ``rtl/`` is frozen at commit
+4679c9e as release 1.0. Every later release is a patch in ``eco/`` that is
+applied as a functional ECO on the routed partition of the release before,
+and the top's own layout stays release 1.0's. The releases are listed in the
+table below, newest first, each with the run that gives its figures and its
+last CI run on a clean clone with an empty HOME.
 
-1. Change
-=========
+=======  ==============================================  ===========  ========================
+Release  Change                                          Run, commit  CI
+=======  ==============================================  ===========  ========================
+1.2      the clear acknowledge waits for the core reset  r16 c298115  7991c8e, 834 s, 15 of 15
+1.1      the clear no longer depends on crossing edges   r15 9e43cb6  fe8ffa3, 883 s, 15 of 15
+1.0      first hand-off                                  r12 34789c4  34789c4, 628 s, 9 of 9
+=======  ==============================================  ===========  ========================
 
-Release 1.1 made the host FIFO's clear independent of how many edges each
-crossing takes (``eco/wds_host_fifo_clear.patch``). It still lost bursts
-after a power-up that left a request pulse in the core's request
-synchronizer, a stale acknowledge and the write pointer at 0, at a clock
-ratio of 3. The core answered the pulse, its acknowledge dropped for one
-``ck_core`` cycle, the write side took that acknowledge for its own and
-restarted in the gap, and the acknowledge of the real request then cleared
-the write pointer under accepted bursts (design review, row E8).
+Each release stays buildable. ``make layout`` builds release 1.0 from
+``rtl/`` with its own constraints and flow, and ``make eco`` then builds
+release 1.1 under ``build/eco/`` and release 1.2 under ``build/eco2/``,
+each ECO reading the routed partition of the release before as its start.
+``make signoff`` and ``make handoff`` take the newest release, and
+``RELEASE=1.1`` or ``RELEASE=1.0`` selects an earlier one. A checkout of the
+release's commit gives it whole, with its own ``make signoff``.
+
+Release 1.2
+===========
+
+Every figure of this release comes from run r16, ``make signoff`` with
+``--record`` on a clean checkout of commit c298115, and ``make handoff`` on
+the same checkout. The partition picture ``doc/img/wds_pc_eco2_layout.png``
+is drawn from r16's final DEF of the second ECO (``make eco2-images``).
+Run r16 rebuilt release 1.0's databases as r15 had.
+
+1.2.1 Change
+------------
+
+Release 1.1 still lost bursts after a power-up that left a request pulse in
+the core's request synchronizer, a stale acknowledge and the write pointer
+at 0, at a clock ratio of 3. The core answered the pulse, its acknowledge
+dropped for one ``ck_core`` cycle, the write side took that acknowledge for
+its own and restarted in the gap, and the acknowledge of the real request
+then cleared the write pointer under accepted bursts (design review, row
+E8).
 
 Release 1.2 lets the acknowledge rise only while the partition's
 synchronized core reset is released
@@ -40,17 +65,16 @@ keeps the FIFO's contents. A host clear that overlaps a core reset now ends
 only after the core reset. The change is described in ``eco/README.rst``
 and in the Lazulite-WDS specification, sections 2.3 and 3.1.
 
-Both patches apply in order to a copy of ``rtl/``, which stays at release
-1.0. The same scripted stage (``flow/13_eco.tcl``) that made release 1.1 on
-release 1.0's routed partition makes release 1.2 on release 1.1's, with the
-settings of ``flow/wds_pc/eco2.tcl``: the cone of ``ack`` is copied from
-the twice-patched netlist, the dead gates are removed, the new cells are
-placed with every other cell locked, the changed nets are routed
-incrementally and the fill is restored. The top's own layout is release
-1.0's, and only its GDS and views are written again.
+Both patches apply in order to a copy of ``rtl/``. The same scripted stage
+(``flow/13_eco.tcl``) that made release 1.1 on release 1.0's routed
+partition makes release 1.2 on release 1.1's, with the settings of
+``flow/wds_pc/eco2.tcl``. The cone of ``ack`` is copied from the
+twice-patched netlist, the dead gates are removed, the new cells are placed
+with every other cell locked, the changed nets are routed incrementally and
+the fill is restored. Only the top's GDS and views are written again.
 
-2. Sign-off
-===========
+1.2.2 Sign-off
+--------------
 
 The sign-off command's verdict on each level, under the configurations of
 release 1.2, is given in the table below.
@@ -62,7 +86,7 @@ Configuration     Verdict         Open
                                   the ECO's goals among them
 ``wds_top_eco2``  SIGNOFF OPEN    slack of the host-clock ports and the frozen
                                   check, both faults of the sign-off command
-                                  (section 6); 28 checks passed
+                                  (section 1.2.6), 28 checks passed
 ================  ==============  =================================================
 
 The top is therefore not signed off. Flat timing of the whole block in both
@@ -88,39 +112,221 @@ cells moved        0         0
 nets rerouted      20        30
 =================  ========  ====
 
-3. Before and after
-===================
+1.2.3 Targets
+-------------
 
-The figures of both ECO releases are listed in the table below. Slack is in
-ps, and the partition's slack is its own sign-off.
+The targets are listed in the table below with the figures of release 1.1
+(run r15) and release 1.2 (run r16). Slack is in ps, and the partition's
+slack is its own sign-off.
 
-===================================  ======================  ======================
-Figure                               Release 1.1 (r15)       Release 1.2 (r16)
-===================================  ======================  ======================
-ECO cells added / removed / resized  13 / 4 / 0              6 / 3 / 0
-ECO nets rerouted                    43                      20
-Partition cells, synthesis           9,437                   9,454
-Partition setup, SS / FF             +24.0 / +114.6          +24.0 / +114.8
-Partition hold, SS / FF              +20.0 / +4.28           +20.0 / +4.21
-Top setup / hold, own, SS            -183.3 / -126.0 (open)  -183.3 / -126.0 (open)
-Flat setup, func, SS / FF            +8.0 / +190.8           +8.0 / +190.8
-Flat hold, func, SS / FF             +21.9 / +6.0            +21.9 / +6.0
-Flat setup / hold, shift, SS         +299.3 / +21.9          +299.3 / +21.9
-IR drop, partition / top             0.29% / 1.95%           0.29% / 1.95%
-Power, top                           98.7 mW                 98.7 mW
-Hold buffers, block                  4.65%                   4.65%
-Mutants, partition / top             100% / 100%             100% / 100%
-Coverage, lines / branches, top      100% / 99.5%            100% / 99.5%
-Targeted FIFO mutants                35 of 36                46 of 47
-===================================  ======================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 22 26 16
 
-The partition's worst hold at FF fell by 0.07 ps with the same path cells
-and delays as before, because the sign-off command's port budgets took a
-different reference register after the mean ``ck_core`` arrival moved by
-0.001 ps. Run record r16 in ``runs/README.rst`` gives the detail.
+   * - Target
+     - Limit
+     - Release 1.1 (r15)
+     - Release 1.2 (r16)
+     - Source
+   * - sign-off, partition
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+     - sign-off
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 28 checks passed, slack and frozen open
+     - SIGNOFF OPEN, 28 checks passed, slack and frozen open
+     - sign-off
+   * - ECO cells added / removed / resized / moved, nets rerouted
+     - the estimate's goals
+     - 13 / 4 / 0 / 0, 43
+     - 6 / 3 / 0 / 0, 20
+     - sign-off, frozen check and goals
+   * - outline, partition / top
+     - at most 3,300 / 68,600 µm²
+     - 3,279.9 / 68,565.7 µm²
+     - 3,279.9 / 68,565.7 µm²
+     - sign-off goals
+   * - throughput, bench workload
+     - at least 144 GB/s
+     - 144.00 GB/s
+     - 144.00 GB/s
+     - sign-off bench, both levels
+   * - partition cells, synthesis
+     - 21,000 estimated
+     - 9,437
+     - 9,454 (``FIFO_DEPTH`` 8)
+     - synthesis of the patched RTL
+   * - top's own cells, synthesis
+     - 13,000 estimated
+     - 11,094
+     - 11,094
+     - synthesis
+   * - partition setup, SS / TT / FF
+     - at least 0
+     - +24.0 / +82.3 / +114.6
+     - +24.0 / +82.1 / +114.8
+     - sign-off, partition
+   * - partition hold, SS / FF
+     - at least 0
+     - +20.0 / +4.28
+     - +20.0 / +4.21
+     - sign-off, partition
+   * - top setup / hold, own sign-off, SS
+     - at least 0
+     - -183.3 / -126.0, host-clock ports only (open)
+     - -183.3 / -126.0, host-clock ports only (open)
+     - sign-off, top
+   * - flat setup, func, SS / FF
+     - at least 0
+     - +8.0 / +190.8
+     - +8.0 / +190.8
+     - ``make flat-timing``
+   * - flat hold, func, SS / FF
+     - at least 0
+     - +21.9 / +6.0
+     - +21.9 / +6.0
+     - ``make flat-timing``
+   * - flat setup / hold, shift, SS
+     - at least 0
+     - +299.3 / +21.9
+     - +299.3 / +21.9
+     - ``make flat-timing``
+   * - SRAM clock offsets
+     - 80 ps at SS, about 40 ps at FF, each within 15 ps
+     - 83.1 to 85.8 at SS, 49.6 to 51.3 at FF
+     - all within 15 ps, as in ``doc/skew_schedule.rst``
+     - ``make skew-schedule``
+   * - hold buffers
+     - under 10% of cell area
+     - 4.65% of the block
+     - 4.65% of the block
+     - ``make budgets``
+   * - SLVT share
+     - at most 28%
+     - 1.15% of the block
+     - 1.16% of the block
+     - ``make budgets``
+   * - partition starting utilization
+     - 54%
+     - 53.8%
+     - 53.8%
+     - ``make budgets``
+   * - channels between partitions
+     - at most 12 µm
+     - 9.50 µm
+     - 9.50 µm
+     - ``make budgets``
+   * - IR drop, partition / top
+     - at most 0.75% / 2.25%
+     - 0.29% / 1.95% (13.7 mV)
+     - 0.29% / 1.95% (13.7 mV)
+     - sign-off
+   * - power, top, workload
+     - none
+     - 98.7 mW
+     - 98.7 mW
+     - sign-off, top
+   * - mutants caught, partition / top
+     - at least 85%
+     - 100% / 100%
+     - 100% / 100%
+     - sign-off
+   * - targeted FIFO mutants
+     - at least 85%
+     - 35 of 36, the other proved equivalent
+     - 46 of 47, the other proved equivalent on both releases
+     - ``make fifo-mutants-eco2``, ``make formal-request``
+   * - line / branch coverage
+     - at least 90%
+     - partition 100 / 100%, top 100 / 99.5%
+     - partition 100 / 100%, top 100 / 99.5%
+     - sign-off
+   * - scan chains
+     - at most 1,100 flops, each flushed
+     - 23 chains, longest 1,051, all pass
+     - 23 chains, longest 1,051, all pass
+     - ``make scanshift``
+   * - control outputs after reset
+     - no unknown
+     - none unknown
+     - none unknown
+     - ``make xcheck``
+   * - hand-off read-back
+     - every view of both levels
+     - the top's LEF and SS and FF Liberty
+     - 22 reads pass: GDS, LEF, netlist with the SPEF of SS, TT and FF,
+       Liberty at SS, TT and FF, SDC of func and shift
+     - ``make handoff``
+   * - FIFO clear, crossings of 2 to 4 edges
+     - no stale pointer
+     - none, release 1.0 fails with 4 edges
+     - none, release 1.0 fails with 4 edges
+     - ``make model``
+   * - FIFO power-up from unknown states
+     - no lost or false burst
+     - none in 504 power-ups at ratios of 1/3, 1 and 3
+     - none lost or repeated from any start of the model, none in 540
+       power-ups and 200 random starts of the bench, a false burst at the
+       first pop when a crossing resolves late (open, row E9)
+     - ``make model``, ``make unit-eco2``, ``make unit-e8``
 
-4. Deliverables
-===============
+The partition's worst hold at FF fell by 0.07 ps to +4.21 ps, on
+``mr_data[33]`` into the egress capture register, with the same path cells
+and delays as before. The sign-off command's port budgets took a different
+reference register after the mean ``ck_core`` arrival moved by 0.001 ps.
+Release 1.1's worst path, ``scan_in[1]`` into the acknowledge synchronizer,
+keeps +4.3 ps. Run record r16 in ``runs/README.rst`` gives the detail.
+
+1.2.4 Verification
+------------------
+
+The checks of this release outside the sign-off command are listed in the
+table below.
+
+==============================  ===================================================
+Command                         Check
+==============================  ===================================================
+``make test``                   unit testbenches, among them the host FIFO on the
+                                release 1.1 and 1.2 RTL with its power-up case and
+                                the E8 start, and the four-state check after reset
+``make unit-e8``                the E8 power-up start, which fails on release 1.1
+                                and passes on release 1.2
+``make model``                  the four Murphi protocol models, among them the
+                                clear of release 1.2 as built from every power-up
+                                start, the same with exact crossings at power-up,
+                                the E8 pair (release 1.1 fails, 1.2 passes) and
+                                release 1.0's clear failing with 4-edge crossings
+``make bench-late-sync``        the clear race with a late synchronizer model,
+                                failing on release 1.0's RTL and passing on the
+                                patched RTL
+``make bench-late-sync-eco2``   the same run on release 1.2, a listed miss
+                                (section 1.2.6)
+``make fifo-mutants``           the targeted mutants of the release 1.1 host FIFO
+``make fifo-mutants-eco2``      the targeted mutants of the release 1.2 host FIFO
+``make formal-request``         the surviving FIFO mutant proved equivalent
+``make formal-mutant``          the sequential proof of the host FIFO against its
+                                surviving run-flag mutant, about 15 minutes
+``make clear-time``             the clear time of releases 1.0 to 1.2 at clock
+                                ratios of 1/3, 1 and 3, failing if 1.2 is slower
+                                than 1.1
+``make timing-checks``          flat timing, skew schedule and budgets on the
+                                routed levels of release 1.0 (``make signoff``
+                                gives them release 1.2's inputs)
+``make handoff-read``           the read-back of every hand-off view alone
+``make handoff-read-fails``     the hand-off read stopping on bad inputs
+==============================  ===================================================
+
+CI (``.ci/run``) passed on a clean clone of commit 7991c8e with an empty
+HOME in 834 s, and on eae582d in 1,066 s, with 15 steps passed and 0 failed.
+Its steps include the bench, mutants and coverage of both levels on the
+release 1.2 RTL, the FIFO mutants of release 1.2, both ECOs on the routed
+partition with the second's frozen check, the ECO bad cases and
+``make test``. ``make bench-late-sync-eco2`` is not in CI.
+
+1.2.5 Deliverables
+------------------
 
 Each deliverable of the statement of work is listed in the table below with
 its state in this release.
@@ -187,7 +393,7 @@ File                           Bytes
 The partition's GDS, netlist, timing views and SPEF changed with the second
 ECO, and its LEF and constraints are byte for byte those of the releases
 before. The top's LEF, netlist, SPEF and constraints are byte for byte
-release 1.1's; its GDS holds the new partition and its timing views the
+release 1.1's. Its GDS holds the new partition and its timing views the
 partition's new arcs.
 
 ``make handoff`` reads every one of these files back before it copies
@@ -197,70 +403,204 @@ Liberty views, the netlists with the SPEF of each corner and the
 constraints of both modes in OpenSTA. A read that fails stops
 ``make handoff`` with a non-zero status before ``build/handoff/`` is
 replaced, and its log under ``build/handoff_read/`` names the fault.
+``make signoff RELEASE=1.1`` and ``make handoff RELEASE=1.1``, and the same
+with ``RELEASE=1.0``, were not run for this release.
 
-5. Releases 1.0 and 1.1
-=======================
+1.2.6 Open items and weaknesses
+-------------------------------
 
-Both earlier releases stay buildable. ``make layout`` builds release 1.0's
-databases from ``rtl/`` with its constraints and flow, unchanged, and run
-r16 rebuilt them as r15 had. ``make eco`` then builds release 1.1 under
-``build/eco/`` and release 1.2 under ``build/eco2/``, each ECO reading the
-routed partition of the release before as its start. ``make signoff
-RELEASE=1.1`` and ``make handoff RELEASE=1.1`` select release 1.1's
-configurations and files, and ``RELEASE=1.0`` release 1.0's; neither form
-was run for this release. A checkout of commit 9e43cb6 gives release 1.1
-whole, and one of 34789c4 release 1.0, each with its own ``make signoff``.
+Two checks of the top stay open in ``signoff/pending``, both faults of the
+sign-off command.
 
-6. Open items and weaknesses
-============================
-
-The sign-off command counts the port budgets of a level from the mean
-clock arrival at that level's own registers and leaves the registers of
-blocks out. ``ck_wr0`` to ``ck_wr3`` reach registers only inside the
-partitions, so the top's own check times the host ports and the host-clock
-scan ports from the ideal clock edge, while each partition's view carries
-its own insertion. It reports hold misses of up to 126 ps at 1,076 inputs
-and output setup misses of up to 183 ps at 12 outputs at SS. The
-specification counts these budgets from the registers' mean arrival, which
-flat timing sees. The command's frozen check stops when the final layout
-equals its start, which is the case for the top of release 1.2, whose
-DEF equals release 1.1's. Both items
-stay open in ``signoff/pending``.
+- ``wds_top_eco2:slack``, as ``wds_top_eco:slack`` and ``wds_top:slack``
+  of the earlier releases. The command counts the port budgets of a level
+  from the mean clock arrival at that level's own registers and leaves the
+  registers of blocks out. ``ck_wr0`` to ``ck_wr3`` reach registers only
+  inside the partitions, so the top's own check times the host ports and the
+  host-clock scan ports from the ideal clock edge, while each partition's
+  timing view adds its own insertion (194 ps at SS). Retried in r16, it
+  gave -183.3 ps of output setup at 12 outputs and -126.0 ps of hold at
+  1,076 inputs at SS, as in r15. The specification counts these budgets
+  from the registers' mean arrival, which flat timing sees. Flat timing
+  (``make flat-timing``) stands in for the item and passes in both modes at
+  SS and FF.
+- ``wds_top_eco2:frozen``. The check stops with "frozen.start is the final
+  layout itself" when the final DEF equals its start, and release 1.2
+  leaves the top's own layout exactly as releases 1.1 and 1.0 built it.
+  ``make eco2-top-same`` stands in. It holds the top's final DEF equal to
+  release 1.1's byte for byte, and fails on a DEF with one partition moved
+  by a site.
 
 The weaknesses that stand in this release are listed below.
 
-- The clear is proved for crossings of 2 to 4 edges. With 5 edges both
-  releases fail in the pointer copies, where two writes within one
-  ``ck_core`` cycle can leave the write pointer copy at no Johnson code.
 - Power-up with a synchronizer bit resolving late is not closed, in
-  release 1.2 as in 1.1. At a ratio of 1/3 the head can be valid over an
-  unwritten entry at ``ck_core`` edge 15, the first pop after the top's
-  core reset of 8 cycles, and the core then launches it as a burst, and the
-  host's restart can take longer than 12 cycles (design review, row E9,
-  found by the clear model and in a fresh review's simulation). The model
-  proves the data safe with the first pop at edge 21. A longer power-up core
-  reset, a core reset released only after every host reset, or a head held
-  closed until the first clear would close it, and none was made.
+  release 1.2 as in 1.1 (design review, row E9, found by the clear model
+  and in a fresh review's simulation at a ratio of 1/3). The head can be
+  valid over an unwritten entry at ``ck_core`` edge 15, the first pop after
+  the top's core reset of 8 cycles, and the core then launches it as a
+  burst. The host's restart can take longer than 12 cycles. The model
+  proves the data safe with the first pop at edge 21. A longer power-up
+  core reset, a core reset released only after every host reset, or a head
+  held closed until the first clear would close it, and none was made.
 - A host clear that overlaps a core reset ends only after the core reset,
-  so at power-up ``hw{p}_rdy`` counts from the later release, and during an
-  overlap the 12 cycles of the interface, section 9.3, do not hold.
-- The late-synchronizer bench on release 1.2 (``make
-  bench-late-sync-eco2``) fails 3 of its 8 seeds with ``hw{p}_rdy`` unknown
-  for a cycle at power-up, where some bits of the write pointer copy still
-  hold the simulation's unknown start. The same seeds pass from random
-  two-state starts. The failing run is kept as a listed miss, and the FIFO
-  mutants of release 1.2 take seeds 3 to 6 of it.
+  so at power-up ``hw{p}_rdy`` counts from the later release, up to about
+  15 cycles of the slower clock after the ports' later release in the
+  review's simulation. During an overlap the 12 cycles of the Lazulite-WDS
+  interface description, section 9.3, do not hold.
+- ``make bench-late-sync-eco2`` fails 3 of its 8 seeds with ``hw{p}_rdy``
+  unknown for a cycle at power-up, where some bits of the write pointer
+  copy still hold the simulation's unknown start. The same seeds pass from
+  random two-state starts. The failing run is kept as a listed miss, and
+  the FIFO mutants of release 1.2 take seeds 3 to 6 of it.
+- The clear is proved for crossings of 2 to 4 edges at a FIFO depth of 5.
+  With 5 edges every release fails in the pointer copies, not in the clear,
+  where two writes within one ``ck_core`` cycle can leave the write pointer
+  copy at no Johnson code.
 - The model starts each flop of the write pointer copy at 0 or at code 1
-  and takes the partition's core reset as asserted from the first edge;
-  the fresh review's simulation found the reset can still show its
+  and takes the partition's core reset as asserted from the first edge.
+  The fresh review's simulation found that the reset can still show its
   power-up value at that edge, and passed those cases.
 - The kit's SRAM has no layout and only a typical Liberty view, taken with a
   10% derate, so the GDS holds it as an empty box and every SRAM timing
   figure is an estimate.
 - Thin margins stand: flat setup of +8.0 ps at SS on the host data inputs
-  through the parity check, and partition hold of +4.3 ps at FF on a scan
-  input with a zero minimum budget (+4.2 ps in release 1.2).
-- The partition has 9,454 cells against the 21,000 planned, and nothing was
-  added to reach the plan.
+  through the parity check, and partition hold of +4.2 ps at FF on a port
+  with a zero minimum budget.
+- The partition has 9,454 cells against the estimate of 21,000, and nothing
+  was added to reach it (Lazulite-WDS specification, section 11.1).
 - The port timing of section 8 of the integration notes is read at a zero
   clock transition and without clock uncertainty.
+
+Release 1.1
+===========
+
+Every figure of this release comes from run r15, ``make signoff`` with
+``--record`` on a clean checkout of commit 9e43cb6, and ``make handoff`` on
+the same checkout. The partition picture ``doc/img/wds_pc_eco_layout.png``
+is drawn from the ECO's final DEF, which r15 rebuilt byte for byte.
+
+1.1.1 Change
+------------
+
+The host FIFO's clear in release 1.0 was correct only while every crossing
+of the clear took 2 or 3 edges of its receiving clock. With a crossing of 4
+edges and ``ck_wr`` faster than ``ck_core``, the cleared write pointer copy
+arrived one edge after the acknowledge fell, and the head opened over an
+entry that the clear had discarded. Release 1.1 makes each side wait for a
+state that it observes (``eco/wds_host_fifo_clear.patch``). The core holds
+its acknowledge, and the head with it, until the write pointer copy reads
+0, and the write side restarts only once the read pointer copy reads 0.
+After power-up an acknowledge left up by the unknown start could then
+outlast a short host reset and swallow its request, so a stopped write side
+also asks for a clear while the read pointer copy is not 0. The ports, the
+pointers and the synchronizers are unchanged.
+
+The layout takes the patch as an ECO on release 1.0's routed partition
+(``flow/13_eco.tcl``). The cones of the three changed registers (``ack``,
+``wr_req`` and ``wr_run``) are copied from the patched netlist into the
+routed database, joined to the same-named registers. The top's database is
+read again from release 1.0's DEF around the partition's new abstract.
+
+1.1.2 Sign-off
+--------------
+
+Under the configurations ``wds_pc_eco`` and ``wds_top_eco`` the partition
+passed (SIGNOFF PASS, 28 checks), and the top stayed open on the slack and
+frozen checks with 28 checks passed. ``make eco-top-same`` stood in for the
+top's frozen check. The ECO's frozen figures are listed in the table below,
+against the goals that the estimate of ``eco/README.rst`` set before the
+run.
+
+=================  ========  ====
+Figure             Measured  Goal
+=================  ========  ====
+cells added        13        16
+cells removed      4         6
+cells resized      0         2
+cells moved        0         0
+nets rerouted      43        70
+=================  ========  ====
+
+1.1.3 Against release 1.0
+-------------------------
+
+The figures that moved from release 1.0 (run r12) are listed in the table
+below, in ps where no unit is given. Partition setup, flat hold, flat shift
+timing, IR drop, power, hold buffers and SRAM offsets were those of
+release 1.0.
+
+===================================  ======================  ======================
+Figure                               Release 1.0 (r12)       Release 1.1 (r15)
+===================================  ======================  ======================
+Partition cells, synthesis           9,296                   9,437
+Partition cells, placed              12,437                  12,446
+Partition hold, SS / FF              +20.2 / +4.4            +20.0 / +4.3
+Top setup / hold, own, SS            -182.0 / -125.9 (open)  -183.3 / -126.0 (open)
+Flat setup, func, SS / FF            +8.1 / +191.5           +8.0 / +190.8
+``hw{p}_rdy`` clock-to-output, SS    400.1 to 598.2          410.3 to 599.1
+===================================  ======================  ======================
+
+The partition's worst hold at FF moved by 0.1 ps to a scan input of the
+acknowledge synchronizer, because the routing around the new cells moved
+the latest ``ck_wr`` arrival by 0.2 ps at FF. The new gates load the run
+flag's output, so ``hw{p}_rdy`` changes 10 ps later at its earliest.
+
+1.1.4 CI and open items
+-----------------------
+
+CI passed on a clean clone of commit fe8ffa3 in 883 s, with 15 steps passed
+and 0 failed. On the commit before it (7b5343d) the FIFO mutants step
+failed, because its patches did not apply after a comment change, and
+fe8ffa3 mended them.
+
+The top's slack and frozen checks (``wds_top_eco:slack``,
+``wds_top_eco:frozen``) stayed open as in section 1.2.6. The weaknesses
+that release 1.2 does not carry are listed below.
+
+- At a clock ratio of 3, release 1.1 loses bursts when the power-up leaves a
+  request pulse in the core's request synchronizer (design review, row E8,
+  found after the release and closed by release 1.2).
+- Release 1.1 fails from many starts with ``ck_wr`` five times as fast as
+  ``ck_core``, outside the allowed range of 1/3 to 3 (rows E5 to E7).
+- The hand-off read checked only the top's LEF and its SS and FF Liberty.
+  The TT view, the GDS, the netlists and the SPEF were written but not read
+  back.
+
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off, with the RTL frozen at commit 4679c9e.
+Every figure of this release comes from run r12, ``make signoff`` with
+``--record`` on a clean checkout of commit 34789c4. The layout pictures
+``doc/img/wds_pc_layout.png`` and ``doc/img/wds_top_layout.png`` come from
+run r11, whose layouts are byte for byte those of r12, and the top's picture
+stands for every later release.
+
+1.0.1 Sign-off
+--------------
+
+The partition (``wds_pc``) passed with 27 checks. The top (``wds_top``)
+stayed open on its slack check, a fault of the sign-off command, with 28
+checks passed, and flat timing stood in for it. CI passed on a clean clone
+of commit 34789c4 in 628 s, with 9 steps passed and 0 failed. The figures
+that release 1.1 moved are listed in section 1.1.3.
+
+1.0.2 Open items
+----------------
+
+The weaknesses of release 1.0 that later releases changed are listed below.
+
+- The host FIFO's clear held only while each synchronizer took 2 or 3
+  edges of its receiving clock. A crossing of 4 edges broke it while
+  ``ck_wr`` ran faster than ``ck_core``, which release 1.1 closed.
+- Release 1.0 loses bursts after power-up from some unknown starts, among
+  them a leftover request pulse in the core's request synchronizer at a
+  clock ratio of 3.
+- The run-flag mutant of the host FIFO (the host reset's term in
+  ``wr_run``, stuck at 1) shows only with a host reset under 4 cycles or
+  with ``ck_core`` more than twice as slow as ``ck_wr``. Under the specified
+  resets and clocks within a factor of two, ``make formal-mutant`` finds the
+  two versions equal at the FIFO's ports.
+- Thin margins were flat setup of +8.1 ps at SS and partition hold of
+  +4.4 ps at FF on input ports with a zero minimum budget (run record r10).
+- The partition had 9,296 cells against the estimate of 21,000.

@@ -912,11 +912,25 @@ The size and implementation budgets are listed in the table below.
      - Budget
      - Derivation and first figures
    * - cells
-     - partition 21,000, top 13,000 of its own
-     - The estimate of the requirements. ``FIFO_DEPTH`` is chosen between 6
-       and 8 as the depth whose partition comes nearest 21,000 cells. The
-       first synthesis gave 8,781 cells at depth 6 and 9,296 at depth 8, so
-       the depth is 8, and the top's own logic gave 11,114 cells.
+     - partition 9,454, top 11,094 of its own, at ``FIFO_DEPTH`` 8
+       (estimate: partition 21,000, top 13,000)
+     - The estimate is that of the Lazulite-WDS requirements, section
+       "Function", and of the Lazulite-WDS architecture plan, section 8.
+       ``FIFO_DEPTH`` is chosen between 6 and 8 as the depth whose
+       partition comes nearest 21,000 cells. The first synthesis (run r01)
+       gave 8,669 cells at depth 6 and 9,296 at depth 8, so the depth is 8.
+       The planned size is the measured one of run r16 (release 1.2),
+       9,454 partition cells and 11,094 of the top's own, about 45% and 85%
+       of the estimate.
+
+       The estimate is not reached because it is about twice the logic
+       that the function needs, with every unit built at full size
+       (Lazulite-WDS architecture plan, introduction). The depth moves the
+       size most, and the two entries from depth 6 to 8 add about 630
+       cells. The bursts wait in the 16 SRAM macros of the top, so the
+       only burst storage built from the partition's cells is the host
+       FIFO, whose entries hold one error bit in place of eight parity bits
+       because the parity check sits ahead of them. Nothing was added to reach the estimate.
    * - flops in a partition
      - 3,545 at depth 8
      - On ``ck_wr`` the entries hold 8 × 259 flops, with the write pointer 8,
