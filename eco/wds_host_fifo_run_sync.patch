@@ -1,6 +1,49 @@
 --- a/rtl/wds_host_fifo.sv
 +++ b/rtl/wds_host_fifo.sv
-@@ -197,24 +197,40 @@
+@@ -59,6 +59,7 @@
+   logic             ack;
+   logic             ack_sync;
+   logic             ack_seen;
++  logic             cleared;
+   logic             push;
+   logic             write;
+   logic             full;
+@@ -112,11 +113,24 @@
+       end
+     end else if (ack_sync && ack_seen) begin
+       wr_req <= 1'b0;
+-    end else if (!wr_run && !ack_sync && rd_ptr_sync != '0) begin
++    end else if (!wr_run && !ack_sync && (!cleared || rd_ptr_sync != '0)) begin
+       wr_req <= 1'b1;
+     end
+   end
+ 
++  // The write side restarts only after an acknowledge of its own request
++  // since the host reset. An acknowledge left up by the power-up state, or
++  // by the last clear, can outlast a short host reset and hold the request
++  // down; the request is then raised once it has fallen, so the restart
++  // never follows a level that the power-up state decided.
++  always_ff @(posedge ck_wr) begin
++    if (!wr_rst_n) begin
++      cleared <= 1'b0;
++    end else if (wr_req && ack_sync && ack_seen) begin
++      cleared <= 1'b1;
++    end
++  end
++
+   // The request falls one cycle after the pointer has cleared.
+   always_ff @(posedge ck_wr) begin
+     ack_seen <= ack_sync;
+@@ -126,7 +140,7 @@
+   // step once just ahead of its clear, so the copy may pass through 0 early,
+   // but it reads 0 long before the acknowledge has made its round trip.
+   always_ff @(posedge ck_wr) begin
+-    wr_run <= wr_rst_n & ~wr_req & ~ack_sync & (wr_run | (rd_ptr_sync == '0));
++    wr_run <= wr_rst_n & ~wr_req & ~ack_sync & (wr_run | (cleared & (rd_ptr_sync == '0)));
+   end
+ 
+   // write pointer, frozen by the reset and cleared under the acknowledge
+@@ -197,24 +211,40 @@
      .q (wr_ptr_sync)
    );
  
