@@ -1,5 +1,5 @@
 # ==========================================================================
-# late_sync.mk : clear race under late synchronizers, both releases
+# late_sync.mk : clear race under late synchronizers, each release
 # ==========================================================================
 
 LATE_SYNC_DIR   := $(BUILD)/eco/late_sync
@@ -149,3 +149,65 @@ bench-late-sync-eco2:
 	else \
 	  echo "FAIL: $$verdict" | tee $(LATE_SYNC_ECO2_DIR)/summary.txt; exit 1; \
 	fi
+
+# --------------------------------------------------------------------------
+# Release 1.3
+# --------------------------------------------------------------------------
+# The same run on the copy of release 1.3, where every seed must pass. Its
+# head waits for the run flag's copy, and its acknowledge no longer reads
+# the write pointer copy, whose unknown bits gave release 1.2 its unknown
+# hw_rdy after power-up (section 4.5 of the bench's README).
+LATE_SYNC_ECO3_DIR := $(BUILD)/eco3/late_sync
+LATE_SYNC_ECO3_RTL  = $(ECO3_SRC)/rtl
+
+.PHONY: bench-late-sync-eco3
+
+bench-late-sync-eco3:
+	@$(MAKE) --no-print-directory eco3-rtl
+	@test -n "$(strip $(LATE_SYNC_SEEDS))" || { echo "[late-sync] no seeds given"; exit 1; }
+	@test -f $(LATE_SYNC_MODEL) || { echo "[late-sync] $(LATE_SYNC_MODEL) is missing"; exit 1; }
+	@rm -rf $(LATE_SYNC_ECO3_DIR)
+	@mkdir -p $(LATE_SYNC_ECO3_DIR)
+
+# file list, the synchronizer model in place of wds_sync2.sv
+	@src=$(LATE_SYNC_ECO3_RTL); list=$(LATE_SYNC_ECO3_DIR)/release_1.3.f; \
+	sed -e "s|^rtl/|$$src/|" -e "s|^$$src/wds_sync2\.sv$$|$(LATE_SYNC_MODEL)|" tb/wds_tb.f > $$list; \
+	if [ "$$(grep -c -x -F '$(LATE_SYNC_MODEL)' $$list)" != 1 ] || [ "$$(grep -c 'wds_sync2' $$list)" != 1 ] || \
+	   ! grep -q -x -F "$$src/wds_host_fifo.sv" $$list || grep -q '^rtl/' $$list || \
+	   ! grep -q 'u_run_sync' $$src/wds_host_fifo.sv; then \
+	  echo "[late-sync] file list $$list is not as expected"; exit 1; \
+	fi
+
+# runs, three at a time
+	@echo "[late-sync] release 1.3 RTL ($(LATE_SYNC_ECO3_RTL)), every seed must pass"
+	@printf '%s\n' $(LATE_SYNC_SEEDS) | xargs -P 3 -I{} sh -c \
+	  'timeout $(LATE_SYNC_LIMIT) $(SIM) wds_tb -f $(LATE_SYNC_ECO3_DIR)/release_1.3.f \
+	     +test=$(LATE_SYNC_TEST) +seed={} > $(LATE_SYNC_ECO3_DIR)/release_1.3.seed{}.log 2>&1; \
+	   echo $$? > $(LATE_SYNC_ECO3_DIR)/release_1.3.seed{}.status'
+	@: > $(LATE_SYNC_ECO3_DIR)/results.txt
+	@for seed in $(LATE_SYNC_SEEDS); do \
+	  log=$(LATE_SYNC_ECO3_DIR)/release_1.3.seed$$seed.log; \
+	  status=$$(cat $(LATE_SYNC_ECO3_DIR)/release_1.3.seed$$seed.status 2>/dev/null || echo none); \
+	  first=$$(grep -m 1 '^ERROR' $$log || true); \
+	  if [ "$$status" = 0 ] && [ -z "$$first" ] && grep -q '^BENCH PASS' $$log; then \
+	    result="PASS, $$(grep -o -m 1 'checked: [0-9]* beats' $$log | sed 's/checked: //' || echo 'beats not counted')"; \
+	  elif [ "$$status" = 124 ]; then \
+	    result="FAIL time-out after $(LATE_SYNC_LIMIT) s"; \
+	  else \
+	    result="FAIL (exit $$status) $$first"; \
+	  fi; \
+	  printf '%-8s  %4s  %s\n' 1.3 $$seed "$$result" | tee -a $(LATE_SYNC_ECO3_DIR)/results.txt; \
+	done
+
+# verdict
+	@seeds=$(words $(LATE_SYNC_SEEDS)); \
+	passed=$$(grep -c '^1\.3 .* PASS' $(LATE_SYNC_ECO3_DIR)/results.txt || true); \
+	verdict="release 1.3 passed $$passed of $$seeds seeds"; \
+	if [ $$passed -eq $$seeds ]; then \
+	  echo "PASS: $$verdict" | tee $(LATE_SYNC_ECO3_DIR)/summary.txt; \
+	else \
+	  echo "FAIL: $$verdict" | tee $(LATE_SYNC_ECO3_DIR)/summary.txt; exit 1; \
+	fi
+
+# every run of the top-level testbench on release 1.3
+include tb/bench_eco3.mk

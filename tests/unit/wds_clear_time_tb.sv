@@ -188,6 +188,14 @@ module wds_clear_time_tb;
     .ck(ck_wr), .d(dut.rd_ptr), .percent(late), .meta(late_rd_ptr)
   );
 
+`ifdef WDS_FIFO_RUN_SYNC
+  logic late_run;
+
+  wds_clear_time_late #(.WIDTH(1)) u_late_run (
+    .ck(ck_core), .d(dut.wr_run), .percent(late), .meta(late_run)
+  );
+`endif
+
   wds_clear_time_late_rst u_late_rst (
     .ck(ck_wr), .rst_in_n(rst_wr_n), .percent(late), .meta_n(late_rst_n)
   );
@@ -309,6 +317,8 @@ module wds_clear_time_tb;
   realtime close_max [RATIOS][KINDS];
   realtime empty_min [RATIOS][KINDS];
   realtime empty_max [RATIOS][KINDS];
+  realtime head_min  [RATIOS][KINDS];
+  realtime head_max  [RATIOS][KINDS];
   int      trials    [RATIOS][KINDS];
   int      hold_of   [RATIOS][KINDS];
 
@@ -323,6 +333,9 @@ module wds_clear_time_tb;
     realtime ready;
     realtime close;
     realtime empty;
+    realtime write_at;
+    realtime head_at;
+    realtime head;
     bit      first;
 
     if (verbose) begin
@@ -388,12 +401,37 @@ module wds_clear_time_tb;
     disable fork;
     dropping = 1'b0;
 
+    // first burst after the clear, offered at once, to the head
+    write_at = -1.0;
+    head_at  = -1.0;
+    if (hw_rdy === 1'b1) begin
+      to_push = 1;
+      fork : first_burst
+        begin
+          @(posedge ck_wr iff (hw_vld === 1'b1 && hw_rdy === 1'b1));
+          write_at = $realtime;
+          wait (head_vld === 1'b1);
+          head_at = $realtime;
+        end
+        #(limit);
+      join_any
+      disable first_burst;
+      check(head_at >= 0.0, "first burst after the clear not at the head");
+
+      // popped again, so the next reset finds the usual count waiting
+      to_pop = 1;
+      wait_popped(limit);
+    end
+
     // figures
-    if (hw_rdy === 1'b1 && close_at >= 0.0 && empty_at >= 0.0) begin
+    if (hw_rdy === 1'b1 && close_at >= 0.0 && empty_at >= 0.0 && head_at >= 0.0) begin
       first = (trials[ratio][kind] == 0);
       ready = ready_at - release_at;
       close = close_at - assert_at;
       empty = empty_at - assert_at;
+      head  = head_at - write_at;
+      head_min[ratio][kind] = (first || head < head_min[ratio][kind]) ? head : head_min[ratio][kind];
+      head_max[ratio][kind] = (first || head > head_max[ratio][kind]) ? head : head_max[ratio][kind];
       ready_min[ratio][kind] = (first || ready < ready_min[ratio][kind]) ? ready : ready_min[ratio][kind];
       ready_max[ratio][kind] = (first || ready > ready_max[ratio][kind]) ? ready : ready_max[ratio][kind];
       close_min[ratio][kind] = (first || close < close_min[ratio][kind]) ? close : close_min[ratio][kind];
@@ -437,11 +475,12 @@ module wds_clear_time_tb;
     $display("clear time, release %s, %s, %0d phases x %0d reset points a row",
              release_name, crossing_name(), phases, offsets);
     $display({pad("", 30), pad("release to hw_rdy", 32), pad("assertion to head closed", 32),
-              "assertion to pointers cleared"});
+              pad("assertion to pointers cleared", 32), "first write to head"});
     $display({pad("", 30), pad("ns", 16), pad("slow cycles", 16), pad("ns", 16),
-              pad("slow cycles", 16), pad("ns", 16), "slow cycles"});
+              pad("slow cycles", 16), pad("ns", 16), pad("slow cycles", 16), pad("ns", 16),
+              "ck_core cycles"});
     $display({pad("ratio", 7), pad("ck_wr ns", 9), pad("reset", 14), limits, " ", limits, " ",
-              limits, " ", limits, " ", limits, " ", limits});
+              limits, " ", limits, " ", limits, " ", limits, " ", limits, " ", limits});
     for (int r = 0; r < RATIOS; r++) begin
       slow = (wr_periods[r] > CORE_PERIOD) ? wr_periods[r] : CORE_PERIOD;
       for (int k = 0; k < KINDS; k++) begin
@@ -452,7 +491,9 @@ module wds_clear_time_tb;
                   span(close_min[r][k], close_max[r][k], 1000.0), " ",
                   span(close_min[r][k], close_max[r][k], slow), " ",
                   span(empty_min[r][k], empty_max[r][k], 1000.0), " ",
-                  span(empty_min[r][k], empty_max[r][k], slow)});
+                  span(empty_min[r][k], empty_max[r][k], slow), " ",
+                  span(head_min[r][k], head_max[r][k], 1000.0), " ",
+                  span(head_min[r][k], head_max[r][k], CORE_PERIOD)});
       end
     end
     $display("");
@@ -480,6 +521,9 @@ module wds_clear_time_tb;
       force dut.u_ack_sync.meta      = late_ack;
       force dut.u_rd_ptr_sync.meta   = late_rd_ptr;
       force dut.u_wr_rst_sync.meta_n = late_rst_n;
+`ifdef WDS_FIFO_RUN_SYNC
+      force dut.u_run_sync.meta      = late_run;
+`endif
     end
 
     // power-up

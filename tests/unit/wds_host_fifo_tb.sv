@@ -35,13 +35,15 @@ module wds_host_fifo_tb;
   localparam int CORE_RESET = 8;
 
   logic    core_rst_d      = 1'b0;
-  logic    core_rst_n      = 1'b0;
+  logic    core_rst_q      = 1'b0;
+  logic    core_rst_n;
   logic    core_alone      = 1'b0;
   logic    clear_gated     = 1'b0;
   realtime core_release_at = 0.0;
 
   // power-up case
-  localparam int      NAMED_STARTS = 11;
+  localparam int      NAMED_STARTS = 14;
+  localparam int      OLD_STARTS   = 11;
   localparam realtime CORE_PERIOD  = 889.0;
 
   logic    powering        = 1'b0;
@@ -53,6 +55,13 @@ module wds_host_fifo_tb;
   int      phases          = 12;
   int      random_starts   = 4;
   int      core_reset      = CORE_RESET;
+  int      host_reset_len  = LONG_RESET;
+  int      ready_limit     = RDY_LIMIT;
+  bit      top_reset       = 1'b0;
+  bit      all_starts      = 1'b0;
+  bit      orders          = 1'b0;
+  int      x_percent       = 0;
+  realtime port_release_at = 0.0;
   int      only_start      = -1;
   int      skip_start      = -1;
   string   only_ratio      = "";
@@ -66,7 +75,11 @@ module wds_host_fifo_tb;
   realtime powerup_wr [3]  = '{3.0 * CORE_PERIOD, CORE_PERIOD, CORE_PERIOD / 3.0};
   string   ratio_names [3] = '{"1/3", "1", "3"};
 
+  // The run flag's synchronizer of release 1.3 comes first, so that the
+  // random starts of the older releases keep their values.
   typedef struct packed {
+    logic       run_meta;
+    logic       run_q;
     logic       wr_req;
     logic       ack_seen;
     logic       wr_run;
@@ -137,15 +150,61 @@ module wds_host_fifo_tb;
   // synchronizer does, and releases at a rising edge of ck_core.
   always @(posedge ck_core or negedge core_rst_d) begin
     if (!core_rst_d) begin
-      core_rst_n <= 1'b0;
+      core_rst_q <= 1'b0;
     end else begin
-      if (!core_rst_n) begin
+      if (!core_rst_q) begin
         core_release_at = $realtime;
         clear_gated     = 1'b0;
       end
-      core_rst_n <= 1'b1;
+      core_rst_q <= 1'b1;
     end
   end
+
+  // top's core reset path
+  // With +top_reset the FIFO takes the core reset as the partition sees it:
+  // the port reset through the top's synchronizer, the top's plain register
+  // rst_pc_n and the partition's synchronizer. The scheduler's run flag
+  // follows one edge later, and the core pops from the edge after that.
+  logic rst_core_port_n = 1'b0;
+  logic top_rst_sync_n;
+  logic rst_pc_n;
+  logic pc_rst_n;
+  logic sched_run       = 1'b0;
+
+  wds_rst_sync u_top_rst_core (
+    .ck       (ck_core),
+    .rst_in_n (rst_core_port_n),
+    .rst_out_n(top_rst_sync_n)
+  );
+
+  always_ff @(posedge ck_core) begin
+    rst_pc_n <= top_rst_sync_n;
+  end
+
+  wds_rst_sync u_pc_rst_sync (
+    .ck       (ck_core),
+    .rst_in_n (rst_pc_n),
+    .rst_out_n(pc_rst_n)
+  );
+
+  always @(posedge ck_core) begin
+    sched_run <= (pc_rst_n === 1'b1);
+  end
+
+  always @(posedge pc_rst_n) begin
+    if (top_reset) begin
+      core_release_at = $realtime;
+    end
+  end
+
+  always @(posedge rst_core_port_n) begin
+    port_release_at = $realtime;
+  end
+
+  assign core_rst_n = top_reset ? pc_rst_n : core_rst_q;
+
+  logic core_may_pop;
+  assign core_may_pop = top_reset ? sched_run : ~core_held & core_rst_n;
 
   // ------------------------------------------------------------------------
   // one FIFO per depth, with host, core and scoreboard
@@ -253,7 +312,7 @@ module wds_host_fifo_tb;
     end
 
     // core, with stray pops while the head is empty and none in its reset
-    assign pop = pop_en & (head_vld | stray) & ~core_held & core_rst_n;
+    assign pop = pop_en & (head_vld | stray) & core_may_pop;
 
     always @(posedge ck_core) begin
       logic [ENTRY_BITS-1:0] word;
@@ -387,11 +446,13 @@ module wds_host_fifo_tb;
     int                    trial_pushes = 0;
     real                   rdy_worst [3];
     real                   rdy_host_worst [3];
+    real                   rdy_port_worst [3];
     int                    unwritten_worst [3];
 
     initial begin
       rdy_worst       = '{0.0, 0.0, 0.0};
       rdy_host_worst  = '{0.0, 0.0, 0.0};
+      rdy_port_worst  = '{0.0, 0.0, 0.0};
       unwritten_worst = '{0, 0, 0};
     end
 
@@ -411,6 +472,10 @@ module wds_host_fifo_tb;
       force g_fifo[i].dut.rd_ptr             = start.rd_ptr[DEPTH-1:0];
       force g_fifo[i].dut.u_rd_ptr_sync.meta = start.rd_meta[DEPTH-1:0];
       force g_fifo[i].dut.u_rd_ptr_sync.q    = start.rd_q[DEPTH-1:0];
+`ifdef WDS_FIFO_RUN_SYNC
+      force g_fifo[i].dut.u_run_sync.meta    = start.run_meta;
+      force g_fifo[i].dut.u_run_sync.q       = start.run_q;
+`endif
     end
 
     always @(negedge forcing) begin
@@ -428,6 +493,10 @@ module wds_host_fifo_tb;
       release g_fifo[i].dut.rd_ptr;
       release g_fifo[i].dut.u_rd_ptr_sync.meta;
       release g_fifo[i].dut.u_rd_ptr_sync.q;
+`ifdef WDS_FIFO_RUN_SYNC
+      release g_fifo[i].dut.u_run_sync.meta;
+      release g_fifo[i].dut.u_run_sync.q;
+`endif
     end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry_start
@@ -441,6 +510,8 @@ module wds_host_fifo_tb;
 
     // A named start, or random flops from start NAMED_STARTS on. Every
     // entry takes random data.
+    // With +x_percent=N each flop of a random start is unknown with a
+    // chance of N%, and start 12 leaves every flop and entry unknown.
     function automatic void load(int number);
       logic [63:0] bits;
       if (number < NAMED_STARTS) begin
@@ -448,10 +519,20 @@ module wds_host_fifo_tb;
       end else begin
         bits  = {$urandom, $urandom};
         start = bits[$bits(start_t)-1:0];
+        if (x_percent > 0) begin
+          for (int b = 0; b < $bits(start_t); b++) begin
+            if ($urandom_range(99) < x_percent) begin
+              start[b] = 1'bx;
+            end
+          end
+        end
       end
       for (int e = 0; e < DEPTH; e++) begin
         start_entry[e] = ENTRY_BITS'({$urandom, $urandom, $urandom, $urandom, $urandom,
                                       $urandom, $urandom, $urandom, $urandom});
+        if (number == 12) begin
+          start_entry[e] = 'x;
+        end
       end
       g_fifo[i].expected.delete();
       rdy_seen     = 1'b0;
@@ -480,7 +561,10 @@ module wds_host_fifo_tb;
         if (g_fifo[i].head_vld && !known) begin
           unwritten = core_edges;
         end
-        if (g_fifo[i].head_vld && !core_held) begin
+        if (core_may_pop === 1'b1 && $isunknown(g_fifo[i].head_vld)) begin
+          g_fifo[i].check(1'b0, $sformatf("%s: head_vld unknown at ck_core edge %0d", trial, core_edges));
+        end
+        if (g_fifo[i].head_vld && core_may_pop === 1'b1) begin
           g_fifo[i].check(g_fifo[i].expected.size() > 0 && word == g_fifo[i].expected[0],
                           known ? {trial, ": head is not the oldest burst accepted since the power-up"} :
                                   {trial, ": head valid over an entry not written since the power-up"});
@@ -497,6 +581,8 @@ module wds_host_fifo_tb;
       if (powering) begin
         if (!rst_wr_n) begin
           g_fifo[i].check(g_fifo[i].hw_rdy == 1'b0, {trial, ": ready up during the reset"});
+        end else if ($isunknown(g_fifo[i].hw_rdy)) begin
+          g_fifo[i].check(1'b0, {trial, ": hw_rdy unknown at a ck_wr edge"});
         end else if (rdy_seen) begin
           g_fifo[i].check(g_fifo[i].hw_rdy == 1'b1 || g_fifo[i].dut.full == 1'b1,
                           {trial, ": ready fell after it rose"});
@@ -504,21 +590,35 @@ module wds_host_fifo_tb;
       end
     end
 
+    // hw_rdy is 0 from the start of the host reset, so any unknown value
+    // at all is a fault.
+    always @(g_fifo[i].hw_rdy) begin
+      if (powering && $isunknown(g_fifo[i].hw_rdy)) begin
+        g_fifo[i].check(1'b0, {trial, ": hw_rdy unknown"});
+      end
+    end
+
     always @(posedge g_fifo[i].hw_rdy) begin
       real cycles;
-      if (powering && rst_wr_n && !rdy_seen) begin
+      if (powering && rst_wr_n && !rdy_seen && g_fifo[i].hw_rdy === 1'b1) begin
         rdy_seen = 1'b1;
         cycles   = ($realtime - later_release(powerup_release)) / slow_period;
         rdy_worst[ratio_now] = (cycles > rdy_worst[ratio_now]) ? cycles : rdy_worst[ratio_now];
         cycles   = ($realtime - powerup_release) / slow_period;
         rdy_host_worst[ratio_now] = (cycles > rdy_host_worst[ratio_now]) ? cycles :
                                     rdy_host_worst[ratio_now];
+        if (top_reset) begin
+          cycles = ($realtime - ((port_release_at > powerup_release) ? port_release_at : powerup_release)) /
+                   slow_period;
+          rdy_port_worst[ratio_now] = (cycles > rdy_port_worst[ratio_now]) ? cycles :
+                                      rdy_port_worst[ratio_now];
+        end
       end
     end
 
     function automatic void ready_check();
       g_fifo[i].check(rdy_seen, $sformatf("%s: ready not up %0d cycles of the slower clock after the release",
-                                          trial, RDY_LIMIT));
+                                          trial, ready_limit));
     endfunction
 
     function automatic void trial_done();
@@ -542,6 +642,10 @@ module wds_host_fifo_tb;
       $display("depth %0d after power-up: ready %0.2f, %0.2f and %0.2f cycles of the slower clock after the host reset's release alone",
                DEPTH, rdy_host_worst[0], rdy_host_worst[1], rdy_host_worst[2]);
 `endif
+      if (top_reset) begin
+        $display("depth %0d after power-up: ready %0.2f, %0.2f and %0.2f cycles of the slower clock after the later port release",
+                 DEPTH, rdy_port_worst[0], rdy_port_worst[1], rdy_port_worst[2]);
+      end
     endfunction
   end
 
@@ -732,6 +836,23 @@ module wds_host_fifo_tb;
         s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1; s.req_meta = 1'b1;
         s.wr_meta = 8'b0000_0001;
       end
+      // E9 (Lazulite-WDS design review): a stale acknowledge held by a
+      // write pointer copy that is not 0, and a read pointer that is not 0
+      11: begin
+        s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.wr_ptr = 8'b0000_0011; s.wr_meta = 8'b0000_0011; s.wr_q = 8'b0000_0011;
+        s.rd_ptr = 8'b0000_1111; s.rd_meta = 8'b0000_1111; s.rd_q = 8'b0000_1111;
+      end
+      // every flop unknown
+      12: begin
+        s = 'x;
+      end
+      // stale acknowledge on both sides with the request synchronizer's
+      // first stage unknown, seen in random start 94 of the late run
+      13: begin
+        s.ack_seen = 1'b1; s.ack = 1'b1; s.ack_meta = 1'b1; s.ack_q = 1'b1;
+        s.req_meta = 1'bx; s.req_q = 1'b1;
+      end
       default: begin
         $fatal(1, "no power-up start %0d", number);
       end
@@ -749,14 +870,16 @@ module wds_host_fifo_tb;
   // in and out. The core pops from the first ck_core edge after its own
   // reset of core_reset edges and, without +core_early, after the host
   // reset as well.
-  task automatic power_up(int ratio, realtime lag, int number);
+  task automatic power_up(int ratio, realtime lag, int number, int host_cycles, int core_cycles);
     clocks_stopped = 1'b1;
     wait (wr_parked && core_parked);
-    powering   = 1'b0;
-    core_held  = 1'b1;
-    host_quiet = 1'b0;
-    rst_wr_n   = 1'b0;
-    core_rst_d = 1'b0;
+    powering        = 1'b0;
+    core_held       = 1'b1;
+    host_quiet      = 1'b0;
+    rst_wr_n        = 1'b0;
+    core_rst_d      = 1'b0;
+    rst_core_port_n = 1'b0;
+    sched_run       = 1'b0;
 
     wr_period   = powerup_wr[ratio];
     core_period = CORE_PERIOD;
@@ -764,23 +887,40 @@ module wds_host_fifo_tb;
     wr_first    = 0.25 * wr_period;
     core_first  = lag;
     ratio_now   = ratio;
-    trial       = $sformatf("power-up at ratio %s, first ck_core edge at %0.1f ps, start %0d",
-                            ratio_names[ratio], lag, number);
+    trial       = orders ? $sformatf("power-up at ratio %s, resets of %0d ck_wr and %0d ck_core, first ck_core edge at %0.1f ps, start %0d",
+                                     ratio_names[ratio], host_cycles, core_cycles, lag, number) :
+                           $sformatf("power-up at ratio %s, first ck_core edge at %0.1f ps, start %0d",
+                                     ratio_names[ratio], lag, number);
 
     g_start[0].load(number);
     g_start[1].load(number);
     g_start[2].load(number);
     forcing = 1'b1;
+    if (top_reset) begin
+      force rst_pc_n               = 1'bx;
+      force u_pc_rst_sync.meta_n    = 1'bx;
+      force u_pc_rst_sync.rst_out_n = 1'bx;
+    end
     #(1.0);
     forcing = 1'b0;
+    if (top_reset) begin
+      release rst_pc_n;
+      release u_pc_rst_sync.meta_n;
+      release u_pc_rst_sync.rst_out_n;
+    end
     #(1.0);
 
     // power-up
     powering       = 1'b1;
     clocks_stopped = 1'b0;
     fork
-      begin
-        repeat (core_reset - 1) @(negedge ck_core);
+      if (top_reset) begin
+        repeat (core_cycles) @(negedge ck_core);
+        rst_core_port_n = 1'b1;
+        wait (sched_run === 1'b1);
+        core_held = 1'b0;
+      end else begin
+        repeat (core_cycles - 1) @(negedge ck_core);
         core_rst_d = 1'b1;
         @(posedge ck_core);
         if (!core_early) begin
@@ -790,7 +930,7 @@ module wds_host_fifo_tb;
         core_held = 1'b0;
       end
     join_none
-    #(LONG_RESET * wr_period);
+    #(host_cycles * wr_period);
     rst_wr_n        = 1'b1;
     powerup_release = $realtime;
 `ifdef WDS_FIFO_CORE_RESET
@@ -799,7 +939,7 @@ module wds_host_fifo_tb;
 
     fork : ready_wait
       wait (g_start[0].rdy_seen && g_start[1].rdy_seen && g_start[2].rdy_seen);
-      #(later_release(powerup_release) + RDY_LIMIT * slow_period - $realtime);
+      #(later_release(powerup_release) + ready_limit * slow_period - $realtime);
     join_any
     disable ready_wait;
     g_start[0].ready_check();
@@ -825,40 +965,87 @@ module wds_host_fifo_tb;
   // The first ck_core edge is placed over one cycle of the slower clock.
   // The 3.7 ps offset keeps every ck_core edge off the ck_wr edges at the
   // default 12 points.
+  // Resets of each ratio for +orders, as ck_wr and ck_core cycles: the
+  // core reset released before the host reset, at the same time at the
+  // ports, at the same time at the partition (5 edges after the port) and
+  // after it.
+  localparam int ORDERS = 4;
+
+  int order_host [3][ORDERS] = '{'{8, 8, 8, 8}, '{16, 8, 16, 8}, '{48, 24, 39, 8}};
+  int order_core [3][ORDERS] = '{'{8, 24, 19, 32}, '{8, 8, 11, 16}, '{8, 8, 8, 8}};
+
+  function automatic bit start_taken(int number);
+    if (only_start >= 0) begin
+      return number == only_start;
+    end
+    if (number == skip_start) begin
+      return 1'b0;
+    end
+    return all_starts || number < OLD_STARTS || number >= NAMED_STARTS;
+  endfunction
+
   task automatic power_up_case();
     realtime slow;
+    int      starts;
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("random_starts=%d", random_starts));
     void'($value$plusargs("core_reset=%d", core_reset));
+    void'($value$plusargs("host_reset=%d", host_reset_len));
     void'($value$plusargs("start=%d", only_start));
     void'($value$plusargs("skip_start=%d", skip_start));
     void'($value$plusargs("ratio=%s", only_ratio));
+    void'($value$plusargs("x_percent=%d", x_percent));
+    void'($value$plusargs("ready_limit=%d", ready_limit));
     core_early = $test$plusargs("core_early");
     verbose    = $test$plusargs("verbose");
+    top_reset  = $test$plusargs("top_reset");
+    all_starts = $test$plusargs("all_starts");
+    orders     = $test$plusargs("orders");
     if (only_start >= NAMED_STARTS || skip_start >= NAMED_STARTS) begin
       $fatal(1, "+start and +skip_start take named starts only");
     end
     if (only_ratio != "" && !(only_ratio inside {ratio_names[0], ratio_names[1], ratio_names[2]})) begin
       $fatal(1, "+ratio=%s is not one of 1/3, 1 and 3", only_ratio);
     end
+    if (orders && !top_reset) begin
+      $fatal(1, "+orders needs +top_reset");
+    end
+    if (host_reset_len < LONG_RESET || core_reset < 1) begin
+      $fatal(1, "+host_reset takes %0d cycles or more, +core_reset 1 or more", LONG_RESET);
+    end
 
+    starts = 0;
+    for (int number = 0; number < NAMED_STARTS + random_starts; number++) begin
+      starts += int'(start_taken(number));
+    end
     for (int ratio = 0; ratio < 3; ratio++) begin
       if (only_ratio != "" && only_ratio != ratio_names[ratio]) begin
         continue;
       end
       slow = (powerup_wr[ratio] > CORE_PERIOD) ? powerup_wr[ratio] : CORE_PERIOD;
-      for (int phase = 0; phase < phases; phase++) begin
-        for (int number = 0; number < NAMED_STARTS + random_starts; number++) begin
-          if ((only_start < 0 || number == only_start) && number != skip_start) begin
-            power_up(ratio, slow * (real'(phase) + 0.5) / real'(phases) + 3.7, number);
+      for (int order = 0; order < (orders ? ORDERS : 1); order++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          for (int number = 0; number < NAMED_STARTS + random_starts; number++) begin
+            if (start_taken(number)) begin
+              power_up(ratio, slow * (real'(phase) + 0.5) / real'(phases) + 3.7, number,
+                       orders ? order_host[ratio][order] : host_reset_len,
+                       orders ? order_core[ratio][order] : core_reset);
+            end
           end
         end
       end
     end
-    $display("%0d power-ups: %0d starts, %0d phases at %s, first pop after ck_core edge %0d%s",
-             trials, (only_start >= 0) ? 1 : NAMED_STARTS + random_starts - int'(skip_start >= 0), phases,
-             (only_ratio == "") ? "each of 3 ratios" : {"a ratio of ", only_ratio}, core_reset,
-             core_early ? "" : " and the host reset");
+    if (top_reset) begin
+      $display("%0d power-ups: %0d starts, %0d phases at %s, %s, core reset through the top's path, first pop 2 edges after the partition's release",
+               trials, starts, phases, (only_ratio == "") ? "each of 3 ratios" : {"a ratio of ", only_ratio},
+               orders ? "4 orders of the resets' release" :
+                        $sformatf("resets of %0d ck_wr and %0d ck_core cycles", host_reset_len, core_reset));
+    end else begin
+      $display("%0d power-ups: %0d starts, %0d phases at %s, first pop after ck_core edge %0d%s",
+               trials, starts, phases,
+               (only_ratio == "") ? "each of 3 ratios" : {"a ratio of ", only_ratio}, core_reset,
+               core_early ? "" : " and the host reset");
+    end
     g_start[0].power_up_summary();
     g_start[1].power_up_summary();
     g_start[2].power_up_summary();
