@@ -4,8 +4,12 @@
 # ==========================================================================
 # Usage: run_mutant.sh patched|release NAME [PATCH], from mutants.mk.
 # Without PATCH the unmutated copy is run, and every run must pass.
-# PC_FILES, when set, adds the partition bench wds_pc_sched_tb as the last
-# run of the patched copy, and POWERUP_ARGS are added to the power-up case.
+# PC_FILES, when set, adds the partition bench wds_pc_sched_tb to the runs
+# of the patched copy, and CROSS_FILES the crossing bench
+# wds_fifo_crossing_tb, once with the RTL synchronizers and once with the
+# late model. POWERUP_ARGS are added to the power-up case, and
+# LATE_POWERUP_ARGS and RANDOM_POWERUP_ARGS, when set, add two power-up runs
+# with the late model behind it.
 set -u -o pipefail
 
 set_name=$1
@@ -21,8 +25,11 @@ for variable in MUTANT_DIR MUTANT_PATCHED_RTL MUTANT_RELEASE_RTL MUTANT_TESTS \
 done
 
 case $set_name in
-  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-}; powerup=yes; pc_files=${PC_FILES:-} ;;
-  release) base=$MUTANT_RELEASE_RTL; late_seeds=; powerup=; pc_files= ;;
+  patched) base=$MUTANT_PATCHED_RTL; late_seeds=${MUTANT_LATE_SEEDS:-}; powerup=yes; pc_files=${PC_FILES:-}
+           cross_files=${CROSS_FILES:-}; late_powerup=${LATE_POWERUP_ARGS:-}
+           random_powerup=${RANDOM_POWERUP_ARGS:-} ;;
+  release) base=$MUTANT_RELEASE_RTL; late_seeds=; powerup=; pc_files=; cross_files=; late_powerup=
+           random_powerup= ;;
   *) echo "[mutants] unknown set $set_name" >&2; exit 2 ;;
 esac
 
@@ -60,7 +67,8 @@ sed -e "s|^$dir/rtl/wds_sync2\.sv\$|$MUTANT_LATE_MODEL|" "$dir/bench.f" > "$dir/
 for file in $UNIT_FILES; do
   echo "$file" | sed -e "s|^rtl/|$dir/rtl/|" >> "$dir/unit.f"
 done
-lists="bench late unit"
+sed -e "s|^$dir/rtl/wds_sync2\.sv\$|$MUTANT_LATE_MODEL|" "$dir/unit.f" > "$dir/unit_late.f"
+lists="bench late unit unit_late"
 if [ -n "$pc_files" ]; then
   : > "$dir/pc.f"
   for file in $pc_files; do
@@ -72,6 +80,14 @@ if [ -n "$pc_files" ]; then
   fi
   lists="$lists pc"
 fi
+if [ -n "$cross_files" ]; then
+  : > "$dir/cross.f"
+  for file in $cross_files; do
+    echo "$file" | sed -e "s|^rtl/|$dir/rtl/|" >> "$dir/cross.f"
+  done
+  sed -e "s|^$dir/rtl/wds_sync2\.sv\$|$MUTANT_LATE_MODEL|" "$dir/cross.f" > "$dir/cross_late.f"
+  lists="$lists cross cross_late"
+fi
 
 for list in $lists; do
   if ! grep -q -x -F "$dir/rtl/wds_host_fifo.sv" "$dir/$list.f" || grep -q '^rtl/' "$dir/$list.f"; then
@@ -79,11 +95,13 @@ for list in $lists; do
     exit 1
   fi
 done
-if [ -n "$late_seeds" ] && { ! grep -q -x -F "$MUTANT_LATE_MODEL" "$dir/late.f" ||
-                             grep -q "^$dir/rtl/wds_sync2" "$dir/late.f"; }; then
-  record "bad list" "-" "$dir/late.f does not take $MUTANT_LATE_MODEL"
-  exit 1
-fi
+for list in late unit_late $([ -n "$cross_files" ] && echo cross_late); do
+  if [ -n "$late_seeds$late_powerup$random_powerup$cross_files" ] && { ! grep -q -x -F "$MUTANT_LATE_MODEL" "$dir/$list.f" ||
+                                                           grep -q "^$dir/rtl/wds_sync2" "$dir/$list.f"; }; then
+    record "bad list" "-" "$dir/$list.f does not take $MUTANT_LATE_MODEL"
+    exit 1
+  fi
+done
 
 # --------------------------------------------------------------------------
 # Runs
@@ -99,6 +117,9 @@ run_outcome() {
   if [ "$kind" = pc ]; then
     kind=unit
     top=wds_pc_sched_tb
+  elif [ "$kind" = cross ]; then
+    kind=unit
+    top=wds_fifo_crossing_tb
   fi
   if [ "$kind" = unit ]; then
     if [ "$status" -eq 0 ] && grep -q -E "^$top: [0-9]+ passed, 0 failed\$" "$log"; then
@@ -132,11 +153,20 @@ runs+=("unit:wds_host_fifo_tb")
 if [ -n "$powerup" ]; then
   runs+=("powerup:wds_host_fifo_tb")
 fi
+if [ -n "$late_powerup" ]; then
+  runs+=("powerup_late:wds_host_fifo_tb")
+fi
+if [ -n "$random_powerup" ]; then
+  runs+=("powerup_random:wds_host_fifo_tb")
+fi
 for seed in $late_seeds; do
   runs+=("late:$seed")
 done
 if [ -n "$pc_files" ]; then
   runs+=("pc:wds_pc_sched_tb")
+fi
+if [ -n "$cross_files" ]; then
+  runs+=("cross:wds_fifo_crossing_tb" "cross_late:wds_fifo_crossing_tb")
 fi
 
 failures=0
@@ -154,18 +184,34 @@ for run in "${runs[@]}"; do
     powerup)
       label="$what powerup"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit.f" +case=powerup ${POWERUP_ARGS:-}) ;;
+    powerup_late)
+      label="$what powerup late"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit_late.f" +case=powerup $late_powerup) ;;
+    powerup_random)
+      label="$what powerup random"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_host_fifo_tb -f "$dir/unit_late.f" +case=powerup $random_powerup) ;;
     late)
       label="late clear_race seed=$what"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_tb -f "$dir/late.f" +test=clear_race "+seed=$what") ;;
     pc)
       label="$what"
       command=(timeout "$MUTANT_LIMIT" $SIM wds_pc_sched_tb -f "$dir/pc.f") ;;
+    cross)
+      label="$what"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_fifo_crossing_tb -f "$dir/cross.f") ;;
+    cross_late)
+      label="$what late"
+      command=(timeout "$MUTANT_LIMIT" $SIM wds_fifo_crossing_tb -f "$dir/cross_late.f" +late +seed=1) ;;
   esac
   log=$dir/logs/${label// /_}.log
   status=0
   start=$(date +%s)
   "${command[@]}" > "$log" 2>&1 || status=$?
-  outcome=$(run_outcome "${kind/powerup/unit}" "$log" "$status")
+  case $kind in
+    powerup*) outcome=$(run_outcome unit "$log" "$status") ;;
+    cross_late) outcome=$(run_outcome cross "$log" "$status") ;;
+    *) outcome=$(run_outcome "$kind" "$log" "$status") ;;
+  esac
   echo "$label $outcome (exit $status, $(( $(date +%s) - start )) s)" >> "$dir/runs.txt"
 
   if [ -z "$patch_file" ]; then
