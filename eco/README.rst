@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   README.rst : release 1.1 and 1.2 changes to the FIFO clear
+   README.rst : release 1.1 to 1.3 changes to the FIFO clear
    ==========================================================================
 
 ==========================
@@ -185,7 +185,129 @@ nets rerouted      43           20        30     11 leaf nets, 6 new nets and th
 Its ECO run gave 6 cells added, 3 removed, none resized or moved and 20
 nets rerouted, as estimated.
 
-3.3 Stage
+3.3 Estimate of release 1.3
+---------------------------
+
+Release 1.3 (``wds_host_fifo_run_sync.patch``, applied after the two
+earlier patches) adds a two-flop synchronizer ``u_run_sync`` that carries
+the write side's run flag ``wr_run`` into ``ck_core``, closes the head
+until its output ``run_sync`` reads 1, and drops the write pointer copy
+from the acknowledge. The changed logic is listed in the table below.
+Ports of the partition and every other register stay as in release 1.2.
+
+================  ===========  ====================================================
+Signal            Clock        Release 1.3
+================  ===========  ====================================================
+``ack``           ``ck_core``  ``req_sync & (core_rst_n | ack)``
+``u_run_sync``    ``ck_core``  new, two stages (``meta``, ``q``) from ``wr_run``
+``head_vld``      none         ``run_sync & ~req_sync & ~ack &``
+                               ``(rd_ptr != wr_ptr_sync)``
+================  ===========  ====================================================
+
+The ECO of release 1.3 starts from the routed partition of release 1.2.
+The synthesis of the thrice-patched RTL keeps every register name of
+release 1.2 and adds ``u_host_fifo.u_run_sync.meta`` and
+``u_host_fifo.u_run_sync.q``, both ``DFFHQNx1_ASAP7_75t_R``, the plain
+flop of the family whose scan twin (``SDFHx1``) holds the other
+synchronizers. The two flops are created under these names beside the
+request synchronizer's stages, and each clock pin joins the leaf net of
+the nearest ``ck_core`` clock buffer. They are not put on a scan chain,
+since the ECO adds plain flops and the chains stay as routed.
+
+``head_vld`` is no register's input, so it is named in the settings by the
+kept gate of the head's stream ID, whose input it is in both netlists. Its
+cone in the new netlist holds 20 gates: eight inverters of the read
+pointer, eight XOR2s against the write pointer copy, an AND4, an AND5, a
+NOR2 with the synchronizer's output and the final AND3. The database
+already holds an inverter on each read pointer bit, and these are reused,
+so 12 gates are new. All eight loads of the old net move to the copy, and
+the old cone (an AND3, an OR5, an OR4, seven XNOR2s and an XOR2) feeds
+nothing else and is removed. The new cone of ``ack`` is an AOI21 behind
+the two core reset inverters that release 1.2 added (``eco2_9`` and
+``eco2_12``), which are reused. Release 1.2's OAI22, two AND4s and AND3 of
+the write pointer copy (``eco2_7``, ``eco2_8``, ``eco2_10`` and
+``eco2_11``) are left without load and removed. The synchronizer's first
+stage takes ``wr_run`` through the inverter that already serves
+``hw_rdy``, and the second stage needs one new inverter.
+
+The paths through ``head_vld`` have 117 ps of setup slack at SS in release
+1.2, so one more gate level leaves them far from the partition's worst
+path, and the new stages are timed only from ``meta`` to ``q``, on one
+leaf net. The partition's setup (+23.97 ps at SS) and hold (+4.21 ps at
+FF) of release 1.2 should therefore stay within a few tenths of a ps. The
+estimated figures are listed in the table below, beside those of release
+1.2's sign-off.
+
+=================  ===========  ========  =====  ==========================================
+Figure             Release 1.2  Estimate  Goal   Basis
+=================  ===========  ========  =====  ==========================================
+cells added        6            16        20     two flops, the AOI21 of ``ack``, the
+                                                 second stage's inverter and 12 gates of
+                                                 ``head_vld``, and up to four hold buffers
+cells removed      3            15        16     four gates of ``ack`` from release 1.2 and
+                                                 eleven of the old ``head_vld``
+cells resized      0            0         1      no existing cell needs a new size, unless
+                                                 a reused inverter's added load breaks a
+                                                 slew limit
+cells moved        0            0         0      existing cells are fixed while the new ones
+                                                 are placed
+nets rerouted      20           50        70     16 pointer nets, 8 inverter outputs, about
+                                                 16 new nets, the clock leaf and the nets of
+                                                 ``ack``, and their neighbours where the
+                                                 router makes room
+=================  ===========  ========  =====  ==========================================
+
+Its ECO run gave 16 cells added, 15 removed, none resized or moved, and
+the stage rerouted 47 nets. The sign-off of the partition counted 61
+rerouted nets, since the router also moved neighbours of the changed nets.
+The new flops sit within 2 um of the request synchronizer's stages, both on
+the leaf net ``clknet_leaf_4_ck_core``, and ``meta`` to ``q`` has 21.3 ps
+of hold at FF. The sign-off's figures are listed in the table below, beside
+those of release 1.2.
+
+======================  ===========  ===========  ===========================================
+Figure                  Release 1.2  Release 1.3  Path
+======================  ===========  ===========  ===========================================
+setup at SS (ps)        +23.97       +23.88       ``u_ingress.mw_data[187]`` to ``mw_data[187]``
+setup at FF (ps)        +114.81      +114.64      ``u_ingress.mw_data[189]`` to ``mw_data[189]``
+hold at FF (ps)         +4.21        +4.23        ``scan_in[1]`` to ``u_ack_sync.meta/SI``
+hold at SS (ps)         +19.99       +19.99       ``hw_data[46]`` to ``g_entry[7].word[46]``
+======================  ===========  ===========  ===========================================
+
+The setup paths at SS and FF keep their cells and their arrival (288.7 ps
+at SS). Their port budgets are taken against a register near the mean
+``ck_core`` arrival, and the two new sinks moved that mean, so the
+reference register changed from ``u_egress.hold1[38]`` to
+``u_ingress.mw_data[130]`` at SS and from ``u_egress.tsv[27]`` to
+``u_ingress.mw_data[9]`` at FF, whose clocks arrive 0.1 to 0.2 ps
+earlier. The worst hold at FF is again the scan input path of release 1.1,
+since the input path of release 1.2 (``mr_data[33]``) moved to +4.4 ps in
+the same way. The path column gives the paths of release 1.3.
+
+The patch was then revised, and the figures above are those of its first
+version, which was not released. The released patch adds the write side's
+flag ``cleared`` (``DFFHQNx1_ASAP7_75t_R``, placed beside ``ack_seen`` on
+its ``ck_wr`` leaf net), which enters the next state of ``wr_req`` and
+``wr_run``. Its own next state is an enable flop's mux of the set term
+``wr_req & ack_sync & ack_seen`` under the synchronized host reset, about
+two gates. The request term and the run flag each gain about two gates, and
+the gates of their release 1.2 cones that no longer fit, about three, are
+removed. The estimate for the released patch, written before its first
+stage run, is listed in the table below beside the first version's result.
+
+=================  ==============  ========  =====
+Figure             First version   Estimate  Goal
+=================  ==============  ========  =====
+cells added        16              23        30
+cells removed      15              18        22
+cells resized      0               0         1
+cells moved        0               0         0
+nets rerouted      61              76        95
+=================  ==============  ========  =====
+
+RESULT_V2
+
+3.4 Stage
 ---------
 
 ``make eco`` runs the stage (``flow/13_eco.tcl``, with the changed
@@ -234,6 +356,25 @@ hold, and the stage stops before any change on a start that lacks them or
 that already holds a cell or net of its own prefix. The top is read again
 from release 1.1's DEF around the new abstract, and ``make eco2-top-same``
 holds the DEF written from it equal to that start. ``make eco2`` builds
-release 1.2, and ``make eco`` builds releases 1.0, 1.1 and 1.2 in turn.
+release 1.2.
 ``make eco-fails`` also runs the stage with the settings of release 1.2 on
 release 1.0's partition and on release 1.2's own, and both stop it.
+
+Release 1.3 runs the stage with ``flow/wds_pc/eco3.tcl`` on the final
+database of release 1.2 (``build/eco2/wds_pc/final.odb``), after the
+synthesis of the thrice-patched RTL (``make eco3-synth``). Its cells and
+nets are named ``eco3_N`` and ``eco3_net_N``, and the start must hold the
+cells of both earlier ECOs. Three settings serve it alone. The new
+registers are created with the netlist's names and masters beside the
+cells that the settings name, and clocked from the nearest leaf buffer of
+their clock. A changed net that is no register's input is named by a kept
+cell's input pin, and its loads move to the copied cone. A gate whose
+inputs are all mapped reuses a database gate of the same function on the
+same nets, where one exists. Releases 1.1 and 1.2 set none of these, and
+the stage gives them the same database, DEF, netlist, SPEF and reports
+byte for byte as before. The top is read again from release 1.2's DEF, and
+``make eco3-top-same`` holds the DEF written from it equal to that start.
+``make eco3`` builds release 1.3, and ``make eco`` builds releases 1.0 to
+1.3 in turn. ``make eco-fails`` runs the stage with the settings of release
+1.3 on release 1.1's partition, which lacks the cells of release 1.2, and
+on release 1.3's own, and both stop it before any change.
