@@ -11,9 +11,10 @@ SHELL       := /bin/bash
 THREADS ?= 8
 
 # The release that sign-off and hand-off take: 1.1 is release 1.0's layout
-# with the clear ECO of eco/ on the partition, and 1.2 is release 1.1's with
-# the core reset ECO on top of it.
-RELEASE ?= 1.2
+# with the clear ECO of eco/ on the partition, 1.2 is release 1.1's with
+# the core reset ECO on top of it, and 1.3 is release 1.2's with the run
+# flag synchronizer ECO.
+RELEASE ?= 1.3
 
 BUILD   := build
 PC      := wds_pc
@@ -264,7 +265,8 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
-HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(BUILD)/eco2))
+HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
+                     $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(BUILD)/eco3)))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -316,7 +318,7 @@ define signoff_step
 	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# Releases 1.1 and 1.2 sign off their ECO'd partition and the top around
+# Releases 1.1 to 1.3 sign off their ECO'd partition and the top around
 # it, and run the own checks on them. RELEASE=1.0 signs off the release 1.0
 # layout of both levels as it was released.
 ifeq ($(RELEASE),1.0)
@@ -330,12 +332,17 @@ SIGNOFF_PC      := $(PC)_eco
 SIGNOFF_TOP     := $(TOP)_eco
 SIGNOFF_ECO     := $(BUILD)/eco
 else ifeq ($(RELEASE),1.2)
-SIGNOFF_LAYOUT  := eco
+SIGNOFF_LAYOUT  := layout eco-pc eco-views-pc eco-top eco-views-top eco2
 SIGNOFF_PC      := $(PC)_eco2
 SIGNOFF_TOP     := $(TOP)_eco2
 SIGNOFF_ECO     := $(BUILD)/eco2
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_LAYOUT  := eco
+SIGNOFF_PC      := $(PC)_eco3
+SIGNOFF_TOP     := $(TOP)_eco3
+SIGNOFF_ECO     := $(BUILD)/eco3
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2 or 1.3)
 endif
 
 ifneq ($(RELEASE),1.0)
@@ -343,6 +350,12 @@ SIGNOFF_INPUTS  = PC_NETLIST=$(SIGNOFF_ECO)/$(PC)/final.v pc_spef=$(SIGNOFF_ECO)
   BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(SIGNOFF_ECO)/$(TOP)/final.def,$(subst \
     $(PC_DIR)/final.def,$(SIGNOFF_ECO)/$(PC)/final.def,$(subst $(PC_VIEWS)/,$(SIGNOFF_ECO)/$(PC)/views/,$(BUDGET_INPUTS))))" \
   SCANSHIFT_NETLISTS=$(PC)=$(SIGNOFF_ECO)/$(PC)/final.v XCHECK_RTL=$(SIGNOFF_ECO)/src/rtl
+endif
+
+# The release 1.3 ECO adds three plain flops that no chain reaches.
+ifeq ($(RELEASE),1.3)
+SIGNOFF_INPUTS += SCANSHIFT_UNCHAINED='$(PC)=u_host_fifo.u_run_sync.meta$$$$_DFF_P_ \
+  $(PC)=u_host_fifo.u_run_sync.q$$$$_DFF_P_ $(PC)=u_host_fifo.cleared$$$$_DFFE_PP_'
 endif
 
 .PHONY: signoff
@@ -412,6 +425,7 @@ clean-pc:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# releases 1.1 and 1.2: the patched sources and the ECOs on the routed partition
+# releases 1.1 to 1.3: the patched sources and the ECOs on the routed partition
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk

@@ -102,7 +102,10 @@ puts "13_eco: [dict size $netlist] cells read from $eco_netlist"
 # port.
 proc register_cone {register} {
   set cell [dict get $::netlist $register]
-  set root [dict get [lindex $cell 1] D]
+  return [net_cone [dict get [lindex $cell 1] D] $register]
+}
+
+proc net_cone {root register} {
   set gates {}
   set leaves [dict create]
   set queue [list $root]
@@ -155,16 +158,172 @@ proc leaf_net {leaf} {
 }
 
 # --------------------------------------------------------------------------
+# New registers
+# --------------------------------------------------------------------------
+# A register that the patched netlist adds is created under its own name,
+# with the master that synthesis gave it, beside the existing cell that the
+# settings name. Its clock pin goes onto the leaf net of the nearest clock
+# buffer of its clock, so the tree keeps its buffers and gains one sink.
+if {![info exists eco_new_registers]} {
+  set eco_new_registers {}
+}
+set new_insts {}
+set new_registers {}
+set clock_nets {}
+set count 0
+
+proc nearest_leaf_net {clock x y} {
+  set best ""
+  foreach net [$::block getNets] {
+    if {![string match clknet_leaf_*_$clock [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of clock $clock in the start database"
+  }
+  return $best
+}
+
+dict for {register beside} $eco_new_registers {
+  if {![dict exists $netlist $register]} {
+    error "new register $register is not in the patched netlist"
+  }
+  if {[$block findInst $register] ne "NULL"} {
+    error "new register $register is already in the start database"
+  }
+  set anchor [$block findInst $beside]
+  if {$anchor eq "NULL"} {
+    error "cell $beside, beside which $register goes, is not in the database"
+  }
+  lassign [dict get $netlist $register] master pins
+  if {![is_register $master]} {
+    error "new register $register is a $master, not a register"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $register]
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    if {$pin eq "CLK"} {
+      set leaf [nearest_leaf_net $net $x $y]
+      [$inst findITerm $pin] connect $leaf
+      lappend clock_nets $leaf
+      puts $changes [format "clocked  %-12s from %s" $register [$leaf getName]]
+    } elseif {[is_output $master $pin]} {
+      [$inst findITerm $pin] connect [odb::dbNet_create $block ${eco_prefix}_net_[incr count]]
+    }
+  }
+  lappend new_insts $inst
+  lappend new_registers $register
+  puts $changes [format "added    %-12s %-24s beside %s" $register $master $beside]
+}
+
+# --------------------------------------------------------------------------
 # Copy of the new logic
 # --------------------------------------------------------------------------
 # A gate that feeds several changed registers is copied once. Nets and
 # copies are kept by their names in the patched netlist.
-set new_insts {}
-set touched_nets {}
+set touched_nets $clock_nets
 set old_nets {}
-set count 0
 set nets [dict create]
 set copies [dict create]
+
+# Where the settings allow it, a gate whose inputs are all mapped already
+# reuses a database gate of the same function on the same input nets, one
+# of the same master first.
+if {![info exists eco_reuse_gates]} {
+  set eco_reuse_gates 0
+}
+
+proc gate_function {master} {
+  return [regsub {x(p)?[0-9]+(p[0-9]+)?_ASAP7_75t_[A-Z]+$} $master {}]
+}
+
+proc reusable_gate {master pins} {
+  set inputs {}
+  foreach {pin net} $pins {
+    if {![is_output $master $pin]} {
+      if {![dict exists $::nets $net]} {
+        return ""
+      }
+      lappend inputs $pin [dict get $::nets $net]
+    }
+  }
+  if {[llength $inputs] == 0} {
+    return ""
+  }
+  set candidates {}
+  foreach iterm [[lindex $inputs 1] getITerms] {
+    set inst [$iterm getInst]
+    set other [[$inst getMaster] getName]
+    if {[gate_function $other] ne [gate_function $master] || [is_register $other] ||
+        [$inst isDoNotTouch] || [dict exists $::reused $inst] || $inst in $::new_insts} {
+      continue
+    }
+    set same 1
+    foreach {pin db_net} $inputs {
+      set other_iterm [$inst findITerm $pin]
+      if {$other_iterm eq "NULL" || [$other_iterm getNet] ne $db_net} {
+        set same 0
+      }
+    }
+    if {$same} {
+      lappend candidates [list [expr {$other ne $master}] [$inst getName] $inst]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    return ""
+  }
+  return [lindex [lsort -index 0 -integer [lsort -index 1 $candidates]] 0 2]
+}
+
+# Each gate after the gates that drive its inputs, so that reuse can see them
+proc copy_gate {gate register} {
+  if {[dict exists $::copies $gate]} {
+    return
+  }
+  lassign [dict get $::netlist $gate] master pins
+  foreach {pin net} $pins {
+    if {![is_output $master $pin] && ![dict exists $::nets $net]} {
+      copy_gate [lindex [dict get $::drivers $net] 0] $register
+    }
+  }
+  set inst [expr {$::eco_reuse_gates ? [reusable_gate $master $pins] : ""}]
+  if {$inst ne ""} {
+    foreach {pin net} $pins {
+      if {[is_output $master $pin]} {
+        dict set ::nets $net [[$inst findITerm $pin] getNet]
+      }
+    }
+    dict set ::copies $gate $inst
+    dict set ::reused $inst 1
+    puts $::changes [format "reused   %-12s %-24s for %s" [$inst getName] [[$inst getMaster] getName] $register]
+    return
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${::eco_prefix}_[incr ::count]]
+  foreach {pin net} $pins {
+    if {![dict exists $::nets $net]} {
+      dict set ::nets $net [odb::dbNet_create $::block ${::eco_prefix}_net_[incr ::count]]
+    }
+    [$inst findITerm $pin] connect [dict get $::nets $net]
+  }
+  dict set ::copies $gate $inst
+  lappend ::new_insts $inst
+  puts $::changes [format "added    %-12s %-24s for %s" [$inst getName] $master $register]
+}
+set reused [dict create]
 
 foreach register $eco_registers {
   set target [$block findInst $register]
@@ -180,36 +339,97 @@ foreach register $eco_registers {
       lappend touched_nets $db_net
     }
   }
-  foreach gate $gates {
-    foreach {pin net} [lindex [dict get $netlist $gate] 1] {
-      if {![dict exists $nets $net]} {
-        dict set nets $net [odb::dbNet_create $block ${eco_prefix}_net_[incr count]]
+  set added [llength $new_insts]
+  if {$eco_reuse_gates} {
+    foreach gate $gates {
+      copy_gate $gate $register
+    }
+  } else {
+    foreach gate $gates {
+      foreach {pin net} [lindex [dict get $netlist $gate] 1] {
+        if {![dict exists $nets $net]} {
+          dict set nets $net [odb::dbNet_create $block ${eco_prefix}_net_[incr count]]
+        }
       }
     }
-  }
-
-  set added 0
-  foreach gate $gates {
-    if {[dict exists $copies $gate]} {
-      continue
+    foreach gate $gates {
+      if {[dict exists $copies $gate]} {
+        continue
+      }
+      lassign [dict get $netlist $gate] master pins
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${eco_prefix}_[incr count]]
+      foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [dict get $nets $net]
+      }
+      dict set copies $gate $inst
+      lappend new_insts $inst
+      puts $changes [format "added    %-12s %-24s for %s" [$inst getName] $master $register]
     }
-    lassign [dict get $netlist $gate] master pins
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${eco_prefix}_[incr count]]
-    foreach {pin net} $pins {
-      [$inst findITerm $pin] connect [dict get $nets $net]
-    }
-    dict set copies $gate $inst
-    lappend new_insts $inst
-    incr added
-    puts $changes [format "added    %-12s %-24s for %s" [$inst getName] $master $register]
   }
+  set added [expr {[llength $new_insts] - $added}]
 
   # the register takes the copy's output
   set d_pin [$target findITerm D]
-  lappend old_nets [$d_pin getNet]
-  $d_pin disconnect
+  if {[$d_pin getNet] ne "NULL"} {
+    lappend old_nets [$d_pin getNet]
+    $d_pin disconnect
+  }
   $d_pin connect [dict get $nets $root]
   puts $changes "register $register: [llength $gates] gates, $added of them new, [dict size $leaves] leaves"
+}
+
+# --------------------------------------------------------------------------
+# Changed nets
+# --------------------------------------------------------------------------
+# A changed gate output that is no register's D, such as a FIFO's head
+# flag, is named by an input pin of a cell kept in both netlists. Its cone
+# is copied as a register's is, and every load of the old net moves to the
+# copy.
+if {![info exists eco_nets]} {
+  set eco_nets {}
+}
+foreach anchor $eco_nets {
+  set name [file dirname $anchor]
+  set pin  [file tail $anchor]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $netlist $name]} {
+    error "changed net at $anchor: $name is not in both the database and the patched netlist"
+  }
+  set old_net [[$inst findITerm $pin] getNet]
+  if {[llength [$old_net getBTerms]] > 0} {
+    error "changed net at $anchor drives a port"
+  }
+  lassign [net_cone [dict get [lindex [dict get $netlist $name] 1] $pin] $anchor] root gates leaves
+  dict for {net leaf} $leaves {
+    if {![dict exists $nets $net]} {
+      set db_net [leaf_net $leaf]
+      dict set nets $net $db_net
+      lappend touched_nets $db_net
+    }
+  }
+  set added [llength $new_insts]
+  foreach gate $gates {
+    copy_gate $gate $anchor
+  }
+  set added [expr {[llength $new_insts] - $added}]
+  set new_net [dict get $nets $root]
+  set moved 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $new_insts} {
+      # A kept cell refuses a new connection, so its flag is lifted around
+      # the move and set again.
+      set load [$iterm getInst]
+      set load_pin [[$iterm getMTerm] getName]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      [$load findITerm $load_pin] connect $new_net
+      $load setDoNotTouch $kept
+      incr moved
+    }
+  }
+  lappend old_nets $old_net
+  puts $changes "net $anchor: [llength $gates] gates, $added of them new, [dict size $leaves] leaves, $moved loads moved"
 }
 
 # --------------------------------------------------------------------------
@@ -230,10 +450,16 @@ proc has_load {net} {
   return 0
 }
 
+# A net can come back as the input of a second dead gate after it was
+# destroyed, so destroyed nets are remembered and passed by.
 set removed 0
+set destroyed {}
 set queue $old_nets
 while {[llength $queue]} {
   set queue [lassign $queue net]
+  if {$net in $destroyed} {
+    continue
+  }
   if {[has_load $net]} {
     lappend touched_nets $net
     continue
@@ -260,6 +486,7 @@ while {[llength $queue]} {
   }
   puts $changes [format "removed  %-12s %s" [$driver getName] [[$driver getMaster] getName]]
   odb::dbInst_destroy $driver
+  lappend destroyed $net
   odb::dbNet_destroy $net
   incr removed
   lappend queue {*}$inputs
@@ -275,6 +502,9 @@ puts "13_eco: [llength $new_insts] cells added, $removed removed"
 remove_fillers
 
 foreach inst $new_insts {
+  if {[$inst getName] in $new_registers} {
+    continue
+  }
   set sum_x 0
   set sum_y 0
   set points 0
@@ -293,6 +523,9 @@ foreach inst $new_insts {
       incr sum_y $y
       incr points
     }
+  }
+  if {$points == 0} {
+    error "new cell [$inst getName] has no placed neighbour"
   }
   $inst setLocation [expr {$sum_x / $points}] [expr {$sum_y / $points}]
   $inst setPlacementStatus PLACED

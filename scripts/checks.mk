@@ -64,9 +64,12 @@ SCANSHIFT_DIR  := build/scanshift
 SCANSHIFT_CASE ?=
 # LEVEL=FILE pairs, to take a netlist other than the newest stitched one
 SCANSHIFT_NETLISTS ?=
+# LEVEL=FLOP pairs of plain flops that an ECO added on no chain
+SCANSHIFT_UNCHAINED ?=
 
 SCANSHIFT_ARGS = $(if $(SCANSHIFT_CASE),--case $(SCANSHIFT_CASE)) \
-                 $(foreach pair,$(SCANSHIFT_NETLISTS),--netlist $(pair))
+                 $(foreach pair,$(SCANSHIFT_NETLISTS),--netlist $(pair)) \
+                 $(foreach pair,$(SCANSHIFT_UNCHAINED),--unchained '$(pair)')
 
 scanshift:
 	python3 scripts/scanshift/scanshift.py --sim "$(SIM)" --build build \

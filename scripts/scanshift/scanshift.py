@@ -237,14 +237,21 @@ def check_level(level, source, graph, config, chains, on_chain, shifted, counts)
     plain = [name for cell, name, pins in module.instances if netlist.is_plain_flop(cell)]
     missing = [name for name in scan_flops if name not in on_chain]
     stray = [name for name in plain if not RESET_SYNC_FLOP.search(name)]
-    if missing or stray:
+    listed = [name for name in stray if name in config["unchained"]]
+    stray = [name for name in stray if name not in config["unchained"]]
+    unmatched = [name for name in config["unchained"] if name not in listed]
+    if missing or stray or unmatched:
         log(f"FAIL  {level}: {len(missing)} scan flops on no chain {missing[:3]}, "
-            f"{len(stray)} plain flops outside reset synchronizers {stray[:3]}")
+            f"{len(stray)} plain flops outside reset synchronizers {stray[:3]}, "
+            f"{len(unmatched)} listed flops not found {unmatched[:3]}")
         counts[1] += 1
     else:
         log(f"pass  {level}: all {len(scan_flops)} scan flops on chains, "
-            f"{len(plain)} reset synchronizer flops without scan")
+            f"{len(plain) - len(listed)} reset synchronizer flops without scan")
         counts[0] += 1
+    if listed:
+        log(f"note  {level}: {len(listed)} listed plain flops on no chain, not tested by the "
+            f"shift: {', '.join(listed)}")
 
 
 def main():
@@ -257,6 +264,8 @@ def main():
     parser.add_argument("--macro-model", default="model/fakeram7_64x256.sv")
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE")
     parser.add_argument("--case", help="generator of a bad netlist")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="LEVEL=FLOP, a plain flop that an ECO added on no chain")
     parser.add_argument("--timeout", type=int, default=3000)
     args = parser.parse_args()
 
@@ -278,6 +287,8 @@ def main():
         netlist_files = {}
         chain_tables = {}
         for level, config in LEVELS.items():
+            config["unchained"] = [item.split("=", 1)[1] for item in args.unchained
+                                   if item.split("=", 1)[0] == level]
             level_dir = os.path.join(args.out, level)
             os.makedirs(level_dir, exist_ok=True)
             source = given.get(level) or pick_layout(os.path.join(args.build, level))
