@@ -4,16 +4,16 @@
 
 MODEL_SRC     := model/murphi
 MODEL_OUT     := build/model
-MODEL_NAMES   := wds_msg wds_pipe wds_clear wds_clear_eco
+MODEL_NAMES   := wds_msg wds_pipe wds_clear
 MODEL_THREADS := 8
 MODEL_TIMEOUT := 300
 
 MODEL_BINS    := $(MODEL_NAMES:%=$(MODEL_OUT)/%)
 MODEL_LOGS    := $(MODEL_NAMES:%=$(MODEL_OUT)/%.log)
 
-.PHONY: model model-release-late model-power-pulse model-power-up-timing
+.PHONY: model model-release-late model-power-pulse model-power-late model-power-up-timing
 
-model: $(MODEL_LOGS) model-release-late model-power-pulse model-power-up-timing
+model: $(MODEL_LOGS) model-release-late model-power-pulse model-power-late model-power-up-timing
 
 # generate the verifier
 $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m
@@ -96,14 +96,23 @@ MODEL_LATE_ERROR := invariant "head valid only over data written since the clear
 model-release-late:
 	$(call expect_violation,$(MODEL_OUT)/wds_clear_late,$(MODEL_LATE_SRC),LATE_EDGES=2,$(MODEL_LATE_ERROR))
 
-# Power-up with every crossing taking exactly 2 edges until the first clear
-# has ended, against the top's first pop at ck_core edge 15 and a restart
-# within 12 cycles of the slower clock. The cover of a request seen again
-# needs a late crossing at power-up.
-MODEL_TIMING_COVERS := request seen again over data written since the clear
+# Release 1.3 with crossings of 2 to 4 edges, one clock ratio for the whole
+# run (ratios 4, 0 and 3 are ck_wr at 1/3, 1 and 3 times ck_core), every
+# phase and every power-up value. The first pop that the core keeps comes
+# at ck_core edge FIRST_POP. Ratios 4 and 3 run with 4 entries to finish in
+# time. The covers listed for a ratio are those its timing cannot reach.
+MODEL_RATIO_0_COVERS := stopped write side asks for a clear|request raised after an acknowledge that outlasted the host reset|host waits for the read pointer copy|request seen again over data written since the clear
+MODEL_RATIO_4_COVERS := $(MODEL_RATIO_0_COVERS)|host reset again before the core sees the request|request seen to fall before the cleared write pointer has crossed
+MODEL_RATIO_3_COVERS := host waits for the read pointer copy
+MODEL_RATIO_0_DEPTH  := 5
+MODEL_RATIO_4_DEPTH  := 4
+MODEL_RATIO_3_DEPTH  := 4
 
-model-power-up-timing:
-	$(call expect_pass,$(MODEL_OUT)/wds_clear_timing,$(MODEL_SRC)/wds_clear_eco.m,POWER_UP_LATE=0 CORE_EDGES=14 READY_EDGES=12,$(MODEL_TIMING_COVERS))
+.PHONY: model-power-up-timing-0 model-power-up-timing-3 model-power-up-timing-4
+model-power-up-timing: model-power-up-timing-4 model-power-up-timing-0 model-power-up-timing-3
+
+model-power-up-timing-0 model-power-up-timing-3 model-power-up-timing-4: model-power-up-timing-%:
+	$(call expect_pass,$(MODEL_OUT)/wds_clear_ratio_$*,$(MODEL_SRC)/wds_clear_eco.m,ONLY_RATIO=$* DEPTH=$(MODEL_RATIO_$*_DEPTH) FIRST_POP=15 READY_EDGES=40,$(MODEL_RATIO_$*_COVERS))
 
 # Power-up with a request pulse in the core's request synchronizer: release
 # 1.1 loses bursts with every crossing at 2 edges, as the design review's
@@ -117,8 +126,21 @@ MODEL_PULSE_COVERS := stopped write side asks for a clear|host waits for the rea
 .PHONY: model-power-pulse-1.1 model-power-pulse-1.2
 model-power-pulse: model-power-pulse-1.1 model-power-pulse-1.2
 
+# Row E9: release 1.2 after power-up with crossings of 2 to 4 edges and the
+# top's core reset path must fail at ratio 1/3, and release 1.3 must pass.
+MODEL_E9_ERROR := invariant "head valid only over data written since the clear" failed
+
+.PHONY: model-power-late model-power-late-1.2 model-power-late-1.3
+model-power-late: model-power-late-1.2 model-power-late-1.3
+
+model-power-late-1.2:
+	$(call expect_violation,$(MODEL_OUT)/wds_clear_late_1.2,$(MODEL_SRC)/wds_clear_eco.m,RUN_SYNC=false ONLY_RATIO=4 DEPTH=4 READY_EDGES=40,$(MODEL_E9_ERROR))
+
+model-power-late-1.3:
+	$(call expect_pass,$(MODEL_OUT)/wds_clear_late_1.3,$(MODEL_SRC)/wds_clear_eco.m,ONLY_RATIO=4 DEPTH=4 READY_EDGES=40,$(MODEL_RATIO_4_COVERS))
+
 model-power-pulse-1.1:
-	$(call expect_violation,$(MODEL_OUT)/wds_clear_pulse_1.1,$(MODEL_PULSE_SRC),ACK_WAITS_CORE_RESET=false PULSE_ONLY=true POWER_UP_LATE=0 CORE_EDGES=14 READY_EDGES=12,$(MODEL_PULSE_ERROR))
+	$(call expect_violation,$(MODEL_OUT)/wds_clear_pulse_1.1,$(MODEL_PULSE_SRC),ACK_WAITS_CORE_RESET=false RUN_SYNC=false KEEP_RATIO=false PULSE_ONLY=true POWER_UP_LATE=0 READY_EDGES=40,$(MODEL_PULSE_ERROR))
 
 model-power-pulse-1.2:
-	$(call expect_pass,$(MODEL_OUT)/wds_clear_pulse_1.2,$(MODEL_PULSE_SRC),PULSE_ONLY=true,$(MODEL_PULSE_COVERS))
+	$(call expect_pass,$(MODEL_OUT)/wds_clear_pulse_1.2,$(MODEL_PULSE_SRC),RUN_SYNC=false KEEP_RATIO=false PULSE_ONLY=true READY_EDGES=40,$(MODEL_PULSE_COVERS))

@@ -17,36 +17,37 @@ const
   -- edges.
   LATE_EDGES    : 2;
 
-  -- Power-up from an unknown state. The host reset is held for at least
-  -- RESET_EDGES ck_wr edges, the host must restart by edge READY_EDGES of
-  -- the slower clock after the later release of the two resets, and the
-  -- core pops from ck_core edge CORE_EDGES + 1 on. Until the first clear
-  -- has ended, each clock keeps a period of 1 to PERIOD units and its
-  -- phase, and a first flop stays behind its input for at most
-  -- POWER_UP_LATE edges. REQUEST_PULSE admits starts with a request pulse
-  -- in the core's request synchronizer. With crossings late at power-up the
-  -- first pop and the restart come later than the top's edge 15 and the
-  -- interface's 12 cycles, so this run takes looser bounds, and a copy
-  -- with POWER_UP_LATE at 0 checks those two (make model-power-up-timing).
+  -- Power-up from an unknown state, with every reset asserted. Each reset
+  -- input is held for at least RESET_EDGES edges of its own clock. The host
+  -- must restart by edge READY_EDGES of the slower clock after the later
+  -- release of the two reset inputs, and no pop that the core keeps may
+  -- come before ck_core edge FIRST_POP. Until the first clear has ended,
+  -- each clock keeps a period of 1 to PERIOD units and its phase, and a
+  -- first flop stays behind its input for at most POWER_UP_LATE edges.
+  -- REQUEST_PULSE admits starts with a request pulse in the core's request
+  -- synchronizer, PULSE_ONLY keeps only those (the first stage 1, the
+  -- second 0), and ONLY_RATIO below 7 keeps the starts of one clock ratio.
   RESET_EDGES   : 8;
   READY_EDGES   : 40;
-  CORE_EDGES    : 30;
+  FIRST_POP     : 15;
   PERIOD        : 3;
   POWER_UP_LATE : 2;
   REQUEST_PULSE : true;
+  PULSE_ONLY    : false;
+  ONLY_RATIO    : 7;
+
+  -- The clock ratio and phase of the start hold for the whole run, as the
+  -- interface requires. False lets the clocks interleave freely once the
+  -- first clear after power-up has ended.
+  KEEP_RATIO    : true;
 
   -- Release 1.2 lets the acknowledge rise only while the synchronized core
-  -- reset is released; false gives release 1.1, whose acknowledge ignores
-  -- it. The core reset is asserted at power-up and released at a ck_core
-  -- edge from CORE_RESET_EDGES + 1 to CORE_RESET_LAST + 1, and after the
-  -- power-up it asserts and releases at any time. The scheduler does not
-  -- pop while it is asserted. PULSE_ONLY keeps only the power-up starts
-  -- with a request pulse in the core's request synchronizer (the first
-  -- stage 1, the second 0).
+  -- reset is released, and release 1.3 adds the run flag's synchronizer in
+  -- front of the head, drops the acknowledge's wait for the write pointer
+  -- copy and adds the write side's cleared flag. Both false give release
+  -- 1.1. RUN_SYNC needs ACK_WAITS_CORE_RESET.
   ACK_WAITS_CORE_RESET : true;
-  CORE_RESET_EDGES     : 8;
-  CORE_RESET_LAST      : 12;
-  PULSE_ONLY           : false;
+  RUN_SYNC             : true;
 
 -- --------------------------------------------------------------------------
 -- Types
@@ -90,6 +91,7 @@ var
   wr_req        : boolean;
   ack_seen      : boolean;
   wr_run        : boolean;
+  cleared       : boolean;
   wr_ptr        : step_t;
   ack_meta      : boolean;
   ack_late      : late_t;
@@ -107,16 +109,29 @@ var
   wr_meta       : vec_t;
   wr_late       : lates_t;
   wr_ptr_sync   : vec_t;
+  run_meta      : boolean;
+  run_late      : late_t;
+  run_sync      : boolean;
+
+  -- core reset path: rst_core_n, the top's u_rst_core, rst_pc_n, the
+  -- partition's u_rst_sync (core_rst_n of the FIFO) and the scheduler's run
+  rst_core_in   : boolean;
+  top_meta_n    : boolean;
+  top_late      : late_t;
+  top_sync_n    : boolean;
+  rst_pc_n      : boolean;
+  pc_meta_n     : boolean;
+  core_rst_n    : boolean;
+  sched_run     : boolean;
 
   -- first flops that took a changed input at the last edge
   edge          : edge_t;
   fresh_rst     : boolean;
   fresh_ack     : boolean;
   fresh_req     : boolean;
+  fresh_run     : boolean;
+  fresh_top     : boolean;
   fresh_bus     : vec_t;
-
-  -- synchronized core reset
-  core_rst      : boolean;
 
   -- scoreboard
   entry         : array [slot_t] of entry_t;
@@ -128,11 +143,14 @@ var
   req_real_sync : boolean;
   core_saw_req  : boolean;
 
-  -- a stage of a pointer copy may still hold a bit of its power-up value
-  rd_start_meta : boolean;
-  rd_start_sync : boolean;
-  wr_start_meta : boolean;
-  wr_start_sync : boolean;
+  -- Bits of a pointer copy stage that still hold their power-up value.
+  -- Such a bit is kept at 0 in the value. The read pointer copy's are
+  -- checked unused, and the write pointer copy's take a value when they
+  -- are first read.
+  rd_meta_x     : vec_t;
+  rd_sync_x     : vec_t;
+  wr_meta_x     : vec_t;
+  wr_sync_x     : vec_t;
 
   -- power-up from an unknown state, until its first clear has ended
   -- A unit of period is 2 ticks. offset is the time to the next ck_wr edge
@@ -143,12 +161,13 @@ var
   restarted     : boolean;
   reset_edges   : 0 .. RESET_EDGES;
   ready_edges   : 0 .. READY_EDGES;
-  core_edges    : 0 .. CORE_EDGES;
+  core_edges    : 0 .. FIRST_POP;
   wr_period     : period_t;
   core_period   : period_t;
   offset        : offset_t;
   req_moved     : boolean;
   ack_moved     : boolean;
+  run_moved     : boolean;
   wr_moved      : vec_t;
   rd_moved      : vec_t;
 
@@ -182,6 +201,12 @@ end;
 -- Combinational outputs
 -- --------------------------------------------------------------------------
 
+-- The sum on the left makes rumur read & as a bitwise AND.
+function band(a : vec_t; b : vec_t) : vec_t;
+begin
+  return (a + 0) & b;
+end;
+
 function full() : boolean;
 begin
   return code(wr_ptr) = (ONES ^ rd_ptr_sync);
@@ -189,20 +214,39 @@ end;
 
 function head_vld() : boolean;
 begin
-  return !req_sync & !ack & code(rd_ptr) != wr_ptr_sync;
+  return (!RUN_SYNC | run_sync) & !req_sync & !ack & code(rd_ptr) != wr_ptr_sync;
+end;
+
+-- --------------------------------------------------------------------------
+-- Core reset path
+-- --------------------------------------------------------------------------
+
+-- A pop at the next edge is kept only if the ingress takes it, with the
+-- partition's reset released, and the top's SID buffer writes it one edge
+-- later, with the top's synchronized reset released after this edge. A
+-- pop that either misses is discarded with the SID buffers.
+function core_ready() : boolean;
+begin
+  return sched_run & core_rst_n & top_meta_n;
+end;
+
+function core_idle() : boolean;
+begin
+  return !rst_core_in & top_meta_n & !fresh_top & top_sync_n & rst_pc_n & pc_meta_n
+         & core_rst_n & sched_run;
 end;
 
 -- --------------------------------------------------------------------------
 -- Power-up
 -- --------------------------------------------------------------------------
 
-function core_ready() : boolean;
-begin
-  return !core_rst & (!power_up | core_edges = CORE_EDGES);
-end;
-
 -- The host has restarted since power-up, or the model started at 0. Covers
 -- that a start state could reach by itself count only from then on.
+function timed() : boolean;
+begin
+  return power_up | KEEP_RATIO;
+end;
+
 function after_restart() : boolean;
 begin
   return !power_up | restarted;
@@ -211,16 +255,16 @@ end;
 function handshake_idle() : boolean;
 begin
   return wr_run & !wr_req & !ack_seen & !ack_meta & !ack_sync & !req_meta & !req_sync
-         & !ack;
+         & !ack & (!RUN_SYNC | (run_meta & run_sync));
 end;
 
--- The edges of the slower clock since the release of the later of the two
--- power-up resets are counted until the host restarts. The restart may come at the last
--- ck_wr edge counted, or before the last ck_core edge counted, so the check
--- is never looser than READY_EDGES cycles of the slower clock.
+-- The edges of the slower clock since the later release of the two reset
+-- inputs are counted until the host restarts. The restart may come at the
+-- last ck_wr edge counted, or before the last ck_core edge counted, so the
+-- check is never looser than READY_EDGES cycles of the slower clock.
 procedure count_ready(slower : boolean);
 begin
-  if slower & reset_edges = RESET_EDGES & !rst_in & !core_rst & !restarted then
+  if slower & reset_edges = RESET_EDGES & !rst_in & !rst_core_in & !restarted then
     ready_edges := ready_edges + 1;
     assert ready_edges < READY_EDGES "host restarts in time after the power-up reset";
   end;
@@ -228,27 +272,32 @@ end;
 
 procedure end_power_up();
 begin
+  assert rd_meta_x = 0 & rd_sync_x = 0 & wr_meta_x = 0 & wr_sync_x = 0
+         "pointer copy keeps a power-up bit past the power-up";
   power_up := false;
   restarted := false;
   reset_edges := 0;
   ready_edges := 0;
   core_edges := 0;
-  wr_period := 1;
-  core_period := 1;
-  offset := 1;
+  if !KEEP_RATIO then
+    wr_period := 1;
+    core_period := 1;
+    offset := 1;
+  end;
   req_moved := false;
   ack_moved := false;
+  run_moved := false;
   wr_moved := 0;
   rd_moved := 0;
 end;
 
--- The power-up ends as soon as the host has restarted, the core may pop
--- and every flop of the handshake is at rest. Its counts are then dropped,
--- so that the states from then on are those of a start at 0, and the
--- clocks interleave freely again.
+-- The power-up ends as soon as the host has restarted, the core reset path
+-- and every flop of the handshake are at rest. Its counts are then
+-- dropped, so that the states from then on are those of a start at 0. The
+-- clocks keep their periods unless KEEP_RATIO is false.
 procedure check_power_up();
 begin
-  if power_up & edge = SETTLED & restarted & core_ready() & handshake_idle() then
+  if power_up & edge = SETTLED & restarted & core_idle() & handshake_idle() then
     cover "first clear after power-up ends" true;
     end_power_up();
   end;
@@ -264,7 +313,9 @@ end;
 -- at most LATE_EDGES edges in a row, and a change of its input restarts
 -- the count, because the new value may again arrive inside the window.
 -- During the power-up only an input bit that changed at the last edge of
--- its own clock can be inside the window, so near masks the others.
+-- its own clock can be inside the window, so near masks the others. A
+-- first flop bit that still holds its power-up value may differ from its
+-- input, so it may fall back to that value as well.
 
 function late_limit() : late_t;
 begin
@@ -283,20 +334,38 @@ begin
 end;
 
 procedure sample_bus(d : vec_t; near : vec_t; var meta : vec_t; var q : vec_t;
-                     var late : lates_t);
+                     var late : lates_t; var meta_x : vec_t; var q_x : vec_t);
 var
   differ : vec_t;
 begin
   differ := d ^ meta;
   q := meta;
+  q_x := meta_x;
   meta := d;
   fresh_bus := 0;
   for i : slot_t do
-    if (differ >> i) % 2 = 1 & (near >> i) % 2 = 1 & late[i] < late_limit() then
+    if ((differ >> i) % 2 = 1 | (meta_x >> i) % 2 = 1) & (near >> i) % 2 = 1
+       & late[i] < late_limit() then
       fresh_bus := fresh_bus + (1 << i);
     else
       late[i] := 0;
     end;
+  end;
+  meta_x := 0;
+end;
+
+-- A late bit takes the old value of its first flop, which the second flop
+-- took at the same edge.
+procedure fall_back(i : slot_t; var meta : vec_t; var meta_x : vec_t; q : vec_t;
+                    q_x : vec_t);
+begin
+  if (meta >> i) % 2 = 1 then
+    meta := meta - (1 << i);
+  end;
+  if (q_x >> i) % 2 = 1 then
+    meta_x := meta_x + (1 << i);
+  elsif (q >> i) % 2 = 1 then
+    meta := meta + (1 << i);
   end;
 end;
 
@@ -329,9 +398,17 @@ begin
   if fresh_req then
     req_late := 0;
   end;
+  if fresh_run then
+    run_late := 0;
+  end;
+  if fresh_top then
+    top_late := 0;
+  end;
   fresh_rst := false;
   fresh_ack := false;
   fresh_req := false;
+  fresh_run := false;
+  fresh_top := false;
   fresh_bus := 0;
   edge := SETTLED;
 end;
@@ -373,7 +450,7 @@ end;
 -- reset assertion reaches inside the sampling window.
 
 procedure ck_wr_edge(hw_vld : boolean; req_rst_n : boolean; run_rst_n : boolean;
-                     push_rst_n : boolean);
+                     push_rst_n : boolean; clr_rst_n : boolean);
 var
   write     : boolean;
   push      : boolean;
@@ -381,10 +458,13 @@ var
   next_req  : boolean;
   next_seen : boolean;
   next_run  : boolean;
+  next_clr  : boolean;
   next_ptr  : step_t;
 begin
   -- write and push
-  assert !rd_start_sync | (!req_rst_n & !run_rst_n & !push_rst_n)
+  -- Under the reset the power-up bits of rd_ptr_sync reach only an entry
+  -- write without a push, which the scoreboard does not see.
+  assert rd_sync_x = 0 | (!req_rst_n & !run_rst_n & !push_rst_n)
          "read pointer copy used before its power-up value is overwritten";
   write := hw_vld & !full() & wr_run;
   push := write & push_rst_n;
@@ -407,8 +487,10 @@ begin
              "write side takes an acknowledge before the core has sampled its request";
     end;
     next_req := false;
-  elsif !wr_run & !ack_sync & rd_ptr_sync != 0 then
+  elsif !wr_run & !ack_sync & ((RUN_SYNC & !cleared) | rd_ptr_sync != 0) then
     cover "stopped write side asks for a clear" !wr_req;
+    cover "request raised after an acknowledge that outlasted the host reset"
+      RUN_SYNC & !wr_req & rd_ptr_sync = 0;
     next_req := true;
   else
     next_req := wr_req;
@@ -421,10 +503,23 @@ begin
   end;
   next_seen := ack_sync;
 
+  -- own request acknowledged since the host reset
+  if !RUN_SYNC | !clr_rst_n then
+    next_clr := false;
+  elsif wr_req & ack_sync & ack_seen then
+    next_clr := true;
+  else
+    next_clr := cleared;
+  end;
+
   -- run flag
-  next_run := run_rst_n & !wr_req & !ack_sync & (wr_run | rd_ptr_sync = 0);
+  next_run := run_rst_n & !wr_req & !ack_sync
+              & (wr_run | ((!RUN_SYNC | cleared) & rd_ptr_sync = 0));
   cover "host waits for the read pointer copy"
     run_rst_n & !wr_req & !ack_sync & !wr_run & rd_ptr_sync != 0;
+  if next_run != wr_run then
+    run_late := 0;
+  end;
 
   -- write pointer
   if ack_sync then
@@ -442,20 +537,23 @@ begin
   -- rd_meta is checked because it loads the rd_ptr_sync that the first
   -- write after the restart compares against.
   if next_run & !wr_run then
-    assert next_ptr = 0 & rd_ptr = 0 & rd_meta = 0
+    assert next_ptr = 0 & rd_ptr = 0 & rd_meta = 0 & rd_meta_x = 0
            "host restarts before the pointers and rd_meta have cleared";
     cover "host restarts after a clear" true;
   end;
 
-  -- power-up counts
-  if power_up then
+  -- clock timing and power-up counts
+  if timed() then
     offset := offset + 2 * wr_period;
+  end;
+  if rst_in & reset_edges < RESET_EDGES then
+    reset_edges := reset_edges + 1;
+  end;
+  if power_up then
     if POWER_UP_LATE > 0 then
       req_moved := next_req != wr_req;
+      run_moved := next_run != wr_run;
       wr_moved := code(next_ptr) ^ code(wr_ptr);
-    end;
-    if rst_in & reset_edges < RESET_EDGES then
-      reset_edges := reset_edges + 1;
     end;
     if next_run & !wr_run then
       restarted := true;
@@ -466,9 +564,8 @@ begin
   -- synchronizers
   sample(!rst_in, true, rst_meta_n, wr_rst_n, rst_late, fresh_rst);
   sample(ack, !power_up | ack_moved, ack_meta, ack_sync, ack_late, fresh_ack);
-  sample_bus(code(rd_ptr), (power_up ? rd_moved : ONES), rd_meta, rd_ptr_sync, rd_late);
-  rd_start_sync := rd_start_meta;
-  rd_start_meta := false;
+  sample_bus(code(rd_ptr), (power_up ? rd_moved : ONES), rd_meta, rd_ptr_sync, rd_late,
+             rd_meta_x, rd_sync_x);
   if fresh_bus != 0 | fresh_rst | fresh_ack then
     edge := CK_WR;
   end;
@@ -476,15 +573,16 @@ begin
   ack_seen := next_seen;
   wr_req := next_req;
   wr_run := next_run;
+  cleared := next_clr;
   wr_ptr := next_ptr;
 end;
 
 ruleset hw_vld : boolean do
   rule "ck_wr edge"
-    edge = SETTLED & (!power_up | offset < 0)
+    edge = SETTLED & (!timed() | offset < 0)
   ==>
   begin
-    ck_wr_edge(hw_vld, wr_rst_n, wr_rst_n, wr_rst_n);
+    ck_wr_edge(hw_vld, wr_rst_n, wr_rst_n, wr_rst_n, wr_rst_n);
     check_power_up();
   end;
 end;
@@ -493,28 +591,67 @@ end;
 -- ck_core edge
 -- --------------------------------------------------------------------------
 
-ruleset pop : boolean do
+-- The edge reads wr_ptr_sync for the head when the core may pop, and for
+-- the acknowledge of releases 1.1 and 1.2 while it holds.
+function wr_copy_read(pop : boolean) : boolean;
+begin
+  return (pop & sched_run & (!RUN_SYNC | run_sync) & !req_sync & !ack)
+         | (!RUN_SYNC & ack & !req_sync);
+end;
+
+-- The power-up bits of wr_ptr_sync take the value guess when the edge
+-- first reads them. After the first edge they are bits of wr_meta's
+-- power-up value, of which wr_meta itself may still hold some after a
+-- late edge, and those take the same value.
+ruleset pop : boolean; guess : 0 .. ONES do
   rule "ck_core edge"
-    edge = SETTLED & (!power_up | offset > 0)
-    & !(power_up & core_rst & core_edges >= CORE_RESET_LAST)
+    edge = SETTLED & (!timed() | offset > 0)
+    & (guess = 0 | (wr_copy_read(pop) & band(guess, ONES - wr_sync_x) = 0))
   ==>
   var
-    step     : boolean;
-    slot     : slot_t;
-    next_ack : boolean;
-    next_rd  : step_t;
+    step      : boolean;
+    keep      : boolean;
+    slot      : slot_t;
+    next_ack  : boolean;
+    next_rd   : step_t;
+    next_pc_n : boolean;
   begin
+    -- power-up value of the write pointer copy
+    if wr_copy_read(pop) & wr_sync_x != 0 then
+      if core_edges > 0 then
+        assert band(wr_meta_x, ONES - wr_sync_x) = 0
+               "wr_meta holds a power-up bit that wr_ptr_sync does not";
+        wr_meta := wr_meta + band(guess, wr_meta_x);
+        wr_meta_x := 0;
+      end;
+      wr_ptr_sync := wr_ptr_sync + guess;
+      wr_sync_x := 0;
+    end;
+    assert wr_sync_x = 0 | !core_ready()
+           "write pointer copy holds a power-up bit when the core may keep a pop";
+
     -- pop
-    assert !wr_start_sync | !core_ready()
-           "write pointer copy compared before its power-up value is overwritten";
-    step := pop & head_vld() & core_ready();
+    step := pop & sched_run & head_vld();
+    keep := core_ready();
     if req_sync & req_real_sync then
       core_saw_req := true;
     end;
     slot := rd_ptr % DEPTH;
+    if power_up then
+      assert !core_ready() | core_edges + 1 >= FIRST_POP
+             "core may keep a pop before the first edge allowed";
+      cover "core may keep a pop from the first edge allowed"
+        core_ready() & core_edges + 1 = FIRST_POP;
+    end;
     if step then
-      assert entry[slot] != EMPTY "core pops an entry with no data written since the clear";
-      cover "core pops data written before a host reset" entry[slot] = OLD;
+      if keep then
+        assert entry[slot] != EMPTY "core pops an entry with no data written since the clear";
+        cover "core pops data written before a host reset" entry[slot] = OLD;
+      else
+        cover "core pops at power-up under the core reset" power_up;
+        cover "burst taken by the core is discarded with the SID buffers"
+          after_restart() & entry[slot] = LIVE;
+      end;
       entry[slot] := EMPTY;
     end;
 
@@ -546,44 +683,71 @@ ruleset pop : boolean do
     end;
 
     -- acknowledge
-    if ACK_WAITS_CORE_RESET then
-      next_ack := (!core_rst & req_sync) | (ack & (req_sync | wr_ptr_sync != 0));
+    if RUN_SYNC then
+      next_ack := req_sync & (core_rst_n | ack);
+    elsif ACK_WAITS_CORE_RESET then
+      next_ack := (core_rst_n & req_sync) | (ack & (req_sync | wr_ptr_sync != 0));
     else
       next_ack := req_sync | (ack & wr_ptr_sync != 0);
     end;
-    cover "acknowledge held after the request has fallen"
-      after_restart() & !req_sync & next_ack;
+    cover "head held closed after the request has fallen"
+      after_restart() & !req_sync
+      & (RUN_SYNC ? !ack & !run_sync & code(rd_ptr) != wr_ptr_sync : next_ack);
     cover "request waits for the release of the core reset"
-      after_restart() & core_rst & req_sync & !ack;
+      after_restart() & !core_rst_n & req_sync & !ack;
     cover "core reset while the acknowledge is up"
-      after_restart() & core_rst & ack;
+      after_restart() & !core_rst_n & ack;
     cover "request pulse from power-up meets the core reset"
-      power_up & core_rst & req_sync & !req_real_sync;
+      power_up & !core_rst_n & req_sync & !req_real_sync;
     if next_ack != ack then
       ack_late := 0;
     end;
 
-    -- power-up counts
-    if power_up then
+    -- clock timing and power-up counts
+    if timed() then
       offset := offset - 2 * core_period;
+    end;
+    if power_up then
       if POWER_UP_LATE > 0 then
         ack_moved := next_ack != ack;
         rd_moved := code(next_rd) ^ code(rd_ptr);
       end;
-      if core_edges < CORE_EDGES then
+      if core_edges < FIRST_POP then
         core_edges := core_edges + 1;
       end;
       count_ready(core_period > wr_period);
+    end;
+
+    -- core reset path
+    -- The partition's synchronizer is cleared at once when rst_pc_n falls.
+    sched_run := core_rst_n;
+    next_pc_n := top_sync_n;
+    if rst_pc_n then
+      core_rst_n := pc_meta_n;
+      pc_meta_n := true;
+    end;
+    if !next_pc_n then
+      core_rst_n := false;
+      pc_meta_n := false;
+    end;
+    rst_pc_n := next_pc_n;
+    if rst_core_in then
+      top_sync_n := false;
+      top_meta_n := false;
+    else
+      sample(true, true, top_meta_n, top_sync_n, top_late, fresh_top);
     end;
 
     -- synchronizers
     sample(wr_req, !power_up | req_moved, req_meta, req_sync, req_late, fresh_req);
     req_real_sync := req_real_meta;
     req_real_meta := wr_req;
-    sample_bus(code(wr_ptr), (power_up ? wr_moved : ONES), wr_meta, wr_ptr_sync, wr_late);
-    wr_start_sync := wr_start_meta;
-    wr_start_meta := false;
-    if fresh_bus != 0 | fresh_req then
+    if RUN_SYNC then
+      sample(wr_run, !power_up | run_moved, run_meta, run_sync, run_late, fresh_run);
+    end;
+    sample_bus(code(wr_ptr), (power_up ? wr_moved : ONES), wr_meta, wr_ptr_sync, wr_late,
+               wr_meta_x, wr_sync_x);
+    if fresh_bus != 0 | fresh_req | fresh_run | fresh_top then
       edge := CK_CORE;
     end;
 
@@ -602,8 +766,7 @@ ruleset i : slot_t do
     edge = CK_WR & (fresh_bus >> i) % 2 = 1
   ==>
   begin
-    rd_meta := rd_meta ^ (1 << i);
-    rd_start_meta := rd_start_meta | rd_start_sync;
+    fall_back(i, rd_meta, rd_meta_x, rd_ptr_sync, rd_sync_x);
     rd_late[i] := rd_late[i] + 1;
     fresh_bus := fresh_bus - (1 << i);
   end;
@@ -614,8 +777,7 @@ ruleset i : slot_t do
     edge = CK_CORE & (fresh_bus >> i) % 2 = 1
   ==>
   begin
-    wr_meta := wr_meta ^ (1 << i);
-    wr_start_meta := wr_start_meta | wr_start_sync;
+    fall_back(i, wr_meta, wr_meta_x, wr_ptr_sync, wr_sync_x);
     wr_late[i] := wr_late[i] + 1;
     fresh_bus := fresh_bus - (1 << i);
   end;
@@ -649,6 +811,24 @@ begin
   fresh_req := false;
 end;
 
+rule "run_meta resolves late"
+  edge = CK_CORE & fresh_run
+==>
+begin
+  run_meta := !run_meta;
+  run_late := run_late + 1;
+  fresh_run := false;
+end;
+
+rule "top_meta_n resolves late"
+  edge = CK_CORE & fresh_top
+==>
+begin
+  top_meta_n := !top_meta_n;
+  top_late := top_late + 1;
+  fresh_top := false;
+end;
+
 rule "first flops settle"
   edge != SETTLED
 ==>
@@ -680,6 +860,7 @@ begin
   rst_late := 0;
   fresh_rst := false;
   wr_rst_n := false;
+  reset_edges := 0;
   host_reset();
 end;
 
@@ -692,23 +873,28 @@ begin
 end;
 
 rule "rst_wr_n releases"
-  edge = SETTLED & rst_in & (!power_up | reset_edges = RESET_EDGES)
+  edge = SETTLED & rst_in & reset_edges = RESET_EDGES
 ==>
 begin
   rst_in := false;
   rst_late := 0;
+  if !power_up then
+    reset_edges := 0;
+  end;
 end;
 
 -- Each register that wr_rst_n feeds may see it before or after the fall.
 
-ruleset hw_vld : boolean; req_new : boolean; run_new : boolean; push_new : boolean do
+ruleset hw_vld : boolean; req_new : boolean; run_new : boolean; push_new : boolean;
+        clr_new : boolean do
   rule "rst_wr_n asserts inside a ck_wr edge"
-    edge = SETTLED & !rst_in & !power_up & wr_rst_n
-    & !(req_new = run_new & run_new = push_new)
+    edge = SETTLED & !rst_in & !power_up & wr_rst_n & (!timed() | offset < 0)
+    & !(req_new = run_new & run_new = push_new & push_new = clr_new)
+    & (RUN_SYNC | !clr_new)
   ==>
   begin
     reset_covers();
-    ck_wr_edge(hw_vld, !req_new, !run_new, !push_new);
+    ck_wr_edge(hw_vld, !req_new, !run_new, !push_new, !clr_new);
     assert_reset();
     if fresh_bus = 0 & !fresh_ack then
       edge := SETTLED;
@@ -720,57 +906,71 @@ end;
 -- Core reset
 -- --------------------------------------------------------------------------
 
--- The partition's synchronized core reset changes only at ck_core edges, so
--- a change between two edges stands for one at the next edge.
+-- rst_core_n clears the top's synchronizer at once. An assertion inside a
+-- ck_core edge stands for one just before or just after it, because
+-- rst_pc_n resolves to one of the two. After the power-up the reset may be
+-- of any length.
 
-rule "core reset asserts"
-  edge = SETTLED & !core_rst & !power_up
+rule "rst_core_n asserts"
+  edge = SETTLED & !rst_core_in & !power_up
 ==>
 begin
-  core_rst := true;
+  rst_core_in := true;
+  top_meta_n := false;
+  top_sync_n := false;
+  top_late := 0;
 end;
 
-rule "core reset releases"
-  edge = SETTLED & core_rst & (!power_up | core_edges >= CORE_RESET_EDGES)
+rule "rst_core_n releases"
+  edge = SETTLED & rst_core_in & (!power_up | core_edges >= RESET_EDGES)
 ==>
 begin
-  core_rst := false;
+  rst_core_in := false;
+  top_late := 0;
 end;
 
 -- --------------------------------------------------------------------------
 -- Start states
 -- --------------------------------------------------------------------------
 
--- The host reset is asserted, which clears its synchronizer at once. Each
--- pointer copy's power-up value is used by nothing but the acknowledge's
--- test of the write pointer copy for 0 until it is overwritten, which the
--- two assertions on the copies check. Each flop of the write pointer copy
--- therefore starts at 0 or at code 1, and the read pointer copy at the
--- read pointer.
-procedure start(handshake : 0 .. 255; wr_step : step_t; rd_step : step_t;
-                wr_copies : 0 .. 3);
+-- Both reset inputs are asserted, which clears the host's and the top's
+-- reset synchronizers at once.
+procedure start(handshake : 0 .. 255; wr_step : step_t; rd_step : step_t);
 begin
   rst_in := true;
   rst_meta_n := false;
   rst_late := 0;
   wr_rst_n := false;
   wr_req := handshake % 2 = 1;
-  ack_seen := (handshake >> 1) % 2 = 1;
+  ack_seen := false;
   wr_run := (handshake >> 2) % 2 = 1;
+  cleared := false;
   wr_ptr := wr_step;
   ack_meta := (handshake >> 3) % 2 = 1;
   ack_late := 0;
   ack_sync := (handshake >> 4) % 2 = 1;
-  rd_meta := code(rd_step);
-  rd_ptr_sync := code(rd_step);
+  rd_meta := 0;
+  rd_ptr_sync := 0;
 
   req_meta := (handshake >> 5) % 2 = 1;
   req_late := 0;
   req_sync := (handshake >> 6) % 2 = 1;
   ack := (handshake >> 7) % 2 = 1;
   rd_ptr := rd_step;
-  wr_meta := wr_copies % 2;
-  wr_ptr_sync := (wr_copies >> 1) % 2;
+  wr_meta := 0;
+  wr_ptr_sync := 0;
+  run_meta := false;
+  run_late := 0;
+  run_sync := false;
+
+  rst_core_in := false;
+  top_meta_n := true;
+  top_late := 0;
+  top_sync_n := true;
+  rst_pc_n := true;
+  pc_meta_n := true;
+  core_rst_n := true;
+  sched_run := true;
 
   for i : slot_t do
     rd_late[i] := 0;
@@ -778,19 +978,20 @@ begin
     entry[i] := EMPTY;
   end;
 
-  core_rst := false;
   req_real_meta := false;
   req_real_sync := false;
   core_saw_req := false;
-  rd_start_meta := false;
-  rd_start_sync := false;
-  wr_start_meta := false;
-  wr_start_sync := false;
+  rd_meta_x := 0;
+  rd_sync_x := 0;
+  wr_meta_x := 0;
+  wr_sync_x := 0;
 
   edge := SETTLED;
   fresh_rst := false;
   fresh_ack := false;
   fresh_req := false;
+  fresh_run := false;
+  fresh_top := false;
   fresh_bus := 0;
   end_power_up();
 end;
@@ -817,20 +1018,34 @@ begin
   end;
 end;
 
-startstate "power-up with every flop at 0"
-begin
-  start(0, 0, 0, 0);
+-- The host's clear starts with the core reset path at rest.
+ruleset ratio : ratio_t; phase : phase_t do
+  startstate "power-up with every flop at 0"
+  begin
+    start(0, 0, 0);
+    if KEEP_RATIO then
+      set_timing((ONLY_RATIO < 7 ? ONLY_RATIO : ratio), phase);
+    end;
+  end;
 end;
 
 -- The entries count as empty, so that the checks apply to data written
--- after power-up, and the core reset is asserted. A start with 1 in the
--- first flop of the request synchronizer and 0 in the second takes 0 in
--- both unless REQUEST_PULSE is set, and PULSE_ONLY keeps only such starts.
-ruleset handshake : 0 .. 255; wr_step : step_t; rd_step : step_t; wr_copies : 0 .. 3;
-        ratio : ratio_t; phase : phase_t do
+-- after power-up. ack_seen starts at 0, because it takes ack_sync at every
+-- ck_wr edge and is read only once wr_rst_n has risen. cleared starts at
+-- both values, although the first ck_wr edge clears it before it is read.
+-- Every stage of both pointer copies holds its power-up value. The core bits pick run_meta, run_sync, the scheduler's run flag
+-- and the partition's reset synchronizer, which rst_pc_n clears at once if
+-- it starts at 0. Its output is read at the first edge only, and its first
+-- flop is not read before rst_pc_n clears it after that edge, so both
+-- start with rst_pc_n at 1 or all three at 0. A start with 1 in the first
+-- flop of the request synchronizer and 0 in the second takes 0 in both
+-- unless REQUEST_PULSE is set, and PULSE_ONLY keeps only such starts.
+ruleset handshake : 0 .. 127; wr_step : step_t; rd_step : step_t; core_bits : 0 .. 15;
+        ratio : ratio_t; phase : phase_t; cleared_start : boolean do
   startstate "power-up from an unknown state"
   begin
-    start(handshake, wr_step, rd_step, wr_copies);
+    start((handshake >> 1) * 4 + handshake % 2, wr_step, rd_step);
+    cleared := RUN_SYNC & cleared_start;
     if !REQUEST_PULSE & req_meta & !req_sync then
       req_meta := false;
     end;
@@ -838,13 +1053,27 @@ ruleset handshake : 0 .. 255; wr_step : step_t; rd_step : step_t; wr_copies : 0 
       req_meta := true;
       req_sync := false;
     end;
-    core_rst := true;
-    rd_start_meta := true;
-    rd_start_sync := true;
-    wr_start_meta := true;
-    wr_start_sync := true;
+    if RUN_SYNC then
+      run_meta := core_bits % 2 = 1;
+      run_sync := (core_bits >> 1) % 2 = 1;
+    end;
+    sched_run := (core_bits >> 2) % 2 = 1;
+    rst_pc_n := (core_bits >> 3) % 2 = 1;
+    pc_meta_n := rst_pc_n;
+    core_rst_n := rst_pc_n;
+    rst_core_in := true;
+    top_meta_n := false;
+    top_sync_n := false;
+    rd_meta_x := ONES;
+    rd_sync_x := ONES;
+    wr_meta_x := ONES;
+    wr_sync_x := ONES;
     power_up := true;
-    set_timing(ratio, phase);
+    if ONLY_RATIO < 7 then
+      set_timing(ONLY_RATIO, phase);
+    else
+      set_timing(ratio, phase);
+    end;
   end;
 end;
 
@@ -853,7 +1082,7 @@ end;
 -- --------------------------------------------------------------------------
 
 invariant "head valid only over data written since the clear"
-  core_ready() & head_vld() -> entry[rd_ptr % DEPTH] != EMPTY;
+  core_ready() & wr_sync_x = 0 & head_vld() -> entry[rd_ptr % DEPTH] != EMPTY;
 
 invariant "FIFO entries lie between the pointers"
   !after_restart() | req_sync | ack | ack_sync | entries_match();

@@ -30,6 +30,12 @@ const
   -- reset is released, and one that is up stays as it would without it.
   ACK_WAITS_CORE_RESET : true;
 
+  -- Release 1.3: the head also waits for the core's copy of wr_run, the
+  -- acknowledge falls with the request instead of waiting for the write
+  -- pointer copy, and the write side restarts only after an acknowledge of
+  -- its own request since the host reset (cleared).
+  RUN_SYNC             : true;
+
 -- --------------------------------------------------------------------------
 -- Types
 -- --------------------------------------------------------------------------
@@ -79,6 +85,7 @@ var
   rst_wr_sync   : boolean;
   wr_req        : boolean;
   wr_run        : boolean;
+  cleared       : boolean;
   wr_ptr        : ptr_t;
   ack_sync      : boolean;
   rd_ptr_sync   : ptr_t;
@@ -89,6 +96,7 @@ var
   ack           : boolean;
   rd_ptr        : ptr_t;
   wr_ptr_sync   : ptr_t;
+  run_sync      : boolean;
 
   -- core
   rst_core_in   : boolean;
@@ -144,7 +152,7 @@ end;
 
 function head_open() : boolean;
 begin
-  return !req_sync & (!CLEAR_WAIT | !ack);
+  return !req_sync & (!CLEAR_WAIT | !ack) & (!RUN_SYNC | run_sync);
 end;
 
 function head_vld() : boolean;
@@ -262,12 +270,14 @@ end;
 -- Start: power-up, every reset asserted, FIFO pointers at 0
 -- --------------------------------------------------------------------------
 
+ruleset cleared_start : boolean do
 startstate "power-up"
 begin
   rst_wr_in := true;
   rst_wr_sync := true;
   wr_req := false;
   wr_run := false;
+  cleared := RUN_SYNC & cleared_start;
   wr_ptr := 0;
   ack_sync := false;
   rd_ptr_sync := 0;
@@ -277,6 +287,7 @@ begin
   ack := false;
   rd_ptr := 0;
   wr_ptr_sync := 0;
+  run_sync := false;
 
   rst_core_in := true;
   core := CORE_RESET;
@@ -301,6 +312,7 @@ begin
   rd_ptr_old := false;
   draining := false;
 end;
+end;
 
 -- --------------------------------------------------------------------------
 -- ck_wr edge: host write and the write side of the clear handshake
@@ -313,6 +325,7 @@ ruleset push : boolean; s : sid_t; m : mark_t do
   var
     next_req : boolean;
     next_run : boolean;
+    next_clr : boolean;
     next_ptr : ptr_t;
     e        : slot_t;
   begin
@@ -332,11 +345,15 @@ ruleset push : boolean; s : sid_t; m : mark_t do
     if wr_req then
       next_req := !(ack_sync & !rst_wr_sync);
     else
-      next_req := rst_wr_sync & (!REQ_WAITS_ACK | !ack_sync);
+      next_req := (rst_wr_sync | (RUN_SYNC & !wr_run & !cleared))
+                  & (!REQ_WAITS_ACK | !ack_sync);
     end;
 
+    -- own request acknowledged since the host reset
+    next_clr := RUN_SYNC & !rst_wr_sync & (cleared | (wr_req & ack_sync));
+
     -- run
-    next_run := !rst_wr_sync & !wr_req & !ack_sync;
+    next_run := !rst_wr_sync & !wr_req & !ack_sync & (wr_run | !RUN_SYNC | cleared);
 
     -- write pointer
     if ack_sync then
@@ -362,6 +379,7 @@ ruleset push : boolean; s : sid_t; m : mark_t do
 
     wr_req := next_req;
     wr_run := next_run;
+    cleared := next_clr;
     wr_ptr := next_ptr;
     if !rst_wr_in then
       rst_wr_sync := false;
@@ -510,7 +528,7 @@ ruleset slot : 0 .. 2 do
           rd_ptr_sync := rd_ptr;
         end;
       end;
-      if CLEAR_WAIT then
+      if CLEAR_WAIT & !RUN_SYNC then
         ack := ack & wr_ptr_sync != 0;
       else
         ack := false;
@@ -549,8 +567,11 @@ end;
 -- pointer clear that was under way when the write side saw ack rise is seen
 -- before the write side sees ack fall.
 
+-- wr_run falls at the latest one ck_wr edge after wr_req rises, so its
+-- fall is seen before the fall of the request that ends the clear.
+
 rule "wr_req crosses to ck_core"
-  req_sync != wr_req
+  req_sync != wr_req & (wr_req | !(run_sync & !wr_run))
 ==>
 begin
   req_sync := wr_req;
@@ -567,6 +588,17 @@ begin
     rd_ptr_old := rd_ptr_moving;
   end;
   ack_sync := ack;
+end;
+
+-- wr_run rises at least 5 ck_core edges after the write pointer was
+-- cleared, and the cleared pointer crosses within 4, so the rise of the run
+-- flag is seen after it.
+
+rule "wr_run crosses to ck_core"
+  RUN_SYNC & run_sync != wr_run & (wr_run -> !wr_ptr_moving)
+==>
+begin
+  run_sync := wr_run;
 end;
 
 rule "cleared wr_ptr crosses to ck_core"
