@@ -32,7 +32,14 @@ a host clear, power-up with the core reset ending before and after the host
 reset, the first write after each reset and ratios of 1/3, 1 and 3 through
 it, with short simulations of its own. That review also found the fault of
 row E9 at a ratio of 1/3, and found no other loss, repeat or invented
-burst. Each row gives the failing
+burst. Rows E12 to E16 come from the unit bench and the clear model of
+release 1.3 and from two reviews of the release 1.3 change, one of its
+first version and one of the released patch, which worked power-up from
+the E1, E5, E8 and E9 starts and from random and unknown starts with late
+crossings at ratios of 1/3, 1 and 3, both orders of the core and host
+reset releases, host and core resets in mid-traffic, a core reset around a
+host clear and a second host reset during the last acknowledge, with short
+simulations of their own. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -421,8 +428,13 @@ The findings are listed in the table below.
        core reset passes the top's register and the partition's
        synchronizer, and with that timing release 1.1 passes.
      - note
-     - None in the design. The unit bench's README states the assumption.
-     - power-up case with ``+core_reset=14 +core_early``, run by hand
+     - None in the design up to release 1.2. The unit bench's README
+       states the assumption. Release 1.3 no longer needs it, because the
+       head waits for the write side's run flag.
+     - power-up case with ``+core_reset=14 +core_early``, run by hand; the
+       review of the release 1.3 change, whose simulation with pops from the
+       core's ninth edge failed release 1.2 in 185 of 600 runs and release
+       1.3 in none
    * - E8
      - Release 1.1 at power-up, ``ck_wr`` three times as fast as
        ``ck_core``, from a start with a request pulse in the core's request
@@ -468,18 +480,22 @@ The findings are listed in the table below.
        the review of the release 1.2 change in 3 to 5 of 400 random starts
        at a ratio of 1/3 with late crossings, on both releases.
      - serious
-     - Open. Release 1.2 keeps the data safe under late crossings only if
-       the core's first pop comes later. The model passes with pops from
-       ``ck_core`` edge 31 and a restart within 40 cycles, and in a copy
-       with pops from edge 21, but fails with pops from edge 18. A longer
-       power-up core reset at the top, a core reset released only after
-       every host reset (which passed with a reset of 24 cycles in the
-       review's simulation), or a synchronized copy of the run flag ANDed
-       into the head, would close it, and none was made.
-     - the clear model (its passing run allows pops from edge 31), and
-       ``make model-power-up-timing``, which proves edge 15 and 12 cycles
-       only with every crossing at 2 edges until the first clear has
-       ended
+     - Closed in release 1.3. The head also waits for a synchronized copy
+       of the write side's run flag, which the host reset clears and which
+       rises only after the write side's own request has been acknowledged,
+       and the acknowledge no longer reads the write pointer copy. No
+       power-up value of the core side can open the head. Specification,
+       section 3.1; interface description, sections 9.1 and 9.3. The
+       restart with crossings of 4 edges is longer than the interface's
+       figures for 2 and 3 edges, and the interface now states it (row
+       E16).
+     - start 11 of the unit bench's power-up case (``make unit-e9`` shows
+       it failing on release 1.2 at all 12 phases at a ratio of 1/3 and
+       passing on release 1.3), ``make unit-eco3``, ``make
+       bench-late-sync-eco3`` (8 of 8 seeds), FIFO mutants 48 to 75 of
+       release 1.3, and the clear model (``make model-power-late-1.2`` fails the
+       E9 start at ``ck_core`` edge 15, ``make model-power-late-1.3`` and
+       the release 1.3 runs at ratios of 1/3, 1 and 3 pass)
    * - E10
      - Release 1.2 with a host clear that overlaps a core reset, which
        every power-up at ratios of 1 and 3 does. The acknowledge waits for
@@ -508,3 +524,81 @@ The findings are listed in the table below.
        the reset as asserted from the first edge, which is listed as a
        limit.
      - the review's simulation only
+   * - E12
+     - The first version of the release 1.3 change, in a four-state
+       simulation at a ratio of 3 with both resets of 8 cycles, from a start
+       with the acknowledge, both stages of its synchronizer and
+       ``ack_seen`` at 1, ``wr_req`` at 0 and the request synchronizer's
+       first stage unknown. The acknowledge follows the unknown stage for a
+       ``ck_core`` cycle, the host reset ends while the stale acknowledge
+       still holds the request down, and ``hw_rdy`` is unknown for 1 to 3
+       ``ck_wr`` cycles after it. Release 1.2 fails the same start.
+     - minor
+     - Closed in the released patch. The write side's flag ``cleared`` is
+       0 after every host reset and is set only when its own request has
+       been acknowledged, and the run flag waits for it, so the write side
+       raises its request once the stale acknowledge has fallen.
+       Specification, section 3.1.
+     - start 13 of the unit bench's power-up case in ``make unit-eco3``,
+       FIFO mutants 72 and 74 of release 1.3 (75, the flag set without the
+       request, is proved equivalent by ``make fifo-mutants-eco3-proof``);
+       the review of the released patch, 0 of 300 runs unknown against 13
+       of 300 for the first version
+   * - E13
+     - Release 1.3 when the clocks leave the interface's ratio range after
+       the first clear. The head waits for the run flag's copy, which
+       rises at least five ``ck_core`` edges after the write pointer's
+       clear at ratios up to 3, while the cleared pointer crosses within
+       four. With 11 ``ck_wr`` edges between two ``ck_core`` edges, a
+       host reset during traffic lets the copy of the run flag still read
+       1 when the acknowledge has fallen and the pointer copy still shows
+       the discarded entry, and the head is valid over it. A pointer
+       crossing of 6 edges, also outside the specification, did the same
+       in 1 of 300 runs of the review's simulation. Release 1.2's head did
+       not depend on the ratio or the crossing length.
+     - note
+     - None in the design, which meets the ratio range and crossings that
+       the interface states. Interface description, section 9.1, says
+       that the FIFO relies on that range after every clear. The margin is
+       one edge at a ratio of 3, four at 1 and ten at 1/3.
+     - the clear model, whose runs at fixed ratios of 1/3, 1 and 3 pass
+       and whose run with free clocks after the first clear fails with this
+       trace (model notes, section 4.10); the review's simulation
+   * - E14
+     - Releases 1.2 and 1.3 with a core reset that asserts after the clear's
+       acknowledge has risen. The clear goes on and ends, and ``hw_rdy``
+       rises while the core reset is still asserted, 6.5 cycles before its
+       release at a ratio of 1 in the review's case. The interface said the
+       FIFO stays closed until the core reset ends. No burst is lost,
+       because the core does not pop during its reset.
+     - minor
+     - Documents only: interface description, sections 9.2 and 9.3, and
+       the specification, section 3.1, now distinguish a core reset before
+       the acknowledge has risen from one after it.
+     - the review's simulation only
+   * - E15
+     - Releases 1.2 and 1.3 at power-up from a start with ``wr_req`` and
+       the request synchronizer at 1 beside a stale acknowledge. The core
+       has seen the request, and ``hw_rdy`` rises up to two cycles before
+       the core reset is released (1.85 cycles at a ratio of 3 in the
+       review's case). The interface said it rises only after the later
+       release.
+     - note
+     - Documents only: interface description, section 9.1, and the
+       specification, section 3.1, state the exception. The read pointer
+       is cleared before the write side restarts, so the data are safe.
+     - the review's simulation only
+   * - E16
+     - Restart times with every crossing at 4 edges, at a ratio of 1 unless
+       noted: 20.9 cycles of the slower clock after power-up against the
+       interface's 15 and 18 for crossings of 2 and 3 edges, 12.01 after a
+       host reset alone against 12, 20.01 after a host reset during the last
+       clear's acknowledge (as in release 1.2), and 15.29 at a ratio of 3
+       after a host reset that ends before the last acknowledge has fallen,
+       which release 1.3 answers with one more request (12.65 in release
+       1.2).
+     - minor
+     - Documents only: interface description, sections 9.1 and 9.3, give
+       the figures for crossings of 4 edges.
+     - the reviews' simulations; the clear model bounds the restart only at
+       40 cycles

@@ -387,27 +387,32 @@ least 8 cycles of its own clock with the clock running. A reset asserted
 alone later must also last at least 8 cycles of its own clock. Each
 ``ck_wr{p}`` runs between a third of and three times the frequency of
 ``ck_core``, the range over which the host FIFO's clear from an unknown
-power-up state is simulated and model-checked. At power-up the FIFO's
-clear acknowledge waits for the core reset to be released, so
-``hw{p}_rdy`` rises only after the later of ``rst_core_n`` and
-``rst_wr{p}_n`` is released. A simulation of the design review found it
-within 15 cycles of the slower clock after that release, and 18 when every
-synchronizer bit resolves late (Lazulite-WDS design review, row E10).
+power-up state is simulated and model-checked. The FIFO relies on that
+range after every clear (9.3). At power-up the FIFO's clear acknowledge
+waits for the core reset to be released, so ``hw{p}_rdy`` rises after the
+later of ``rst_core_n`` and ``rst_wr{p}_n`` is released. The one exception
+is a FIFO whose request and request synchronizer start at 1 beside a stale
+acknowledge, where the core has seen the request and ``hw{p}_rdy`` can rise
+up to two cycles before the core reset is released. ``hw{p}_rdy`` is 0
+through the host reset and is never unknown after it. A simulation of the
+design review found it within 15 cycles of the slower clock after the later
+release with every crossing at 2 edges, 18 at 3 edges and 21 at 2 to 4
+edges (Lazulite-WDS design review, rows E10, E15 and E16).
 
-The clear is proved from every power-up value of the FIFO's handshake
-flops (``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the
-request and acknowledge synchronizers), every step of each pointer, and
-every value of the pointer copies, which nothing but a test for 0 reads
-before they are overwritten, with the reset synchronizers cleared by the
-asserted resets. With every crossing taking 2 to 4 edges it proves that no
-burst accepted after the release is lost or repeated, and that none is
-invented once the core pops from its 31st edge. With every crossing taking
-2 edges until the first clear has ended, pops from ``ck_core`` edge 15 (the
-earliest after the top's core reset of 8 cycles) and the 12 cycles above
-are proved as well. A crossing that resolves late during power-up can leave
-the head valid over an unwritten entry at edge 15 and delay ``hw{p}_rdy``
-beyond 12 cycles, in release 1.1 as in release 1.2; this is open. The
-Lazulite-WDS design specification, section 12, gives the model. Outputs driven by registers reach their reset
+The clear of release 1.3 is proved from every power-up value of the
+FIFO's handshake flops (``wr_req``, ``cleared``, ``wr_run``, ``ack`` and
+every stage of the request, acknowledge and run flag synchronizers), every
+step of each pointer, every value of the pointer copies and of the core
+reset's path through the top's register and the partition's
+synchronizer, for every order and timing of the core and host reset
+releases. With every crossing taking 2 to 4 edges and the clocks at a
+ratio of 1/3, 1 or 3, it proves that no burst accepted after the release is
+lost, repeated or invented, and that the head is never valid over an
+unwritten entry, with the core popping from ``ck_core`` edge 15, the
+earliest after the top's core reset of 8 cycles. The Lazulite-WDS design
+specification, section 12, gives the model and its limits.
+
+Outputs driven by registers reach their reset
 values at the first edge of their clock after the reset asserts, because no flop of the design other than
 the reset synchronizers has an asynchronous reset.
 
@@ -419,7 +424,9 @@ clears: SID buffer pointers and contents count as empty, the scheduler,
 holds and reservations clear, the core's configuration image is dropped,
 the TSV groups drive 0 and ``cmd_rdy`` is 0. The host FIFOs keep their
 contents and go on accepting bursts until full, except one whose clear is
-under way, which stays closed until the core reset ends (9.3). A burst that the core took
+under way. If the core reset asserts before that clear's acknowledge has
+risen, the FIFO stays closed until the core reset ends (9.3). If it asserts
+later, the clear ends and the FIFO reopens during the core reset. A burst that the core took
 from a FIFO before it saw the reset (up to two per PC, in the write-issue
 register and in flight to the SRAM) is discarded with the SID buffers.
 After release the core asks the ring for an image. No burst is launched until that image is loaded and its schedule is
@@ -436,11 +443,18 @@ one ``ck_wr{p}`` cycle and 3 ``ck_core`` cycles. Bursts that the core wrote
 into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
 only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
 cleared, within 12 cycles of the slower clock after a reset of at least 8
-``ck_wr{p}`` cycles, when no core reset overlaps the clear. A core reset
-during the clear holds the FIFO's acknowledge until the core reset is
-released, and the FIFO stays closed until the clear then ends. A reset that asserts while the last clear's
-acknowledge is still up waits for it, and then takes up to 15 cycles of
-the slower clock after its release. Other PCs, the SID buffers and the ring
+``ck_wr{p}`` cycles, when no core reset overlaps the clear and every
+crossing takes 2 or 3 edges (12.1 cycles with crossings of 4 edges). A core
+reset that asserts before the acknowledge has risen holds it until the core
+reset is released, and the FIFO stays closed until the clear then ends. One
+that asserts later does not delay the clear. A reset that asserts while
+the last clear's acknowledge is still up waits for it. If the reset ends
+before that acknowledge has fallen, the FIFO makes one more request after
+it. Either way ``hw{p}_rdy`` rises within 15 cycles of the slower clock
+after the release with crossings of 2 or 3 edges, and within 20.1 with
+crossings of 4 edges. The first burst written after the FIFO reopens
+reaches the core up to two ``ck_core`` cycles later than a later burst when
+the copy of the FIFO's run flag resolves late. Other PCs, the SID buffers and the ring
 are not affected.
 
 The clear times at ``ck_wr{p}`` to ``ck_core`` frequency ratios of 1/3, 1

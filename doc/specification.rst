@@ -190,7 +190,8 @@ earlier than with a registered ready. It falls at once when ``rst_wr_n``
 asserts and never depends on a level from ``ck_core``.
 
 On the read side the head is valid when the read pointer differs from the
-synchronized write pointer and no clear is under way. Each bit of the head
+synchronized write pointer, no clear is under way and the synchronized run
+flag of the write side is 1. Each bit of the head
 SID passes a kept AND gate (``wds_and_keep``) with the head-valid flag. The
 head entry of an empty FIFO is the next one that the host writes, so its SID
 bits change asynchronously to ``ck_core``, and the kept gate stops them from
@@ -217,13 +218,14 @@ are listed in the table below.
 Step  Side          Action
 ====  ============  ===============================================================
 1     ``ck_wr``     While the synchronized host reset is asserted, the request
-                    ``wr_req`` is set. A new request waits until the
-                    acknowledge of the last one has fallen. While the reset,
-                    ``wr_req`` or the synchronized acknowledge is up, the run
-                    flag is 0 and nothing is pushed. The write pointer is
-                    frozen and is not reset by the host reset. A write side
-                    that is stopped with no clear under way also sets
-                    ``wr_req`` while the read pointer copy is not 0.
+                    ``wr_req`` is set and the flag ``cleared`` is 0. A new
+                    request waits until the acknowledge of the last one has
+                    fallen. While the reset, ``wr_req`` or the synchronized
+                    acknowledge is up, the run flag is 0 and nothing is pushed.
+                    The write pointer is frozen and is not reset by the host
+                    reset. A write side that is stopped with no clear under way
+                    also sets ``wr_req`` while ``cleared`` is 0 or the read
+                    pointer copy is not 0.
 2     ``ck_core``   While the synchronized request is 1, the head is closed and
                     the read pointer is loaded with 0. The acknowledge rises
                     one edge after the synchronized request, at the first
@@ -231,85 +233,117 @@ Step  Side          Action
 3     ``ck_wr``     While the synchronized acknowledge is 1, the write pointer is
                     loaded with 0. Once the host reset is released and the
                     acknowledge has been seen on two edges, ``wr_req`` falls,
-                    one cycle after the pointer was cleared.
-4     ``ck_core``   After the synchronized request has fallen, the acknowledge
-                    stays up until the synchronized write pointer reads 0. The
-                    head stays closed while the acknowledge is up.
+                    one cycle after the pointer was cleared, and ``cleared``
+                    is set.
+4     ``ck_core``   The acknowledge falls one edge after the synchronized
+                    request has fallen.
 5     ``ck_wr``     The run flag rises once the reset, ``wr_req`` and the
-                    synchronized acknowledge are all low and the synchronized
-                    read pointer reads 0. It then stays up until the next host
+                    synchronized acknowledge are all low, ``cleared`` is 1 and
+                    the synchronized read pointer reads 0. It then stays up
+                    until the next host reset.
+6     ``ck_core``   The head opens once the synchronized run flag reads 1. It
+                    closes again when that copy falls after the next host
                     reset.
 ====  ============  ===============================================================
 
-The pointers thus clear only while both sides are stopped, and each side
-reopens on a state that it observes rather than after a number of edges.
-The write pointer stands still from the edge after the host reset asserts
-until the acknowledge returns, and a Johnson pointer that clears to 0 only
-drops bits. Its copy on the core side therefore reads 0 only once every bit
-of the clear has crossed, however many edges each bit takes and whatever
-the ratio of the clocks. The read pointer stops and is loaded with 0 at the
-edge at which the core sees the request, and its copy is read by the write
-side before it reopens the port. A pop at the edge before can step the
-read pointer once just ahead of its clear, so its copy may pass through 0
-early. The only bound for both pointers is that no bit of a copy may still
-show a value from before the host reset when the request has made its
-round trip. A crossing would have to take longer than that round trip,
-which is at least five ``ck_core`` edges and four ``ck_wr`` edges, and
-within it the read pointer copy is 0 long before the acknowledge falls.
+The pointers clear only while both sides are stopped. The write side
+reopens on states that it observes: its own request acknowledged, the
+acknowledge fallen and the read pointer copy at 0. The core side opens the
+head on the write side's run flag, which reaches ``ck_core`` through a
+``wds_sync2`` of its own. The write pointer stands still from the edge after
+the host reset asserts until the acknowledge returns, and a Johnson pointer
+that clears to 0 only drops bits. Between the clear of the write pointer and
+the rise of the run flag's copy lie the fall of the request, the fall of the
+acknowledge and the rise of the run flag, three crossings and at least five
+``ck_core`` edges, while each bit of the cleared pointer has crossed within
+four. This leaves one edge of margin at a ratio of 3, four at a ratio of 1
+and ten at 1/3. The read pointer stops and is loaded with 0 at the edge at
+which the core sees the request, and its copy is read by the write side
+before it reopens the port. A pop at the edge before can step the read
+pointer once just ahead of its clear, so its copy may pass through 0 early.
+The only bound for both pointers is that no bit of a copy may still show a
+value from before the host reset when the handshake has made its round
+trip. The head therefore rests on a count of edges, as in release 1.0, but
+over a chain of three crossings in place of one.
 
-After power-up every flop of the FIFO may hold any value. The request
-synchronizer can then hold a pulse that no request sent, and in release 1.1
-the core answered it. Its acknowledge dropped for one ``ck_core`` cycle
-before the answer to the real request, the write side took the first for
-its own and restarted in the gap, and the second cleared the write pointer
-under accepted bursts. Since release 1.2 the acknowledge rises only while
-the synchronized core reset is released. The core reset is asserted at
-power-up for at least 8 edges, so any such pulse has left the synchronizer
-before an acknowledge can rise, and every acknowledge that rises answers a
-request that the write side sent. An acknowledge already up at power-up
-falls as before, and one that a core reset finds up in mid-traffic is kept
-until the request has fallen and the write pointer copy reads 0. A core
-reset therefore never lowers the acknowledge and never reorders the
-handshake. During a host clear it only delays the acknowledge to the edge
-after its release, and the clear then takes that much longer. Without a
-core reset the clear is that of release 1.1. At power-up the clear can
-only finish after the core reset is released, so ``hw_rdy`` rises only
-after the later of the two releases, where release 1.1 counted from the
-host reset alone. A simulation of the design review found it within 15
-cycles of the slower clock after the later port release, and 18 with every
-bit late (design review, row E10).
+After power-up every flop of the FIFO may hold any value. Release 1.1 made
+the acknowledge wait until the write pointer copy read 0, so that the head
+reopened on an observed state. At power-up that acknowledge could be up
+with no request behind it, held by a copy that was not 0. When it fell the
+core took the clear as ended and opened the head over entries that were
+never written, until the write side's own request arrived (design review,
+row E9). The hold also read pointer bits whose power-up values stay unknown
+until the first clear has crossed, so ``hw_rdy`` went unknown after the host
+reset in a four-state simulation with a late synchronizer bit. Release 1.3
+moves the head's wait to the run flag, which is 0 from the first ``ck_wr``
+edge of a host reset and rises only after the write side's own request has
+been acknowledged. No power-up value of the core side can then open the
+head, and the acknowledge depends on the request and the core reset alone.
+The first burst after a clear can reach the head up to two ``ck_core``
+cycles later than before when the run flag's copy resolves late.
 
-The clear of release 1.2 is proved (section 12) from every power-up value
-of ``wr_req``, ``ack_seen``, ``wr_run``, ``ack`` and both stages of the
-request and acknowledge synchronizers, every step of each pointer, and every
-value of the pointer copies, whose power-up values nothing but the
-acknowledge's test for 0 reads before they are overwritten. The reset
-synchronizers start cleared, since their resets are asserted. The proof
-takes the host reset for at least 8 ``ck_wr`` cycles, the core reset for at
-least 8 ``ck_core`` cycles and clocks at a ratio of 1/3 to 3, and every
-crossing 2 to 4 edges. A crossing that resolves late during power-up can
-still leave the head valid over an unwritten entry at the core's first pop
-and delay ``hw_rdy`` beyond 12 cycles, in both releases (design review row
-E9).
+The request synchronizer can also hold a pulse at power-up that no request
+sent, and in release 1.1 the core answered it. Its acknowledge dropped for
+one ``ck_core`` cycle before the answer to the real request, the write side
+took the first for its own and restarted in the gap, and the second cleared
+the write pointer under accepted bursts (row E8). Since release 1.2 the
+acknowledge rises only while the synchronized core reset is released. The
+core reset is asserted at power-up for at least 8 edges, so any such pulse
+has left the synchronizer before an acknowledge can rise. A raised
+acknowledge stays up while the synchronized request is 1, through a core
+reset too, and falls one edge after it. A core reset therefore never lowers
+the acknowledge and never reorders the handshake. A core reset that asserts
+before the acknowledge has risen delays it to the edge after its release,
+and the clear then takes that much longer. One that asserts after the
+acknowledge has risen does not stop the clear, and ``hw_rdy`` can then rise
+while the core reset is still asserted. No burst is lost by this, because
+the core does not pop during its reset.
 
-An acknowledge left up by the unknown start is held until the write
-pointer copy reads 0, and it can outlast a host reset of the shortest
-allowed length. The request of that reset then
-waits for the old acknowledge and is not raised, and the read pointer would
-keep its power-up value. The write side therefore also sets ``wr_req``
-whenever it is stopped with no clear under way (the run flag and the
-synchronized acknowledge at 0) while the read pointer copy is not 0. The
-clear then follows as in the table. After a normal clear the copy is 0
-before the acknowledge falls, so this term does not act.
+An acknowledge left up by the unknown start, or by the last clear when a
+host reset asserts before it has fallen, stays up while the synchronized
+request is 1 and can outlast a host reset of the shortest allowed length.
+The request of that reset waits for the old acknowledge and is not raised
+during the reset. The flag ``cleared`` is 0 after every host reset and is
+set only when the write side's own request has been acknowledged, so the
+write side raises its request once the old acknowledge has fallen and
+restarts only after the answer. That case costs one more round trip of the
+handshake. Without the flag, release 1.2 restarted on the fall of the old
+acknowledge, and in a four-state simulation ``hw_rdy`` followed a power-up
+value of the request synchronizer for up to three ``ck_wr`` cycles. The
+write side also sets ``wr_req`` whenever it is stopped with no clear under
+way while the read pointer copy is not 0.
 
 A new request waits for the last acknowledge to fall, because an old
 acknowledge would otherwise answer a second host reset, and the core's late
 reply would clear the pointers of a FIFO that had restarted.
 
-In the normal case the cleared write pointer crosses with the falling
-request, so the acknowledge falls one edge after the request is seen to
-fall and the wait of step 4 adds nothing. It adds time only when a pointer
-bit resolves late, by the edges that the bit is late.
+At power-up the clear ends only after the core reset is released, because
+the acknowledge cannot rise before, unless the write side's request and the
+request synchronizer start at 1 beside a stale acknowledge. The core has
+then seen the request and cleared its read pointer, and ``hw_rdy`` can rise
+up to two cycles before the core reset is released (row E15).
+The clear of release 1.3 is proved (section 12) from every power-up value
+of ``wr_req``, ``cleared``, ``wr_run`` and ``ack``, both stages of the
+request, acknowledge and run flag synchronizers and of both pointer
+copies, every step of each pointer, and every value of the top's core
+reset synchronizer, its register ``rst_pc_n`` and the partition's reset
+synchronizer. ``ack_seen`` starts at 0 and the partition synchronizer's
+first flop equal to ``rst_pc_n``, because each is overwritten before it is
+read. The proof takes every order and timing of the release of the core
+reset and the host reset, each asserted at power-up for at least 8 cycles
+of its own clock, every later host reset for at least 8 ``ck_wr`` cycles,
+every crossing 2 to 4 edges from power-up on, and the core popping from
+the earliest edge that the design allows, ``ck_core`` edge 15 after a core
+reset of 8 cycles at the top. Pops at the first two edges from power-up
+values of the scheduler are discarded with the SID buffers. The clocks
+keep a ratio of 1/3, 1 or 3 with any phase for the whole run, at a depth of
+4 entries at ratios 1/3 and 3 and 5 at a ratio of 1. It shows that no
+burst accepted after the host reset's release is lost, repeated or
+invented, and that the head is never valid over an entry not written since
+the clear. Outside that range of ratios the head can open over a
+discarded entry (design review, row E13). The restart time is bounded in
+the proof only loosely, at 40 cycles of the slower clock, so the figures
+above come from simulation.
 
 The clear time was measured by simulation of the release 1.1 FIFO
 (``make clear-time``) at ``ck_wr`` to ``ck_core`` frequency ratios of 1/3,
@@ -336,8 +370,8 @@ Ratio  ``ck_wr``   Head closed  Pointers     ``hw_rdy``    ``hw_rdy``     Late c
 At a ratio of 3 a reset of 8 ``ck_wr`` cycles ends before the acknowledge
 returns, and after a reset of 40 ``ck_core`` cycles ``hw_rdy`` rises 3.2 to
 4.2 ns after the release. The other figures do not change with the length of
-the reset. Release 1.0 gives the same figures, with crossings of 2 edges and
-of 3, so the change adds no clear time unless a pointer bit crosses later
+the reset. Releases 1.0, 1.2 and 1.3 give the same figures, with crossings
+of 2 edges and of 3, so the changes add no clear time unless a pointer bit crosses later
 than the request or acknowledge beside it. The slowest case, 11 cycles at
 equal clocks with every crossing late, stays within the 12 cycles of the
 Lazulite-WDS interface description, section 9.3.
@@ -352,7 +386,9 @@ and ``ck_wr`` faster than ``ck_core``, the head opened over a discarded
 entry. Release 1.1 changes only the acknowledge, the request and the run
 flag, by a patch on the frozen RTL (section 12 gives the models of both).
 Release 1.2 adds a second patch, which makes the acknowledge wait for the
-core reset.
+core reset. Release 1.3 adds a third, which opens the head on the write
+side's run flag, takes the write pointer copy out of the acknowledge and
+adds the flag ``cleared``.
 
 3.2 Ingress
 -----------
@@ -1063,3 +1099,25 @@ and release 1.2 passes. With the same crossings of up to 4 edges the
 release 1.0 clear fails, and ``make model-release-late`` checks that it
 still does. With crossings of 5 edges both releases fail in the pointer
 copies rather than in the clear.
+
+For release 1.3 the same model adds the run flag's synchronizer, the new
+acknowledge and head and the flag ``cleared``, and drops two limits of the
+release 1.2 runs. Both stages of each pointer copy start at every value,
+and the core reset passes the top's synchronizer, its register
+``rst_pc_n`` and the partition's synchronizer as built, each flop starting
+at every value. A pop is kept only when the partition's reset is released
+at its edge and the top's after it, so the first kept pop comes at
+``ck_core`` edge 15, which an assertion and a cover check. The clocks keep
+the ratio and phase that each start takes for the whole run, and every
+host reset lasts at least 8 ``ck_wr`` edges. Release 1.3 passes at ratios
+of 1/3, 1 and 3, at a depth of 4 entries for 1/3 and 3 (20,902,488 and
+26,138,514 states) and 5 for 1 (24,800,968 states), in 243 to 330 s at 4
+threads. One cover, a write side waiting for its read pointer copy after
+the acknowledge, is reached at no ratio, and ratios 1/3 and 1 leave five
+and three more unreached that need an acknowledge to outlast the host
+reset. Release 1.2 fails the head check from the E9 start at edge 15
+(``make model-power-late-1.2``). With the clocks free after the first
+clear, the first version of the release 1.3 change failed it as well,
+with 11 ``ck_wr`` edges between two ``ck_core`` edges (row E13). The
+message model takes the new registers too and passes in 8,109,229 states
+in 346 s at 8 threads.

@@ -2,9 +2,11 @@
 # eco3.tcl : wds_pc changes of the release 1.3 ECO
 # ==========================================================================
 
-# The start is release 1.2's routed partition, which holds the cells of
-# both earlier ECOs, so this ECO's cells and nets are named eco3_N.
-set eco_start_cells {eco_* eco2_*}
+# The start is release 1.2's routed partition, known by the cells of its
+# ECO, and this ECO's cells and nets are named eco3_N. Release 1.1's cells
+# are not required, because this ECO removes those of them that fed the
+# old request and run flag.
+set eco_start_cells {eco2_*}
 set eco_prefix      eco3
 
 # run flag synchronizer beside the request synchronizer on the core side,
