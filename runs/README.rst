@@ -32,6 +32,7 @@ r13  ed8da72     wds_pc ECO   whole sign-off       +24.0    0       +4.4    0   
 r14  64bbd25     wds_pc ECO   whole sign-off       +24.0    0       +4.3    0         0      2158
 r15  9e43cb6     both, ECO    make signoff         -183     -1634   -126    0         0      2211
 r16  c298115     both, ECO 2  make signoff         -183     -1634   -126    0         0      2211
+r17  08706d7     both, ECO 3  make signoff         -183     -1638   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -514,4 +515,82 @@ acknowledge synchronizer, keeps +4.3 ps. ``make handoff`` then read back
 every view of both levels (22 reads passed) and wrote the files of the
 release note. The clear models, the unit benches and the FIFO mutants are
 not read by ``make signoff``.
+
+2.16 r17, the release 1.3 run
+-----------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of 08706d7. It
+built release 1.0's layout of both levels and the three ECOs in turn, each
+on the routed partition of the release before, rebuilt the top around the
+release 1.3 partition and signed both levels off under their release 1.3
+configurations::
+
+   release 1.3
+   wds_pc_eco3      SIGNOFF PASS wds_pc_eco3: 28 passed
+   wds_top_eco3     SIGNOFF OPEN wds_top_eco3 (not signed off): 28 passed; open: frozen, slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 3 changes
+           note: placement: frozen.except allows 26 changes
+   PASS  goals        6 of 6 items passed
+   OPEN  frozen       frozen.start is the final layout itself        (wds_top_eco3)
+   fail output_setup/func/SS: -0.18267 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.12599 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+
+The third ECO created the run flag's two synchronizer flops beside the
+request synchronizer and the flag ``cleared`` beside ``ack_seen``, copied
+the new cones of ``ack``, ``wr_req``, ``wr_run``, ``cleared`` and
+``head_vld`` (29 cells added, 12 existing inverters reused), removed 26
+gates that fed only the old logic and rerouted 103 nets. No repair ran.
+The estimate written before the stage's first run of the released patch
+(23 added, 18 removed, 76 nets) was missed, because synthesis rebuilt the
+request's whole cone, and the goals were set from that run with a margin
+(``eco/README.rst``, section 3.3). Both top items are the existing faults
+of the sign-off command, run again and still seen (``signoff/pending``).
+The figures that moved are listed in the table below. Every other figure
+of both levels and of the block's own checks repeated r16's.
+
+==============================  ===============  ===============
+Figure                          r16              r17
+==============================  ===============  ===============
+Cells added / removed           6 / 3            29 / 26
+Cells resized / moved           0 / 0            0 / 0
+Nets rerouted                   20               103
+Partition cells, synthesis      9,454            9,290
+Partition setup, SS / FF        +23.97 / +114.8  +23.88 / +114.7
+Partition hold, SS / FF         +19.99 / +4.21   +20.03 / +4.36
+Top setup / hold, own, SS       -183.3 / -126.0  -182.7 / -126.0
+Flat setup, func, SS / FF       +8.0 / +190.8    +7.8 / +191.2
+Flat hold, func, SS / FF        +21.9 / +6.0     +21.9 / +6.0
+Flat setup / hold, shift, SS    +299.3 / +21.9   +299.3 / +21.9
+IR drop, partition / top        0.29% / 1.95%    0.29% / 1.95%
+Hold buffers, block             4.65%            4.65%
+SLVT, block                     1.16%            1.15%
+Mutants, partition all/control  100% / 100%      96.7% / 90.0%
+Mutants, top all / control      100% / 100%      96.7% / 100%
+==============================  ===============  ===============
+
+The partition's setup paths keep their cells. The new clock sinks moved
+the mean ``ck_core`` arrival that the command's port budgets follow, so
+the reference register changed and its clock arrives 0.1 to 0.2 ps
+earlier, which took 0.09 ps from setup at SS and gave 0.15 ps of hold at
+FF. Flat setup at SS lost 0.2 ps on the same host data path through the
+parity check (``hw2_data[251]`` into an entry of PC 2), whose input delay
+follows the partition's mean ``ck_wr`` arrival, moved by 0.3 ps with the
+new ``ck_wr`` sink. The sign-off mutants fell below r16's, since the draw
+follows the changed expressions: three mutants of the partition
+(``'core_rst_n | ack'`` stuck at 1, ``'!wr_run'`` stuck at 0 in the
+request, the value set into ``cleared`` stuck at 1) and one of the top
+(``wr_rst_n`` stuck at 1 in the run flag of PC 2) survive the design's own
+testbench, while both bars (85% and 70%) are met. ``make handoff`` then
+read back every view of both levels and wrote the files of the release
+note. The ECO settings' check of the start database changed after r17
+(commit 4f657f2), and the stage's outputs with it are byte for byte r17's.
+The clear models, the unit benches and the FIFO mutants are not read by
+``make signoff``.
 

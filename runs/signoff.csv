@@ -44,6 +44,21 @@ wds_pc_eco2,setup_slack_ns,0.023972
 wds_pc_eco2,synth_cells,9454
 wds_pc_eco2,timed_endpoints,15316
 wds_pc_eco2,wire_length_um,65485.2
+wds_pc_eco3,bench_block_gbps,144
+wds_pc_eco3,bench_cycles,3201
+wds_pc_eco3,cell_area_um2,2158.83
+wds_pc_eco3,core_area_um2,3020.98
+wds_pc_eco3,die_area_um2,3279.92
+wds_pc_eco3,excepted_endpoints,1970
+wds_pc_eco3,exceptions,16
+wds_pc_eco3,hold_slack_ns,0.004356
+wds_pc_eco3,max_delays_ns,0.889
+wds_pc_eco3,period_ns,0.889
+wds_pc_eco3,power_mw,8.30797
+wds_pc_eco3,setup_slack_ns,0.023877
+wds_pc_eco3,synth_cells,9290
+wds_pc_eco3,timed_endpoints,15322
+wds_pc_eco3,wire_length_um,65515
 wds_top,bench_block_gbps,144
 wds_top,bench_cycles,3201
 wds_top,cell_area_um2,2210.95
@@ -89,3 +104,18 @@ wds_top_eco2,setup_slack_ns,-0.183344
 wds_top_eco2,synth_cells,11094
 wds_top_eco2,timed_endpoints,23856
 wds_top_eco2,wire_length_um,561022
+wds_top_eco3,bench_block_gbps,144
+wds_top_eco3,bench_cycles,3201
+wds_top_eco3,cell_area_um2,2210.95
+wds_top_eco3,core_area_um2,67359.6
+wds_top_eco3,die_area_um2,68565.7
+wds_top_eco3,excepted_endpoints,1442
+wds_top_eco3,exceptions,16
+wds_top_eco3,hold_slack_ns,-0.125995
+wds_top_eco3,max_delays_ns,0.889
+wds_top_eco3,period_ns,0.889
+wds_top_eco3,power_mw,98.6925
+wds_top_eco3,setup_slack_ns,-0.182674
+wds_top_eco3,synth_cells,11094
+wds_top_eco3,timed_endpoints,23856
+wds_top_eco3,wire_length_um,561022
