@@ -12,21 +12,24 @@ Lazulite-WDS is handed to the chip as one hard block, ``wds_top``, of
 ``wds_pc`` and 16 SRAM macros. The base die carries 16 copies. The block's
 ports and registers are specified in the Lazulite-WDS interface
 description, and its structure in the Lazulite-WDS specification. These
-notes are for release 1.2, which is release 1.0 with two functional ECOs
-on the partition that change the host FIFO's clear handshake (Lazulite-WDS
-release 1.2, section 1). The ports, the pins, the outline and the top's
+notes are for release 1.3, which is release 1.0 with three functional
+ECOs on the partition that change the host FIFO's clear handshake
+(Lazulite-WDS releases, release 1.3). The ports, the pins, the outline and the top's
 own layout are those of release 1.0.
 
 1. Hand-off views
 =================
 
-``make handoff`` collects the views of both levels of release 1.2 from the
-ECO'd partition and the top rebuilt around it (under ``build/eco2/``) into
+``make handoff`` collects the views of both levels of release 1.3 from the
+ECO'd partition and the top rebuilt around it (under ``build/eco3/``) into
 ``build/handoff/``, with one folder a level, the skew
 schedule and ``manifest.txt``, which gives each file's size and MD5 sum.
 The chip needs the top's views. The partition's views are those from which
 the top is built, and they are handed over for flat timing across the
 hierarchy. SS is 0.63 V at 100 °C, TT 0.7 V at 25 °C and FF 0.77 V at 0 °C.
+An earlier release's views are rebuilt from the same checkout with
+``make handoff RELEASE=1.2`` (or ``1.1``, ``1.0``), which builds that
+release's layouts under ``build/eco2/``, ``build/eco/`` or ``build/`` first.
 The files are listed in the table below, where *L* stands for ``wds_top``
 and ``wds_pc`` alike.
 
@@ -138,18 +141,20 @@ synchronize its release. At power-up all resets are asserted together, each
 for at least 8 cycles of its own clock with the clock running. The same
 length applies to a reset asserted alone.
 
-At power-up the host FIFO of release 1.2 clears from every start state
-that its unit bench's power-up case tries (eleven named ones and random
-ones), with a host reset of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` within
-1/3 to 3 times the frequency of ``ck_core``. The clear model proves from
-every start that no burst accepted after the release is lost or repeated
-(Lazulite-WDS specification, section 12), with the limit of section 13.
-The acknowledge waits for the core reset, so the core reset must be
-asserted at power-up together with the host resets, as stated above, and
-``hw{p}_rdy`` rises only after the later of the two releases (Lazulite-WDS
-interface description, section 9.1). The simulation lets the core pop
-only once the core reset and the host reset have both ended, which the
-block's own reset path gives when all resets are asserted together.
+At power-up the host FIFO of release 1.3 clears from every start state
+that its unit bench's power-up case tries (fourteen named ones and random
+ones), with late crossings, every order of the reset releases, a host reset
+of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` at 1/3, 1 and 3 times the
+frequency of ``ck_core``. The clear model proves from every start, with
+the core reset passing the top's register as built, that no burst accepted
+after the release is lost, repeated or invented and that the head is never
+valid over an unwritten entry, with the core popping from edge 15, at
+those three ratios (Lazulite-WDS specification, section 12). The chip must
+keep each ``ck_wr{p}`` within 1/3 to 3 times the frequency of ``ck_core``,
+because the FIFO relies on that range after every clear. ``hw{p}_rdy`` is
+0 through the host reset and never unknown after it, and it rises after
+the later of the two releases except in one start that the Lazulite-WDS
+interface description, section 9.1, states.
 
 A reset of one domain affects only that domain and what the Lazulite-WDS
 interface description, section 9, states. A core reset discards the bursts
@@ -373,26 +378,22 @@ layout and sign-off are recorded in the README and in ``runs/``.
   of the whole block passes in both modes at SS and FF and stands in.
 - The sign-off command's frozen check of the top stops, because the top's
   final DEF equals that of the release before, which it takes as its
-  start. ``make eco-top-same`` and ``make eco2-top-same`` hold them equal
+  start. ``make eco-top-same``, ``make eco2-top-same`` and ``make
+  eco3-top-same`` hold them equal
   byte for byte.
-- Flat setup at SS keeps +8.0 ps, on the host data inputs through the
+- Flat setup at SS keeps +7.8 ps, on the host data inputs through the
   parity check into the FIFO entries, and the partition's hold at FF keeps
-  +4.3 ps, on a scan input with a zero minimum budget. The chip's own clock
+  +4.4 ps, on a scan input with a zero minimum budget. The chip's own clock
   uncertainty at the host pins comes on top of section 8.
 - The SRAM figures rest on the kit's typical-only model (section 12).
-- The FIFO clear of release 1.2 is proved at any clock ratio for crossings
-  of 2 to 4 edges. With crossings of 5 edges the pointer copies, not the
-  clear, can show an unwritten entry, in both releases.
-- Power-up from an unknown state is simulated at clock ratios of 1/3, 1 and
-  3 and model-checked at fixed ratios from 1/3 to 3. At a ratio of 5,
-  outside the range that section 3 gives, release 1.1 lost bursts from
-  many starts, and release 1.2 was not tried there. Release 1.2 closes the
-  loss of release 1.1 after a request pulse left in the core's request
-  synchronizer (Lazulite-WDS design review, row E8).
-- When a synchronizer resolves late during power-up, the head can be valid
-  over an unwritten entry at ``ck_core`` edge 15, the first at which the
-  core pops after the top's core reset of 8 cycles, and ``hw{p}_rdy`` can
-  rise later than 12 cycles, in release 1.1 as in 1.2 (design review, row
-  E9). The model proves the data safe once the first pop comes at edge 21
-  or later, which a power-up core reset of about 14 cycles at the chip
-  would give; that length has not been simulated at the top.
+- The FIFO clear of release 1.3 is proved at clock ratios of 1/3, 1 and 3
+  kept for the whole run, at 4 or 5 entries, for crossings of 2 to 4 edges.
+  Its head waits after a clear for a count of edges with one ``ck_core``
+  edge of margin at a ratio of 3, and outside the ratio range the head can
+  open over a discarded entry (Lazulite-WDS design review, row E13).
+  Release 1.3 closes the false burst at the first pop after power-up of
+  releases 1.1 and 1.2 (row E9).
+- With every crossing at 4 edges ``hw{p}_rdy`` can take up to 21 cycles of
+  the slower clock after power-up and 20.1 after a host reset during the
+  last clear's acknowledge (row E16).
+- The three flops that release 1.3 adds are on no scan chain.

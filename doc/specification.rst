@@ -948,16 +948,16 @@ The size and implementation budgets are listed in the table below.
      - Budget
      - Derivation and first figures
    * - cells
-     - partition 9,454, top 11,094 of its own, at ``FIFO_DEPTH`` 8
+     - partition 9,290, top 11,094 of its own, at ``FIFO_DEPTH`` 8
        (estimate: partition 21,000, top 13,000)
      - The estimate is that of the Lazulite-WDS requirements, section
        "Function", and of the Lazulite-WDS architecture plan, section 8.
        ``FIFO_DEPTH`` is chosen between 6 and 8 as the depth whose
        partition comes nearest 21,000 cells. The first synthesis (run r01)
        gave 8,669 cells at depth 6 and 9,296 at depth 8, so the depth is 8.
-       The planned size is the measured one of run r16 (release 1.2),
-       9,454 partition cells and 11,094 of the top's own, about 45% and 85%
-       of the estimate.
+       The planned size is the measured one of run r17 (release 1.3),
+       9,290 partition cells and 11,094 of the top's own, about 44% and 85%
+       of the estimate (run r16, release 1.2, gave 9,454 partition cells).
 
        The estimate is not reached because it is about twice the logic
        that the function needs, with every unit built at full size
