@@ -316,7 +316,9 @@ then set from that run's figures with a margin (35 added, 30 removed, 120
 nets rerouted), and the miss is recorded here. The new flop ``cleared``
 sits beside ``ack_seen`` on the leaf net ``clknet_leaf_4_ck_wr``. The
 top's DEF rebuilt around the new abstract equals release 1.2's
-(``make eco3-top-same``).
+(``make eco3-top-same``). The sign-off of run r17 counted 103 rerouted nets
+and gave setup of +23.88 ps at SS and +114.67 ps at FF and hold of +4.36 ps
+at FF and +20.03 ps at SS, with the paths of the table above.
 
 3.4 Stage
 ---------
