@@ -59,7 +59,8 @@
       "+test=repair",
       "+test=reserve",
       "+test=sched",
-      "+test=ring"
+      "+test=ring",
+      "+test=rst_tail"
     ]
   },
   "spec": "doc/specification.rst",

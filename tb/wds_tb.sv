@@ -118,6 +118,7 @@ module wds_tb;
   real     wr_high [PCS];
   real     wr_low [PCS];
   real     wr_phase [PCS];
+  real     wr_stretch [PCS];
   real     ring_period = 5.0;
   real     limit_ns = 40000.0;
 
@@ -378,7 +379,8 @@ module wds_tb;
     logic valid;
     #(wr_phase[p] + 0.001);
     forever begin
-      #(wr_low[p] - 0.002);
+      #(wr_low[p] + wr_stretch[p] - 0.002);
+      wr_stretch[p] = 0.0;
       host_strobe(p);
       #0.001;
       ck_wr[p] = 1'b1;
@@ -2325,6 +2327,114 @@ module wds_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // rst_tail: host resets against the end of a clear
+  // --------------------------------------------------------------------------
+  localparam real TAIL_RDY_CYCLES   = 15.0;
+  localparam real TAIL_EARLY_CYCLES = 3.0;
+  localparam int  CORE_HOLD_CYCLES  = 60;
+  localparam real CORE_SYNC_CYCLES  = 5.0;
+
+  // Waits for hw_rdy after a host release and fails outside the window.
+  // The earliest restart the interface gives at a ratio of 3 is 3.2 ns,
+  // after a long reset, so a rise within 3 ck_core cycles means the write
+  // side reopened on an acknowledge that it did not ask for after the reset.
+  task automatic rdy_window(int p, realtime released, real early_ns, real late_cycles, string label);
+    real     slower;
+    realtime deadline;
+    realtime rise;
+    slower = (wr_period[p] > period) ? wr_period[p] : period;
+    deadline = released + late_cycles * slower;
+    while (hw_rdy[p] !== 1'b1 && $realtime < deadline)
+      @(hw_rdy[p] or posedge ck_wr[p]);
+    rise = $realtime;
+    if (hw_rdy[p] !== 1'b1)
+      fail($sformatf("PC%0d %s", p, label),
+           $sformatf("hw_rdy did not rise within %0.0f cycles of the slower clock after the release", late_cycles));
+    else if (rise - released < early_ns)
+      fail($sformatf("PC%0d %s", p, label),
+           $sformatf("hw_rdy rose %0.3f ns after the release, before a clear could end", rise - released));
+    else
+      $display("NOTE PC%0d %s: hw_rdy %0.3f ns after the release", p, label, rise - released);
+  endtask
+
+  // A host reset inside a long core reset, asserted after the core reset,
+  // so the acknowledge cannot rise until the core reset ends.
+  task automatic host_reset_in_core_reset(int p);
+    realtime core_released;
+    int      accepted;
+    fork
+      core_reset(CORE_HOLD_CYCLES * period);
+      begin
+        cycles(10);
+        after_host_edge(p, 0.2);
+        host_reset(p, 12.0 * wr_period[p], 1'b0);
+        while (rst_core_n !== 1'b1) begin
+          @(posedge ck_wr[p] or posedge rst_core_n);
+          #0.002;
+          if (rst_core_n !== 1'b1 && hw_rdy[p] !== 1'b0) begin
+            fail($sformatf("PC%0d", p), "hw_rdy rose during the core reset before the clear could end");
+            break;
+          end
+        end
+      end
+    join
+    core_released = $realtime;
+    rdy_window(p, core_released, 0.0, CORE_SYNC_CYCLES + 12.0, "after the core reset");
+    accepted = host_accepts[p];
+    wait_loaded();
+    cycles(200);
+    if (host_accepts[p] == accepted)
+      fail($sformatf("PC%0d", p), "no burst accepted after the FIFO reopened");
+  endtask
+
+  // Stretches one low phase of ck_wr so that its next rising edge comes
+  // offset after a ck_core edge.
+  task automatic host_align(int p, real offset);
+    realtime rise;
+    realtime target;
+    @(negedge ck_wr[p]);
+    rise = $realtime + wr_low[p];
+    target = core_edge_time + offset;
+    while (target < rise)
+      target += period;
+    wr_stretch[p] = ps_round(target - rise);
+  endtask
+
+  // A second reset of 8 ck_wr cycles, gap edges after the release of the
+  // first, can fall in the tail of the first clear, after the request has
+  // dropped and before the acknowledge has. The request must then be made
+  // again once the acknowledge falls. Whether the reset ends before that
+  // fall depends on the ck_wr edge that follows the acknowledge by a few
+  // picoseconds, so the clocks are aligned before each pair.
+  task automatic tail_resets(int p);
+    for (int gap = 3; gap < 7; gap++)
+      for (int step = 0; step < 14; step++) begin
+        realtime released;
+        cycles(16);
+        host_align(p, 0.001 * (step + 1));
+        before_core_edge(0.1);
+        host_reset(p, 8.0 * wr_period[p] + 0.002, 1'b0);
+        repeat (gap)
+          @(posedge ck_wr[p]);
+        #0.01;
+        host_reset(p, 8.0 * wr_period[p] + 0.002, 1'b0);
+        released = $realtime;
+        rdy_window(p, released, TAIL_EARLY_CYCLES * period, TAIL_RDY_CYCLES, $sformatf("gap %0d step %0d", gap, step));
+      end
+  endtask
+
+  task automatic test_rst_tail();
+    all_sources(SRC_ALT, 100, 0);
+    cycles(200);
+    host_reset_in_core_reset(1);
+    host_period(0, ps_round(period / 3.0));
+    cycles(40);
+    tail_resets(0);
+    host_period(0, period);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // rst_ring: ring reset alone
   // --------------------------------------------------------------------------
   task automatic test_rst_ring();
@@ -2801,6 +2911,7 @@ module wds_tb;
       "sched":      test_sched();
       "ring":       test_ring();
       "clear_race": test_clear_race();
+      "rst_tail":   test_rst_tail();
       default:      fail("bench", {"unknown test ", test_name});
     endcase
   endtask
@@ -2823,6 +2934,7 @@ module wds_tb;
     for (int p = 0; p < PCS; p++) begin
       wr_period[p] = period;
       wr_phase[p]  = ps_round(0.111 + 0.2 * p);
+      wr_stretch[p] = 0.0;
     end
 
     // host clocks drift against the core in the half-rate run
