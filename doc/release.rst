@@ -232,11 +232,13 @@ The weaknesses that stand in this release are listed below.
   85% and 70%. Four survivors of the design's own testbench touch the new
   logic (run record r17).
 - The clear model runs release 1.3 at three fixed ratios, at 4 entries for
-  ratios 1/3 and 3 and 5 for 1, one cover is reached at no ratio, the run
-  at ratio 1 takes 330 s and the message model 357 s, both over five
-  minutes. In ``make model`` the release 1.2 half of the E8 pair did not
-  end within 15 minutes (131 million states) after the model took every
-  later host reset as at least 8 cycles, so ``make model`` does not pass.
+  ratios 1/3 and 3 and 5 for 1, and one cover is reached at no ratio.
+  ``make model-power-up-timing`` passes the three ratios in 128, 210 and
+  163 s at 8 threads and ``make model-power-late`` passes its pair, but
+  the message model takes 357 s, over five minutes, and in ``make model``
+  the release 1.2 half of the E8 pair did not end within 15 minutes (131
+  million states) after the model took every later host reset as at least
+  8 cycles, so ``make model`` does not pass as a whole.
 - The three new flops are on no scan chain.
 - ``make bench-late-sync-eco2`` still fails 3 of 8 seeds on release 1.2, a
   listed miss of that release.
