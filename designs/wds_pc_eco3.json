@@ -47,13 +47,12 @@
       "+test=poison",
       "+test=hold",
       "+test=rst_core",
-      "+test=rst_wr",
+      "+test=rst_wr_tail",
       "+test=rst_ring",
       "+test=repair",
       "+test=reserve",
       "+test=sched",
-      "+test=ring",
-      "+test=rst_tail"
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@
 
 BENCH_ECO3_DIR   := $(BUILD)/eco3/bench
 BENCH_ECO3_TESTS ?= workload half trains poison hold rst_core rst_wr rst_ring repair reserve \
-                    sched ring clear_race rst_tail
+                    sched ring clear_race rst_tail rst_wr_tail
 BENCH_ECO3_LIMIT ?= 300
 BENCH_ECO3_JOBS  ?= 3
 BENCH_ECO3_RTL    = $(ECO3_SRC)/rtl

@@ -2912,6 +2912,10 @@ module wds_tb;
       "ring":       test_ring();
       "clear_race": test_clear_race();
       "rst_tail":   test_rst_tail();
+      "rst_wr_tail": begin
+        test_rst_wr();
+        test_rst_tail();
+      end
       default:      fail("bench", {"unknown test ", test_name});
     endcase
   endtask
