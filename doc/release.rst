@@ -19,7 +19,7 @@ last CI run on a clean clone with an empty HOME.
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
-1.3      the head waits for the write side's run flag    r17 08706d7  CI_ROW
+1.3      the head waits for the write side's run flag    r17 08706d7  c2ae647, 1,337 s, 15 of 15
 1.2      the clear acknowledge waits for the core reset  r16 c298115  7991c8e, 834 s, 15 of 15
 1.1      the clear no longer depends on crossing edges   r15 9e43cb6  fe8ffa3, 883 s, 15 of 15
 1.0      first hand-off                                  r12 34789c4  34789c4, 628 s, 9 of 9
@@ -227,10 +227,13 @@ The weaknesses that stand in this release are listed below.
   figures for 2 and 3 edges: 20.9 cycles of the slower clock after power-up
   and 12.01 after a host reset alone, by simulation. The clear model bounds
   the restart only at 40 cycles (row E16).
-- The sign-off command's mutants fell from 100% to 96.7% (all) and 90.0%
-  (control) at the partition and 96.7% (all) at the top, above the bars of
-  85% and 70%. Four survivors of the design's own testbench touch the new
-  logic (run record r17).
+- In r17 the sign-off command's mutants fell from 100% to 96.7% (all) and
+  90.0% (control) at the partition and 96.7% (all) at the top, above the
+  bars of 85% and 70%. The testbench run ``rst_wr_tail``, added after r17,
+  catches the three partition survivors: runs of the mutant, bench and
+  coverage checks alone on commit c2ae647 gave 100% and 100% at the
+  partition and 96.7% and 100% at the top, where ``wr_rst_n`` stuck at 1
+  in the run flag of PC 2 still survives. These are not recorded runs.
 - The clear model runs release 1.3 at three fixed ratios, at 4 entries for
   ratios 1/3 and 3 and 5 for 1, and one cover is reached at no ratio.
   ``make model-power-up-timing`` passes the three ratios in 128, 210 and

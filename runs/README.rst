@@ -591,6 +591,10 @@ testbench, while both bars (85% and 70%) are met. ``make handoff`` then
 read back every view of both levels and wrote the files of the release
 note. The ECO settings' check of the start database changed after r17
 (commit 4f657f2), and the stage's outputs with it are byte for byte r17's.
+The testbench run ``rst_wr_tail`` was added after r17 for the partition's
+three survivors. Runs of the bench, coverage and mutant checks alone on
+commit c2ae647 then gave 100% and 100% at the partition and 96.7% and
+100% at the top, which are not recorded.
 The clear models, the unit benches and the FIFO mutants are not read by
 ``make signoff``.
 

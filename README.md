@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 ## Status
 
-This is release 1.3. The partition `wds_pc` is **signed off** (SIGNOFF PASS). The top `wds_top` is **not signed off**, because its slack and frozen checks stay open as faults of the sign-off command. Figures come from run r17, `make signoff` with `--record` on a clean checkout of commit 08706d7 (records in `runs/README.rst`, figures in `runs/signoff.csv`). The partition picture is drawn from r17's final DEF, and the top's own layout is still release 1.0's. What each release changed, with its runs and CI, is given in the release note `doc/release.rst`.
+This is release 1.3. The partition `wds_pc` is **signed off** (SIGNOFF PASS). The top `wds_top` is **not signed off**, because its slack and frozen checks stay open as faults of the sign-off command. Figures come from run r17, `make signoff` with `--record` on a clean checkout of commit 08706d7 (records in `runs/README.rst`, figures in `runs/signoff.csv`). The partition picture is drawn from r17's final DEF, and the top's own layout is still release 1.0's. CI passed on a clean clone of c2ae647 with an empty HOME in 1,337 s (15 of 15 steps). What each release changed, with its runs and CI, is given in the release note `doc/release.rst`.
 
 The targets are listed in the table below with the figures of r17.
 
@@ -30,7 +30,7 @@ The targets are listed in the table below with the figures of r17.
 | Partition utilization / channels | 54% / 12 um | 53.8% / 9.50 um |
 | IR drop, partition / top | 0.75% / 2.25% | 0.29% / 1.95% |
 | Power, top | none | 98.7 mW |
-| Mutants caught, sign-off (all / control) | 85% / 70% | partition 96.7 / 90.0%, top 96.7 / 100% |
+| Mutants caught, sign-off (all / control) | 85% / 70% | r17: partition 96.7 / 90.0%, top 96.7 / 100%; with the later test `rst_wr_tail` (partial runs on c2ae647): partition 100 / 100%, top 96.7 / 100% |
 | FIFO mutants, release 1.3 | none | 58 of 58 caught, 5 proved equivalent |
 | Line / branch coverage | 90% | partition 100 / 100%, top 100 / 99.5% |
 | Scan chains | 1,100 flops, each flushed | 23, longest 1,051, all pass (3 ECO flops on no chain) |
@@ -42,7 +42,7 @@ Open items:
 - The top's frozen check stops when its final DEF equals its start. `make eco3-top-same` stands in.
 - The FIFO's head after a clear relies on the clock ratio range of 1/3 to 3, with one edge of margin at 3.
 - With every crossing at 4 edges the restart takes up to 21 cycles of the slower clock after power-up.
-- Sign-off mutants fell below release 1.2's (100%), and `make model` does not pass as a whole (one release 1.2 run does not end).
+- Sign-off mutants of r17 fell below release 1.2's (100%); a later test restores the partition, one top survivor stays, and `make model` does not pass as a whole (one release 1.2 run does not end).
 - Every SRAM figure is an estimate (no layout, typical-only view).
 
 ## Build and sign-off
