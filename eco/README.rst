@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   README.rst : release 1.1 to 1.3 changes to the FIFO clear
+   README.rst : release 1.1 to 1.4 ECOs of the partition
    ==========================================================================
 
 ==========================
@@ -320,7 +320,41 @@ top's DEF rebuilt around the new abstract equals release 1.2's
 and gave setup of +23.88 ps at SS and +114.67 ps at FF and hold of +4.36 ps
 at FF and +20.03 ps at SS, with the paths of the table above.
 
-3.4 Stage
+3.4 Estimate of release 1.4
+---------------------------
+
+Release 1.4 changes no RTL. The three plain flops that release 1.3 added
+in each partition (``u_host_fifo.u_run_sync.meta`` and ``.q`` on
+``ck_core``, ``u_host_fifo.cleared`` on ``ck_wr``) become mux-D scan flops,
+as the Lazulite-WDS specification, section 10, requires of every flop
+outside the reset synchronizers. Each ``DFFHQNx1_ASAP7_75t_R`` is replaced
+under its own name by its scan twin ``SDFHx1_ASAP7_75t_R``, which is
+0.27 um wider, takes the scan enable net of the nearest scan flop, and is
+stitched into a chain of its own clock at the link where it adds the least
+wire. A synchronizer's first stage is never put last before a scan output.
+The number of chains, the scan ports and the limit of 1,100 flops a chain
+stay as they are.
+
+The estimate below was set as the goals of the release 1.4 configuration
+before the first run of the stage.
+
+=================  ========  =====  ==============================================
+Figure             Estimate  Goal   Basis
+=================  ========  =====  ==============================================
+cells added        2         6      a hold buffer on up to two of the six new
+                                    chain links, at most one a link
+cells removed      0         0      nothing is left without load
+cells resized      3         3      the three flops change master under their
+                                    own names
+cells moved        1         3      a flop moves only where no free sites lie
+                                    beside it for the wider twin
+nets rerouted      25        40     for each flop its clock leaf, D, QN, scan
+                                    enable and broken link nets, about 15 in
+                                    all, hold buffer nets, and neighbours that
+                                    the router moves
+=================  ========  =====  ==============================================
+
+3.5 Stage
 ---------
 
 ``make eco`` runs the stage (``flow/13_eco.tcl``, with the changed
