@@ -14,7 +14,7 @@ THREADS ?= 8
 # with the clear ECO of eco/ on the partition, 1.2 is release 1.1's with
 # the core reset ECO on top of it, and 1.3 is release 1.2's with the run
 # flag synchronizer ECO.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
 BUILD   := build
 PC      := wds_pc
@@ -266,7 +266,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
-                     $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(BUILD)/eco3)))
+                     $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(BUILD)/eco4))))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -318,7 +318,7 @@ define signoff_step
 	printf '%-16s %s\n' "$(1)" "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# Releases 1.1 to 1.3 sign off their ECO'd partition and the top around
+# Releases 1.1 to 1.4 sign off their ECO'd partition and the top around
 # it, and run the own checks on them. RELEASE=1.0 signs off the release 1.0
 # layout of both levels as it was released.
 ifeq ($(RELEASE),1.0)
@@ -337,19 +337,26 @@ SIGNOFF_PC      := $(PC)_eco2
 SIGNOFF_TOP     := $(TOP)_eco2
 SIGNOFF_ECO     := $(BUILD)/eco2
 else ifeq ($(RELEASE),1.3)
-SIGNOFF_LAYOUT  := eco
+SIGNOFF_LAYOUT  := layout eco-pc eco-views-pc eco-top eco-views-top eco2 eco3
 SIGNOFF_PC      := $(PC)_eco3
 SIGNOFF_TOP     := $(TOP)_eco3
 SIGNOFF_ECO     := $(BUILD)/eco3
+else ifeq ($(RELEASE),1.4)
+SIGNOFF_LAYOUT  := eco
+SIGNOFF_PC      := $(PC)_eco4
+SIGNOFF_TOP     := $(TOP)_eco4
+SIGNOFF_ECO     := $(BUILD)/eco4
+SIGNOFF_SRC     := $(BUILD)/eco3/src
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
+SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
 ifneq ($(RELEASE),1.0)
 SIGNOFF_INPUTS  = PC_NETLIST=$(SIGNOFF_ECO)/$(PC)/final.v pc_spef=$(SIGNOFF_ECO)/$(PC)/final.spef \
   BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(SIGNOFF_ECO)/$(TOP)/final.def,$(subst \
     $(PC_DIR)/final.def,$(SIGNOFF_ECO)/$(PC)/final.def,$(subst $(PC_VIEWS)/,$(SIGNOFF_ECO)/$(PC)/views/,$(BUDGET_INPUTS))))" \
-  SCANSHIFT_NETLISTS=$(PC)=$(SIGNOFF_ECO)/$(PC)/final.v XCHECK_RTL=$(SIGNOFF_ECO)/src/rtl
+  SCANSHIFT_NETLISTS=$(PC)=$(SIGNOFF_ECO)/$(PC)/final.v XCHECK_RTL=$(SIGNOFF_SRC)/rtl
 endif
 
 # The release 1.3 ECO adds three plain flops that no chain reaches.
@@ -425,7 +432,8 @@ clean-pc:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# releases 1.1 to 1.3: the patched sources and the ECOs on the routed partition
+# releases 1.1 to 1.4: the patched sources and the ECOs on the routed partition
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk

@@ -494,6 +494,152 @@ while {[llength $queue]} {
 puts "13_eco: [llength $new_insts] cells added, $removed removed"
 
 # --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+# A plain flop that an earlier ECO added becomes its scan twin under its
+# own name and place, takes the scan enable net of the nearest scan flop,
+# and joins a chain of its own clock at the link where it adds the least
+# wire. A link runs from a scan input, a flop's output or a hold buffer to
+# the next scan input pin or to a scan output. A synchronizer's first stage
+# never goes last before a scan output.
+if {![info exists eco_scan_flops]} {
+  set eco_scan_flops {}
+}
+set scan_links {}
+
+proc point_of {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$object getInst] getLocation]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc link_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  error "chain net [$net getName] has no driver"
+}
+
+proc link_name {object} {
+  if {[string match *dbBTerm* $object]} {
+    return [$object getName]
+  }
+  return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+}
+
+if {[llength $eco_scan_flops] > 0} {
+  source flow/scan.tcl
+  set enable_net [port_net scan_en]
+
+  # chain loads of each clock: scan input pins of its flops and its scan outputs
+  set chain_loads [dict create]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+      dict lappend chain_loads [clock_port [$inst findITerm CLK]] [$inst findITerm SI]
+    }
+  }
+  foreach {clock port_indexes} $scan_chains {
+    foreach index $port_indexes {
+      dict lappend chain_loads $clock [$block findBTerm "scan_out\[$index\]"]
+    }
+  }
+}
+
+foreach name $eco_scan_flops {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan flop $name is not in the start database"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFFHQNx[0-9])(_ASAP7_75t_[A-Z]+)$} $master -> base suffix]} {
+    error "flop $name is a $master, not a plain flop with a scan twin"
+  }
+  set twin [[ord::get_db] findMaster "[dict get $kit_scan_map $base]$suffix"]
+  set place [$inst getLocation]
+  set orient [$inst getOrient]
+  set pin_nets [dict create]
+  foreach pin {CLK D QN} {
+    dict set pin_nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  foreach pin {CLK D QN} {
+    [$inst findITerm $pin] connect [dict get $pin_nets $pin]
+  }
+  puts $changes [format "swapped  %-12s %s to %s" $name $master [$twin getName]]
+
+  # scan enable of the nearest scan flop
+  set nearest ""
+  foreach other $scan_flops {
+    set gap [distance $place [$other getLocation]]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $other
+      set nearest_gap $gap
+    }
+  }
+  set se_net [[$nearest findITerm SE] getNet]
+  [$inst findITerm SE] connect $se_net
+  lappend touched_nets $se_net
+  puts $changes [format "enabled  %-12s from %s, as %s" $name [$se_net getName] [$nearest getName]]
+
+  # cheapest link of its clock's chains
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $chain_loads $clock]} {
+    error "no scan chain on clock $clock for $name"
+  }
+  set first_stage [regexp $sync_first_stage $name]
+  set best ""
+  foreach load [dict get $chain_loads $clock] {
+    if {$first_stage && [string match *dbBTerm* $load]} {
+      continue
+    }
+    set net [$load getNet]
+    set driver [link_driver $net]
+    set load_point [point_of $load]
+    set driver_point [point_of $driver]
+    set cost [expr {[distance $driver_point $place] + [distance $place $load_point]
+                    - [distance $driver_point $load_point]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $load
+      set best_cost $cost
+      set best_driver $driver
+    }
+  }
+  set link_net [$best getNet]
+  set out_net [dict get $pin_nets QN]
+  $best disconnect
+  $best connect $out_net
+  [$inst findITerm SI] connect $link_net
+  lappend touched_nets $link_net $out_net
+
+  # the flop itself is a later link's load
+  dict lappend chain_loads $clock [$inst findITerm SI]
+  lappend new_insts $inst
+  lappend new_registers $name
+  lappend scan_links $name [link_name $best]
+  puts $changes [format "stitched %-12s on %s between %s and %s, %.2f um more wire" $name $clock \
+    [link_name $best_driver] [link_name $best] [expr {$best_cost / double([$block getDbUnitsPerMicron])}]]
+}
+
+# --------------------------------------------------------------------------
 # Placement of the new cells
 # --------------------------------------------------------------------------
 # Each new cell starts at the mean of its pins' neighbours, and the
@@ -529,6 +675,68 @@ foreach inst $new_insts {
   }
   $inst setLocation [expr {$sum_x / $points}] [expr {$sum_y / $points}]
   $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
+# Hold on the new chain links
+# --------------------------------------------------------------------------
+# The stitched links are short shift paths. A scan input or output whose
+# hold at either corner falls below the level's margin gets a hold buffer
+# just ahead of it, as the layout's own repair gives other links. The
+# estimate is from placement, and the routed wire only adds delay.
+proc endpoint_object {name} {
+  if {[string match */* $name]} {
+    return [get_pins $name]
+  }
+  return [get_ports $name]
+}
+
+proc least_hold {endpoint} {
+  set least ""
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -to $endpoint -path_delay min -corner [$scene name]] {
+      set slack [get_property $path slack]
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  if {$least eq ""} {
+    error "chain link [get_full_name $endpoint] has no timed hold path"
+  }
+  return $least
+}
+
+set link_endpoints {}
+foreach {flop load} $scan_links {
+  lappend link_endpoints $flop/SI $load
+}
+if {[llength $link_endpoints] > 0} {
+  estimate_parasitics -placement
+}
+set buffers 0
+foreach name $link_endpoints {
+  for {set round 0} {$round < 4} {incr round} {
+    set slack [least_hold [endpoint_object $name]]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    if {![string match */* $name]} {
+      error "scan output $name has [format %.1f $slack] ps of hold, below $hold_margin ps"
+    }
+    incr buffers
+    set buffer ${eco_prefix}_hold_$buffers
+    insert_buffer -load_pins [get_pins $name] -buffer_cell [get_lib_cells $hold_pad_cell] \
+      -buffer_name $buffer -net_name ${eco_prefix}_hold_net_$buffers
+    set inst [$block findInst $buffer]
+    set load_inst [$block findInst [file dirname $name]]
+    $inst setLocation {*}[$load_inst getLocation]
+    $inst setPlacementStatus PLACED
+    lappend new_insts $inst
+    estimate_parasitics -placement
+    puts $changes [format "added    %-12s %-24s before %s, %.1f ps of hold" $buffer $hold_pad_cell $name $slack]
+  }
+  puts $changes [format "hold     %-40s %.1f ps, placement estimate" $name [least_hold [endpoint_object $name]]]
 }
 
 set statuses [dict create]
@@ -629,12 +837,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build_dir/reports/13_eco.electrical.rpt
 report_design_area
 
-# paths through the changed registers
+# paths into the changed registers and the new chain links
 set eco_report $build_dir/reports/13_eco.registers.rpt
 file delete $eco_report
+set eco_endpoints {}
 foreach register $eco_registers {
+  lappend eco_endpoints $register/D
+}
+lappend eco_endpoints {*}$link_endpoints
+foreach name $eco_endpoints {
   foreach side {max min} {
-    report_checks -path_delay $side -to [get_pins $register/D] -format full_clock_expanded \
+    report_checks -path_delay $side -to [endpoint_object $name] -format full_clock_expanded \
       -fields {slew cap} -digits 1 >> $eco_report
   }
 }
@@ -646,11 +859,11 @@ set misses {}
 foreach scene [sta::scenes] {
   set corner [$scene name]
   foreach side {max min} {
-    foreach register $eco_registers {
-      foreach path [find_timing_paths -to [get_pins $register/D] -path_delay $side -corner $corner] {
+    foreach name $eco_endpoints {
+      foreach path [find_timing_paths -to [endpoint_object $name] -path_delay $side -corner $corner] {
         set slack [get_property $path slack]
         if {$slack < $eco_min_slack} {
-          lappend misses "$register/D $corner $side [format %.1f $slack] ps"
+          lappend misses "$name $corner $side [format %.1f $slack] ps"
         }
       }
     }

@@ -30,9 +30,8 @@ reason = "the write side's run flag, through the two-flop synchronizer u_run_syn
 [frozen]
 start  = "build/eco3/wds_pc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_host_fifo.u_run_sync.meta$_DFF_P_", "u_host_fifo.u_run_sync.q$_DFF_P_",
-          "u_host_fifo.cleared$_DFFE_PP_"]
-reason = "u_host_fifo.u_run_sync.meta and .q on ck_core and u_host_fifo.cleared on ck_wr, the plain flops of release 1.3, are replaced under their own names by their scan twin SDFHx1, which is 0.27 um wider, so the legalizer may move them beside their old place on the same clock leaf net"
+except = ["u_host_fifo.u_run_sync.meta$_DFF_P_", "u_host_fifo.u_run_sync.q$_DFF_P_"]
+reason = "u_host_fifo.u_run_sync.meta and .q, plain flops of release 1.3 on ck_core, are replaced under their own names by their scan twin SDFHx1, which is 0.27 um wider, and the legalizer moves each within 2 um of its old place on the same clock leaf net; u_host_fifo.cleared keeps its place"
 
 # ECO size, from the estimate in eco/README.rst, section 3.4
 [[goal]]
