@@ -932,6 +932,29 @@ for ``ck_core``. The ``ck_wr`` chains hold the FIFO entries, 8 × 259 flops
 with the pointers and handshake, and are the longest. A deeper FIFO would
 need a third ``ck_wr`` chain.
 
+Release 1.3 added three plain flops to each partition's host FIFO, the two
+stages of the run flag synchronizer ``u_run_sync`` on ``ck_core`` and the
+flag ``cleared`` on ``ck_wr{p}``, and left them on no chain. Release 1.4
+makes them mux-D scan flops and stitches each into a chain of its own clock
+at the link nearest to its place, with the scan ports, the number of chains
+and the rule on first stages unchanged. The partition's chains of release
+1.4 are listed in the table below.
+
+=========  ===============================  ============  =====  ==============================
+Chain      New flops                        Clock         Flops  Place in the chain
+=========  ===============================  ============  =====  ==============================
+5p         ``cleared``                      ``ck_wr{p}``  1,052  between ``wr_ptr[0]`` and
+                                                                 ``g_entry[3].word[209]``
+5p + 1     none                             ``ck_wr{p}``  1,050
+5p + 2     ``u_run_sync.meta`` and ``.q``   ``ck_core``   482    ``meta`` between
+                                                                 ``u_wr_ptr_sync.meta[0]`` and
+                                                                 ``meta[7]``, ``q`` between
+                                                                 ``rd_ptr[3]`` and
+                                                                 ``u_wr_ptr_sync.q[7]``
+5p + 3     none                             ``ck_core``   480
+5p + 4     none                             ``ck_core``   480
+=========  ===============================  ============  =====  ==============================
+
 11. Budgets
 ===========
 

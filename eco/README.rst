@@ -354,6 +354,32 @@ nets rerouted      25        40     for each flop its clock leaf, D, QN, scan
                                     the router moves
 =================  ========  =====  ==============================================
 
+Its stage run changed only the three flops. ``cleared`` kept its place,
+and the legalizer moved ``u_run_sync.meta`` 0.27 um and ``u_run_sync.q``
+1.62 um and one row to fit the wider twin. The new links and their least
+hold on the placement estimate are listed in the table below. Each was above the
+margin of 6 ps, so no hold buffer was added.
+
+===================  ===========  ==========================================  =================
+Flop                 Chain        Between                                     Hold in, out (ps)
+===================  ===========  ==========================================  =================
+``cleared``          0, ck_wr     ``wr_ptr[0]`` and ``g_entry[3].word[209]``  28.0, 10.3
+``u_run_sync.meta``  2, ck_core   ``u_wr_ptr_sync.meta[0]`` and ``meta[7]``   23.1, 22.5
+``u_run_sync.q``     2, ck_core   ``rd_ptr[3]`` and ``u_wr_ptr_sync.q[7]``    32.9, 25.0
+===================  ===========  ==========================================  =================
+
+A sign-off of the partition on that layout, before the recorded run,
+counted 0 cells added and removed, 3 resized, 2 moved and 13 nets
+rerouted, within every goal, and the chains grew to 1,052 (chain 0) and 482 (chain 2). Setup stayed at +23.88 ps at SS
+and +114.64 ps at FF, and hold at SS at +20.03 ps. Hold at FF fell from
++4.36 ps to +4.09 ps on the same path as in release 1.3, ``scan_in[1]`` to
+``u_ack_sync.meta/SI``, whose cells, wires and data arrival are unchanged.
+Its capture clock arrives 0.2 ps later, because the ``ck_wr`` tree net
+driven by ``clkbuf_4_2__f_ck_wr`` gained 0.13 fF of coupling to a rerouted
+neighbour, and the port budget's reference register on ``ck_wr`` changed,
+which takes the input's launch 0.1 ps earlier. No cell of the path was
+touched, and the stage repairs no path that still meets timing.
+
 3.5 Stage
 ---------
 
@@ -425,3 +451,26 @@ byte for byte as before. The top is read again from release 1.2's DEF, and
 1.3 in turn. ``make eco-fails`` runs the stage with the settings of release
 1.3 on release 1.1's partition, which lacks the cells of release 1.2, and
 on release 1.3's own, and both stop it before any change.
+
+Release 1.4 runs the same stage with ``flow/wds_pc/eco4.tcl`` on the final
+database of release 1.3 (``build/eco3/wds_pc/final.odb``) and release
+1.3's netlist, with no changed register. One setting serves it alone: the
+plain flops to make scan flops. Each is replaced under its own name and
+place by its scan twin, takes the scan enable net of the nearest scan flop,
+and is stitched into a chain of its own clock at the link that adds the
+least wire, where a link runs from a scan input, a flop's output or a hold
+buffer to the next scan input pin or scan output. A synchronizer's first
+stage is never put before a scan output. A new link whose hold on the
+placement estimate is below the level's margin of 6 ps gets a hold buffer
+before its load, and the final timing covers the new links as it covers
+changed registers. Releases 1.1 to 1.3 set none of this, and the stage
+gives them the same outputs byte for byte as before. The top is read again
+from release 1.3's DEF, and ``make eco4-top-same`` holds the DEF written
+from it equal to that start. ``make eco4`` builds release 1.4, and ``make
+eco`` builds releases 1.0 to 1.4 in turn. ``make eco-fails`` runs the stage
+with the settings of release 1.4 on release 1.2's partition, which lacks
+the cells of release 1.3, and on release 1.4's own, whose flops are scan
+flops already, and both stop it before any change. It also runs the stage
+with ``cleared`` left off (``eco/cases/eco4_cleared_off.tcl``), and the
+scan shift check must fail on that partition with ``cleared`` as a plain
+flop outside the reset synchronizers.
