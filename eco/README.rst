@@ -331,8 +331,8 @@ outside the reset synchronizers. Each ``DFFHQNx1_ASAP7_75t_R`` is replaced
 under its own name by its scan twin ``SDFHx1_ASAP7_75t_R``, which is
 0.27 um wider, takes the scan enable net of the nearest scan flop, and is
 stitched into a chain of its own clock at the link where it adds the least
-wire. A synchronizer's first stage is never put last before a scan output.
-The number of chains, the scan ports and the limit of 1,100 flops a chain
+wire, always ahead of an existing flop, so that a synchronizer's first
+stage is never last before a scan output. The number of chains, the scan ports and the limit of 1,100 flops a chain
 stay as they are.
 
 The estimate below was set as the goals of the release 1.4 configuration
@@ -459,18 +459,26 @@ plain flops to make scan flops. Each is replaced under its own name and
 place by its scan twin, takes the scan enable net of the nearest scan flop,
 and is stitched into a chain of its own clock at the link that adds the
 least wire, where a link runs from a scan input, a flop's output or a hold
-buffer to the next scan input pin or scan output. A synchronizer's first
-stage is never put before a scan output. A new link whose hold on the
-placement estimate is below the level's margin of 6 ps gets a hold buffer
-before its load, and the final timing covers the new links as it covers
-changed registers. Releases 1.1 to 1.3 set none of this, and the stage
+buffer to the next flop's scan input pin. A new flop thus always goes
+ahead of an existing flop, the port buffers at the chain's ends stay, and
+a synchronizer's first stage never becomes last before a scan output. The
+stage traces every chain of the flop's clock back from its scan output and
+stops if the flop is on none of them or a chain passes 1,100 flops. A new
+link whose hold on the placement estimate is below the level's margin of
+6 ps gets a hold buffer before its load, and the stage stops if four
+buffers do not reach the margin. The final timing checks the swapped
+flops' D pins against the ECO's slack floor and the new links' hold
+against the margin. Releases 1.1 to 1.3 set none of this, and the stage
 gives them the same outputs byte for byte as before. The top is read again
 from release 1.3's DEF, and ``make eco4-top-same`` holds the DEF written
 from it equal to that start. ``make eco4`` builds release 1.4, and ``make
 eco`` builds releases 1.0 to 1.4 in turn. ``make eco-fails`` runs the stage
 with the settings of release 1.4 on release 1.2's partition, which lacks
 the cells of release 1.3, and on release 1.4's own, whose flops are scan
-flops already, and both stop it before any change. It also runs the stage
-with ``cleared`` left off (``eco/cases/eco4_cleared_off.tcl``), and the
-scan shift check must fail on that partition with ``cleared`` as a plain
-flop outside the reset synchronizers.
+flops already, and with a hold margin of 200 ps, which no four buffers
+reach, and each stops it. It also runs the stage with ``cleared`` left off
+(``tests/cases/eco/eco4_cleared_off.tcl``), and the scan shift check must
+fail on that partition with ``cleared`` as a plain flop outside the reset
+synchronizers. With a hold margin of 15 ps
+(``tests/cases/eco/eco4_hold_pad.tcl``) the stage must add a hold buffer
+before ``g_entry[3].word[209]/SI`` and still meet timing.

@@ -104,20 +104,22 @@ eco: eco4
 # --------------------------------------------------------------------------
 # Bad cases of the scan ECO
 # --------------------------------------------------------------------------
-# The settings of release 1.4 on release 1.2's partition, which lacks the
-# cells of release 1.3, and on release 1.4's own, whose flops are scan
-# flops already. Each must stop the stage with its message before any
-# change.
-ECO4_CASES := start_release_1_2:$(ECO2_PC_DIR)/final.odb:holds.no.cell.matching.eco3_ \
-              start_applied:$(ECO4_PC_DIR)/final.odb:not.a.plain.flop.with.a.scan.twin
+# Each case is a name, a start database, settings and the message that must
+# stop the stage before any change: the settings of release 1.4 on release
+# 1.2's partition, which lacks the cells of release 1.3, and on release
+# 1.4's own, whose flops are scan flops already, and a hold margin that no
+# four hold buffers reach.
+ECO4_CASES := start_release_1_2:$(ECO2_PC_DIR)/final.odb:flow/$(PC)/eco4.tcl:holds.no.cell.matching.eco3_ \
+              start_applied:$(ECO4_PC_DIR)/final.odb:flow/$(PC)/eco4.tcl:not.a.plain.flop.with.a.scan.twin \
+              hold_unreachable:$(ECO3_PC_DIR)/final.odb:tests/cases/eco/eco4_hold_unreachable.tcl:after.4.hold.buffers
 
-.PHONY: eco4-fails eco4-case eco4-top-same-fails eco4-scan-fails
+.PHONY: eco4-fails eco4-case eco4-top-same-fails eco4-scan-fails eco4-hold-pad
 eco4-fails: $(ECO4_PC_DIR)/13_eco.odb.sum $(ECO2_PC_DIR)/13_eco.odb.sum
 	@for case in $(ECO4_CASES); do \
-	  IFS=: read -r name start message <<< "$$case"; dir=$(ECO4_BUILD)/cases/$$name; \
+	  IFS=: read -r name start settings message <<< "$$case"; dir=$(ECO4_BUILD)/cases/$$name; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  status=0; $(MAKE) --no-print-directory -s eco4-case ECO4_CASE_DIR=$$dir \
-	    ECO4_CASE_START=$$start > $$dir/make.log 2>&1 || status=$$?; \
+	    ECO4_CASE_START=$$start ECO4_CASE_SETTINGS=$$settings > $$dir/make.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] || ! grep -q -E "$$message" $$dir/logs/13_eco.log; then \
 	    echo "case $$name was not detected (exit $$status)"; exit 1; \
 	  fi; \
@@ -147,7 +149,7 @@ eco4-scan-fails: $(ECO3_PC_DIR)/13_eco.odb.sum
 	@rm -rf $(ECO4_SCAN_CASE)
 	@mkdir -p $(ECO4_SCAN_CASE)
 	@$(MAKE) --no-print-directory -s eco4-case ECO4_CASE_DIR=$(ECO4_SCAN_CASE) \
-	  ECO4_CASE_START=$(ECO3_PC_DIR)/final.odb ECO4_CASE_SETTINGS=eco/cases/eco4_cleared_off.tcl \
+	  ECO4_CASE_START=$(ECO3_PC_DIR)/final.odb ECO4_CASE_SETTINGS=tests/cases/eco/eco4_cleared_off.tcl \
 	  > $(ECO4_SCAN_CASE)/make.log 2>&1
 	@status=0; $(MAKE) --no-print-directory scanshift SCANSHIFT_DIR=$(ECO4_SCAN_CASE)/scanshift \
 	  SCANSHIFT_NETLISTS=$(PC)=$(ECO4_SCAN_CASE)/final.v > $(ECO4_SCAN_CASE)/scanshift.log 2>&1 || status=$$?; \
@@ -156,7 +158,21 @@ eco4-scan-fails: $(ECO3_PC_DIR)/13_eco.odb.sum
 	fi; \
 	echo "case cleared_off: exit $$status, $$(grep -m 1 '^FAIL' $(ECO4_SCAN_CASE)/scanshift.log | cut -c1-160)"
 
-eco-fails: eco4-fails eco4-scan-fails
+# A hold margin of 15 ps must give the link into g_entry[3].word[209] a
+# hold buffer, and the stage must still meet timing.
+ECO4_PAD_CASE := $(ECO4_BUILD)/cases/hold_pad
+
+eco4-hold-pad: $(ECO3_PC_DIR)/13_eco.odb.sum
+	@rm -rf $(ECO4_PAD_CASE)
+	@mkdir -p $(ECO4_PAD_CASE)
+	@$(MAKE) --no-print-directory -s eco4-case ECO4_CASE_DIR=$(ECO4_PAD_CASE) \
+	  ECO4_CASE_START=$(ECO3_PC_DIR)/final.odb ECO4_CASE_SETTINGS=tests/cases/eco/eco4_hold_pad.tcl \
+	  > $(ECO4_PAD_CASE)/make.log 2>&1 || { echo "case hold_pad: the stage stopped"; exit 1; }
+	@grep -q 'before u_host_fifo.g_entry\\\[3\\\].word\\\[209\\\]' $(ECO4_PAD_CASE)/reports/13_eco.changes.rpt || \
+	  { echo "case hold_pad: no hold buffer before g_entry[3].word[209]/SI"; exit 1; }
+	@echo "case hold_pad: $$(grep -m 1 '^added .*_hold_' $(ECO4_PAD_CASE)/reports/13_eco.changes.rpt)"
+
+eco-fails: eco4-fails eco4-scan-fails eco4-hold-pad
 eco-top-same-fails: eco4-top-same-fails
 
 # --------------------------------------------------------------------------

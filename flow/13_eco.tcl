@@ -500,8 +500,9 @@ puts "13_eco: [llength $new_insts] cells added, $removed removed"
 # own name and place, takes the scan enable net of the nearest scan flop,
 # and joins a chain of its own clock at the link where it adds the least
 # wire. A link runs from a scan input, a flop's output or a hold buffer to
-# the next scan input pin or to a scan output. A synchronizer's first stage
-# never goes last before a scan output.
+# the scan input pin of the next flop. The new flop always goes ahead of an
+# existing flop, so the port buffers at the chain's ends stay as they are
+# and a synchronizer's first stage never becomes last before a scan output.
 if {![info exists eco_scan_flops]} {
   set eco_scan_flops {}
 }
@@ -540,22 +541,37 @@ proc link_name {object} {
   return "[[$object getInst] getName]/[[$object getMTerm] getName]"
 }
 
+# Flops of a chain, from the net at its end back to its scan input, through
+# port and hold buffers
+proc chain_flops {net} {
+  set flops {}
+  while {1} {
+    set driver [link_driver $net]
+    if {[string match *dbBTerm* $driver]} {
+      return $flops
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst findITerm A] ne "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "chain cell [$inst getName] is no scan flop or buffer"
+    }
+  }
+}
+
 if {[llength $eco_scan_flops] > 0} {
   source flow/scan.tcl
-  set enable_net [port_net scan_en]
 
-  # chain loads of each clock: scan input pins of its flops and its scan outputs
+  # chain loads of each clock: the scan input pins of its flops
   set chain_loads [dict create]
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
       lappend scan_flops $inst
       dict lappend chain_loads [clock_port [$inst findITerm CLK]] [$inst findITerm SI]
-    }
-  }
-  foreach {clock port_indexes} $scan_chains {
-    foreach index $port_indexes {
-      dict lappend chain_loads $clock [$block findBTerm "scan_out\[$index\]"]
     }
   }
 }
@@ -605,12 +621,8 @@ foreach name $eco_scan_flops {
   if {![dict exists $chain_loads $clock]} {
     error "no scan chain on clock $clock for $name"
   }
-  set first_stage [regexp $sync_first_stage $name]
   set best ""
   foreach load [dict get $chain_loads $clock] {
-    if {$first_stage && [string match *dbBTerm* $load]} {
-      continue
-    }
     set net [$load getNet]
     set driver [link_driver $net]
     set load_point [point_of $load]
@@ -637,6 +649,24 @@ foreach name $eco_scan_flops {
   lappend scan_links $name [link_name $best]
   puts $changes [format "stitched %-12s on %s between %s and %s, %.2f um more wire" $name $clock \
     [link_name $best_driver] [link_name $best] [expr {$best_cost / double([$block getDbUnitsPerMicron])}]]
+
+  # every chain of the clock within the limit, and the new flop on one of them
+  set found 0
+  foreach index [dict get $scan_chains $clock] {
+    set flops [chain_flops [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    set length [llength $flops]
+    if {$length > $scan_max_length} {
+      error "chain $index on $clock holds $length flops, over $scan_max_length"
+    }
+    set position [lsearch -exact $flops $inst]
+    if {$position >= 0} {
+      set found 1
+      puts $changes [format "chain    %-12s chain %d, flop %d of %d" $name $index [expr {$length - $position}] $length]
+    }
+  }
+  if {!$found} {
+    error "$name is on no chain of $clock after stitching"
+  }
 }
 
 # --------------------------------------------------------------------------
@@ -716,25 +746,26 @@ if {[llength $link_endpoints] > 0} {
 }
 set buffers 0
 foreach name $link_endpoints {
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {1} {incr round} {
     set slack [least_hold [endpoint_object $name]]
     if {$slack >= $hold_margin} {
       break
     }
-    if {![string match */* $name]} {
-      error "scan output $name has [format %.1f $slack] ps of hold, below $hold_margin ps"
+    if {$round == 4} {
+      error "$name stays at [format %.1f $slack] ps of hold after 4 hold buffers, below $hold_margin ps"
     }
+    # The router appends a number to the names given, so the buffer is
+    # found as the load's new driver.
     incr buffers
-    set buffer ${eco_prefix}_hold_$buffers
     insert_buffer -load_pins [get_pins $name] -buffer_cell [get_lib_cells $hold_pad_cell] \
-      -buffer_name $buffer -net_name ${eco_prefix}_hold_net_$buffers
-    set inst [$block findInst $buffer]
+      -buffer_name ${eco_prefix}_hold_$buffers -net_name ${eco_prefix}_hold_net_$buffers
     set load_inst [$block findInst [file dirname $name]]
-    $inst setLocation {*}[$load_inst getLocation]
+    set inst [[link_driver [[$load_inst findITerm [file tail $name]] getNet]] getInst]
     $inst setPlacementStatus PLACED
     lappend new_insts $inst
     estimate_parasitics -placement
-    puts $changes [format "added    %-12s %-24s before %s, %.1f ps of hold" $buffer $hold_pad_cell $name $slack]
+    puts $changes [format "added    %-12s %-24s before %s, %.1f ps of hold" [$inst getName] \
+      $hold_pad_cell $name $slack]
   }
   puts $changes [format "hold     %-40s %.1f ps, placement estimate" $name [least_hold [endpoint_object $name]]]
 }
@@ -841,7 +872,7 @@ report_design_area
 set eco_report $build_dir/reports/13_eco.registers.rpt
 file delete $eco_report
 set eco_endpoints {}
-foreach register $eco_registers {
+foreach register [concat $eco_registers $eco_scan_flops] {
   lappend eco_endpoints $register/D
 }
 lappend eco_endpoints {*}$link_endpoints
@@ -860,9 +891,15 @@ foreach scene [sta::scenes] {
   set corner [$scene name]
   foreach side {max min} {
     foreach name $eco_endpoints {
+      # a new chain link keeps the level's hold margin, as the layout's own
+      # repair gave the other links
+      set floor $eco_min_slack
+      if {$side eq "min" && $name in $link_endpoints} {
+        set floor [expr {max($eco_min_slack, $hold_margin)}]
+      }
       foreach path [find_timing_paths -to [endpoint_object $name] -path_delay $side -corner $corner] {
         set slack [get_property $path slack]
-        if {$slack < $eco_min_slack} {
+        if {$slack < $floor} {
           lappend misses "$name $corner $side [format %.1f $slack] ps"
         }
       }
