@@ -940,20 +940,29 @@ at the link nearest to its place, with the scan ports, the number of chains
 and the rule on first stages unchanged. The partition's chains of release
 1.4 are listed in the table below.
 
-=========  ===============================  ============  =====  ==============================
-Chain      New flops                        Clock         Flops  Place in the chain
-=========  ===============================  ============  =====  ==============================
-5p         ``cleared``                      ``ck_wr{p}``  1,052  between ``wr_ptr[0]`` and
-                                                                 ``g_entry[3].word[209]``
-5p + 1     none                             ``ck_wr{p}``  1,050
-5p + 2     ``u_run_sync.meta`` and ``.q``   ``ck_core``   482    ``meta`` between
-                                                                 ``u_wr_ptr_sync.meta[0]`` and
-                                                                 ``meta[7]``, ``q`` between
-                                                                 ``rd_ptr[3]`` and
-                                                                 ``u_wr_ptr_sync.q[7]``
-5p + 3     none                             ``ck_core``   480
-5p + 4     none                             ``ck_core``   480
-=========  ===============================  ============  =====  ==============================
+=========  ===============================  ============  =====  ========  ==============================
+Chain      New flops                        Clock         Flops  Inverted  Place in the chain
+=========  ===============================  ============  =====  ========  ==============================
+5p         ``cleared``                      ``ck_wr{p}``  1,052  no        between ``wr_ptr[0]`` and
+                                                                           ``g_entry[3].word[209]``
+5p + 1     none                             ``ck_wr{p}``  1,050  no
+5p + 2     ``u_run_sync.meta`` and ``.q``   ``ck_core``   482    no        ``meta`` between
+                                                                           ``u_wr_ptr_sync.meta[0]`` and
+                                                                           ``meta[7]``, ``q`` between
+                                                                           ``rd_ptr[3]`` and
+                                                                           ``u_wr_ptr_sync.q[7]``
+5p + 3     none                             ``ck_core``   480    no
+5p + 4     none                             ``ck_core``   480    no
+=========  ===============================  ============  =====  ========  ==============================
+
+A chain is inverted when the value at ``scan_out`` is the complement of
+the value shifted in. Chain 5p was inverted in release 1.3 and is not in
+release 1.4, so test patterns must be generated for the release that is
+tested. ``scan_en`` is timed in neither mode, since the constraints hold it
+constant. The tester must change it at least 4.0 ns away from every edge of
+the scan clocks, the same margin at which it drives and strobes the other
+ports, because clock gates and flops next to its port buffer need up to
+about 225 ps of hold on it at SS.
 
 11. Budgets
 ===========
