@@ -12,24 +12,26 @@ Lazulite-WDS is handed to the chip as one hard block, ``wds_top``, of
 ``wds_pc`` and 16 SRAM macros. The base die carries 16 copies. The block's
 ports and registers are specified in the Lazulite-WDS interface
 description, and its structure in the Lazulite-WDS specification. These
-notes are for release 1.3, which is release 1.0 with three functional
-ECOs on the partition that change the host FIFO's clear handshake
-(Lazulite-WDS releases, release 1.3). The ports, the pins, the outline and the top's
-own layout are those of release 1.0.
+notes are for release 1.4, which is release 1.0 with three functional
+ECOs on the partition that change the host FIFO's clear handshake and a
+fourth that puts the flops added by the third on the scan chains
+(Lazulite-WDS releases, release 1.4). The ports, the pins, the outline and
+the top's own layout are those of release 1.0.
 
 1. Hand-off views
 =================
 
-``make handoff`` collects the views of both levels of release 1.3 from the
-ECO'd partition and the top rebuilt around it (under ``build/eco3/``) into
+``make handoff`` collects the views of both levels of release 1.4 from the
+ECO'd partition and the top rebuilt around it (under ``build/eco4/``) into
 ``build/handoff/``, with one folder a level, the skew
 schedule and ``manifest.txt``, which gives each file's size and MD5 sum.
 The chip needs the top's views. The partition's views are those from which
 the top is built, and they are handed over for flat timing across the
 hierarchy. SS is 0.63 V at 100 °C, TT 0.7 V at 25 °C and FF 0.77 V at 0 °C.
 An earlier release's views are rebuilt from the same checkout with
-``make handoff RELEASE=1.2`` (or ``1.1``, ``1.0``), which builds that
-release's layouts under ``build/eco2/``, ``build/eco/`` or ``build/`` first.
+``make handoff RELEASE=1.3`` (or ``1.2``, ``1.1``, ``1.0``), which builds
+that release's layouts under ``build/eco3/``, ``build/eco2/``,
+``build/eco/`` or ``build/`` first.
 The files are listed in the table below, where *L* stands for ``wds_top``
 and ``wds_pc`` alike.
 
@@ -141,7 +143,7 @@ synchronize its release. At power-up all resets are asserted together, each
 for at least 8 cycles of its own clock with the clock running. The same
 length applies to a reset asserted alone.
 
-At power-up the host FIFO of release 1.3 clears from every start state
+At power-up the host FIFO of releases 1.3 and 1.4 clears from every start state
 that its unit bench's power-up case tries (fourteen named ones and random
 ones), with late crossings, every order of the reset releases, a host reset
 of 8 ``ck_wr{p}`` cycles and ``ck_wr{p}`` at 1/3, 1 and 3 times the
@@ -335,17 +337,23 @@ entered, because the scan flops of the kit have only an inverted output.
 ======================  ============  ======  =========
 Chains                  Clock         Length  Inverting
 ======================  ============  ======  =========
-5p (p = 0 to 3)         ``ck_wr{p}``  1,051   yes
+5p (p = 0 to 3)         ``ck_wr{p}``  1,052   no
 5p + 1                  ``ck_wr{p}``  1,050   no
-5p + 2, 5p + 3, 5p + 4  ``ck_core``   480     no
+5p + 2                  ``ck_core``   482     no
+5p + 3, 5p + 4          ``ck_core``   480     no
 20                      ``ck_core``   797     yes
 21                      ``ck_core``   796     no
 22                      ``ck_ring``   516     no
 ======================  ============  ======  =========
 
 The four reset synchronizers of the top and of each partition stay off the
-chains (20 flops in all). In run r15 every chain was flushed end to end in
-simulation of the routed netlists (``make scanshift``). No pattern set or
+chains (20 flops in all), and every other flop is on one. Release 1.4 adds
+``cleared`` to chain 5p, which is no longer inverting, and the two stages
+of ``u_run_sync`` to chain 5p + 2, so patterns for release 1.3 do not fit
+release 1.4. In run r18 every chain was flushed end to end in simulation of
+the routed netlists (``make scanshift``). ``scan_en`` is timed in neither
+mode, and the tester must change it at least 4.0 ns away from every scan
+clock edge (Lazulite-WDS specification, section 10). No pattern set or
 fault coverage is handed over.
 
 12. Known limitations
@@ -378,12 +386,11 @@ layout and sign-off are recorded in the README and in ``runs/``.
   of the whole block passes in both modes at SS and FF and stands in.
 - The sign-off command's frozen check of the top stops, because the top's
   final DEF equals that of the release before, which it takes as its
-  start. ``make eco-top-same``, ``make eco2-top-same`` and ``make
-  eco3-top-same`` hold them equal
-  byte for byte.
+  start. ``make eco-top-same`` and the same targets of releases 1.2 to
+  1.4 (``make eco4-top-same``) hold them equal byte for byte.
 - Flat setup at SS keeps +7.8 ps, on the host data inputs through the
   parity check into the FIFO entries, and the partition's hold at FF keeps
-  +4.4 ps, on a scan input with a zero minimum budget. The chip's own clock
+  +4.1 ps, on a scan input with a zero minimum budget. The chip's own clock
   uncertainty at the host pins comes on top of section 8.
 - The SRAM figures rest on the kit's typical-only model (section 12).
 - The FIFO clear of release 1.3 is proved at clock ratios of 1/3, 1 and 3
@@ -396,4 +403,6 @@ layout and sign-off are recorded in the README and in ``runs/``.
 - With every crossing at 4 edges ``hw{p}_rdy`` can take up to 21 cycles of
   the slower clock after power-up and 20.1 after a host reset during the
   last clear's acknowledge (row E16).
-- The three flops that release 1.3 adds are on no scan chain.
+- The ECO flows put new flops on chains by a scripted stage, but no
+  pattern set, fault coverage or capture-mode timing of ``scan_en`` is
+  handed over (Lazulite-WDS design review, rows E17 and E21).

@@ -85,3 +85,46 @@ formal-request: $(BUILD)/eco/sums/src.sum $(BUILD)/eco2/sums/src.sum
 	    tail -n 8 $$log; echo "[formal] request_ack $$task not proved (status $$status)"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------
+# Release 1.3 run flag with its reset term at 1
+# ------------------------------------------------------------------------
+# The sign-off's top-level survivor of release 1.3. Both copies start from
+# zeros. The control and data proofs must hold under the specified resets
+# and ratios and without them, and every cover must be reached. Two copies
+# that do differ at the ports must fail the bounded check of the same
+# miter, which shows that it can fail.
+FORMAL3_SRC := tests/formal/fifo_mutant_eco3
+FORMAL3_DIR := build/formal/fifo_mutant_eco3
+FORMAL3_RTL := $(BUILD)/eco3/src/rtl/wds_host_fifo.sv
+
+.PHONY: formal-mutant-eco3 formal-mutant-eco3-fails
+
+# $(call formal3_run,MUTANT,TASK,EXPECTED_STATUS)
+define formal3_run
+	@mkdir -p $(FORMAL3_DIR)
+	sed -f $(FORMAL3_SRC)/$(1).sed $(FORMAL3_RTL) > $(FORMAL3_DIR)/wds_host_fifo_mutant.sv
+	@changed=$$(diff $(FORMAL3_RTL) $(FORMAL3_DIR)/wds_host_fifo_mutant.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 2 ]; then echo "[formal] $(1).sed changed $$changed lines, 2 expected"; exit 1; fi
+	@echo "[formal] $(1) $(2)"
+	@status=0; cd $(FORMAL3_SRC) && $(SBY) -f -d $(CURDIR)/$(FORMAL3_DIR)/$(1)/$(2) \
+	  fifo_mutant_eco3.sby $(2) > $(CURDIR)/$(FORMAL3_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+	grep -E 'DONE' $(CURDIR)/$(FORMAL3_DIR)/$(1)_$(2).log || true; \
+	if [ $$status -ne $(3) ]; then \
+	  tail -n 8 $(CURDIR)/$(FORMAL3_DIR)/$(1)_$(2).log; \
+	  echo "[formal] $(1) $(2): status $$status, $(3) expected"; exit 1; \
+	fi
+endef
+
+formal-mutant-eco3: $(BUILD)/eco3/sums/src.sum
+	$(call formal3_run,wr_run_reset,spec_control,0)
+	$(call formal3_run,wr_run_reset,spec_data,0)
+	$(call formal3_run,wr_run_reset,free_control,0)
+	$(call formal3_run,wr_run_reset,free_data,0)
+	$(call formal3_run,wr_run_reset,spec_cover,0)
+	$(call formal3_run,wr_run_reset,case_a_cover,0)
+	$(call formal3_run,wr_run_reset,free_cover,0)
+
+formal-mutant-eco3-fails: $(BUILD)/eco3/sums/src.sum
+	$(call formal3_run,hw_rdy_reset,spec_bmc,2)
+	$(call formal3_run,run_ack,spec_bmc,2)
