@@ -161,6 +161,8 @@ module wds_tb;
   bit      cmd_rdy_up = 1'b0;
   bit      cmd_rdy_wrong = 1'b0;
   bit      cmd_rdy_seen = 1'b0;
+  bit      image_withheld = 1'b0;
+  bit      withheld_reported = 1'b0;
 
   bit [PCS-1:0] host_in_reset = '0;
   bit [PCS-1:0] rdy_wait = '0;
@@ -472,6 +474,18 @@ module wds_tb;
     if (core_in_reset || n < slots.first_edge) begin
       if (n > core_assert_edge + 2 && value != '0)
         fail($sformatf("PC%0d G%0d edge %0d", p, g, n), "TSV group is not 0 during core reset");
+      return;
+    end
+
+    // The ring has been in reset since before the core reset, so no image
+    // can have reached the core.
+    if (image_withheld) begin
+      if (value != '0 && !withheld_reported) begin
+        fail($sformatf("PC%0d G%0d edge %0d", p, g, n),
+             $sformatf("burst launched at R+%0d while the ring is in reset and the core holds no image",
+                       n - slots.first_edge));
+        withheld_reported = 1'b1;
+      end
       return;
     end
     if (slots.first_beat(g, n))
@@ -2442,6 +2456,8 @@ module wds_tb;
     wds_ring_txn txn;
     bit [7:0]    value;
     bit [7:0]    status;
+    int          accepted [PCS];
+    int          launched [PCS];
     cfg = default_config();
     cfg.length = 6;
     cfg.mask[2] = 4'h3;
@@ -2501,6 +2517,36 @@ module wds_tb;
     cycles(200);
     apply_config(default_config());
     cycles(300);
+
+    // core reset inside a ring reset
+    settle_away();
+    ring_assert();
+    repeat (4) @(posedge ck_ring);
+    image_withheld = 1'b1;
+    core_reset(20 * period);
+    for (int p = 0; p < PCS; p++)
+      accepted[p] = host_accepts[p];
+    cycles(160);
+
+    // pops resume at once, so more than a FIFO's worth is taken
+    for (int p = 0; p < PCS; p++) begin
+      launched[p] = pcm[p].launched;
+      accepted[p] = host_accepts[p] - accepted[p];
+      if (accepted[p] <= FIFO_DEPTH)
+        fail($sformatf("PC%0d", p), $sformatf("only %0d bursts accepted in 160 cycles after the core reset with no image",
+                                              accepted[p]));
+    end
+    settle_away();
+    image_withheld = 1'b0;
+    rst_ring_n = 1'b1;
+    reset_moved = $realtime;
+    wait_loaded();
+    cycles(200);
+    for (int p = 0; p < PCS; p++)
+      if (pcm[p].launched == launched[p])
+        fail($sformatf("PC%0d", p), "no burst launched after the ring reset released and the image loaded");
+    $display("NOTE with no image after the core reset: %0d %0d %0d %0d bursts accepted, none launched",
+             accepted[0], accepted[1], accepted[2], accepted[3]);
     drain();
   endtask
 
