@@ -39,7 +39,14 @@ the E1, E5, E8 and E9 starts and from random and unknown starts with late
 crossings at ratios of 1/3, 1 and 3, both orders of the core and host
 reset releases, host and core resets in mid-traffic, a core reset around a
 host clear and a second host reset during the last acknowledge, with short
-simulations of their own. Each row gives the failing
+simulations of their own. Rows E17 to E22 come from a review of the
+release 1.4 scan ECO against the specification's test section and the
+layout, which traced the chains and clocks in the netlists of releases 1.3
+and 1.4, ran the scan shift check, timed the new links and the scan enable
+with the extracted parasitics at SS and FF in both modes, and compared the
+two netlists cell by cell. It found the chain order, clock domains, the
+links' timing, the capture and the function with ``scan_en`` low correct.
+Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
 
@@ -599,6 +606,82 @@ The findings are listed in the table below.
        1.2).
      - minor
      - Documents only: interface description, sections 9.1 and 9.3, give
-       the figures for crossings of 4 edges.
-     - the reviews' simulations; the clear model bounds the restart only at
-       40 cycles
+       the figures for crossings of 4 edges. After a host reset alone the
+       clear model finds the restart at the 14th ``ck_wr`` edge after the
+       release at a ratio of 1, so section 9.3 gives 14 cycles there.
+     - the reviews' simulations; the clear model proves 21 cycles after
+       power-up, 14 after a host reset alone and 20.1 after one during the
+       last clear at ratios of 1/3, 1 and 3 (``make
+       model-power-up-timing``)
+   * - E17
+     - Releases 1.3 and 1.4 under the shift constraints in the layout's
+       own timer. 2,071 scan input pins, the FIFO entries and flops that
+       they launch into, and ``scan_out[0]`` are unconstrained, because
+       the entries' clock gates pass only the falling edge with their test
+       pin held at 1. The new link from ``cleared`` to
+       ``g_entry[3].word[209]`` is among them.
+     - minor
+     - None in the design. The sign-off command times gated registers in
+       shift mode and finds no unconstrained endpoint. The ECO stage times
+       the new links under the functional constraints, where the gates pass
+       both edges (13.1 ps of hold at FF on this link in the review's
+       timing).
+     - the sign-off command's slack and constrained checks in shift mode
+   * - E18
+     - The ECO stage padded new chain links against the 6 ps hold margin
+       on the placement estimate, stopped after four buffers without an
+       error, and held the routed links only to 0 ps. A link routed at
+       +3 ps would have passed.
+     - minor
+     - The stage now checks the routed hold of every new link against the
+       margin and stops when four buffers do not reach it.
+     - ``make eco-fails``: a margin of 200 ps stops the stage, and a
+       margin of 15 ps must add a hold buffer before
+       ``g_entry[3].word[209]/SI`` and still meet timing
+   * - E19
+     - The stage could choose a scan output as a new flop's link. The port
+       would then have moved onto the flop's functional output net, and
+       the port buffer would have stayed as a buffer ahead of the new
+       flop. The rule that keeps a first synchronizer stage off that link
+       and the hold buffer branch never ran in release 1.4.
+     - minor
+     - A link now ends only at an existing flop's scan input, so port
+       buffers stay and no new flop can be last. The hold buffer branch
+       runs in a case of its own (row E18).
+     - the stage's trace of every chain of the clock; the scan shift
+       check; ``make eco-fails``
+   * - E20
+     - The stage checked the swapped flops' D paths only through the
+       level's worst slack, and did not check chain length. On release
+       1.4, ``u_run_sync.meta`` to ``.q`` lost 30 ps of setup at SS (737.8
+       to 708.1 ps) to the scan flop's input mux, and ``q`` to the
+       scheduler 22 ps (181.2 to 158.8 ps) after ``q`` moved. An unused
+       call could create a ``scan_en`` net as a side effect.
+     - minor
+     - The swapped flops' D pins join the stage's path report and its
+       slack floor, every chain of the clock is traced and held to 1,100
+       flops, and the unused call is removed. Both setup losses leave far
+       more slack than the level's worst path.
+     - the stage's register report and checks
+   * - E21
+     - ``scan_en`` is timed in no mode, because both sets of constraints
+       hold it constant. ``cleared`` takes its enable from the net right
+       after the port buffer, with ``wr_req`` and the eight entries' clock
+       gates, so a ``scan_en`` edge that lines up with a ``ck_wr`` edge
+       misses their hold by about 176 ps at SS.
+     - note
+     - Documents only: the specification, section 10, requires the tester
+       to change ``scan_en`` at least 4.0 ns away from every scan clock
+       edge, as for the other ports.
+     - none; the requirement is the tester's
+   * - E22
+     - Chain 5p was inverted in release 1.3 and is not in release 1.4, so
+       patterns made for one fail on the other, and the specification gave
+       the chains' lengths only. The ECO stage recognizes a start that has
+       already had this ECO only by its scan flops, since the ECO leaves no
+       cell of its own prefix.
+     - note
+     - Documents only: the specification, section 10, gives each chain's
+       polarity for release 1.4.
+     - the scan shift check, which reports each chain's polarity;
+       ``make eco-fails`` (start that already had the ECO)

@@ -444,7 +444,7 @@ into the SID buffers before that are kept and launched. ``hw{p}_rdy`` rises
 only after ``rst_wr{p}_n`` is high again and both sides of the FIFO have
 cleared, within 12 cycles of the slower clock after a reset of at least 8
 ``ck_wr{p}`` cycles, when no core reset overlaps the clear and every
-crossing takes 2 or 3 edges (12.1 cycles with crossings of 4 edges). A core
+crossing takes 2 or 3 edges (14 cycles with crossings of up to 4 edges). A core
 reset that asserts before the acknowledge has risen holds it until the core
 reset is released, and the FIFO stays closed until the clear then ends. One
 that asserts later does not delay the clear. A reset that asserts while

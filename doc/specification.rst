@@ -341,9 +341,11 @@ keep a ratio of 1/3, 1 or 3 with any phase for the whole run, at a depth of
 burst accepted after the host reset's release is lost, repeated or
 invented, and that the head is never valid over an entry not written since
 the clear. Outside that range of ratios the head can open over a
-discarded entry (design review, row E13). The restart time is bounded in
-the proof only loosely, at 40 cycles of the slower clock, so the figures
-above come from simulation.
+discarded entry (design review, row E13). The same runs bound the restart
+with every crossing at 2 to 4 edges by the interface's figures: 21 cycles
+of the slower clock after power-up, 14 after a host reset alone and 20.1
+after one that finds the last clear still under way. The largest restarts
+that they find are 20, 14 and 20 cycles, all at a ratio of 1.
 
 The clear time was measured by simulation of the release 1.1 FIFO
 (``make clear-time``) at ``ck_wr`` to ``ck_core`` frequency ratios of 1/3,
@@ -1142,14 +1144,19 @@ at its edge and the top's after it, so the first kept pop comes at
 ``ck_core`` edge 15, which an assertion and a cover check. The clocks keep
 the ratio and phase that each start takes for the whole run, and every
 host reset lasts at least 8 ``ck_wr`` edges. Release 1.3 passes at ratios
-of 1/3, 1 and 3, at a depth of 4 entries for 1/3 and 3 (20,902,488 and
-26,138,514 states) and 5 for 1 (24,800,968 states), in 243 to 330 s at 4
-threads. One cover, a write side waiting for its read pointer copy after
-the acknowledge, is reached at no ratio, and ratios 1/3 and 1 leave five
-and three more unreached that need an acknowledge to outlast the host
-reset. Release 1.2 fails the head check from the E9 start at edge 15
+of 1/3, 1 and 3, at a depth of 4 entries for 1/3 and 3 (21,436,988 and
+27,261,025 states) and 5 for 1 (25,096,665 states), in 87 to 115 s at 8
+threads, with the restart bounded as in section 3.1. A cover of a write
+side waiting for its read pointer copy after the acknowledge was reached
+at no ratio and is removed, because the cleared read pointer always
+crosses back before the write side sees the acknowledge fall, at every
+ratio from 1/3 to 3 (model notes, section 4.10). Ratio 3
+reaches every cover, and ratios 1/3 and 1 leave five and three unreached
+that need an acknowledge to outlast the host reset. Release 1.2 fails the head check from the E9 start at edge 15
 (``make model-power-late-1.2``). With the clocks free after the first
 clear, the first version of the release 1.3 change failed it as well,
 with 11 ``ck_wr`` edges between two ``ck_core`` edges (row E13). The
 message model takes the new registers too and passes in 8,109,229 states
-in 346 s at 8 threads.
+in 218 s at 8 threads. ``make model`` passes as a whole in 12 minutes at 8
+threads, and the full release 1.2 pulse run, which takes 16 minutes, is
+the separate target ``make model-power-pulse-1.2-free``.

@@ -18,23 +18,39 @@ const
   LATE_EDGES    : 2;
 
   -- Power-up from an unknown state, with every reset asserted. Each reset
-  -- input is held for at least RESET_EDGES edges of its own clock. The host
-  -- must restart by edge READY_EDGES of the slower clock after the later
-  -- release of the two reset inputs, and no pop that the core keeps may
-  -- come before ck_core edge FIRST_POP. Until the first clear has ended,
-  -- each clock keeps a period of 1 to PERIOD units and its phase, and a
-  -- first flop stays behind its input for at most POWER_UP_LATE edges.
+  -- input is held for at least RESET_EDGES edges of its own clock, and no
+  -- pop that the core keeps may come before ck_core edge FIRST_POP. Until
+  -- the first clear has ended, each clock keeps a period of 1 to PERIOD
+  -- units and its phase, and a first flop stays behind its input for at
+  -- most POWER_UP_LATE edges.
   -- REQUEST_PULSE admits starts with a request pulse in the core's request
   -- synchronizer, PULSE_ONLY keeps only those (the first stage 1, the
   -- second 0), and ONLY_RATIO below 7 keeps the starts of one clock ratio.
+  -- START_ROW at 8 or 9 keeps only the starts that row E8 or E9 of the
+  -- design review names, and 0 keeps every start.
   RESET_EDGES   : 8;
-  READY_EDGES   : 40;
   FIRST_POP     : 15;
   PERIOD        : 3;
   POWER_UP_LATE : 2;
   REQUEST_PULSE : true;
   PULSE_ONLY    : false;
   ONLY_RATIO    : 7;
+  START_ROW     : 0;
+
+  -- start ruleset ranges, so that the narrowed starts are not enumerated
+  -- many times over
+  RATIO_STARTS  : (ONLY_RATIO < 7 ? 0 : 6);
+  STEP_STARTS   : (START_ROW = 0 ? 2 * DEPTH - 1 : 0);
+
+  -- Restart bounds in hundredths of a cycle of the slower clock, from the
+  -- later release of both reset inputs at power-up, and from the release
+  -- of a later host reset that found the handshake at rest or the last
+  -- clear still under way. A host reset that a core reset overlaps is not
+  -- timed, nor is any reset after the power-up unless KEEP_RATIO is set.
+  READY_POWER_UP : 2100;
+  READY_AT_REST  : 1400;
+  READY_IN_CLEAR : 2010;
+  READY_LIMIT    : 3 * (READY_POWER_UP + READY_AT_REST + READY_IN_CLEAR) / 100;
 
   -- The clock ratio and phase of the start hold for the whole run, as the
   -- interface requires. False lets the clocks interleave freely once the
@@ -73,6 +89,10 @@ type
 
   -- the clock whose edge has just fired, while its first flops settle
   edge_t        : enum { SETTLED, CK_WR, CK_CORE };
+
+  -- the reset from whose release the host's restart is timed
+  timing_t      : enum { UNTIMED, POWER_UP_RESET, RESET_AT_REST, RESET_IN_CLEAR };
+  ready_t       : 0 .. READY_LIMIT + 1;
 
   -- OLD data was written before the last host reset. The core may still
   -- read it until its side of the FIFO clears.
@@ -160,7 +180,6 @@ var
   power_up      : boolean;
   restarted     : boolean;
   reset_edges   : 0 .. RESET_EDGES;
-  ready_edges   : 0 .. READY_EDGES;
   core_edges    : 0 .. FIRST_POP;
   wr_period     : period_t;
   core_period   : period_t;
@@ -170,6 +189,10 @@ var
   run_moved     : boolean;
   wr_moved      : vec_t;
   rd_moved      : vec_t;
+
+  -- restart timing
+  ready_timing  : timing_t;
+  ready_edges   : ready_t;
 
 -- --------------------------------------------------------------------------
 -- Johnson code
@@ -258,15 +281,56 @@ begin
          & !ack & (!RUN_SYNC | (run_meta & run_sync));
 end;
 
--- The edges of the slower clock since the later release of the two reset
--- inputs are counted until the host restarts. The restart may come at the
--- last ck_wr edge counted, or before the last ck_core edge counted, so the
--- check is never looser than READY_EDGES cycles of the slower clock.
-procedure count_ready(slower : boolean);
+-- Restart timing
+-- The ck_wr edges after the release are counted up to the restart. A
+-- restart at the nth of them comes less than n ck_wr cycles after the
+-- release, and as close to n as the phase of the release allows, so it
+-- counts as n * wr_period / max(wr_period, core_period) cycles of the
+-- slower clock. The check fails at the first edge beyond the bound that
+-- the host reaches without a restart.
+
+function ready_bound() : ready_t;
+var
+  hundredths : 0 .. READY_POWER_UP + READY_AT_REST + READY_IN_CLEAR;
+  slower     : period_t;
 begin
-  if slower & reset_edges = RESET_EDGES & !rst_in & !rst_core_in & !restarted then
+  if ready_timing = POWER_UP_RESET then
+    hundredths := READY_POWER_UP;
+  elsif ready_timing = RESET_AT_REST then
+    hundredths := READY_AT_REST;
+  else
+    hundredths := READY_IN_CLEAR;
+  end;
+  slower := (wr_period > core_period ? wr_period : core_period);
+  return hundredths * slower / (100 * wr_period);
+end;
+
+procedure count_ready(restart : boolean);
+begin
+  if ready_timing != UNTIMED & !rst_in & !rst_core_in then
     ready_edges := ready_edges + 1;
-    assert ready_edges < READY_EDGES "host restarts in time after the power-up reset";
+    assert ready_edges <= ready_bound() "host restarts within the bound after the reset";
+  end;
+  if restart then
+    cover "restart timed from the power-up release"
+      ready_timing = POWER_UP_RESET & ready_edges > 0;
+    cover "restart timed from a host reset at rest" ready_timing = RESET_AT_REST;
+    cover "restart timed from a host reset in the last clear" ready_timing = RESET_IN_CLEAR;
+    ready_timing := UNTIMED;
+    ready_edges := 0;
+  end;
+end;
+
+-- A host reset is timed only with the ratio kept and no core reset in its
+-- clear.
+function reset_timing() : timing_t;
+begin
+  if !KEEP_RATIO | !core_idle() then
+    return UNTIMED;
+  elsif handshake_idle() then
+    return RESET_AT_REST;
+  else
+    return RESET_IN_CLEAR;
   end;
 end;
 
@@ -277,6 +341,7 @@ begin
   power_up := false;
   restarted := false;
   reset_edges := 0;
+  ready_timing := UNTIMED;
   ready_edges := 0;
   core_edges := 0;
   if !KEEP_RATIO then
@@ -515,8 +580,12 @@ begin
   -- run flag
   next_run := run_rst_n & !wr_req & !ack_sync
               & (wr_run | ((!RUN_SYNC | cleared) & rd_ptr_sync = 0));
-  cover "host waits for the read pointer copy"
-    run_rst_n & !wr_req & !ack_sync & !wr_run & rd_ptr_sync != 0;
+  -- No cover of a host that waits here for rd_ptr_sync, as no run of
+  -- release 1.3 at the ratios 1/3, 1 and 3 reaches one. The core clears
+  -- rd_ptr at or before the edge that raises ack, or while a stale ack
+  -- holds, and the clear crosses within 4 ck_wr edges, before the fall of
+  -- ack can return. Releases 1.1 and 1.2 wait here only after power-up
+  -- starts without a request pulse, which make no longer runs for them.
   if next_run != wr_run then
     run_late := 0;
   end;
@@ -558,8 +627,8 @@ begin
     if next_run & !wr_run then
       restarted := true;
     end;
-    count_ready(wr_period >= core_period);
   end;
+  count_ready(next_run & !wr_run);
 
   -- synchronizers
   sample(!rst_in, true, rst_meta_n, wr_rst_n, rst_late, fresh_rst);
@@ -715,7 +784,6 @@ ruleset pop : boolean; guess : 0 .. ONES do
       if core_edges < FIRST_POP then
         core_edges := core_edges + 1;
       end;
-      count_ready(core_period > wr_period);
     end;
 
     -- core reset path
@@ -853,8 +921,10 @@ begin
   cover "host reset with data in the FIFO" wr_run & wr_ptr != rd_ptr;
 end;
 
-procedure assert_reset();
+procedure assert_reset(timing : timing_t);
 begin
+  ready_timing := timing;
+  ready_edges := 0;
   rst_in := true;
   rst_meta_n := false;
   rst_late := 0;
@@ -869,7 +939,7 @@ rule "rst_wr_n asserts"
 ==>
 begin
   reset_covers();
-  assert_reset();
+  assert_reset(reset_timing());
 end;
 
 rule "rst_wr_n releases"
@@ -892,10 +962,13 @@ ruleset hw_vld : boolean; req_new : boolean; run_new : boolean; push_new : boole
     & !(req_new = run_new & run_new = push_new & push_new = clr_new)
     & (RUN_SYNC | !clr_new)
   ==>
+  var
+    timing : timing_t;
   begin
     reset_covers();
+    timing := reset_timing();
     ck_wr_edge(hw_vld, !req_new, !run_new, !push_new, !clr_new);
-    assert_reset();
+    assert_reset(timing);
     if fresh_bus = 0 & !fresh_ack then
       edge := SETTLED;
     end;
@@ -915,6 +988,10 @@ rule "rst_core_n asserts"
   edge = SETTLED & !rst_core_in & !power_up
 ==>
 begin
+  if ready_timing != UNTIMED then
+    ready_timing := UNTIMED;
+    ready_edges := 0;
+  end;
   rst_core_in := true;
   top_meta_n := false;
   top_sync_n := false;
@@ -1019,7 +1096,7 @@ begin
 end;
 
 -- The host's clear starts with the core reset path at rest.
-ruleset ratio : ratio_t; phase : phase_t do
+ruleset ratio : 0 .. RATIO_STARTS; phase : phase_t do
   startstate "power-up with every flop at 0"
   begin
     start(0, 0, 0);
@@ -1040,8 +1117,8 @@ end;
 -- start with rst_pc_n at 1 or all three at 0. A start with 1 in the first
 -- flop of the request synchronizer and 0 in the second takes 0 in both
 -- unless REQUEST_PULSE is set, and PULSE_ONLY keeps only such starts.
-ruleset handshake : 0 .. 127; wr_step : step_t; rd_step : step_t; core_bits : 0 .. 15;
-        ratio : ratio_t; phase : phase_t; cleared_start : boolean do
+ruleset handshake : 0 .. 127; wr_step : 0 .. STEP_STARTS; rd_step : 0 .. STEP_STARTS;
+        core_bits : 0 .. 15; ratio : 0 .. RATIO_STARTS; phase : phase_t; cleared_start : boolean do
   startstate "power-up from an unknown state"
   begin
     start((handshake >> 1) * 4 + handshake % 2, wr_step, rd_step);
@@ -1069,10 +1146,30 @@ ruleset handshake : 0 .. 127; wr_step : step_t; rd_step : step_t; core_bits : 0 
     wr_meta_x := ONES;
     wr_sync_x := ONES;
     power_up := true;
+    ready_timing := POWER_UP_RESET;
     if ONLY_RATIO < 7 then
       set_timing(ONLY_RATIO, phase);
     else
       set_timing(ratio, phase);
+    end;
+
+    -- starts of the design review's rows, both with a stale acknowledge
+    if START_ROW != 0 then
+      wr_req := false;
+      ack_meta := true;
+      ack_sync := true;
+      ack := true;
+    end;
+    if START_ROW = 8 then
+      req_meta := true;
+      req_sync := false;
+      wr_ptr := 0;
+      rd_ptr := 0;
+      wr_meta_x := 0;
+      wr_sync_x := 0;
+    elsif START_ROW = 9 then
+      wr_ptr := 1;
+      rd_ptr := 1;
     end;
   end;
 end;
