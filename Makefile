@@ -52,6 +52,7 @@ include model/murphi/model.mk
 include scripts/timing.mk
 include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
+include tests/formal/sched_loaded/formal.mk
 include tb/late_sync.mk
 include tests/mutants/mutants.mk
 
