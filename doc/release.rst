@@ -19,6 +19,7 @@ last CI run on a clean clone with an empty HOME.
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+1.4      release 1.3's new flops on the scan chains      r18 10462ff  3fcaa93, 1,002 s, 15 of 15
 1.3      the head waits for the write side's run flag    r17 08706d7  c2ae647, 1,337 s, 15 of 15
 1.2      the clear acknowledge waits for the core reset  r16 c298115  7991c8e, 834 s, 15 of 15
 1.1      the clear no longer depends on crossing edges   r15 9e43cb6  fe8ffa3, 883 s, 15 of 15
@@ -27,12 +28,219 @@ Release  Change                                          Run, commit  CI
 
 Each release stays buildable. ``make layout`` builds release 1.0 from
 ``rtl/`` with its own constraints and flow, and ``make eco`` then builds
-release 1.1 under ``build/eco/``, release 1.2 under ``build/eco2/`` and
-release 1.3 under ``build/eco3/``, each ECO reading the routed partition of
-the release before as its start. ``make signoff`` and ``make handoff`` take
-the newest release, and ``RELEASE=1.2``, ``1.1`` or ``1.0`` selects an
-earlier one. A checkout of the
-release's commit gives it whole, with its own ``make signoff``.
+release 1.1 under ``build/eco/``, release 1.2 under ``build/eco2/``,
+release 1.3 under ``build/eco3/`` and release 1.4 under ``build/eco4/``,
+each ECO reading the routed partition of the release before as its start.
+``make signoff`` and ``make handoff`` take the newest release, and
+``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` selects an earlier one. A
+checkout of the release's commit gives it whole, with its own ``make
+signoff``.
+
+Release 1.4
+===========
+
+Every figure of this release comes from run r18, ``make signoff`` with
+``--record`` on a clean checkout of commit 10462ff, and ``make handoff`` on
+the same checkout. The partition picture ``doc/img/wds_pc_eco4_layout.png``
+is drawn from the final DEF of the scan ECO (``make eco4-images``), which
+is byte for byte r18's.
+
+1.4.1 Change
+------------
+
+Release 1.3 added three plain flops to each partition's host FIFO, the two
+stages of the run flag synchronizer ``u_run_sync`` on ``ck_core`` and the
+flag ``cleared`` on ``ck_wr``, and left them on no scan chain, against the
+rule of the Lazulite-WDS specification, section 10, that every flop outside
+the reset synchronizers is a mux-D scan flop. Their values could be neither
+set nor observed in test. Release 1.4 changes no RTL. A scan ECO on release
+1.3's routed partition replaces each flop under its own name by its scan
+twin ``SDFHx1``, connects its scan enable to the net of the nearest scan
+flop and stitches it into a chain of its own clock at the link that adds
+the least wire, ahead of an existing flop. The scan ports, the number of
+chains, the limit of 1,100 flops a chain and the rule that a synchronizer's
+first stage is never last before a scan output stay as they were. The new
+places are listed in the table below.
+
+===================  =====  ========  =================================================
+Flop                 Chain  Length    Between
+===================  =====  ========  =================================================
+``cleared``          5p     1,052     ``wr_ptr[0]`` and ``g_entry[3].word[209]``
+``u_run_sync.meta``  5p+2   482       ``u_wr_ptr_sync.meta[0]`` and ``meta[7]``
+``u_run_sync.q``     5p+2   482       ``rd_ptr[3]`` and ``u_wr_ptr_sync.q[7]``
+===================  =====  ========  =================================================
+
+Chain 5p is no longer inverting, so test patterns made for release 1.3 do
+not fit. With ``scan_en`` low the function is release 1.3's, which the
+sign-off's equivalence check proves against release 1.3's netlist. The specification, section
+10, gives the chains and their polarity, and states the tester's margin of
+4.0 ns for ``scan_en``, which neither mode times (design review, row E21).
+A review of the ECO gave rows E17 to E22, and the stage was changed for
+rows E18 to E20 before r18.
+
+1.4.2 Sign-off
+--------------
+
+The sign-off command's verdict on each level, under the configurations of
+release 1.4, is given in the table below.
+
+================  ==============  =================================================
+Configuration     Verdict         Open
+================  ==============  =================================================
+``wds_pc_eco4``   SIGNOFF PASS    nothing, 28 checks passed, the frozen check and
+                                  the ECO's goals among them
+``wds_top_eco4``  SIGNOFF OPEN    slack of the host-clock ports and the frozen
+                                  check, both faults of the sign-off command
+                                  (section 1.4.6), 28 checks passed
+================  ==============  =================================================
+
+The top is therefore not signed off. Flat timing of the whole block in both
+modes at SS and FF stands in for the open slack check and passes, as do the
+skew schedule, the layout budgets, the scan shift of every chain with no
+flop listed off a chain, and the four-state check after reset, all run on
+the release 1.4 partition. ``make eco4-top-same`` stands in for the top's
+frozen check.
+
+The ECO's frozen check compares the final partition with release 1.3's
+routed DEF. Ports, pins, pin order, outline, clock tree and the placement
+of every other cell are unchanged. The two flops that the legalizer moved
+are listed as exceptions. The estimate (``eco/README.rst``, section 3.4)
+was set as the configuration's goals before the stage's first run, and the
+figures are listed in the table below.
+
+=================  ========  ========  ====
+Figure             Estimate  Measured  Goal
+=================  ========  ========  ====
+cells added        2         0         6
+cells removed      0         0         0
+cells resized      3         3         3
+cells moved        1         2         3
+nets rerouted      25        13        40
+=================  ========  ========  ====
+
+No link needed a hold buffer, and the legalizer moved both ``u_run_sync``
+stages, where the estimate expected one move.
+
+1.4.3 Against release 1.3
+-------------------------
+
+The figures that moved from run r17 are listed in the table below. Every
+other figure of both levels repeats r17's.
+
+==============================  ===============  ===============
+Figure                          r17              r18
+==============================  ===============  ===============
+Cells added / removed           29 / 26          0 / 0
+Cells resized / moved           0 / 0            3 / 2
+Nets rerouted                   103              13
+Partition setup, SS / FF        +23.88 / +114.7  +23.88 / +114.6
+Partition hold, SS / FF         +20.03 / +4.36   +20.03 / +4.09
+Top setup / hold, own, SS       -182.7 / -126.0  -182.7 / -126.0
+Flat setup, func, SS / FF       +7.8 / +191.2    +7.9 / +191.2
+Flat hold, func, SS / FF        +21.9 / +6.0     +21.9 / +6.0
+Flat setup / hold, shift, SS    +299.3 / +21.9   +299.3 / +21.9
+Flat setup / hold, shift, FF    +584.0 / +6.8    +584.0 / +6.8
+Chains 5p / 5p + 2, flops       1,051 / 480      1,052 / 482
+Flops off a chain, block        12               0
+Mutants, partition all/control  96.7% / 90.0%    96.7% / 100%
+Mutants, top all / control      96.7% / 100%     96.7% / 100%
+Coverage, partition             100% / 100%      100% / 100%
+Coverage, top lines / branches  100% / 99.5%     100% / 100%
+==============================  ===============  ===============
+
+The partition's hold at FF lost 0.27 ps on release 1.3's worst path
+(``scan_in[1]`` to ``u_ack_sync.meta/SI``), whose cells and wires did not
+change. A rerouted neighbour adds 0.13 fF of coupling to a ``ck_wr`` tree
+net, so the capture clock arrives 0.2 ps later, and the port budget's
+reference register moved by 0.1 ps (Lazulite-WDS run records, run r18).
+The mutants are those of the design's own testbench, which bind at a
+release. Hold buffers (4.65%), SLVT (1.15%), IR drop (0.29% and 1.95%)
+and the top's power (98.7 mW) repeat r17's.
+
+1.4.4 Verification
+------------------
+
+The checks of release 1.4 are listed in the table below. Each check fails
+on a bad input, as its own notes record.
+
+==================================  ===================================================
+Command                             Result
+==================================  ===================================================
+``make scanshift``                  23 chains flushed in ``make signoff``, no flop off
+                                    a chain; chain 5p 1,052 flops, 5p + 2 482
+``make eco-fails``                  the stage stops on release 1.2's partition, on
+                                    release 1.4's own and on an unreachable hold
+                                    margin; the scan shift check fails on a
+                                    partition with ``cleared`` left off; a margin of
+                                    15 ps adds a hold buffer and still meets timing
+``make formal-mutant-eco3``         the top's surviving sign-off mutant proved equal
+                                    at the FIFO's ports, with and without the
+                                    specified resets and ratios; two real
+                                    differences fail it (``-fails``)
+``make formal-sched-loaded``        the partition's surviving sign-off mutant opens
+                                    no slot at the top; a slot timer that ignores
+                                    the loaded flag fails it (``-fails``)
+``make model``                      passes as a whole in 722 s at 8 threads; the
+                                    restart figures proved at ratios 1/3, 1 and 3
+==================================  ===================================================
+
+A review of the scan ECO traced the chains and clocks, timed the new links
+and the scan enable at SS and FF in both modes, and compared the netlists
+of releases 1.3 and 1.4, and found them correct. Its six findings are rows
+E17 to E22 of the design review.
+
+1.4.5 Deliverables
+------------------
+
+``make handoff`` on r18's checkout read back every view of both levels
+(22 reads passed) and wrote ``build/handoff/`` with ``manifest.txt``. The
+partition's GDS is 16,600,912 bytes, its netlist 1,649,309, its Liberty
+views 3,279,302 (SS), 3,270,564 (TT) and 3,252,564 (FF) and its SS
+parasitics 11,778,578. The top's GDS is 61,989,968 bytes and its Liberty
+views 6,377,929, 6,220,248 and 6,203,880. The ports and pins of both
+levels' LEF views are those of release 1.3.
+
+1.4.6 Open items and weaknesses
+-------------------------------
+
+Two checks of the top stay open in ``signoff/pending``, both faults of the
+sign-off command, retried on release 1.4 and still seen:
+``wds_top_eco4:slack`` (-182.7 ps of output setup at 12 outputs and
+-126.0 ps of hold at 1,076 inputs at SS, from host-clock ports timed at the
+ideal edge, flat timing standing in) and ``wds_top_eco4:frozen`` (the check
+stops when the final DEF equals its start, ``make eco4-top-same`` standing
+in). Section 1.2.6 gives both in full.
+
+The weaknesses that stand in this release are listed below.
+
+- The sign-off command's mutants by the design's own testbench stay at
+  96.7% (all) at both levels, below release 1.2's 100% and above the bar of
+  85%. The top's survivor, ``wr_rst_n`` at 1 in the run flag of PC 2, is
+  proved to change no port of the FIFO, and the partition's, the
+  scheduler's ``loaded`` at 1, changes no port of the top, because the
+  top's slot timer opens no slot before the image is loaded (testbench
+  notes, sections 9 and 10). No test can catch either.
+- The partition's hold at FF fell from +4.36 ps to +4.09 ps on release
+  1.3's worst path, whose cells and wires did not change: coupling from a
+  rerouted neighbour delays its capture clock by 0.2 ps (run record r18).
+- ``scan_en`` is timed in no mode, and the tester must change it 4.0 ns
+  away from every scan clock edge (row E21). The layout's own timer leaves
+  the gated FIFO entries untimed in shift mode, which the sign-off command
+  times (row E17). No pattern set or fault coverage is handed over.
+- The head's wait after a clear rests on the interface's clock ratio
+  range, with one ``ck_core`` edge of margin at a ratio of 3 (row E13).
+- The clear model proves the restart only at the three ratios it runs, at
+  4 or 5 entries, and a review's simulation found 20.9 cycles after
+  power-up where the model's largest is 20, both within the stated 21.
+- ``make bench-late-sync-eco2`` still fails 3 of 8 seeds on release 1.2, a
+  listed miss of that release.
+- The kit's SRAM has no layout and only a typical Liberty view, taken with a
+  10% derate, so every SRAM timing figure is an estimate.
+- Thin margins stand: flat setup of +7.9 ps at SS on the host data inputs
+  through the parity check, and partition hold of +4.1 ps at FF.
+- The partition has 9,290 cells against the estimate of 21,000, and nothing
+  was added to reach it (Lazulite-WDS specification, section 11.1).
+
 
 Release 1.3
 ===========

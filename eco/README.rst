@@ -368,8 +368,8 @@ Flop                 Chain        Between                                     Ho
 ``u_run_sync.q``     2, ck_core   ``rd_ptr[3]`` and ``u_wr_ptr_sync.q[7]``    32.9, 25.0
 ===================  ===========  ==========================================  =================
 
-A sign-off of the partition on that layout, before the recorded run,
-counted 0 cells added and removed, 3 resized, 2 moved and 13 nets
+The sign-off of run r18, on the same layout byte for byte as that first
+run, counted 0 cells added and removed, 3 resized, 2 moved and 13 nets
 rerouted, within every goal, and the chains grew to 1,052 (chain 0) and 482 (chain 2). Setup stayed at +23.88 ps at SS
 and +114.64 ps at FF, and hold at SS at +20.03 ps. Hold at FF fell from
 +4.36 ps to +4.09 ps on the same path as in release 1.3, ``scan_in[1]`` to

@@ -33,6 +33,7 @@ r14  64bbd25     wds_pc ECO   whole sign-off       +24.0    0       +4.3    0   
 r15  9e43cb6     both, ECO    make signoff         -183     -1634   -126    0         0      2211
 r16  c298115     both, ECO 2  make signoff         -183     -1634   -126    0         0      2211
 r17  08706d7     both, ECO 3  make signoff         -183     -1638   -126    0         0      2211
+r18  10462ff     both, ECO 4  make signoff         -183     -1638   -126    0         0      2211
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -598,3 +599,87 @@ commit c2ae647 then gave 100% and 100% at the partition and 96.7% and
 The clear models, the unit benches and the FIFO mutants are not read by
 ``make signoff``.
 
+2.17 r18, the release 1.4 run
+-----------------------------
+
+``make signoff`` ran with ``--record`` on a clean checkout of 10462ff. It
+built release 1.0's layout of both levels and the four ECOs in turn, each
+on the routed partition of the release before, rebuilt the top around the
+release 1.4 partition and signed both levels off under their release 1.4
+configurations::
+
+   release 1.4
+   wds_pc_eco4      SIGNOFF PASS wds_pc_eco4: 28 passed
+   wds_top_eco4     SIGNOFF OPEN wds_top_eco4 (not signed off): 28 passed; open: frozen, slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 2 changes
+   PASS  goals        6 of 6 items passed
+   OPEN  frozen       frozen.start is the final layout itself        (wds_top_eco4)
+   fail output_setup/func/SS: -0.18274 ns, u_pc3/scan_out[1] to scan_out[16]; 12 of 1172 endpoints miss
+   fail hold/func/SS: -0.126 ns, hw2_data[46] to u_pc2/hw_data[46]; 1076 of 10743 endpoints miss
+   pass  wds_pc: all 3544 scan flops on chains, 4 reset synchronizer flops without scan
+
+The scan ECO replaced the three plain flops of release 1.3 by scan flops
+under their own names, stitched ``cleared`` into chain 0 and both run flag
+stages into chain 2, each ahead of an existing flop, and rerouted 13 nets.
+No link needed a hold buffer (least 10.3 ps on the placement estimate),
+and the legalizer moved the two ``u_run_sync`` stages by 0.27 um and by
+1.62 um and one row. The estimate, set as the goals before the stage's
+first run, was 2 added, 0 removed, 3 resized, 1 moved and 25 nets, and
+every figure stayed within its goal. Both top items are the existing
+faults of the sign-off command, run again and still seen
+(``signoff/pending``). The figures that moved are listed in the table
+below. Every other figure of both levels and of the block's own checks
+repeated r17's.
+
+==============================  ===============  ===============
+Figure                          r17              r18
+==============================  ===============  ===============
+Cells added / removed           29 / 26          0 / 0
+Cells resized / moved           0 / 0            3 / 2
+Nets rerouted                   103              13
+Partition setup, SS / FF        +23.88 / +114.7  +23.88 / +114.6
+Partition hold, SS / FF         +20.03 / +4.36   +20.03 / +4.09
+Top setup / hold, own, SS       -182.7 / -126.0  -182.7 / -126.0
+Flat setup, func, SS / FF       +7.8 / +191.2    +7.9 / +191.2
+Flat hold, func, SS / FF        +21.9 / +6.0     +21.9 / +6.0
+Flat setup / hold, shift, SS    +299.3 / +21.9   +299.3 / +21.9
+Flat setup / hold, shift, FF    +584.0 / +6.8    +584.0 / +6.8
+Chains 5p / 5p + 2, flops       1,051 / 480      1,052 / 482
+Chain 5p inverting              yes              no
+Flops off a chain, block        12               0
+Mutants, partition all/control  96.7% / 90.0%    96.7% / 100%
+Mutants, top all / control      96.7% / 100%     96.7% / 100%
+Coverage, partition             100% / 100%      100% / 100%
+Coverage, top lines / branches  100% / 99.5%     100% / 100%
+==============================  ===============  ===============
+
+The partition's hold at FF fell by 0.27 ps on release 1.3's worst path,
+``scan_in[1]`` to ``u_ack_sync.meta/SI``, whose cells, wires and data
+arrival (141.3 ps) are unchanged. The net of ``clkbuf_4_2__f_ck_wr``,
+which is not rerouted, gained 0.13 fF of coupling to a rerouted
+neighbour, so the capture clock arrives 0.2 ps later (122.2 ps against
+122.0 ps), and the reference register of the command's port budget on
+``ck_wr`` changed, which takes the input's launch 0.1 ps earlier. The
+stage repairs no path that meets timing, and the loss stands. Flat setup
+at SS gained 0.1 ps on the same host data path as in r17, whose input delay
+follows the partition's mean ``ck_wr`` arrival. The flat figures of r17 in
+the table were taken again on r17's netlist and parasitics with the same
+checkout, since r17's record gave no shift figures at FF. The mutants are
+those of the design's own testbench, which bind at a release. The
+partition's survivor, the scheduler's ``loaded`` stuck at 1, is caught by
+the unit bench ``wds_pc_sched_tb`` alone, and the top's, ``wr_rst_n``
+stuck at 1 in the run flag of PC 2, by no bench; both are proved to change
+no port of the top (``make formal-sched-loaded``, ``make
+formal-mutant-eco3``). The runs of r17's successor commit c2ae647 that
+gave 100% at the partition counted the unit bench as well. The top's
+coverage reached every branch with the last case of the run ``rst_ring``.
+``make handoff`` then read back every view of both levels and wrote the
+files of the release note. The clear models, the unit benches and the
+proofs are not read by ``make signoff``.

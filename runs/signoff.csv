@@ -59,6 +59,21 @@ wds_pc_eco3,setup_slack_ns,0.023877
 wds_pc_eco3,synth_cells,9290
 wds_pc_eco3,timed_endpoints,15322
 wds_pc_eco3,wire_length_um,65515
+wds_pc_eco4,bench_block_gbps,144
+wds_pc_eco4,bench_cycles,3201
+wds_pc_eco4,cell_area_um2,2159.05
+wds_pc_eco4,core_area_um2,3020.98
+wds_pc_eco4,die_area_um2,3279.92
+wds_pc_eco4,excepted_endpoints,1970
+wds_pc_eco4,exceptions,16
+wds_pc_eco4,hold_slack_ns,0.004088
+wds_pc_eco4,max_delays_ns,0.889
+wds_pc_eco4,period_ns,0.889
+wds_pc_eco4,power_mw,8.3083
+wds_pc_eco4,setup_slack_ns,0.023877
+wds_pc_eco4,synth_cells,9290
+wds_pc_eco4,timed_endpoints,15328
+wds_pc_eco4,wire_length_um,65524.2
 wds_top,bench_block_gbps,144
 wds_top,bench_cycles,3201
 wds_top,cell_area_um2,2210.95
@@ -119,3 +134,18 @@ wds_top_eco3,setup_slack_ns,-0.182674
 wds_top_eco3,synth_cells,11094
 wds_top_eco3,timed_endpoints,23856
 wds_top_eco3,wire_length_um,561022
+wds_top_eco4,bench_block_gbps,144
+wds_top_eco4,bench_cycles,3201
+wds_top_eco4,cell_area_um2,2210.95
+wds_top_eco4,core_area_um2,67359.6
+wds_top_eco4,die_area_um2,68565.7
+wds_top_eco4,excepted_endpoints,1442
+wds_top_eco4,exceptions,16
+wds_top_eco4,hold_slack_ns,-0.125999
+wds_top_eco4,max_delays_ns,0.889
+wds_top_eco4,period_ns,0.889
+wds_top_eco4,power_mw,98.6938
+wds_top_eco4,setup_slack_ns,-0.182738
+wds_top_eco4,synth_cells,11094
+wds_top_eco4,timed_endpoints,23856
+wds_top_eco4,wire_length_um,561022
