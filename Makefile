@@ -83,11 +83,11 @@ SCRIPTS_5_scan_swap         = flow/5_scan_swap.tcl flow/scan.tcl
 SCRIPTS_6_global_place      = flow/6_global_place.tcl
 SCRIPTS_7_scan_stitch       = flow/7_scan_stitch.tcl flow/scan.tcl
 SCRIPTS_8_global_place_scan = flow/8_global_place_scan.tcl
-SCRIPTS_9_detail_place      = flow/9_detail_place.tcl
+SCRIPTS_9_detail_place      = flow/9_detail_place.tcl flow/spares.tcl
 SCRIPTS_10_cts              = flow/10_cts.tcl flow/$(1)/cts.tcl $(wildcard flow/$(1)/schedule.tcl) \
                               $(PNR_OPTIONS)
 SCRIPTS_11_route            = flow/11_route.tcl $(PNR_OPTIONS)
-SCRIPTS_12_finish           = flow/12_finish.tcl $(wildcard flow/$(1)/schedule.tcl)
+SCRIPTS_12_finish           = flow/12_finish.tcl flow/spares.tcl $(wildcard flow/$(1)/schedule.tcl)
 
 # --------------------------------------------------------------------------
 # Layout stages of one level
@@ -267,7 +267,9 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
-                     $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(BUILD)/eco4))))
+                     $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(if \
+                     $(filter 2.0,$(RELEASE)),$(BUILD)/g10,$(BUILD)/eco4)))))
+HANDOFF_SCHEDULE := $(if $(filter 2.0,$(RELEASE)),doc/skew_schedule_10g.rst,doc/skew_schedule.rst)
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -276,7 +278,7 @@ handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).l
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FROM)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: handoff
-handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_schedule.rst
+handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) $(HANDOFF_SCHEDULE)
 	$(MAKE) --no-print-directory -j$(HANDOFF_READ_JOBS) handoff-read HANDOFF_READ_FROM=$(HANDOFF_FROM)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(PC) $(HANDOFF_DIR)/$(TOP)
@@ -284,7 +286,7 @@ handoff: $(call handoff_files,$(PC)) $(call handoff_files,$(TOP)) doc/skew_sched
 	cp $(call handoff_files,$(TOP)) $(HANDOFF_DIR)/$(TOP)/
 	mv $(HANDOFF_DIR)/$(PC)/final.gds $(HANDOFF_DIR)/$(PC)/$(PC).gds
 	mv $(HANDOFF_DIR)/$(TOP)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	cp doc/skew_schedule.rst $(HANDOFF_DIR)/
+	cp $(HANDOFF_SCHEDULE) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.txt | sort | \
 	  while read -r file; do \
 	    printf '%-28s %12s  %s\n' "$${file#./}" "$$(stat -c %s "$$file")" "$$(md5sum < "$$file" | cut -d' ' -f1)"; \
@@ -348,12 +350,30 @@ SIGNOFF_PC      := $(PC)_eco4
 SIGNOFF_TOP     := $(TOP)_eco4
 SIGNOFF_ECO     := $(BUILD)/eco4
 SIGNOFF_SRC     := $(BUILD)/eco3/src
+else ifeq ($(RELEASE),2.0)
+SIGNOFF_LAYOUT  := g10
+SIGNOFF_PC      := $(PC)_10g
+SIGNOFF_TOP     := $(TOP)_10g
+SIGNOFF_SRC     := $(BUILD)/g10/src
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0)
 endif
 SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
-ifneq ($(RELEASE),1.0)
+# The 10 Gb/s grade is a layout of its own at both levels, timed with its
+# own constraints and skew schedule.
+ifeq ($(RELEASE),2.0)
+SIGNOFF_INPUTS  = PC_NETLIST=$(BUILD)/g10/$(PC)/final.v pc_spef=$(BUILD)/g10/$(PC)/final.spef \
+  TOP_NETLIST=$(BUILD)/g10/$(TOP)/final.v top_spef=$(BUILD)/g10/$(TOP)/final.spef \
+  TOP_SDC_func=constraints/wds_top_10g.sdc TOP_SDC_shift=constraints/wds_top_10g_shift.sdc \
+  PC_SDC_func=constraints/wds_pc_10g.sdc PC_SDC_shift=constraints/wds_pc_10g_shift.sdc \
+  SCHEDULE_TARGETS=scripts/skew_schedule/targets_10g.toml SCHEDULE_DOC=doc/skew_schedule_10g.rst \
+  BUDGET_INPUTS="BUDGET_PC_DEF=$(BUILD)/g10/$(PC)/final.def BUDGET_TOP_DEF=$(BUILD)/g10/$(TOP)/final.def \
+    BUDGET_PC_START_DEF=$(BUILD)/g10/$(PC)/2_floorplan.def BUDGET_PC_LEF=$(BUILD)/g10/$(PC)/views/$(PC).lef \
+    BUDGET_LIMITS=scripts/budgets/limits.tcl" \
+  SCANSHIFT_NETLISTS="$(PC)=$(BUILD)/g10/$(PC)/final.v $(TOP)=$(BUILD)/g10/$(TOP)/final.v" \
+  XCHECK_RTL=$(SIGNOFF_SRC)/rtl
+else ifneq ($(RELEASE),1.0)
 SIGNOFF_INPUTS  = PC_NETLIST=$(SIGNOFF_ECO)/$(PC)/final.v pc_spef=$(SIGNOFF_ECO)/$(PC)/final.spef \
   BUDGET_INPUTS="$(subst $(TOP_DIR)/final.def,$(SIGNOFF_ECO)/$(TOP)/final.def,$(subst \
     $(PC_DIR)/final.def,$(SIGNOFF_ECO)/$(PC)/final.def,$(subst $(PC_VIEWS)/,$(SIGNOFF_ECO)/$(PC)/views/,$(BUDGET_INPUTS))))" \
@@ -438,3 +458,6 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
+
+# the 10 Gb/s grade
+include grade10g/grade10g.mk

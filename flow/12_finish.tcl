@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/spares.tcl
 
 # Each port's net carries the port's name. Repairs on a net that runs
 # straight from a block to a port can leave the port on a new net and the
@@ -37,6 +38,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/12_finish.$net.rpt
 }
 check_antennas -report_file $build_dir/reports/12_finish.antenna.rpt
+check_spare_gates 12_finish
 
 # The database goes out before extraction, which drops the router's
 # patches.

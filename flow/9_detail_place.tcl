@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
+source flow/spares.tcl
 
 estimate_parasitics -placement
 
@@ -13,10 +14,14 @@ set_opt_config -keep_reset_gates 1
 repair_design_with_scan_enable
 repair_timing -setup -skip_cell_moves
 
+# spare gates, where the level plans them
+insert_spare_gates
+
 # legal placement
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $build_dir/reports/9_detail_place.placement.rpt
+check_spare_gates 9_detail_place
 
 # supplies
 check_supply_pins

@@ -11,6 +11,11 @@ set stage_in  $::env(STAGE_IN)
 set sdc_file  $::env(SDC_FILE)
 set corner    $::env(CORNER)
 source flow/$level/settings.tcl
+
+# a speed grade's level builds the module of its base level
+if {![info exists design]} {
+  set design $level
+}
 file mkdir $build_dir/reports
 
 set_thread_count $::env(THREADS)
@@ -42,7 +47,7 @@ if {[llength $corner] > 1} {
 
 if {[file extension $stage_in] eq ".v"} {
   read_verilog $stage_in
-  link_design $level
+  link_design $design
 } else {
   read_db $stage_in
   set_routing_layers -signal $signal_layers -clock $clock_layers
