@@ -62,10 +62,12 @@ set write_clock [at_mean_arrival ck_wr]
 # Host write port, south edge (ck_wr)
 # --------------------------------------------------------------------------
 
-# The top's 355 ps, plus its port buffer (25 ps at SS) and the wire and
-# slew from the south pins to this edge (10 ps)
+# The top's 355 ps, plus its hold and port buffers into the wire from the
+# south pins to this edge. At 0.800 ns flat timing of the first layout
+# read 75 ps for that part at SS, and the host data missed by 6 ps with the
+# 35 ps that the 9 Gb/s grade allows.
 set host_inputs [get_ports {hw_vld hw_sid* hw_data* hw_par*}]
-set_input_delay  {*}$write_clock -max 390 $host_inputs
+set_input_delay  {*}$write_clock -max 430 $host_inputs
 set_input_delay  {*}$write_clock -min 0   $host_inputs
 
 # the top's 355 ps, plus its port buffer into 4 fF (40 ps) and the wire

@@ -22,11 +22,12 @@ sdc  = ["constraints/wds_pc_10g_shift.sdc"]
 # of the period) and the top keeps the rest. The host and TSV ports carry
 # the top's budget plus the top's part of the path to its pins.
 
-# host port: 355 ps at the top, plus its port buffer and south-edge wire
+# host port: 355 ps at the top, plus its hold and port buffers and the
+# south-edge wire (75 ps at SS in flat timing of the first layout)
 [[timing.port]]
 name      = ["hw*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.390]
+input_ns  = [0.0, 0.430]
 output_ns = [0.0, 0.400]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
