@@ -9,8 +9,9 @@ SIM_TOOL   := poppy
 
 # $(SIM) TOP FILE... compiles and runs TOP in four states, with the cell
 # models' timing blocks off, and exits non-zero on an error or a failed
-# assertion.
-SIM = $(SIM_TOOL) sim --seed 1 -nospecify --threads 4 --top
+# assertion. SIM_THREADS sets the threads of one run.
+SIM_THREADS ?= 4
+SIM = $(SIM_TOOL) sim --seed 1 -nospecify --threads $(SIM_THREADS) --top
 
 # --------------------------------------------------------------------------
 # Logging and stage times
@@ -77,4 +78,35 @@ define run_equiv
 	  tools/equiv.yaml.in > $(2)/job.yaml
 	$(call logged,$(2),eqcheck,( cd $$(readlink -f $(2)) && $(EQUIV_TOOL) --config job.yaml ))
 	@tail -n 5 $(2)/logs/eqcheck.log
+endef
+
+# --------------------------------------------------------------------------
+# Equivalence of one unit's RTL against another's
+# --------------------------------------------------------------------------
+# The checker reads only a gate netlist as its candidate, so the candidate
+# RTL is synthesized alone, with nothing but its clocks constrained, and
+# proved against the golden RTL as a layout netlist is. scan_en is held at
+# 0 where the unit has it. The checker's exit status is kept in DIR/status,
+# 0 only for equivalent.
+#
+# $(call run_equiv_rtl,TOP,DIR,GOLDEN_RTL,CANDIDATE_RTL,CLOCK_NAMES)
+define run_equiv_rtl
+	@rm -rf $(2) && mkdir -p $(2)/in/lib $(2)/logs
+	@for clock in $(5); do echo "create_clock -name $$clock -period 1000 [get_ports $$clock]"; done \
+	  > $(2)/clocks.sdc
+	$(call run_synth,$(1),$(2)/synth,$(2)/clocks.sdc,$(4),,no)
+	@for lib in $(EQUIV_LIBS); do zcat -f $$lib > $(2)/in/lib/$$(basename $$lib .gz); done
+	cp -r $(2)/synth/stages $(2)/in/stages
+	cp $(2)/synth/1_synth.v $(2)/in/net.v
+	$(call logged,$(2),reference,$(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(2)/in/lib/$(notdir $(lib:.gz=))) -o $(2)/in/ref.v $(3))
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(5)))|g' \
+	  -e "s|@CONSTANTS@|$$(grep -q -E '^ *input +scan_en *[,;]' $(2)/in/net.v && echo 'scan_en: 0')|" \
+	  -e "s|@LIBS@|$$(cd $(2) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, -)|" \
+	  tools/equiv_rtl.yaml.in > $(2)/job.yaml
+	@echo "[eqcheck] $(2)"
+	@status=0; ( cd $$(readlink -f $(2)) && $(EQUIV_TOOL) --config job.yaml ) > $(2)/logs/eqcheck.log 2>&1 || status=$$?; \
+	echo $$status > $(2)/status; tail -n 3 $(2)/logs/eqcheck.log; \
+	if [ $$status -ne 0 ]; then echo "[eqcheck] $(1): exit $$status, see $(2)/logs/eqcheck.log"; exit 1; fi
 endef
