@@ -66,7 +66,7 @@
   "model": "tb/wds_ref_pkg.sv",
   "macros": [
     {"name": "fakeram7_64x256", "model": "model/fakeram7_64x256.sv"},
-    {"name": "wds_pc", "design": "designs/wds_pc_eco4.json"}
+    {"name": "wds_pc", "design": "designs/wds_pc_10g.json"}
   ],
   "platform": "asap7",
   "flow": {
