@@ -52,11 +52,6 @@ retarget_block_ports
 estimate_parasitics -placement
 report_clock_arrivals 10_cts_tree
 
-# repair at both corners
-hold_back_clocks $repair_held_clocks
-repair_design_with_scan_enable
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-
 # Hold on inputs with many register loads is mended once behind the port
 # buffer, in place of a hold buffer at every register. The logic on the
 # same input, such as the parity trees, keeps its short path. New names
@@ -100,7 +95,22 @@ proc pad_input_hold {ports cell margin} {
   }
 }
 
-pad_input_hold $hold_pad_ports $hold_pad_cell $hold_margin
+# repair at both corners
+hold_back_clocks $repair_held_clocks
+repair_design_with_scan_enable
+
+# Where setup repair splits a host input's fanout into buffer trees, the
+# input pads would find too few register loads behind one net, and every
+# register would take a hold buffer of its own. A level can pad first.
+set pad_first [expr {[info exists hold_pad_first] && $hold_pad_first}]
+if {$pad_first} {
+  pad_input_hold $hold_pad_ports $hold_pad_cell $hold_margin
+}
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+
+if {!$pad_first} {
+  pad_input_hold $hold_pad_ports $hold_pad_cell $hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 restore_clocks $repair_held_clocks
 detailed_placement

@@ -21,6 +21,7 @@ insert_spare_gates
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $build_dir/reports/9_detail_place.placement.rpt
+lock_spare_gates
 check_spare_gates 9_detail_place
 
 # supplies

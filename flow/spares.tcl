@@ -294,6 +294,19 @@ proc insert_spare_gates {} {
   puts "spares: $group groups of [llength $masters] gates and a $::spare_tie_cell"
 }
 
+# Once legal, the spares stay where they are, so the finish stage's report
+# is the place list for a metal-only ECO.
+proc lock_spare_gates {} {
+  if {![info exists ::spare_groups]} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 proc spare_wider {first second} {
   expr {[[$second getMaster] getWidth] - [[$first getMaster] getWidth]}
 }
@@ -341,8 +354,8 @@ proc check_spare_gates {stage} {
       if {![$inst isDoNotTouch]} {
         lappend faults "$name lost its dont-touch"
       }
-      if {![$inst isPlaced]} {
-        lappend faults "$name is not placed"
+      if {[$inst getPlacementStatus] ne "LOCKED"} {
+        lappend faults "$name is not locked in place"
       }
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]

@@ -11,6 +11,15 @@ def   = "build/g10/wds_pc/final.def"
 gds   = "build/g10/wds_pc/final.gds"
 
 # ==========================================================================
+# Outline
+# ==========================================================================
+# frozen with the grade's RTL: synthesis at 0.800 ns and the spare gates at
+# 54 % starting utilization, 82.08 x 40.77 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3346.5
+
+# ==========================================================================
 # Crossings
 # ==========================================================================
 [[crossing]]

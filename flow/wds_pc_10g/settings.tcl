@@ -17,6 +17,13 @@ set core_rows    143
 set core_sites   1480
 
 # --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Setup repair on the host inputs at 0.800 ns splits their fanout, so the
+# input pads go in first.
+set hold_pad_first 1
+
+# --------------------------------------------------------------------------
 # Spare gates
 # --------------------------------------------------------------------------
 # About 12,450 placed cells without taps and fill make 1 % about 125 gates,
