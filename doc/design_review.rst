@@ -46,6 +46,14 @@ and 1.4, ran the scan shift check, timed the new links and the scan enable
 with the extracted parasitics at SS and FF in both modes, and compared the
 two netlists cell by cell. It found the chain order, clock domains, the
 links' timing, the capture and the function with ``scan_en`` low correct.
+Rows G1 to G5 come from a review of the 10 Gb/s grade's plan and limits
+against the budgets and limits of release 1.4 (run r18). Rows G6 to G14
+come from a review of the grade's timing plan, RTL change, constraints,
+spare gates and first placed layout of both levels, before the release's
+routing, which read the reports, pictures and settings and ran timing
+sessions of its own on the databases. It found the plan's arithmetic, the
+outline and channels, the clock trees, the SRAM offsets, the SLVT share,
+the chains and the port behaviour of the RTL change correct.
 Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
@@ -685,3 +693,143 @@ The findings are listed in the table below.
        polarity for release 1.4.
      - the scan shift check, which reports each chain's polarity;
        ``make eco-fails`` (start that already had the ECO)
+
+   * - G1
+     - The scan ports are static in ``func``, but the catch-all entry held
+       ``scan_in`` and ``scan_out`` to 490 ps there. PC 3's chain outputs
+       run about 300 um to the west pins, so flat timing that had about
+       +11 ps at 0.889 ns would read about -78 ps at 0.800 ns.
+     - serious
+     - The top's limits give ``scan*`` 100 ps in ``func`` ahead of the
+       catch-all, and the grade's top constraints and repair budgets use
+       it. Shift keeps 4.0 ns.
+     - flat timing in ``func`` at SS and FF; the top's sign-off slack
+       check in ``func``, where the ``ck_core`` and ``ck_ring`` chain ends
+       pass and the host-clock ends stand in the pending row of the
+       command's port timing
+   * - G2
+     - The draft limits kept the partition's 3,300 um² goal, 20 um² over
+       release 1.4's outline, so a faster netlist and its spares could not
+       be placed at the specification's 54 % starting utilization.
+     - serious
+     - The top's die stays 380.16 x 180.36 um (goal 68,600 um²). The
+       partition is sized from the 0.800 ns synthesis and its spares at
+       54 % (specification, section 13.4), 82.08 x 40.77 um, and that
+       outline is the goal of its own configuration from the RTL freeze.
+     - the budget check's starting utilization and channel widths; the
+       sign-off goals of both levels
+   * - G3
+     - The top's IR drop of 1.95 % at 98.7 mW scales to about 2.17 % at
+       1.25 GHz against 2.25 %, with the M8 and M9 straps at their widest,
+       while the partition uses about 0.3 % of its 0.75 %.
+     - serious
+     - The 3 % per rail is shared as 0.55 % in the partition and 2.45 % at
+       the top in the grade's limits.
+     - the sign-off IR check of both levels at the 1.25 GHz workload power
+   * - G4
+     - The host inputs through the 33-input parity check into the error
+       bit of the eight FIFO entries miss by about 81 ps at 0.800 ns with
+       the 355 ps budget fixed. Restructuring the tree gained nothing in
+       release 1.0, the check behind the FIFO took 833 ps, and an input
+       register would add about 267 ``ck_wr`` flops to chains that hold
+       2,102 of 2,200.
+     - serious
+     - Each entry keeps the eight word checks (56 more ``ck_wr`` flops)
+       and their OR is taken on the read side, and the partition's host
+       input budget counts the top's hold and port buffers (430 ps). The
+       chains hold 1,079 and 1,079 flops.
+     - the timing plan's host row; flat timing at SS on ``hw*_data``; the
+       scan shift check's chain lengths; ``make g10-fifo-proof``
+   * - G5
+     - A spare flop with tied inputs is an unclocked register for the
+       timing checks, a register without an RTL counterpart for
+       equivalence and a flop off the chains.
+     - serious
+     - Spare gates only: 12 groups of 10 in the partition and 16 at the
+       top, inputs on the group's tie cell, outputs open, kept from
+       repair and locked once legal. The structure check reports nothing
+       for them, so they are listed in the sign-off configurations' notes
+       and the layout's spare report, not in an allow list, which would
+       fail as a name that matches no finding.
+     - the sign-off structure, equivalence, constraint and scan shift
+       checks on the final netlists; the spare check at stages 9 and 12;
+       ``make g10-spares-fails``
+   * - G6
+     - The host data path carried hold buffers of both levels: in the
+       first layout ``hw2_data[13]`` to ``u_pc2/u_host_fifo.g_entry[2]``'s
+       error bit passed the top's ``hold6828`` (30.2 ps) and the
+       partition's ``hold2275`` (47.0 ps) and missed flat setup at SS by
+       6.2 ps. Setup repair had split the host inputs' fanout before the
+       input pads went in, so most entry flops took a hold buffer of
+       their own (2,808 in the partition, 9.46 % of its cell area).
+     - serious
+     - The partition's host input budget counts the 75 ps that flat
+       timing read for the top's buffers and wire (430 ps), and the
+       grade's partition pads its host inputs before setup repair. The
+       top keeps about 930 hold buffers on its host inputs, as release
+       1.4 does (945).
+     - flat timing at SS and FF; the budget check's hold-buffer share
+   * - G7
+     - The timing plan's draft raised the SRAM clock offset to help the
+       SRAM address, but the offset clocks the SRAM early: the address
+       launches at 391.5 ps and the SRAM captures at 262.3 ps, so a larger
+       offset takes time from the address.
+     - serious
+     - The plan's text is corrected and keeps 80 ps (specification,
+       section 13.9).
+     - the skew schedule and flat timing's SRAM address figures
+   * - G8
+     - The FIFO patch's comment placed the OR of the word checks behind
+       the read mux, where the plan estimated the poison leg at about
+       -10 ps. Synthesis builds the OR of each entry's bits in front of
+       the mux, on the entries' crossing into ``ck_core``.
+     - minor
+     - The comment says the OR is on the read side, and the plan gives
+       the grade's figures.
+     - ``make g10-fifo-proof``; flat timing
+   * - G9
+     - The path classes keep each endpoint's worst path only, so the FIFO
+       entries' crossing into ``ck_core`` (bounded at 800 ps) has no row
+       of its own.
+     - minor
+     - The plan says so (section 13.9). The crossing is timed by its
+       bound in every flat session.
+     - flat timing; ``make timing-plan-10g``
+   * - G10
+     - The plan blamed the entry clock-gate enables' miss on a 17-load
+       AND3 and the clock gate's setup only. The gate's own clock pin
+       sits at 66.4 ps against the 226.2 ps mean arrival that the budget
+       counts from, about 160 ps of the path.
+     - minor
+     - The plan's text gives the cause (section 13.8).
+     - flat timing
+   * - G11
+     - The top's ``ck_core`` skew reads 100.2 ps in the flow's clock
+       report against 100 ps, because that report counts the SRAM clock
+       pins, which the scheduled offset clocks early.
+     - minor
+     - None to the layout. The skew schedule leaves the SRAM pins out of
+       the register skew and judges their offset on its own.
+     - ``make skew-schedule`` on the grade
+   * - G12
+     - The partition ends at +5.1 ps of hold at FF, under its own 6 ps
+       margin, and flat timing reads hold inside a block 4 to 6 ps worse.
+     - minor
+     - None beyond G6's rebuild. Flat timing of the grade decides.
+     - flat timing at FF in both modes
+   * - G13
+     - The spare gates were only placed, so the tree stage's legalization
+       moved them between stages 9 and 12, and the groups spread over 3
+       to 7 rows.
+     - minor
+     - The spares are locked once legal, and the spare check fails on one
+       that is not. The two stages' reports are equal.
+     - the spare check at stages 9 and 12
+   * - G14
+     - Every spare is regular-Vt, with no AO or OA gate and no large
+       buffer beside BUFx4, and the tied inputs are untestable for ATPG.
+       The partition's 120 gates are 0.85 % of its final cells.
+     - note
+     - None. The mix covers inversion, buffering and two-level logic, and
+       the count is about 1 % of the cells before the tree.
+     - the spare report
