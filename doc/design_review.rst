@@ -765,8 +765,9 @@ The findings are listed in the table below.
      - serious
      - The partition's host input budget counts the 75 ps that flat
        timing read for the top's buffers and wire (430 ps), and the
-       grade's partition pads its host inputs before setup repair. The
-       top keeps about 930 hold buffers on its host inputs, as release
+       grade's partition pads its host inputs before setup repair (2,417
+       hold buffers, and 1,496 or 5.13 % in the release run r19). The
+       top keeps about 1,000 hold buffers on its host inputs, as release
        1.4 does (945).
      - flat timing at SS and FF; the budget check's hold-buffer share
    * - G7

@@ -16,7 +16,9 @@ notes are for release 1.4, which is release 1.0 with three functional
 ECOs on the partition that change the host FIFO's clear handshake and a
 fourth that puts the flops added by the third on the scan chains
 (Lazulite-WDS releases, release 1.4). The ports, the pins, the outline and
-the top's own layout are those of release 1.0.
+the top's own layout are those of release 1.0. Release 2.0, the 10 Gb/s
+grade, fills the same slot, and what differs for its integration is given
+in section 14.
 
 1. Hand-off views
 =================
@@ -406,3 +408,48 @@ layout and sign-off are recorded in the README and in ``runs/``.
 - The ECO flows put new flops on chains by a scripted stage, but no
   pattern set, fault coverage or capture-mode timing of ``scan_en`` is
   handed over (Lazulite-WDS design review, rows E17 and E21).
+
+14. The 10 Gb/s grade
+=====================
+
+Release 2.0 runs ``ck_core`` and ``ck_wr0`` to ``ck_wr3`` at 0.800 ns and
+drops into the slot of the 9 Gb/s grade. Its port names, pin sides and
+places, its outline of 380.16 × 180.36 µm, its bump sites and its cycle
+behaviour at every port are those of release 1.4, and its cell names are
+``wds_top`` and ``wds_pc`` as before. ``make handoff RELEASE=2.0`` writes
+its views into ``build/handoff/`` from ``build/g10/``, with the skew
+schedule ``doc/skew_schedule_10g.rst``. What the chip sees differently is
+listed in the table below.
+
+=============================  ==========================  ==========================
+Item                           9 Gb/s grade (1.4)          10 Gb/s grade (2.0)
+=============================  ==========================  ==========================
+``ck_core``, ``ck_wr{p}``      0.889 ns                    0.800 ns
+port budgets                   as section 8                the same in ns
+scan ports in ``func``         490 ps                      100 ps, held static
+block throughput               144 GB/s                    160 GB/s
+power at TT, workload          98.7 mW                     108.2 mW
+static IR drop, top / inside   1.95 % / 0.29 %             2.18 % / 0.37 %
+IR budget, top / partition     2.25 % / 0.75 %             2.45 % / 0.55 %
+chains 5p and 5p + 1           1,052 and 1,050 flops       1,079 and 1,079 flops
+chains 20, 21, 22              797, 796 and 516 flops      797, 796 and 516 flops
+spare gates                    none                        120 in each partition,
+                                                           160 at the top
+=============================  ==========================  ==========================
+
+The chip's IR budget is the block's 3 % shared anew, since the top draws
+more current at 1.25 GHz and its straps are at their widest. The chains
+keep their ports and count. Patterns for the 9 Gb/s grade do not fit the
+10 Gb/s grade, whose host-clock chains are longer and whose chains are
+stitched anew. Its polarities are given by the scan shift check of run
+r19. The spare gates stand in groups, each with its tie cell
+``spare_g<g>_tie`` on the net ``spare_g<g>_tied`` and gates named
+``spare_g<g>_<cell>`` (for example ``spare_g3_nand2x1``) with open
+outputs, locked in place, and the layout's spare report lists each
+group's box. A metal-only ECO rewires them and leaves the base layers.
+
+Neither level of release 2.0 is signed off. One run of the locked
+testbench races at 0.800 ns (Lazulite-WDS releases, release 2.0), and the
+top's slack check fails on the host ports as in release 1.4. Flat timing of
+the whole block passes in both modes at SS and FF, with +27.7 ps of setup
+at SS and +6.2 ps of hold at FF.

@@ -13,7 +13,8 @@ HBM4 base die. One block serves two HBM4 channels as four pseudo-channels
 per stack ID (SID) in SRAM and sends each burst as two 128-bit beats, with
 SEC-DED check bits, on one of the two TSV write groups of its
 pseudo-channel. The base die carries 16 of these blocks. The block is built
-in the ASAP7 kit for 1.125 GHz (period 0.889 ns).
+in the ASAP7 kit for 1.125 GHz (period 0.889 ns), the 9 Gb/s grade, and
+for 1.25 GHz (period 0.800 ns), the 10 Gb/s grade of section 13.
 
 The behaviour at the ports and registers is specified in the
 Lazulite-WDS interface description. Figures marked *(estimate)* are
@@ -1160,3 +1161,455 @@ message model takes the new registers too and passes in 8,109,229 states
 in 218 s at 8 threads. ``make model`` passes as a whole in 12 minutes at 8
 threads, and the full release 1.2 pulse run, which takes 16 minutes, is
 the separate target ``make model-power-pulse-1.2-free``.
+
+13. 10 Gb/s grade
+=================
+
+The 10 Gb/s grade is the block of release 1.4 with ``ck_core`` and the four
+host clocks at 0.800 ns in place of 0.889 ns. Its function differs from
+release 1.4 only in the FIFO entries, which keep one parity error bit for
+each 32-bit word. The port budgets keep their values in nanoseconds, so
+every synchronous port loses the whole 89 ps of the shorter period inside
+the block. Only the scan ports in the functional mode get a tighter budget
+than in the 9 Gb/s grade.
+
+13.1 Clocks
+-----------
+
+The clocks of the grade are listed in the table below. Their sources,
+entries and relations are those of the 9 Gb/s grade.
+
+=========================  ========  ==============================================
+Clock                      Period    Logic clocked
+=========================  ========  ==============================================
+``ck_core``                0.800 ns  FIFO read side, ingress, scheduler, egress,
+                                     SID buffers, slot timer, command registers
+``ck_wr0`` to ``ck_wr3``   0.800 ns  write side of the host FIFO of PC p
+``ck_ring``                5.0 ns    ring nodes, ring side of the crossings
+scan clocks                10.0 ns   every scan chain, shift only
+=========================  ========  ==============================================
+
+13.2 Port budgets
+-----------------
+
+The port budgets are listed in the table below. Each is the external delay
+at the top's port against the mean clock arrival at the registers, as in
+the 9 Gb/s grade.
+
+==============================================  ==============  ===========  ===========
+Ports                                           Clock           Func         Shift
+==============================================  ==============  ===========  ===========
+``hw{p}_vld``, ``hw{p}_sid``, ``hw{p}_data``,   ``ck_wr{p}``    355 ps       untimed
+``hw{p}_par``, ``hw{p}_rdy``
+``tsv{p}_g0``, ``tsv{p}_g1``                    ``ck_core``     400 ps       untimed
+``cmd{p}_vld``, ``cmd{p}_op``, ``cmd{p}_sid``,  ``ck_core``     490 ps       untimed
+``rsv{p}``, ``cmd_rdy``
+``ring_i``, ``ring_o``                          ``ck_ring``     2.0 ns       untimed
+``scan_in``, ``scan_out``                       chain's clock   0.100 ns     4.0 ns
+==============================================  ==============  ===========  ===========
+
+13.3 Throughput
+---------------
+
+Each pin of the two HBM4 channels runs at 10 Gb/s, so the block must carry
+2 × 64 × 10 Gb/s = 1,280 Gb/s, which is 160 GB/s. Each PC moves one 32-byte
+burst per ``ck_core`` cycle when its writes alternate between the SID halves,
+32 bytes × 1.25 GHz = 40 GB/s, and the four PCs together give the 160 GB/s.
+
+
+13.4 Outline
+------------
+
+The top's die stays at 380.16 × 180.36 µm. The partition is sized from its
+synthesis at 0.800 ns and the starting utilization of 54%, as derived in the
+table below.
+
+=============================  ==========================================  ===============
+Item                           Derivation                                  Value
+=============================  ==========================================  ===============
+cell area                      synthesis of the partition at 0.800 ns      1,648.7 µm²
+spare cells                    12 groups of 10 gates and a tie cell        12.4 µm²
+core area needed               (1,648.7 + 12.4) / 0.54                     3,076.1 µm²
+core                           79.92 × 38.61 µm, 143 rows, 53.8 %          3,085.7 µm²
+outline                        core with a 1.08 µm margin on every side    82.08 × 40.77 µm
+=============================  ==========================================  ===============
+
+13.5 Targets
+------------
+
+The layout targets of the grade are listed in the table below. The IR drop
+limits are shared between the levels and count at the power drawn at
+1.25 GHz.
+
+=============================  ============================================
+Item                           Target
+=============================  ============================================
+``ck_core`` tree               insertion delay 595 ps, skew 100 ps
+``ck_wr`` trees                insertion delay 350 ps, skew 80 ps
+scheduled offsets              at most 120 ps, built within 15 ps
+hold buffers                   under 10% of standard-cell area
+SLVT cells                     at most 28% of cells
+static IR drop                 0.55% in the partition, 2.45% at the top
+=============================  ============================================
+
+
+13.6 Re-timing of release 1.4
+------------------------------
+
+Release 1.4's routed partition and top were timed flat at the grade's
+periods, with the partition's netlist and parasitics standing in for all
+four copies and the grade's constraints of each mode. Four sessions were
+run: functional mode and shift mode, each at SS and at FF. The worst path
+of every endpoint is assigned to one path class by its startpoint,
+endpoint and clocks. Setup is classed in the functional mode at both
+corners, hold in the functional mode at FF, and both checks in shift.
+
+The functional mode at SS fails setup by 81.1 ps at 266 endpoints, all of
+them on host inputs and on the FIFO pop. Every other session passes. The
+worst setup slack at FF is +149.1 ps, hold is +21.9 ps at SS and +6.0 ps at
+FF, and shift passes setup by 210.3 ps and hold by 6.8 ps.
+
+13.7 Path classes
+-----------------
+
+The path classes are listed in the table below with the figures of the
+run. Slack is the worst over the session named, endpoints are counted in
+that session (each of the four copies counts), and "near" counts the
+endpoints that pass by less than 50 ps. Setup rows give the worse of the
+two corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 9 9
+
+   * - Class
+     - Slack (ps)
+     - Session
+     - Endpoints
+     - Failing
+     - Near
+   * - host data through the parity check into the FIFO entries
+     - -81.1
+     - func SS
+     - 8,288
+     - 32
+     - 0
+   * - host valid into the entry clock-gate enables
+     - -6.3
+     - func SS
+     - 32
+     - 14
+     - 18
+   * - host valid into the write pointer
+     - +37.5
+     - func SS
+     - 32
+     - 0
+     - 32
+   * - ``hw{p}_rdy`` outputs
+     - +4.3
+     - func SS
+     - 4
+     - 0
+     - 4
+   * - scheduler's grant loop (``u_sched``)
+     - -50.7
+     - func SS
+     - 595
+     - 48
+     - 76
+   * - ingress (``u_ingress``)
+     - -16.6
+     - func SS
+     - 2,160
+     - 172
+     - 756
+   * - egress (``u_egress``)
+     - +13.5
+     - func SS
+     - 6,144
+     - 0
+     - 20
+   * - host FIFO, core side
+     - +50.9
+     - func SS
+     - 192
+     - 0
+     - 0
+   * - host FIFO, write side
+     - +395.3
+     - func SS
+     - 8,456
+     - 0
+     - 0
+   * - host clock crossings in the partition
+     - +605.2
+     - func SS
+     - 76
+     - 0
+     - 0
+   * - other partition registers and reset synchronizer
+     - +244.3
+     - func SS
+     - 273
+     - 0
+     - 0
+   * - command and reservation inputs, ``cmd_rdy``
+     - +26.1
+     - func SS
+     - 25
+     - 0
+     - 24
+   * - TSV outputs
+     - +30.9
+     - func SS
+     - 1,136
+     - 0
+     - 40
+   * - SRAM write data
+     - +260.1
+     - func SS
+     - 4,096
+     - 0
+     - 0
+   * - SRAM address
+     - +27.1
+     - func SS
+     - 96
+     - 0
+     - 5
+   * - SRAM control
+     - +89.1
+     - func SS
+     - 32
+     - 0
+     - 0
+   * - SRAM read through the bank mux
+     - +55.9
+     - func SS
+     - 2,080
+     - 0
+     - 0
+   * - ring and configuration crossings
+     - +623.3
+     - func SS
+     - 38
+     - 0
+     - 0
+   * - ring ports
+     - +2,228.7
+     - func SS
+     - 16
+     - 0
+     - 0
+   * - scan ports (functional mode)
+     - +348.9
+     - func SS
+     - 46
+     - 0
+     - 0
+   * - reset inputs
+     - +210.3
+     - func SS
+     - 12
+     - 0
+     - 0
+   * - top internal
+     - +46.2
+     - func SS
+     - 4,199
+     - 0
+     - 3
+   * - hold at FF, every class
+     - +6.0
+     - func FF
+     - 37,935
+     - 0
+     - 25,619
+   * - shift, setup
+     - +210.3
+     - shift SS
+     - 21,432
+     - 0
+     - 0
+   * - shift, hold
+     - +6.8
+     - shift FF
+     - 21,339
+     - 0
+     - 11,355
+
+No endpoint is classed as another port, and the functional mode has no
+hold path on the ring crossings, the partition's host clock crossings or
+the reset inputs, because the constraints declare none. The worst top
+internal path runs inside the slot timer. The SRAM read class holds the
+egress capture registers, whose worst path starts at the bank mux select
+of the SID buffer. The SRAM clock to read data path itself passes by
+304.9 ps at SS.
+
+13.8 Where the misses come from
+-------------------------------
+
+The host data path arrives at the entry's error bit at 1,019.4 ps against
+938.3 ps required. The 355 ps budget and the port buffers take it to the
+partition, the parity check of the word takes about 250 ps, and the OR of
+the eight word checks (AND4, inverter and OR5 on the worst path) takes
+90.0 ps. Every failing endpoint is the error bit of one of the eight
+entries in one of the four copies. The entry clock-gate enables miss by
+6.3 ps behind a 17-load AND3 on ``hw{p}_vld`` and the 62.6 ps setup of the
+clock gate. The clock gate's own clock pin sits ahead of the branch that
+it drives, at 66.4 ps against the mean arrival of 226.2 ps that the port
+budget counts from, so the enable has about 160 ps less than a register's
+input.
+
+The scheduler and the ingress miss on the same cone. Their worst paths
+start at the FIFO read pointer, pass the five gates of the release 1.4 ECO
+on ``head_vld`` (about 187 ps in all) and the SID keep gate,
+and end at the scheduler's count and ``nonempty`` registers (48 endpoints)
+and at the write enables of the ingress's SID buffer word and poison flag
+(``mw_data`` 168 endpoints, ``mw_poison`` 4).
+
+The SRAM address passes by 27.1 ps at SS with release 1.4's scheduled SRAM
+clock offset of 80 ps.
+
+
+13.9 Planned fixes
+------------------
+
+The planned fix of each class and the source of its time are listed in the
+table below. A class that passes with no fix must keep its slack in the
+grade's own layout, and the classes with endpoints near zero (``hw{p}_rdy``,
+the write pointer, the commands, the TSV outputs, the egress and the SRAM
+address) are timed again after its routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Class
+     - Planned fix
+     - Time from
+   * - host data into the entries
+     - Eight error bits in each entry, one for each word, with their OR
+       behind the read mux. This takes the 90.0 ps OR out of the input
+       path, which leaves about +9 ps, and SLVT on the port buffer and the
+       parity tree adds the margin.
+     - logic moved from the host input stage to the FIFO read side,
+       SLVT within the 28%
+   * - entry clock-gate enables
+     - SLVT on the ``hw{p}_vld`` cone and placement of the gates near the
+       south pins
+     - SLVT within the 28%, floorplan and pins inside the outline
+   * - scheduler's grant loop
+     - Fresh synthesis at 0.800 ns of the release 1.4 ECO gates on
+       ``head_vld``, with SLVT. If that is not enough, the count update
+       is restructured to select late on ``head_vld`` inside its stage.
+     - logic restructured inside its stage, SLVT within the 28%
+   * - ingress
+     - The same as the scheduler's grant loop, whose gates its worst paths
+       share
+     - logic restructured inside its stage, SLVT within the 28%
+   * - SRAM address
+     - Scheduled SRAM clock offset kept at 80 ps
+     - scheduled offsets within 120 ps
+   * - hold at FF
+     - hold repair in the grade's layout
+     - hold buffers under 10% of cell area
+   * - every other class, shift
+     - no change
+     - none needed
+
+The eight error bits add 7 flops to each of the 8 entries, 56 ``ck_wr``
+flops in all. The two ``ck_wr`` chains of a partition then hold
+1,052 + 1,050 + 56 = 2,158 flops, within their capacity of 2 × 1,100 =
+2,200.
+
+The OR of the eight bits moves to the read side, where it could lengthen
+the read leg of the poison flag. In the run, the path from the read pointer
+through the read mux and the error bit into ``mw_poison`` passes by 80.5 ps
+at SS and into ``err_popped`` by 132.7 ps (``u_pc0``), so an OR of about
+90 ps behind the mux would leave that leg near -10 ps *(estimate)*. The
+grade's synthesis puts the OR of each entry's bits in front of the read
+mux, on the entries' crossing into ``ck_core``, which is bounded at one
+period and has several hundred picoseconds to spare (section 13.11).
+
+The scheduled offset clocks the SRAM ahead of the mean arrival at its
+registers (section 8). A larger offset takes time from the address, data
+and control into the SRAM and gives it to the read from the SRAM and to
+the hold of the SRAM inputs, and a smaller one does the opposite. The run
+gives the read from the SRAM clock +304.9 ps at SS and the hold of the
+write data +49.1 ps and of the address +54.1 ps at FF, so 80 ps is kept,
+and the address is timed again in the grade's layout.
+
+Each endpoint is classed by its worst path alone, so the FIFO entries'
+crossing into ``ck_core`` appears in no class of its own. Its paths end at
+registers whose worst path is a ``ck_core`` path, and the crossing is
+timed again in the grade's layout (section 13.11).
+
+13.10 Sources of the figures
+----------------------------
+
+The sources of the figures in this section are listed in the table below.
+
+==============================================  =============================================
+Figure                                          Source
+==============================================  =============================================
+every slack, endpoint count and path delay      flat re-time of release 1.4 at 0.800 ns,
+in sections 13.6 to 13.9                        four sessions (func and shift, SS and FF),
+                                                classed by ``make timing-plan-10g``
+hold +21.9 ps at SS                             the same four sessions, flat timing report
+poison leg (+80.5 ps) and ``err_popped`` leg    the same re-time, paths through the read mux
+(+132.7 ps)                                     into the ingress of ``u_pc0`` at SS
+SRAM read from the SRAM clock (+304.9 ps),      the same re-time, SRAM groups of the flat
+write data and address hold at FF               timing report
+scheduled SRAM offset of 80 ps                  release 1.4's skew schedule at SS
+``ck_wr`` chain lengths 1,052 and 1,050         release 1.4's scan chains
+partition cell area 1,648.7 µm²                 synthesis of the partition at 0.800 ns (r19)
+==============================================  =============================================
+
+13.11 Implementation
+--------------------
+
+The grade is built by the layout flow of the 9 Gb/s grade with its own
+settings and constraints. Its sources differ from release 1.4's in the host
+FIFO alone (section 13.9). Synthesis at 0.800 ns met the scheduler's grant
+loop and the ingress without a change to their logic, and no restructuring
+of either was needed. Two settings follow from the grade's first layout.
+The partition's host input budget is 430 ps, the top's 355 ps and the 75 ps
+that flat timing read for the top's hold and port buffers and the wire to
+the partition's south edge, in place of the 35 ps of the 9 Gb/s grade. The
+partition's host input pads go in before setup repair, since setup repair
+at 0.800 ns splits the inputs' fanout. The SRAM clock offset keeps its
+intent of 80 ps at SS.
+
+The figures of the release run r19 are listed in the table below, with
+release 1.4's (run r18) beside them. Setup is at SS and hold at FF unless
+stated, and times are in ps.
+
+====================================  ====================  ====================
+Figure                                10 Gb/s grade (r19)   Release 1.4 (r18)
+====================================  ====================  ====================
+period                                0.800 ns              0.889 ns
+partition outline                     82.08 x 40.77 um      82.08 x 39.96 um
+partition utilization, start / final  53.4 % / 71.7 %       53.8 % / 71.5 %
+partition setup / hold                +27.4 / +3.8          +23.9 / +4.1
+flat setup, func, SS / FF             +27.7 / +155.0        +7.9 / +191.2
+flat hold, func, SS / FF              +18.7 / +6.2          +21.9 / +6.0
+flat setup / hold, shift, SS          +367.4 / +18.7        +299.3 / +21.9
+``ck_core`` insertion / skew, SS      394.1 / 33.9          369.4 / 26.6
+``ck_wr`` insertion / skew, SS        212.9 / 7.1           213.5 / 9.9
+SRAM offsets, SS                      82.0 to 85.6          83.1 to 85.8
+SRAM offsets, FF                      48.6 to 53.4          49.6 to 51.3
+hold buffers, partition / top         5.13 % / 3.59 %       4.94 % / 3.51 %
+SLVT, partition / top                 4.16 % / 2.95 %       0.84 % / 2.10 %
+IR drop, partition / top              0.37 % / 2.18 %       0.29 % / 1.95 %
+power, top                            108.2 mW              98.7 mW
+spare gates, partition / top          120 / 160             none
+``ck_wr`` chains of a partition       1,079 and 1,079       1,052 and 1,050
+throughput                            160 GB/s              144 GB/s
+====================================  ====================  ====================
+
+The entries' crossing into ``ck_core``, with the OR of each entry's word
+checks in front of the read mux, is bounded at 800 ps and met in every
+flat session. The run record r19 gives the whole sign-off and the open
+items.

@@ -34,6 +34,7 @@ r15  9e43cb6     both, ECO    make signoff         -183     -1634   -126    0   
 r16  c298115     both, ECO 2  make signoff         -183     -1634   -126    0         0      2211
 r17  08706d7     both, ECO 3  make signoff         -183     -1638   -126    0         0      2211
 r18  10462ff     both, ECO 4  make signoff         -183     -1638   -126    0         0      2211
+r19  2eb7a24     both, 10G    make signoff         -159     -632    -112    0         0      2163
 ===  ==========  ===========  ===================  =======  ======  ======  ========  =====  ======
 
 The r01 figures are the synthesis tool's own estimate before any repair.
@@ -41,7 +42,8 @@ Hold is the worst over SS, TT and FF. DRC counts judged markers only. From
 r06 on, the top's WNS, TNS and hold are those of its own sign-off on the
 host-clock ports (section 2.5); flat timing meets on every path. The r10
 slack figures are the partition's, from its slack check alone. From r13 on,
-the partition is release 1.0's layout with the ECO of release 1.1.
+the partition is release 1.0's layout with the ECO of release 1.1. Run r19 is the 10 Gb/s grade at 0.800 ns, a layout of its
+own at both levels.
 
 2. Records
 ==========
@@ -683,3 +685,100 @@ coverage reached every branch with the last case of the run ``rst_ring``.
 ``make handoff`` then read back every view of both levels and wrote the
 files of the release note. The clear models, the unit benches and the
 proofs are not read by ``make signoff``.
+
+2.18 r19, the 10 Gb/s grade
+---------------------------
+
+``make signoff RELEASE=2.0`` ran with ``--record`` on a clean checkout of
+2eb7a24. It synthesized both levels of the grade at 0.800 ns from release
+1.4's sources with the grade's FIFO patch, laid them out with the grade's
+settings, signed both off under their own configurations and ran the
+block's own checks::
+
+   release 2.0
+   wds_pc_10g       SIGNOFF OPEN wds_pc_10g (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+   wds_top_10g      SIGNOFF OPEN wds_top_10g (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, levels
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+   fail run/test=rst_wr_tail: BENCH FAIL (1 errors) in test rst_wr_tail, after: ERROR 3977.770 ns PC0 host edge 8024: hw_rdy is 1 while rst_wr_n is low
+   fail output_setup/func/SS: -0.15942 ns, u_pc3/hw_rdy to hw3_rdy; 4 of 1172 endpoints miss
+   fail hold/func/SS: -0.11188 ns, hw0_data[205] to u_pc0/hw_data[205]; 1072 of 10743 endpoints miss
+   pass drop/VDD 0.366 % (at most 0.55); 2.1843 % (at most 2.45) at the top
+   pass wds_pc: all 3600 scan flops on chains, 4 reset synchronizer flops without scan
+
+Neither level is signed off. Every open item stands in ``signoff/pending``.
+One run of the locked testbench, ``rst_wr_tail``, races at 0.800 ns: a
+host reset is asserted at the very time of PC 0's host strobe, 1 ps before
+its ``ck_wr`` edge at a host period of 0.267 ns, and the strobe reads
+``hw_rdy`` before the reset has been evaluated. Release 1.4's RTL fails it
+in the same way at 0.800 ns and passes at 0.889 ns. The run fails in RTL
+and on both netlists, so the command measures no mutants or coverage, and
+the partition's OPEN verdict leaves the top's check of levels open. The
+top's slack item is the command's port timing of release 1.4, retried on
+the grade's new layout: the host ports are timed from the ideal edge, and
+since the scan outputs' budget is 100 ps in ``func``, only the four
+``hw*_rdy`` miss setup. Flat timing stands in and passes.
+
+Mutants and coverage of the grade's sources were measured with all 12 runs
+at 0.889 ns (``make g10-function-889``, on the working tree of 2eb7a24
+before the run): partition 100 % of all and control mutants (30 of 30,
+one proved equivalent), top 96.7 % and 100 % with the survivor of release
+1.4 (``wr_rst_n`` stuck at 1 in PC 2's run flag), and 100 % of lines and
+branches at both levels. ``make handoff RELEASE=2.0`` on the same checkout
+read back 22 views of both levels and wrote the files of the release note.
+The figures are listed in the table below against r18. Setup is at SS and
+hold at FF unless stated, times in ps.
+
+==================================  ==================  ==================
+Figure                              r18 (9 Gb/s)        r19 (10 Gb/s)
+==================================  ==================  ==================
+Period                              0.889 ns            0.800 ns
+Partition outline / utilization     3,279.9 um2 / 53.8  3,346.4 um2 / 53.4
+                                    / 71.5 %            / 71.7 %
+Partition cells LVT / RVT / SLVT    1,073 / 11,275 /    1,055 / 11,266 /
+                                    104                 535
+Top own cells LVT / RVT / SLVT      744 / 15,523 / 349  821 / 15,180 / 487
+Cell area, partition / top          2,159.1 / 2,211.0   2,212.5 / 2,162.9
+Hold buffers, partition / top       4.94 / 3.51 %       5.13 / 3.59 %
+SLVT, partition / top / block       0.84 / 2.10 / 1.15  4.16 / 2.95 / 3.87
+                                    %                   %
+``ck_core`` insertion / skew, SS    369.4 / 26.6        394.1 / 33.9
+``ck_wr`` insertion / skew, SS      213.5 / 9.9         212.9 / 7.1
+SRAM offsets, SS / FF               83.1-85.8 /         82.0-85.6 /
+                                    49.6-51.3           48.6-53.4
+Partition setup, SS / FF            +23.9 / +114.6      +27.4 / +104.3
+Partition hold, SS / FF             +20.0 / +4.1        +18.6 / +3.8
+Top setup / hold, own, SS           -182.7 / -126.0     -159.4 / -111.9
+Flat setup, func, SS / FF           +7.9 / +191.2       +27.7 / +155.0
+Flat hold, func, SS / FF            +21.9 / +6.0        +18.7 / +6.2
+Flat setup / hold, shift, SS        +299.3 / +21.9      +367.4 / +18.7
+Flat setup / hold, shift, FF        +584.0 / +6.8       +571.1 / +6.2
+IR drop, partition / top            0.29 / 1.95 %       0.37 / 2.18 %
+Power, partition / top              8.31 / 98.7 mW      9.29 / 108.2 mW
+Chains of a partition               1,052, 1,050, 482,  1,079, 1,079, 481,
+                                    ...                 481, 480
+Spare gates, partition / top        none                120 / 160
+Mutants, partition / top (all)      96.7 / 96.7 %       100 / 96.7 % (at
+                                                        0.889 ns)
+Coverage, lines / branches          100 / 100 %         100 / 100 % (at
+                                                        0.889 ns)
+Throughput                          144 GB/s            160 GB/s
+==================================  ==================  ==================
+
+The host data path, 81 ps short when release 1.4 was re-timed at 0.800 ns,
+passes flat by 27.7 ps: the OR of the word checks left the input path, and
+the partition's host input budget counts the top's buffers and wire. The
+grade's synthesis met the scheduler's grant loop and the ingress, which
+missed by 50.7 and 16.6 ps in the re-timing, with no change to their
+logic. The partition's hold at FF is 3.8 ps, at ``scan_in[3]`` into
+``u_sched.cmd_line[9]``, under the flow's own margin of 6 ps and 0.3 ps
+under release 1.4's, and flat hold at FF is 6.2 ps. In the first layouts
+of the grade the partition held 2,808 and then 2,417 hold buffers, most of
+them on scan links between FIFO entries behind different clock gates. The
+release's layout, with the spares locked before the tree, holds 1,496. That
+change was not traced to its cause. Release 1.4's column repeats r18's
+record, and its flat figures at FF in shift mode come from r18's netlists.

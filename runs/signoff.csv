@@ -14,6 +14,21 @@ wds_pc,setup_slack_ns,0.023972
 wds_pc,synth_cells,9296
 wds_pc,timed_endpoints,15316
 wds_pc,wire_length_um,65413.1
+wds_pc_10g,bench_block_gbps,144
+wds_pc_10g,bench_cycles,3255
+wds_pc_10g,cell_area_um2,2212.51
+wds_pc_10g,core_area_um2,3085.71
+wds_pc_10g,die_area_um2,3346.4
+wds_pc_10g,excepted_endpoints,1970
+wds_pc_10g,exceptions,16
+wds_pc_10g,hold_slack_ns,0.003842
+wds_pc_10g,max_delays_ns,0.8
+wds_pc_10g,period_ns,0.8
+wds_pc_10g,power_mw,9.28882
+wds_pc_10g,setup_slack_ns,0.027381
+wds_pc_10g,synth_cells,9404
+wds_pc_10g,timed_endpoints,15552
+wds_pc_10g,wire_length_um,66817.9
 wds_pc_eco,bench_block_gbps,144
 wds_pc_eco,bench_cycles,3201
 wds_pc_eco,cell_area_um2,2157.87
@@ -89,6 +104,22 @@ wds_top,setup_slack_ns,-0.181987
 wds_top,synth_cells,11094
 wds_top,timed_endpoints,23856
 wds_top,wire_length_um,561022
+wds_top_10g,bench_block_gbps,144
+wds_top_10g,bench_cycles,3255
+wds_top_10g,block_gbps_10g,160
+wds_top_10g,cell_area_um2,2162.86
+wds_top_10g,core_area_um2,67359.6
+wds_top_10g,die_area_um2,68565.7
+wds_top_10g,excepted_endpoints,1442
+wds_top_10g,exceptions,16
+wds_top_10g,hold_slack_ns,-0.111883
+wds_top_10g,max_delays_ns,0.8
+wds_top_10g,period_ns,0.8
+wds_top_10g,power_mw,108.2
+wds_top_10g,setup_slack_ns,-0.159422
+wds_top_10g,synth_cells,11043
+wds_top_10g,timed_endpoints,23856
+wds_top_10g,wire_length_um,554242
 wds_top_eco,bench_block_gbps,144
 wds_top_eco,bench_cycles,3201
 wds_top_eco,cell_area_um2,2210.95
