@@ -12,13 +12,16 @@ Lazulite-WDS is handed to chip integration as the hard block ``wds_top`` of
 ``wds_pc`` and 16 SRAM macros. The RTL in ``rtl/`` is frozen at commit
 4679c9e as release 1.0. Every later release is a patch in ``eco/`` that is
 applied as a functional ECO on the routed partition of the release before,
-and the top's own layout stays release 1.0's. The releases are listed in the
-table below, newest first, each with the run that gives its figures and its
-last CI run on a clean clone with an empty HOME.
+and the top's own layout stays release 1.0's. Release 2.0 is the 10 Gb/s
+grade at 0.800 ns, a new layout of both levels from release 1.4's function
+in the same die. The releases are listed in the table below, newest first,
+each with the run that gives its figures and its last CI run on a clean
+clone with an empty HOME.
 
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+2.0      10 Gb/s grade at 0.800 ns, both levels anew     r19 2eb7a24  6e5398c, 901 s, 12 of 12
 1.4      release 1.3's new flops on the scan chains      r18 10462ff  3fcaa93, 1,002 s, 15 of 15
 1.3      the head waits for the write side's run flag    r17 08706d7  c2ae647, 1,337 s, 15 of 15
 1.2      the clear acknowledge waits for the core reset  r16 c298115  7991c8e, 834 s, 15 of 15
@@ -31,10 +34,109 @@ Each release stays buildable. ``make layout`` builds release 1.0 from
 release 1.1 under ``build/eco/``, release 1.2 under ``build/eco2/``,
 release 1.3 under ``build/eco3/`` and release 1.4 under ``build/eco4/``,
 each ECO reading the routed partition of the release before as its start.
-``make signoff`` and ``make handoff`` take the newest release, and
-``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` selects an earlier one. A
+``make signoff`` and ``make handoff`` take release 1.4, the newest of the
+9 Gb/s grade, ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` selects an
+earlier one, and ``RELEASE=2.0`` the 10 Gb/s grade, which ``make g10``
+builds under ``build/g10/``. A
 checkout of the release's commit gives it whole, with its own ``make
 signoff``.
+
+
+Release 2.0
+===========
+
+Every figure of this release comes from run r19, ``make signoff
+RELEASE=2.0`` with ``--record`` on a clean checkout of commit 2eb7a24, and
+``make handoff RELEASE=2.0`` on the same checkout, except mutants and
+coverage (section 2.0.2). The pictures ``doc/img/wds_pc_10g_layout.png``
+and ``doc/img/wds_top_10g_layout.png`` are drawn from final DEFs byte for
+byte r19's (``make g10-layout-images``).
+
+2.0.1 Change
+------------
+
+Release 2.0 is the 10 Gb/s grade: ``ck_core`` and the four host clocks at
+1.25 GHz, 10 Gb/s a pin and 160 GB/s a block, in the slot of the 9 Gb/s
+grade. Its ports behave cycle for cycle as release 1.4's. It is a new
+implementation of both levels, ``wds_pc_10g`` and ``wds_top_10g``, by the
+same flow with the grade's own settings, constraints and configurations,
+and releases 1.0 to 1.4 rebuild byte for byte. Its sources are release
+1.4's with one patch of the host FIFO, which keeps the eight parity results
+of each entry and takes their OR on the read side, so the OR leaves the
+host input path (``grade10g/README.rst``). The partition is 82.08 x
+40.77 um, three rows taller than release 1.4's, and carries 120 spare
+gates, the top 160. The timing plan, outline, targets and figures are
+given in the Lazulite-WDS specification, section 13.
+
+2.0.2 Sign-off
+--------------
+
+The sign-off command's verdict on each level is given in the table below.
+
+================  ==============  =================================================
+Configuration     Verdict         Open
+================  ==============  =================================================
+``wds_pc_10g``    SIGNOFF OPEN    bench, coverage, mutants and gatesim, from one
+                                  run of the locked testbench; 23 checks passed
+``wds_top_10g``   SIGNOFF OPEN    the same four, slack of the host ports (a fault
+                                  of the command) and levels; 23 checks passed
+================  ==============  =================================================
+
+Neither level is signed off. The locked testbench races in its run
+``rst_wr_tail`` at 0.800 ns: a host reset is asserted at the very time of
+PC 0's host strobe, and the strobe reads ``hw_rdy`` before the reset has
+been evaluated. Release 1.4's RTL fails in the same way at 0.800 ns. The
+testbench is not changed in this release, so the run stays in as a listed
+miss, and the command then measures no mutants or coverage. Both were
+measured on the grade's sources with all 12 runs at 0.889 ns (``make
+g10-function-889``): mutants 100 % at the partition and 96.7 % at the top,
+coverage 100 % of lines and branches at both, at or above release 1.4's.
+The top's slack check still times the host ports from the ideal edge. Flat
+timing stands in and passes in both modes at SS and FF, as do the skew
+schedule, the layout budgets, the scan shift of every chain and the
+four-state check. The FIFO is proved equal to release 1.4's at its ports
+(``make g10-fifo-proof``).
+
+CI passed on a clean clone of 6e5398c with an empty HOME in 901 s, 12 of
+12 steps. It covers the grade's function sign-off with the lock, its
+mutants and coverage at 0.889 ns, the FIFO proof, the partition through
+placement with its spare check, the early checks of both levels and the
+project's tests. Release 1.4's function sign-off, ECO runs, late
+synchronizer bench and FIFO mutants left CI for their make targets.
+
+2.0.3 Against release 1.4
+-------------------------
+
+The main figures are listed in the table below, the full table in the run
+record r19.
+
+==================================  ==================  ==================
+Figure                              r18 (9 Gb/s)        r19 (10 Gb/s)
+==================================  ==================  ==================
+Partition setup, SS / hold, FF      +23.9 / +4.1        +27.4 / +3.8
+Flat setup, func, SS / FF           +7.9 / +191.2       +27.7 / +155.0
+Flat hold, func, SS / FF            +21.9 / +6.0        +18.7 / +6.2
+Hold buffers, partition / top       4.94 / 3.51 %       5.13 / 3.59 %
+SLVT, block                         1.15 %              3.87 %
+IR drop, partition / top            0.29 / 1.95 %       0.37 / 2.18 %
+Power, top                          98.7 mW             108.2 mW
+Throughput                          144 GB/s            160 GB/s
+==================================  ==================  ==================
+
+2.0.4 Weaknesses
+----------------
+
+The partition's own hold at FF is 3.8 ps, under the flow's margin of 6 ps,
+and flat hold at FF is 6.2 ps. The top keeps about 1,000 hold buffers on
+its host inputs, as release 1.4 does, on a path whose setup the partition's
+host budget now counts. Most of the partition's hold buffers sit on scan
+links between FIFO entries behind different clock gates, and their number
+changed between layouts (2,808, 2,417 and 1,496) for a cause that was not
+traced. The spare gates are regular-Vt only, their tied inputs are
+untestable, and the structure check reports nothing for them, so they are
+listed in the configurations' notes rather than in an allow list. The
+SRAM figures rest on its typical-only view. ``scan_en`` is timed in no
+mode, and no pattern set is handed over.
 
 Release 1.4
 ===========
