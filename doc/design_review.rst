@@ -704,9 +704,9 @@ The findings are listed in the table below.
        catch-all, and the grade's top constraints and repair budgets use
        it. Shift keeps 4.0 ns.
      - flat timing in ``func`` at SS and FF; the top's sign-off slack
-       check in ``func``, where the ``ck_core`` and ``ck_ring`` chain ends
-       pass and the host-clock ends stand in the pending row of the
-       command's port timing
+       check in ``func``, where every scan output meets its setup in run
+       r19 and only the four ``hw*_rdy`` miss, from the command's port
+       timing of the host clocks (a pending row)
    * - G2
      - The draft limits kept the partition's 3,300 um² goal, 20 um² over
        release 1.4's outline, so a faster netlist and its spares could not
