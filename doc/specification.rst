@@ -1491,7 +1491,7 @@ address) are timed again after its routing.
      - Time from
    * - host data into the entries
      - Eight error bits in each entry, one for each word, with their OR
-       behind the read mux. This takes the 90.0 ps OR out of the input
+       on the read side. This takes the 90.0 ps OR out of the input
        path, which leaves about +9 ps, and SLVT on the port buffer and the
        parity tree adds the margin.
      - logic moved from the host input stage to the FIFO read side,
