@@ -54,6 +54,7 @@ include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
 include tests/formal/sched_loaded/formal.mk
 include tb/late_sync.mk
+include tb/guard.mk
 include tests/mutants/mutants.mk
 
 # the project's own tests: unit benches and the four-state check after reset

@@ -147,6 +147,31 @@ module wds_tb;
   realtime wr_edge_time [PCS];
   longint  ring_edge = 0;
   realtime ring_edge_time = 0.0;
+  realtime core_fall_time = 0.0;
+  realtime wr_fall_time [PCS];
+  realtime ring_fall_time = 0.0;
+
+  // ==========================================================================
+  // Reset guard
+  // ==========================================================================
+  // clocks 0 ck_core, 1 to 4 ck_wr0 to ck_wr3, 5 ck_ring; resets 0 rst_core_n,
+  // 1 rst_ring_n, 2 to 5 rst_wr0_n to rst_wr3_n
+  localparam int  RESET_GUARD_PS = 4;
+  localparam int  CLOCK_CORE     = 0;
+  localparam int  CLOCK_RING     = 5;
+  localparam int  EVENT_STROBE   = 0;
+  localparam int  EVENT_RISE     = 1;
+  localparam int  EVENT_FALL     = 2;
+  localparam int  EVENT_CHECK    = 3;
+  localparam int  RESET_CORE     = 0;
+  localparam int  RESET_RING     = 1;
+  localparam int  RESET_HOST     = 2;
+
+  realtime clock_event_time  = -1.0;
+  int      clock_event_clock = 0;
+  int      clock_event_kind  = 0;
+  realtime reset_edge_time   = -1.0;
+  int      reset_edge_code   = 0;
 
   // ==========================================================================
   // Reset state seen by the bench
@@ -364,13 +389,17 @@ module wds_tb;
   task automatic core_clock();
     forever begin
       #(core_low - 0.001);
+      clock_event(CLOCK_CORE, EVENT_STROBE);
       core_strobe();
       #0.001;
       ck_core = 1'b1;
       core_edge++;
       core_edge_time = $realtime;
+      clock_event(CLOCK_CORE, EVENT_RISE);
       #(core_high);
       ck_core = 1'b0;
+      core_fall_time = $realtime;
+      clock_event(CLOCK_CORE, EVENT_FALL);
       core_drive();
     end
   endtask
@@ -383,17 +412,22 @@ module wds_tb;
     forever begin
       #(wr_low[p] + wr_stretch[p] - 0.002);
       wr_stretch[p] = 0.0;
+      clock_event(1 + p, EVENT_STROBE);
       host_strobe(p);
       #0.001;
       ck_wr[p] = 1'b1;
       wr_edge[p]++;
       wr_edge_time[p] = $realtime;
+      clock_event(1 + p, EVENT_RISE);
       #(wr_high[p]);
       ck_wr[p] = 1'b0;
+      wr_fall_time[p] = $realtime;
+      clock_event(1 + p, EVENT_FALL);
       ready = hw_rdy[p];
       valid = hw_vld[p];
       host_drive(p);
       #0.001;
+      clock_event(1 + p, EVENT_CHECK);
       if (hw_vld[p] != valid && hw_rdy[p] !== ready && $realtime - reset_moved > 0.01 && core_reset_seen)
         fail($sformatf("PC%0d host edge %0d", p, wr_edge[p]), "hw_rdy changed with hw_vld");
     end
@@ -403,31 +437,109 @@ module wds_tb;
     #0.137;
     forever begin
       #(ring_period / 2.0 - 0.001);
+      clock_event(CLOCK_RING, EVENT_STROBE);
       ring_strobe();
       #0.001;
       ck_ring = 1'b1;
       ring_edge++;
       ring_edge_time = $realtime;
+      clock_event(CLOCK_RING, EVENT_RISE);
       #(ring_period / 2.0);
       ck_ring = 1'b0;
+      ring_fall_time = $realtime;
+      clock_event(CLOCK_RING, EVENT_FALL);
       ring_drive();
     end
   endtask
 
-  // keeps a reset edge clear of every clock edge and strobe
+  function automatic int ps_apart(realtime first, realtime second);
+    realtime gap;
+    gap = (first > second) ? first - second : second - first;
+    return $rtoi(gap * 1000.0 + 0.5);
+  endfunction
+
+  function automatic string clock_name(int clock);
+    if (clock == CLOCK_CORE)
+      return "ck_core";
+    if (clock == CLOCK_RING)
+      return "ck_ring";
+    return $sformatf("ck_wr%0d", clock - 1);
+  endfunction
+
+  function automatic string reset_name(int code);
+    if (code == RESET_CORE)
+      return "rst_core_n";
+    if (code == RESET_RING)
+      return "rst_ring_n";
+    return $sformatf("rst_wr%0d_n", code - RESET_HOST);
+  endfunction
+
+  // A reset edge inside the guard of a clock event stops the run at once,
+  // since what the strobes and flops see would then hang on the order of
+  // events within one time step.
+  function automatic void guard_stop(int code, int clock, int kind, realtime reset_at, realtime clock_at);
+    string events [4] = '{"strobe", "rising edge", "falling edge", "drive check"};
+    error_count++;
+    $display("ERROR %0.3f ns reset guard: %s moved at %0.3f ns, %0d ps from the %s %s at %0.3f ns, inside the guard of %0d ps",
+             $realtime, reset_name(code), reset_at, ps_apart(reset_at, clock_at), clock_name(clock), events[kind],
+             clock_at, RESET_GUARD_PS);
+    $display("BENCH FAIL (%0d errors) in test %s, stopped by the reset guard", error_count, test_name);
+    $fatal(1, "test %s stopped by the reset guard", test_name);
+  endfunction
+
+  function automatic void clock_event(int clock, int kind);
+    if (ps_apart($realtime, reset_edge_time) < RESET_GUARD_PS)
+      guard_stop(reset_edge_code, clock, kind, reset_edge_time, $realtime);
+    clock_event_time  = $realtime;
+    clock_event_clock = clock;
+    clock_event_kind  = kind;
+  endfunction
+
+  function automatic void reset_edge(int code);
+    if (ps_apart($realtime, clock_event_time) < RESET_GUARD_PS)
+      guard_stop(code, clock_event_clock, clock_event_kind, $realtime, clock_event_time);
+    reset_edge_time = $realtime;
+    reset_edge_code = code;
+    reset_moved = $realtime;
+  endfunction
+
+  // events of one clock cycle still to come, from its last rising and
+  // falling edges and its present phase lengths
+  function automatic bit cycle_near(realtime now, realtime rise, realtime fall, real high, real low,
+                                    real stretch, bit check);
+    realtime coming [4];
+    if (fall <= rise)
+      fall = rise + high;
+    coming[0] = fall;
+    coming[1] = check ? fall + 0.001 : fall;
+    coming[2] = fall + low + stretch - 0.001;
+    coming[3] = fall + low + stretch;
+    foreach (coming[i])
+      if (coming[i] >= now && ps_apart(coming[i], now) < RESET_GUARD_PS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit clock_near(realtime now);
+    bit close;
+    close = ps_apart(now, clock_event_time) < RESET_GUARD_PS;
+    close |= cycle_near(now, core_edge_time, core_fall_time, core_high, core_low, 0.0, 1'b0);
+    close |= cycle_near(now, ring_edge_time, ring_fall_time, ring_period / 2.0, ring_period / 2.0, 0.0, 1'b0);
+    for (int p = 0; p < PCS; p++)
+      close |= cycle_near(now, wr_edge_time[p], wr_fall_time[p], wr_high[p], wr_low[p], wr_stretch[p], 1'b1);
+    return close;
+  endfunction
+
+  // Moves the time past every clock event within the guard. Every reset
+  // edge of the bench waits here first, and so does the record of a status
+  // read, which returns on a ck_ring edge but counts ck_core edges.
   task automatic settle_away();
-    for (int tries = 0; tries < 20; tries++) begin
-      bit close;
-      realtime now;
-      now = $realtime;
-      close = (now - core_edge_time < 0.004) || (core_edge_time + period - now < 0.004);
-      close |= (now - ring_edge_time < 0.004) || (ring_edge_time + ring_period - now < 0.004);
-      for (int p = 0; p < PCS; p++)
-        close |= (now - wr_edge_time[p] < 0.004) || (wr_edge_time[p] + wr_period[p] - now < 0.004);
-      if (!close)
+    for (int tries = 0; tries < 40; tries++) begin
+      if (!clock_near($realtime))
         return;
       #0.005;
     end
+    fail("bench", "no time clear of the clocks for a reset edge within 200 ps");
   endtask
 
   // ==========================================================================
@@ -1242,7 +1354,7 @@ module wds_tb;
   // ==========================================================================
   function automatic void core_assert();
     rst_core_n = 1'b0;
-    reset_moved = $realtime;
+    reset_edge(RESET_CORE);
     core_reset_seen  = 1'b1;
     core_in_reset    = 1'b1;
     core_assert_edge = core_edge;
@@ -1290,7 +1402,7 @@ module wds_tb;
 
   function automatic void host_assert(int p);
     rst_wr_n[p] = 1'b0;
-    reset_moved = $realtime;
+    reset_edge(RESET_HOST + p);
     host_in_reset[p] = 1'b1;
     rdy_wait[p] = 1'b0;
     pcm[p].open_loss(1'b0);
@@ -1300,7 +1412,7 @@ module wds_tb;
   function automatic void host_release(int p, bit timed);
     real slower;
     rst_wr_n[p] = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_HOST + p);
     host_in_reset[p] = 1'b0;
     slower = (wr_period[p] > period) ? wr_period[p] : period;
     rdy_wait[p] = timed;
@@ -1310,7 +1422,7 @@ module wds_tb;
 
   function automatic void ring_assert();
     rst_ring_n = 1'b0;
-    reset_moved = $realtime;
+    reset_edge(RESET_RING);
     ring_reset_seen  = 1'b1;
     ring_in_reset    = 1'b1;
     ring_assert_edge = ring_edge;
@@ -1340,10 +1452,11 @@ module wds_tb;
     #(hold_ns);
     settle_away();
     rst_core_n = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_CORE);
   endtask
 
   task automatic host_reset(int p, real hold_ns, bit timed);
+    settle_away();
     host_assert(p);
     #0.001;
     if (hw_rdy[p] !== 1'b0)
@@ -1359,7 +1472,7 @@ module wds_tb;
     #(hold_ns);
     settle_away();
     rst_ring_n = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_RING);
   endtask
 
   // ==========================================================================
@@ -1450,6 +1563,7 @@ module wds_tb;
     for (int polls = 0; polls < POLL_LIMIT; polls++) begin
       read_status(status);
       if (!status[0] && !status[1]) begin
+        settle_away();
         image_observed();
         return;
       end
@@ -1614,6 +1728,7 @@ module wds_tb;
   // the resets fall after time 0 so that their asynchronous assertion acts
   task automatic power_up();
     #0.05;
+    settle_away();
     core_assert();
     ring_assert();
     for (int p = 0; p < PCS; p++)
@@ -1621,7 +1736,7 @@ module wds_tb;
     #60.0;
     settle_away();
     rst_ring_n = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_RING);
     #0.7;
     settle_away();
     for (int p = 0; p < PCS; p++)
@@ -1629,7 +1744,7 @@ module wds_tb;
     #1.3;
     settle_away();
     rst_core_n = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_CORE);
     wait_loaded();
   endtask
 
@@ -2539,7 +2654,7 @@ module wds_tb;
     settle_away();
     image_withheld = 1'b0;
     rst_ring_n = 1'b1;
-    reset_moved = $realtime;
+    reset_edge(RESET_RING);
     wait_loaded();
     cycles(200);
     for (int p = 0; p < PCS; p++)
@@ -2620,6 +2735,7 @@ module wds_tb;
     #(40.0 * ring_period);
     read_status(status);
     stale = status[0];
+    settle_away();
     image_observed();
     cycles(400);
     settled = maps[1][0].settled_map();
@@ -2997,6 +3113,7 @@ module wds_tb;
       wr_low[p]  = ps_round(wr_period[p] - wr_high[p]);
       wr_edge[p] = 0;
       wr_edge_time[p] = 0.0;
+      wr_fall_time[p] = 0.0;
       quiet_until[p] = 0;
       last_launch_edge[p] = 0;
       stall_reported[p] = 1'b0;
