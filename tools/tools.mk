@@ -80,6 +80,12 @@ define run_equiv
 	@tail -n 5 $(2)/logs/eqcheck.log
 endef
 
+# $(call equiv_status,DIR) gives, in a recipe's shell, the checker's exit
+# status from its report in DIR, 0 for equivalent and 1 for a difference,
+# or none where it left no report.
+equiv_status = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["exit_code"])' \
+  $(1)/report.json 2>/dev/null || echo none)
+
 # --------------------------------------------------------------------------
 # Equivalence of one unit's RTL against another's
 # --------------------------------------------------------------------------
