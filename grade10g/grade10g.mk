@@ -18,7 +18,7 @@ G10_TOP_RTL := $(TOP_RTL:%=$(G10_SRC)/%)
 
 .PHONY: g10-rtl g10-synth-pc g10-place-pc g10-route-pc g10-pc g10-views-pc \
         g10-synth-top g10-place-top g10-route-top g10-top g10-views-top g10 \
-        g10-images g10-layout-images
+        g10-images g10-layout-images g10-equiv-pc g10-equiv-pc-fails
 
 # --------------------------------------------------------------------------
 # Sources
@@ -174,6 +174,52 @@ g10-spares-fails: $(G10_PC_DIR)/9_detail_place.odb.sum
 .PHONY: g10-spares-case
 g10-spares-case:
 	$(call run_pnr,$(G10_PC),$(G10_BUILD)/cases/removed_spare,removed_spare,$(G10_PC_DIR)/9_detail_place.odb,$(G10_PC_SDC),../tests/cases/spares/removed_spare)
+
+# --------------------------------------------------------------------------
+# Equivalence of the placed partition
+# --------------------------------------------------------------------------
+# The Makefile's pattern rule for check netlists takes the 9 Gb/s
+# constraints for any folder named wds_pc, so the grade has a rule of its
+# own with its constraints and settings.
+G10_PC_CHECK := $(G10_PC_DIR)/9_detail_place.check.v
+
+$(G10_PC_DIR)/sums/check_netlist.script.sum: FORCE
+	$(call write_sums,flow/common.tcl flow/kit.tcl flow/$(G10_PC)/settings.tcl flow/check_netlist.tcl)
+
+$(G10_PC_CHECK): $(G10_PC_DIR)/9_detail_place.odb.sum $(G10_PC_DIR)/sums/check_netlist.script.sum \
+                 $(G10_PC_DIR)/sums/sdc.sum $(G10_BUILD)/sums/base_pc.sum
+	$(call run_pnr,$(G10_PC),$(G10_PC_DIR),check_9_detail_place,$(G10_PC_DIR)/9_detail_place.odb,$(G10_PC_SDC),check_netlist)
+
+$(G10_PC_DIR)/equiv_9_detail_place/passed: $(G10_PC_CHECK).sum $(G10_BUILD)/sums/src.sum \
+                                           $(BUILD)/sums/equiv.sum
+	$(call run_equiv,$(PC),$(G10_PC_DIR)/equiv_9_detail_place,$(G10_PC_RTL),$(G10_PC_CHECK),$(PC_CLOCKS))
+	touch $@
+
+g10-equiv-pc: $(G10_PC_DIR)/equiv_9_detail_place/passed
+
+# The check must find a copy of the netlist with one AND2 made an OR2. Only
+# the checker's verdict of a difference (exit 1 in its report) passes, so a
+# crash, a missing file or an undecided proof fails the case.
+G10_EQUIV_CASE := $(G10_BUILD)/cases/equiv_or_gate
+G10_EQUIV_NET  := $(G10_EQUIV_CASE)/net/$(notdir $(G10_PC_CHECK))
+
+g10-equiv-pc-fails: $(G10_PC_CHECK).sum $(G10_BUILD)/sums/src.sum $(BUILD)/sums/equiv.sum
+	@rm -rf $(G10_EQUIV_CASE) && mkdir -p $(G10_EQUIV_CASE)/net
+	cp -r $(G10_PC_DIR)/stages $(G10_EQUIV_CASE)/net/stages
+	python3 scripts/swap_gate.py $(G10_PC_CHECK) $(G10_EQUIV_NET)
+	@changed=$$(diff $(G10_PC_CHECK) $(G10_EQUIV_NET) | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "swap_gate.py changed $$changed lines, 1 expected"; exit 1; fi
+	@status=0; $(MAKE) --no-print-directory -s g10-equiv-pc-case > $(G10_EQUIV_CASE)/case.log 2>&1 || status=$$?; \
+	checker=$(call equiv_status,$(G10_EQUIV_CASE)/equiv); \
+	tail -n 3 $(G10_EQUIV_CASE)/case.log; \
+	echo "case equiv_or_gate: make exit $$status, checker exit $$checker"; \
+	if [ $$status -eq 0 ] || [ "$$checker" != 1 ]; then \
+	  echo "case equiv_or_gate was not found different (checker exit 1 expected)"; exit 1; \
+	fi
+
+.PHONY: g10-equiv-pc-case
+g10-equiv-pc-case:
+	$(call run_equiv,$(PC),$(G10_EQUIV_CASE)/equiv,$(G10_PC_RTL),$(G10_EQUIV_NET),$(PC_CLOCKS))
 
 # --------------------------------------------------------------------------
 # Mutants and coverage at the 9 Gb/s period
