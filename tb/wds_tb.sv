@@ -2556,7 +2556,11 @@ module wds_tb;
     all_sources(SRC_ALT, 100, 0);
     cycles(200);
     host_reset_in_core_reset(1);
-    host_period(0, ps_round(period / 3.0));
+
+    // ck_wr0 takes the picosecond at or below a third of the ck_core period.
+    // Rounded up, as 0.267 ns at 0.800 ns, the tail of a clear spans at most
+    // 10 ck_wr0 edges and no second reset of 8 cycles can end inside it.
+    host_period(0, $floor(period / 3.0 * 1000.0) / 1000.0);
     cycles(40);
     tail_resets(0);
     host_period(0, period);
