@@ -269,8 +269,8 @@ HANDOFF_MODES   := func shift
 
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
                      $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(if \
-                     $(filter 2.0,$(RELEASE)),$(BUILD)/g10,$(BUILD)/eco4)))))
-HANDOFF_SCHEDULE := $(if $(filter 2.0,$(RELEASE)),doc/skew_schedule_10g.rst,doc/skew_schedule.rst)
+                     $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(BUILD)/eco4)))))
+HANDOFF_SCHEDULE := $(if $(filter 2.0 2.1,$(RELEASE)),doc/skew_schedule_10g.rst,doc/skew_schedule.rst)
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -351,19 +351,20 @@ SIGNOFF_PC      := $(PC)_eco4
 SIGNOFF_TOP     := $(TOP)_eco4
 SIGNOFF_ECO     := $(BUILD)/eco4
 SIGNOFF_SRC     := $(BUILD)/eco3/src
-else ifeq ($(RELEASE),2.0)
+else ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 SIGNOFF_LAYOUT  := g10
 SIGNOFF_PC      := $(PC)_10g
 SIGNOFF_TOP     := $(TOP)_10g
 SIGNOFF_SRC     := $(BUILD)/g10/src
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 2.1)
 endif
 SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
 # The 10 Gb/s grade is a layout of its own at both levels, timed with its
-# own constraints and skew schedule.
-ifeq ($(RELEASE),2.0)
+# own constraints and skew schedule. Release 2.1 signs off the layout of
+# release 2.0 with the changed testbench.
+ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 SIGNOFF_INPUTS  = PC_NETLIST=$(BUILD)/g10/$(PC)/final.v pc_spef=$(BUILD)/g10/$(PC)/final.spef \
   TOP_NETLIST=$(BUILD)/g10/$(TOP)/final.v top_spef=$(BUILD)/g10/$(TOP)/final.spef \
   TOP_SDC_func=constraints/wds_top_10g.sdc TOP_SDC_shift=constraints/wds_top_10g_shift.sdc \

@@ -222,28 +222,6 @@ g10-equiv-pc-case:
 	$(call run_equiv,$(PC),$(G10_EQUIV_CASE)/equiv,$(G10_PC_RTL),$(G10_EQUIV_NET),$(PC_CLOCKS))
 
 # --------------------------------------------------------------------------
-# Mutants and coverage at the 9 Gb/s period
-# --------------------------------------------------------------------------
-# One run of the locked testbench races at 0.800 ns, and the sign-off
-# command then measures neither figure. The grade's sources are run at
-# 0.889 ns for them, each level with an out folder of its own.
-G10_FN889 := $(BUILD)/signoff/g10_fn889
-
-.PHONY: g10-function-889
-g10-function-889: $(G10_BUILD)/sums/src.sum
-	@mkdir -p $(G10_FN889)
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(G10_PC)_fn889.toml --only bench,coverage,mutants \
-	  --out $(G10_FN889)/$(G10_PC) > $(G10_FN889)/$(G10_PC).log 2>&1 || true
-	$(SIGNOFF_CMD) run -j $(SIGNOFF_CORES) signoff/$(G10_TOP)_fn889.toml --only bench,coverage,mutants \
-	  --out $(G10_FN889)/$(G10_TOP) > $(G10_FN889)/$(G10_TOP).log 2>&1 || true
-	@for level in $(G10_PC) $(G10_TOP); do tail -n 1 $(G10_FN889)/$$level.log; done
-	@for level in $(G10_PC) $(G10_TOP); do \
-	  tail -n 1 $(G10_FN889)/$$level.log | grep -q '^SIGNOFF PARTIAL' || \
-	    { echo "g10-function-889: $$level did not pass bench, coverage and mutants"; exit 1; }; \
-	  if grep -E '^(FAIL|ERROR) ' $(G10_FN889)/$$level.log; then exit 1; fi; \
-	done
-
-# --------------------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------------------
 doc/img/$(G10_PC)_place.png doc/img/$(G10_PC)_layout.png: LEVEL_DIR := $(G10_PC_DIR)
@@ -267,3 +245,4 @@ g10-layout-images: doc/img/$(G10_PC)_layout.png doc/img/$(G10_TOP)_layout.png
 # --------------------------------------------------------------------------
 include scripts/timing_plan/plan.mk
 include grade10g/function.mk
+include grade10g/layout.mk
