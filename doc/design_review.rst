@@ -53,7 +53,9 @@ spare gates and first placed layout of both levels, before the release's
 routing, which read the reports, pictures and settings and ran timing
 sessions of its own on the databases. It found the plan's arithmetic, the
 outline and channels, the clock trees, the SRAM offsets, the SLVT share,
-the chains and the port behaviour of the RTL change correct.
+the chains and the port behaviour of the RTL change correct. Rows G15 and
+G16 come from the sign-off of release 2.0 and from the mutation check of
+its changed testbench.
 Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
@@ -834,3 +836,27 @@ The findings are listed in the table below.
      - None. The mix covers inversion, buffering and two-level logic, and
        the count is about 1 % of the cells before the tree.
      - the spare report
+   * - G15
+     - At 0.800 ns the testbench's run ``rst_wr_tail`` asserts a host reset
+       a set time before a ``ck_core`` edge with no guard, and with
+       ``ck_wr0`` at 0.267 ns it falls in the time step of PC 0's host
+       strobe (3977.770 ns). The strobe reads ``hw_rdy`` before the
+       reset is evaluated: ``hw_rdy is 1 while rst_wr_n is low`` at host
+       edge 8024. Release 1.4's RTL fails the same way.
+     - serious (bench)
+     - Every reset edge of the bench waits until it is 4 ps clear of
+       every strobe, edge and drive check of every clock, and a reset
+       edge inside the guard stops the run with its own message
+       (Lazulite-WDS top-level testbench, section 11). Only stimulus
+       times move.
+     - ``make bench-periods``, ``make bench-guard-fails``, run r20
+   * - G16
+     - With ``ck_wr0`` at 0.267 ns the tail of a clear spans at most 10
+       host edges at 0.800 ns, so ``rst_tail`` never ends a second reset
+       inside it and the sign-off's mutant 94 of ``wds_pc_10g``
+       (``cleared`` set at every edge out of reset) survives.
+     - minor (bench)
+     - ``rst_tail`` takes ``ck_wr0`` at the picosecond at or below a
+       third of the period, 0.266 ns at 0.800 ns (same document, section
+       8.1).
+     - the mutation check of ``wds_pc_10g``, run r20

@@ -412,17 +412,18 @@ layout and sign-off are recorded in the README and in ``runs/``.
 14. The 10 Gb/s grade
 =====================
 
-Release 2.0 runs ``ck_core`` and ``ck_wr0`` to ``ck_wr3`` at 0.800 ns and
-drops into the slot of the 9 Gb/s grade. Its port names, pin sides and
+Releases 2.0 and 2.1 run ``ck_core`` and ``ck_wr0`` to ``ck_wr3`` at
+0.800 ns and drop into the slot of the 9 Gb/s grade. Release 2.1 keeps
+release 2.0's layout byte for byte and changes only the testbench. Its port names, pin sides and
 places, its outline of 380.16 × 180.36 µm, its bump sites and its cycle
 behaviour at every port are those of release 1.4, and its cell names are
-``wds_top`` and ``wds_pc`` as before. ``make handoff RELEASE=2.0`` writes
+``wds_top`` and ``wds_pc`` as before. ``make handoff RELEASE=2.1`` writes
 its views into ``build/handoff/`` from ``build/g10/``, with the skew
 schedule ``doc/skew_schedule_10g.rst``. What the chip sees differently is
 listed in the table below.
 
 =============================  ==========================  ==========================
-Item                           9 Gb/s grade (1.4)          10 Gb/s grade (2.0)
+Item                           9 Gb/s grade (1.4)          10 Gb/s grade (2.1)
 =============================  ==========================  ==========================
 ``ck_core``, ``ck_wr{p}``      0.889 ns                    0.800 ns
 port budgets                   as section 8                the same in ns
@@ -448,8 +449,9 @@ r19. The spare gates stand in groups, each with its tie cell
 outputs, locked in place, and the layout's spare report lists each
 group's box. A metal-only ECO rewires them and leaves the base layers.
 
-Neither level of release 2.0 is signed off. One run of the locked
-testbench races at 0.800 ns (Lazulite-WDS releases, release 2.0), and the
-top's slack check fails on the host ports as in release 1.4. Flat timing of
-the whole block passes in both modes at SS and FF, with +27.7 ps of setup
-at SS and +6.2 ps of hold at FF.
+The partition of release 2.1 is signed off. The top is not, because its
+slack check fails on the host ports as in release 1.4, from the sign-off
+command's timing of ports whose registers sit inside the partitions
+(Lazulite-WDS releases, release 2.1). Flat timing of the whole block
+passes in both modes at SS and FF, with +27.7 ps of setup at SS and
++6.2 ps of hold at FF.
