@@ -14,13 +14,16 @@ Lazulite-WDS is handed to chip integration as the hard block ``wds_top`` of
 applied as a functional ECO on the routed partition of the release before,
 and the top's own layout stays release 1.0's. Release 2.0 is the 10 Gb/s
 grade at 0.800 ns, a new layout of both levels from release 1.4's function
-in the same die. The releases are listed in the table below, newest first,
+in the same die, and release 2.1 signs that layout off with a corrected
+testbench. The releases are listed in the table below, newest first,
 each with the run that gives its figures and its last CI run on a clean
 clone with an empty HOME.
 
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+2.1      testbench reset guard; grade signed off at      r20 e8c0023  af34b15, 1,060 s, 15 of 15
+         0.800 ns on release 2.0's layout
 2.0      10 Gb/s grade at 0.800 ns, both levels anew     r19 2eb7a24  6e5398c, 901 s, 12 of 12
 1.4      release 1.3's new flops on the scan chains      r18 10462ff  3fcaa93, 1,002 s, 15 of 15
 1.3      the head waits for the write side's run flag    r17 08706d7  c2ae647, 1,337 s, 15 of 15
@@ -36,11 +39,98 @@ release 1.3 under ``build/eco3/`` and release 1.4 under ``build/eco4/``,
 each ECO reading the routed partition of the release before as its start.
 ``make signoff`` and ``make handoff`` take release 1.4, the newest of the
 9 Gb/s grade, ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` selects an
-earlier one, and ``RELEASE=2.0`` the 10 Gb/s grade, which ``make g10``
-builds under ``build/g10/``. A
+earlier one, and ``RELEASE=2.1`` or ``2.0`` the 10 Gb/s grade, which
+``make g10`` builds under ``build/g10/`` (both select the same layout and
+configurations, and 2.0's verdicts came from its own testbench). A
 checkout of the release's commit gives it whole, with its own ``make
 signoff``.
 
+
+Release 2.1
+===========
+
+Every figure of this release comes from run r20, ``make signoff
+RELEASE=2.1`` with ``--record`` on a clean checkout of commit e8c0023, and
+``make handoff RELEASE=2.1`` on the same checkout. The layout is release
+2.0's: the final DEFs of both levels equal r19's byte for byte (``make
+g10-layout-same``), so the pictures and layout figures of release 2.0
+stand.
+
+2.1.1 Change
+------------
+
+Release 2.1 changes the testbench and no design file. Release 2.0's bench
+asserted a host reset of ``rst_wr_tail`` a set time before a ``ck_core``
+edge with no guard, and at 0.800 ns it fell in the time step of PC 0's
+host strobe, so the strobe read ``hw_rdy`` before the reset was evaluated.
+Every reset edge of the bench now waits until it is 4 ps clear of every
+strobe, edge and drive check of every clock, and a reset edge inside that
+guard stops the run with its own message. Only stimulus times moved. The
+run ``rst_tail`` takes ``ck_wr0`` at the picosecond at or below a third of
+the period, 0.266 ns at 0.800 ns, because at 0.267 ns the tail of a clear
+is too short for its second reset and mutant 94 of the partition survived.
+Both changes are described in the Lazulite-WDS top-level testbench,
+sections 8.1 and 11, and rows G15 and G16 of the design review. The
+testbench is the project's own again, and only the limits of the four
+levels stay locked.
+
+2.1.2 Sign-off
+--------------
+
+The sign-off command's verdict on each level is given in the table below.
+
+================  ==============  =================================================
+Configuration     Verdict         Open
+================  ==============  =================================================
+``wds_pc_10g``    SIGNOFF PASS    none; 27 checks passed
+``wds_top_10g``   SIGNOFF OPEN    slack of the host ports (a fault of the
+                                  command); 28 checks passed
+================  ==============  =================================================
+
+The partition is signed off. The top is not: its slack check still times
+the host ports from the ideal edge while each partition's view adds its
+insertion, a fault of the command kept as a ``tool:`` row in
+``signoff/pending`` and retried on this run with r19's figures (output
+setup -159.4 ps at the four ``hw*_rdy``, hold -111.9 ps at SS at 1,072 host
+inputs). Its check of levels passes on the partition's run, and every
+other check passes. Flat timing stands in for the top's slack and passes
+in both modes at SS and FF, as do the skew schedule, the layout budgets,
+the scan shift of every chain and the four-state check. All 12 runs of the
+testbench pass at 0.800 ns on the RTL and on the synthesized and final
+netlists from every start. The command measured 96.7 % of all mutants and
+100 % of control mutants at each level by the design's own testbench, and
+100 % of lines and branches at both, at or above release 1.4's. Release
+1.4's function sign-off passes with the changed testbench at 0.889 ns with
+the figures of its record (run record r20).
+
+CI passed on a clean clone of af34b15 with an empty HOME in 1,060 s, 15
+of 15 steps. It runs every testbench run at both
+periods with the guard's bad case, the sign-off command's bench, mutants
+and coverage of both levels at 0.800 ns with the lock, the FIFO proof, the
+partition through placement with its netlist proved equal to the grade's
+RTL and its bad case, the spare check, the early checks of both levels and
+the project's tests.
+
+2.1.3 Against release 2.0
+-------------------------
+
+The function figures of both runs are listed in the table below. Every
+layout and timing figure of r20 repeats r19's (run record r20).
+
+==================================  ==================  ==================
+Figure                              r19                 r20
+==================================  ==================  ==================
+Bench runs at 0.800 ns, RTL         11 of 12            12 of 12
+Gate-level runs, synthesized /      11 / 11 of 12,      12 / 12 of 12,
+final, each start                   every start         every start
+Mutants, partition all / control    not measured        96.7 / 100 %
+Mutants, top all / control          not measured        96.7 / 100 %
+Coverage, lines / branches          not measured        100 / 100 % at both
+Verdict, partition / top            OPEN / OPEN         PASS / OPEN
+==================================  ==================  ==================
+
+Release 2.0 measured mutants and coverage at 0.889 ns in their place, with
+100 % and 96.7 % of all mutants and 100 % of lines and branches.
 
 Release 2.0
 ===========

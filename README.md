@@ -1,6 +1,6 @@
 # Lazulite-WDS
 
-Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer in ASAP7. It takes 256-bit write bursts for four pseudo-channels from the host PHY, buffers them per stack ID in sixteen 64 x 256 SRAMs, and sends each burst as two SEC-DED-coded 128-bit beats on two TSV write groups per pseudo-channel, with spare-TSV repair. It is built as a partition `wds_pc`, hardened and placed four times, under a top `wds_top`. It comes in two grades with the same ports, die and cycle behaviour: the 9 Gb/s grade at 1.125 GHz (release 1.4, whose RTL in `rtl/` is frozen at release 1.0 with each later release a patch in `eco/` applied as an ECO on the routed partition), and the 10 Gb/s grade at 1.25 GHz (release 2.0, a new layout of both levels from release 1.4's function, see `grade10g/README.rst`).
+Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer in ASAP7. It takes 256-bit write bursts for four pseudo-channels from the host PHY, buffers them per stack ID in sixteen 64 x 256 SRAMs, and sends each burst as two SEC-DED-coded 128-bit beats on two TSV write groups per pseudo-channel, with spare-TSV repair. It is built as a partition `wds_pc`, hardened and placed four times, under a top `wds_top`. It comes in two grades with the same ports, die and cycle behaviour: the 9 Gb/s grade at 1.125 GHz (release 1.4, whose RTL in `rtl/` is frozen at release 1.0 with each later release a patch in `eco/` applied as an ECO on the routed partition), and the 10 Gb/s grade at 1.25 GHz (release 2.1, a new layout of both levels from release 1.4's function, see `grade10g/README.rst`).
 
 ![Routed 10 Gb/s partition](doc/img/wds_pc_10g_layout.png)
 
@@ -8,13 +8,13 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 ## Status
 
-Neither grade is fully signed off. The 9 Gb/s partition `wds_pc_eco4` is **signed off** (SIGNOFF PASS, run r18 on commit 10462ff). Its top and both levels of the 10 Gb/s grade are **not signed off** (SIGNOFF OPEN): the 10 Gb/s figures come from run r19, `make signoff RELEASE=2.0` with `--record` on a clean checkout of commit 2eb7a24 (records in `runs/README.rst`, figures in `runs/signoff.csv`), and its pictures are drawn from r19's final DEFs. CI passed on a clean clone of 6e5398c with an empty HOME in 901 s (12 of 12 steps). What each release changed is given in `doc/release.rst`.
+Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g` of the 10 Gb/s grade in run r20, `make signoff RELEASE=2.1` with `--record` on a clean checkout of commit e8c0023 (records in `runs/README.rst`, figures in `runs/signoff.csv`). Neither top is signed off (SIGNOFF OPEN): each fails only on rows of `signoff/pending` whose reason is a fault of the sign-off command. Release 2.1 keeps release 2.0's layout byte for byte, so the pictures are drawn from final DEFs equal to r20's and r19's. CI passed on a clean clone of af34b15 with an empty HOME in 1,060 s (15 of 15 steps). What each release changed is given in `doc/release.rst`.
 
 The targets are listed in the table below with the figures of both grades.
 
-| Target | Limit | 9 Gb/s, r18 | 10 Gb/s, r19 |
+| Target | Limit | 9 Gb/s, r18 | 10 Gb/s, r20 |
 |---|---|---|---|
-| Sign-off, partition / top | SIGNOFF PASS | PASS / OPEN (slack, frozen) | OPEN / OPEN (testbench race; top also slack, levels) |
+| Sign-off, partition / top | SIGNOFF PASS | PASS / OPEN (slack, frozen) | PASS / OPEN (slack) |
 | Period, ck_core and host clocks | | 0.889 ns | 0.800 ns |
 | Outline, partition / top | grade's goals | 3,279.9 / 68,565.7 um2 | 3,346.4 / 68,565.7 um2 |
 | Throughput | 144 / 160 GB/s | 144.00 GB/s | 160 GB/s |
@@ -29,17 +29,17 @@ The targets are listed in the table below with the figures of both grades.
 | SLVT, block | 28% | 1.15% | 3.87% |
 | IR drop, partition / top | 0.75 / 2.25% (9G), 0.55 / 2.45% (10G) | 0.29 / 1.95% | 0.37 / 2.18% |
 | Power, top | none | 98.7 mW | 108.2 mW |
-| Mutants caught, all (partition / top) | 85% | 96.7 / 96.7% | 100 / 96.7% at 0.889 ns |
-| Line / branch coverage | 90% | 100 / 100% | 100 / 100% at 0.889 ns |
+| Mutants caught, all (partition / top) | 85% | 96.7 / 96.7% | 96.7 / 96.7% |
+| Line / branch coverage | 90% | 100 / 100% | 100 / 100% |
 | Scan chains | 1,100 flops | 23, longest 1,052 | 23, longest 1,079 |
 | Spare gates, partition / top | about 1% of cells | none | 120 / 160 |
 | Hand-off read-back | every view | 22 reads pass | 22 reads pass |
 
 Open items:
-- The locked testbench races at 0.800 ns in its run `rst_wr_tail` (a host reset asserted on PC 0's strobe), so both 10 Gb/s levels stay open on bench, coverage, mutants and gatesim, and the top on levels. Release 1.4's RTL fails the same way at 0.800 ns. Mutants and coverage are measured at 0.889 ns instead (`make g10-function-889`).
 - The top's slack check times the host ports from the ideal clock edge in both grades. Flat timing stands in and passes.
 - The 9 Gb/s top's frozen check stops when its final DEF equals its start. `make eco4-top-same` stands in.
-- Two sign-off mutants survive at release 1.4 and one at the 10 Gb/s top. No port can show them (`make formal-mutant-eco3`, `make formal-sched-loaded`).
+- One sign-off mutant of each partition is caught only by the unit bench `wds_pc_sched_tb`, and one of each top by no bench. No port of the top can show them in release 1.4 (`make formal-sched-loaded`, `make formal-mutant-eco3`). The 10 Gb/s sources keep the scheduler and the FIFO's run flag and handshake, so the same is reasoned for them, not proved.
+- The testbench's run `rst_tail` takes its host clock at 0.266 ns at 0.800 ns, a ratio 0.25% above the interface's 3, since at 0.267 ns the case that it aims at cannot arise.
 - The 10 Gb/s partition's own hold at FF is +3.8 ps, under the flow's 6 ps margin, and the number of its hold buffers on FIFO scan links changed between layouts for a cause not traced.
 - The FIFO's head after a clear relies on the clock ratio range of 1/3 to 3.
 - `scan_en` is timed in no mode, and no pattern set is handed over. The SRAM figures rest on a typical-only view with no layout.
@@ -51,11 +51,13 @@ Open items:
 | `make test` | unit testbenches and the four-state check after reset, as CI runs them |
 | `make layout` | release 1.0, both levels from RTL to GDS |
 | `make eco` | `make layout`, then the ECOs of releases 1.1 (`build/eco/`), 1.2 (`build/eco2/`), 1.3 (`build/eco3/`) and 1.4, the scan ECO (`build/eco4/`) |
-| `make signoff` | `make eco`, the sign-off of both levels and the block's own checks, verdicts in `build/signoff/summary.txt` (`RELEASE=1.3`, `1.2`, `1.1` or `1.0` for the earlier ones, `RELEASE=2.0` for the 10 Gb/s grade) |
+| `make signoff` | `make eco`, the sign-off of both levels and the block's own checks, verdicts in `build/signoff/summary.txt` (`RELEASE=1.3`, `1.2`, `1.1` or `1.0` for the earlier ones, `RELEASE=2.1` for the 10 Gb/s grade) |
 | `make g10` | the 10 Gb/s grade, both levels from its sources to GDS under `build/g10/` |
-| `make g10-function`, `g10-function-889` | the 10 Gb/s sources' proofs, benches and mutants, and sign-off mutants and coverage at 0.889 ns |
+| `make g10-function` | the 10 Gb/s sources' proofs, benches and mutants |
+| `make g10-equiv-pc`, `g10-layout-same` | the placed 10 Gb/s partition against its RTL, and both final DEFs against release 2.0's |
+| `make bench-periods`, `bench-guard-fails` | every testbench run at 0.889 and 0.800 ns on both grades' sources, and the reset guard on a copy without it |
 | `make timing-plan-10g` | release 1.4 re-timed flat at 0.800 ns, by path class |
-| `make handoff` | the hand-off views of both levels and the skew schedule in `build/handoff/`, each read back first (`RELEASE=2.0` for the 10 Gb/s grade) |
+| `make handoff` | the hand-off views of both levels and the skew schedule in `build/handoff/`, each read back first (`RELEASE=2.1` for the 10 Gb/s grade) |
 | `make timing-checks` | flat timing, skew schedule and budgets on release 1.0 |
 | `make model` | the Murphi protocol models, 12 minutes at 8 threads (`make model-power-pulse-1.2-free`, 16 minutes, runs apart) |
 | `make bench-late-sync`, `-eco2`, `-eco3` | the clear race under late synchronizers |
