@@ -463,3 +463,4 @@ include eco/eco4.mk
 
 # the 10 Gb/s grade
 include grade10g/grade10g.mk
+include scripts/trace/trace.mk

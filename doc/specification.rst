@@ -1613,3 +1613,121 @@ The entries' crossing into ``ck_core``, with the OR of each entry's word
 checks in front of the read mux, is bounded at 800 ps and met in every
 flat session. The run record r19 gives the whole sign-off and the open
 items.
+
+13.12 Hold buffers and power of release 2.1
+-------------------------------------------
+
+This section traces where the layout of release 2.1 (run r20, the
+databases of commit e8c0023) spends hold buffers and power, before any
+change to the flow. Hold buffers are classed by the worst early path
+through each of them (``make trace RELEASE=2.1``, report
+``hold_trace.rpt`` of each level). Power is the sign-off command's own
+figure for each instance at TT on the sign-off workload, summed by
+component.
+
+The partition's hold buffers are listed in the table below. No hold
+buffer sits on a path between two functional registers.
+
+==================================================  =======  ==========
+Class                                               Cells    Area, µm²
+==================================================  =======  ==========
+scan links between registers under different        537      39.21
+clock gates (FIFO entries)
+scan links under one clock gate                     22       1.60
+scan input ports                                    6        0.55
+host inputs (``hw_*``), behind the port buffer      522      38.11
+SRAM read data (``mr_data``, ``mr_poison``)         377      31.60
+other inputs from the top (configuration,           30       2.18
+commands, slot schedule)
+reset inputs                                        2        0.15
+total, 5.13 % of 2,212.5 µm² of cells               1,496    113.40
+==================================================  =======  ==========
+
+The scan chains were stitched by location alone, so that 1,936 of the
+3,585 links between registers join two of the eight FIFO entries, each of
+which has its own clock gate. Of those links 537 (28 %) carry a hold
+buffer, against 25 of the 1,649 links under one gate (1.5 %). The skew
+between the two registers is not the cause: the capture clock arrives
+between 3.1 ps before and 5.4 ps after the launch clock at FF on the
+buffered crossings, and the mean is 1.7 ps. Below the gates' common
+parent the two gated branches share no clock path, so the early and late
+derates of 0.95 and 1.05 fall on both branches in full, about 60 ps each
+at FF, and no reconvergence credit comes back. A link under one gate
+shares its branch down to the leaf and keeps that credit. Which crossing
+links come out short by a few picoseconds depends on where the tree
+splits, so any change of placement or tree moves the count.
+
+The inputs follow from the budgets. Each host and SRAM input has a
+minimum delay of 0 ps against the mean clock arrival at the partition's
+registers, and its capture register's late clock, the 8 ps hold
+uncertainty and the flow's 6 ps margin ask for about 30 ps behind the
+port buffer at FF. Each host input took two BUFx2 cells of about 12 to
+18 ps each.
+
+The top's hold buffers are listed in the table below.
+
+==================================================  =======  ==========
+Class                                               Cells    Area, µm²
+==================================================  =======  ==========
+host inputs (``hw{p}_*``)                           921      67.64
+command and reservation inputs                      56       4.70
+scan links under one clock gate                     53       4.36
+scan input ports                                    10       0.79
+partition output to a port                          2        0.15
+total, 3.59 % of 2,162.9 µm² of cells               1,042    77.65
+==================================================  =======  ==========
+
+The host inputs' hold requirement is given in the table below, from flat
+timing of r20 with every copy of the partition (``make trace``, report
+``host_hold_SS.txt`` and ``host_hold_FF.txt``). Each figure is the mean
+over the 1,068 host inputs, in ps, with the worst slack beside it.
+
+=============================================  ========  ========
+Term                                           SS        FF
+=============================================  ========  ========
+minimum input delay at the mean arrival        190.7     112.1
+capture clock at the entry register            230.4     134.5
+required time (uncertainty 8 ps, hold)         243.5     144.8
+data arrival                                   353.3     190.4
+of which the top's port buffer                 41.2      18.5
+of which the top's hold buffers                25.4      11.5
+of which the partition's port buffer           30.7      15.6
+of which the partition's hold buffers          61.6      29.5
+slack, worst                                   79.4      31.1
+slack less the top's hold buffers, worst       64.7      25.9
+=============================================  ========  ========
+
+The top's hold buffers are not needed at either corner. They come from
+the layout flow, which timed both corners in one session with one set of
+constraints. The host ports' budgets count from the partition's mean
+clock arrival, 194.1 ps at SS and 110.1 ps at FF, and that session took
+the FF mean for every early budget. Hold at SS was therefore read 84 ps
+short at every host input and padded.
+
+The power of each level at TT on the sign-off workload is listed in the
+table below, in mW. The block counts the top's own cells and four copies
+of the partition, as the sign-off command does. The clock network is the
+command's own clock group, buffers and clock gates, and registers include
+the power of their clock pins.
+
+==========================  =========  ========  ========
+Component                   Partition  Top       Block
+==========================  =========  ========  ========
+clock network               1.146      2.202     6.786
+registers                   4.501      2.614     20.618
+combinational logic         3.045      8.891     21.071
+hold buffers                0.588      0.428     2.781
+SRAMs                       0          54.838    54.838
+leakage                     0.009      2.071     2.105
+total                       9.289      71.045    108.200
+==========================  =========  ========  ========
+
+The SRAMs take half of the block's power, and almost all of it is the
+clock pin's internal energy of their model, 1.345 pJ at each edge of
+``ck_core``. No layout change reaches it, since the RTL does not gate the
+SRAM clock. Of the combinational logic at the top, 3.5 mW is the
+switching of the write data wires from each partition to its SRAMs,
+driven by 868 repeaters, and 2.2 mW the TSV output buffers into their
+10 fF loads. In the partition, 220 LVT and 61 SLVT scan registers take
+twice the internal power of an RVT register, and LVT and SLVT buffers are
+about a tenth of the combinational logic.
