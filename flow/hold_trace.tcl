@@ -122,10 +122,26 @@ proc link_source {iterm} {
     if {![regexp {^(BUF|HB)} $master]} {
       return [list logic [$driver getName] $buffers]
     }
-    incr buffers
+    if {[is_hold_buffer [$driver getName]]} {
+      incr buffers
+    }
     set net [[$driver findITerm A] getNet]
   }
   return [list none - $buffers]
+}
+
+# Class of a link or path between two registers by their clock groups
+proc group_class {launch_group capture_group} {
+  if {$launch_group eq $capture_group} {
+    if {[regexp {^ck_} $capture_group]} {
+      return "one ungated clock tree"
+    }
+    return "one clock gate"
+  }
+  if {[clock_domain $launch_group] eq [clock_domain $capture_group]} {
+    return "different clock gates of one clock"
+  }
+  return "different clocks"
 }
 
 set link_counts [dict create]
@@ -139,13 +155,9 @@ foreach inst [$block getInsts] {
   set capture_group [clock_group $inst]
   if {$kind eq "register"} {
     set launch_group [clock_group [$block findInst $source]]
-    if {$launch_group eq $capture_group} {
-      set class "same clock gate"
-    } elseif {[clock_domain $launch_group] eq [clock_domain $capture_group]} {
-      set class "other clock gate"
+    set class [group_class $launch_group $capture_group]
+    if {$class eq "different clock gates of one clock"} {
       dict incr link_pairs "$launch_group -> $capture_group"
-    } else {
-      set class "other clock domain"
     }
     set launch [clock_arrival $source]
     set capture [clock_arrival [$inst getName]]
@@ -155,7 +167,7 @@ foreach inst [$block getInsts] {
   } else {
     set class "from $kind"
   }
-  dict incr link_counts "$class|[expr {$buffers > 0 ? "buffered" : "bare"}]"
+  dict incr link_counts "$class|[expr {$buffers > 0 ? "with hold buffers" : "without"}]"
 }
 
 # --------------------------------------------------------------------------
@@ -211,15 +223,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {/SI$} $end_name]} {
       set launch [$block findInst [regsub {/[^/]+$} $start_name {}]]
       set capture [$block findInst [regsub {/[^/]+$} $end_name {}]]
-      set launch_group [clock_group $launch]
-      set capture_group [clock_group $capture]
-      if {$launch_group eq $capture_group} {
-        set class "scan links, same clock gate"
-      } elseif {[clock_domain $launch_group] eq [clock_domain $capture_group]} {
-        set class "scan links, other clock gate"
-      } else {
-        set class "scan links, other clock domain"
-      }
+      set class "scan links, [group_class [clock_group $launch] [clock_group $capture]]"
     } elseif {[llength [get_ports -quiet [string map {\\ {}} $end_name]]] > 0} {
       set class "functional, [unit_of $start_name] to output ports"
     } else {
@@ -240,26 +244,26 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 set report $build_dir/reports/hold_trace.rpt
 set channel [open $report w]
-puts $channel [format "%-48s %7s %10s" "hold buffers by class" cells "area um2"]
+puts $channel [format "%-52s %7s %10s" "hold buffers by class" cells "area um2"]
 foreach class [lsort [dict keys $classes]] {
   lassign [dict get $classes $class] count sum
-  puts $channel [format "%-48s %7d %10.2f" $class $count $sum]
+  puts $channel [format "%-52s %7d %10.2f" $class $count $sum]
 }
-puts $channel [format "%-48s %7d %10.2f" total $hold_total $hold_area]
+puts $channel [format "%-52s %7d %10.2f" total $hold_total $hold_area]
 
 puts $channel ""
-puts $channel [format "%-48s %7s" "scan links by clock group" links]
+puts $channel [format "%-60s %7s" "scan links by clock group" links]
 foreach key [lsort [dict keys $link_counts]] {
   lassign [split $key |] class state
-  puts $channel [format "%-48s %7d" "$class, $state" [dict get $link_counts $key]]
+  puts $channel [format "%-60s %7d" "$class, $state" [dict get $link_counts $key]]
 }
 
 puts $channel ""
-puts $channel [format "%-48s %7s %8s %8s %8s" "capture minus launch clock at FF, ps" links least mean most]
+puts $channel [format "%-60s %7s %8s %8s %8s" "capture minus launch clock at FF, ps (mid arrivals)" links least mean most]
 foreach key [lsort [dict keys $link_skews]] {
   set values [dict get $link_skews $key]
-  set name [expr {[string index $key end] ? "[string range $key 0 end-2], buffered" : "[string range $key 0 end-2], bare"}]
-  puts $channel [format "%-48s %7d %8.1f %8.1f %8.1f" $name [llength $values] \
+  set name [expr {[string index $key end] ? "[string range $key 0 end-2], with hold buffers" : "[string range $key 0 end-2], without"}]
+  puts $channel [format "%-60s %7d %8.1f %8.1f %8.1f" $name [llength $values] \
     [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::max {*}$values]]
 }

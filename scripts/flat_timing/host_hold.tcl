@@ -119,7 +119,7 @@ note ""
 note [format "%-40s %8s %8s %8s" "over [llength $rows] ports" least mean most]
 foreach {title key} {
   "min input delay (mean arrival)" input_delay
-  "top's port buffer and logic" top_cells
+  "top's buffers and logic" top_cells
   "top's hold buffers" top_hold
   "partition's buffers and logic" pc_cells
   "partition's hold buffers" pc_hold
@@ -136,11 +136,11 @@ foreach row $rows {
   set terms [lindex $row 1]
   lappend without [expr {[dict get $terms slack] - [dict get $terms top_hold]}]
 }
-note [format "%-40s %s" "slack less the top's hold buffers" [spread $without]]
+note [format "%-40s %s" "slack less the top's hold buffers' delay" [spread $without]]
 
 set worst [lindex [lsort -real -index 1 [lmap row $rows {list [lindex $row 0] [dict get [lindex $row 1] slack]}]] 0 0]
 note "\nworst host input $worst, in full:"
-set worst_port [lindex [lsearch -index 0 -inline $ports $worst] 1]
+set worst_port [lindex [lsearch -exact -index 0 -inline $ports $worst] 1]
 with_output_to_variable text "report_checks -path_delay min -from $worst_port \
   -format full_clock_expanded -fields {slew cap} -digits 1"
 note $text
