@@ -84,7 +84,7 @@ SCRIPTS_5_scan_swap         = flow/5_scan_swap.tcl flow/scan.tcl
 SCRIPTS_6_global_place      = flow/6_global_place.tcl
 SCRIPTS_7_scan_stitch       = flow/7_scan_stitch.tcl flow/scan.tcl
 SCRIPTS_8_global_place_scan = flow/8_global_place_scan.tcl
-SCRIPTS_9_detail_place      = flow/9_detail_place.tcl flow/spares.tcl
+SCRIPTS_9_detail_place      = flow/9_detail_place.tcl flow/spares.tcl flow/scan.tcl
 SCRIPTS_10_cts              = flow/10_cts.tcl flow/$(1)/cts.tcl $(wildcard flow/$(1)/schedule.tcl) \
                               $(PNR_OPTIONS)
 SCRIPTS_11_route            = flow/11_route.tcl $(PNR_OPTIONS)
@@ -269,8 +269,9 @@ HANDOFF_MODES   := func shift
 
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
                      $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(if \
-                     $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(BUILD)/eco4)))))
-HANDOFF_SCHEDULE := $(if $(filter 2.0 2.1,$(RELEASE)),doc/skew_schedule_10g.rst,doc/skew_schedule.rst)
+                     $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(if $(filter 2.2,$(RELEASE)),$(BUILD)/g22,$(BUILD)/eco4))))))
+HANDOFF_SCHEDULE := $(if $(filter 2.0 2.1,$(RELEASE)),doc/skew_schedule_10g.rst,$(if \
+                      $(filter 2.2,$(RELEASE)),doc/skew_schedule_10g_22.rst,doc/skew_schedule.rst))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -356,24 +357,32 @@ SIGNOFF_LAYOUT  := g10
 SIGNOFF_PC      := $(PC)_10g
 SIGNOFF_TOP     := $(TOP)_10g
 SIGNOFF_SRC     := $(BUILD)/g10/src
+SIGNOFF_SCHEDULE := doc/skew_schedule_10g.rst
+else ifeq ($(RELEASE),2.2)
+SIGNOFF_LAYOUT  := g10
+SIGNOFF_PC      := $(PC)_10g_22
+SIGNOFF_TOP     := $(TOP)_10g_22
+SIGNOFF_SRC     := $(BUILD)/g10/src
+SIGNOFF_SCHEDULE := doc/skew_schedule_10g_22.rst
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 2.1)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 or 2.2)
 endif
 SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
 # The 10 Gb/s grade is a layout of its own at both levels, timed with its
 # own constraints and skew schedule. Release 2.1 signs off the layout of
-# release 2.0 with the changed testbench.
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
-SIGNOFF_INPUTS  = PC_NETLIST=$(BUILD)/g10/$(PC)/final.v pc_spef=$(BUILD)/g10/$(PC)/final.spef \
-  TOP_NETLIST=$(BUILD)/g10/$(TOP)/final.v top_spef=$(BUILD)/g10/$(TOP)/final.spef \
+# release 2.0 with the changed testbench, and release 2.2 a new layout of
+# both levels from its own folder.
+ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
+SIGNOFF_INPUTS  = PC_NETLIST=$(G10_BUILD)/$(PC)/final.v pc_spef=$(G10_BUILD)/$(PC)/final.spef \
+  TOP_NETLIST=$(G10_BUILD)/$(TOP)/final.v top_spef=$(G10_BUILD)/$(TOP)/final.spef \
   TOP_SDC_func=constraints/wds_top_10g.sdc TOP_SDC_shift=constraints/wds_top_10g_shift.sdc \
   PC_SDC_func=constraints/wds_pc_10g.sdc PC_SDC_shift=constraints/wds_pc_10g_shift.sdc \
-  SCHEDULE_TARGETS=scripts/skew_schedule/targets_10g.toml SCHEDULE_DOC=doc/skew_schedule_10g.rst \
-  BUDGET_INPUTS="BUDGET_PC_DEF=$(BUILD)/g10/$(PC)/final.def BUDGET_TOP_DEF=$(BUILD)/g10/$(TOP)/final.def \
-    BUDGET_PC_START_DEF=$(BUILD)/g10/$(PC)/2_floorplan.def BUDGET_PC_LEF=$(BUILD)/g10/$(PC)/views/$(PC).lef \
+  SCHEDULE_TARGETS=scripts/skew_schedule/targets_10g.toml SCHEDULE_DOC=$(SIGNOFF_SCHEDULE) \
+  BUDGET_INPUTS="BUDGET_PC_DEF=$(G10_BUILD)/$(PC)/final.def BUDGET_TOP_DEF=$(G10_BUILD)/$(TOP)/final.def \
+    BUDGET_PC_START_DEF=$(G10_BUILD)/$(PC)/2_floorplan.def BUDGET_PC_LEF=$(G10_BUILD)/$(PC)/views/$(PC).lef \
     BUDGET_LIMITS=scripts/budgets/limits.tcl" \
-  SCANSHIFT_NETLISTS="$(PC)=$(BUILD)/g10/$(PC)/final.v $(TOP)=$(BUILD)/g10/$(TOP)/final.v" \
+  SCANSHIFT_NETLISTS="$(PC)=$(G10_BUILD)/$(PC)/final.v $(TOP)=$(G10_BUILD)/$(TOP)/final.v" \
   XCHECK_RTL=$(SIGNOFF_SRC)/rtl
 else ifneq ($(RELEASE),1.0)
 SIGNOFF_INPUTS  = PC_NETLIST=$(SIGNOFF_ECO)/$(PC)/final.v pc_spef=$(SIGNOFF_ECO)/$(PC)/final.spef \

@@ -34,9 +34,51 @@ proc buffer_bare_inputs {cell} {
   }
 }
 
+# A block's output whose net here loads it beyond the load that its own
+# constraints give gets a buffer at its pin, where the level names them.
+proc buffer_block_outputs {} {
+  if {![info exists ::block_output_loads]} {
+    return
+  }
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set count 0
+  set buffers {}
+  foreach {pattern budget} $::block_output_loads {
+    foreach pin [get_pins -quiet -filter "direction == output" $pattern] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      with_output_to_variable text "report_net -digits 6 [list [get_full_name $net]]"
+      if {![regexp {Total capacitance: ([0-9.e+]+)(?:-([0-9.e+]+))?} $text -> least most]} {
+        error "no load for [get_full_name $net]"
+      }
+      set load [expr {1000.0 * ($most eq "" ? $least : $most)}]
+      if {$load <= $budget} {
+        continue
+      }
+      regexp {^([^/]+)/(.+)$} [get_full_name $pin] -> inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      lassign [$iterm getAvgXY] found x y
+      set units [$block getDbUnitsPerMicron]
+      set name [regsub -all {[^A-Za-z0-9_]} "${inst_name}_$pin_name" _]
+      set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $::block_output_buffer \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name ${name}_out -net_name ${name}_out]
+      lappend buffers $buffer
+      incr count
+    }
+  }
+  # Setup repair would take the buffers out again where timing allows.
+  set_dont_touch $buffers
+  puts "buffer_block_outputs: $count block outputs buffered at their pins"
+}
+
 buffer_ports -inputs  -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 buffer_bare_inputs $input_buffer
+buffer_block_outputs
 detailed_placement
 
 estimate_parasitics -placement
@@ -47,7 +89,13 @@ source flow/$level/cts.tcl
 # The port budgets count from the registers' mean clock arrival once the
 # tree stands, so the constraints are read again.
 set ::clock_tree_built 1
-read_constraints $sdc_file
+if {$corner_modes} {
+  foreach name $corner {
+    read_constraints $sdc_file [corner_mode $name]
+  }
+} else {
+  read_constraints $sdc_file
+}
 retarget_block_ports
 estimate_parasitics -placement
 report_clock_arrivals 10_cts_tree
@@ -111,7 +159,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 if {!$pad_first} {
   pad_input_hold $hold_pad_ports $hold_pad_cell $hold_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 restore_clocks $repair_held_clocks
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/10_cts.placement.rpt

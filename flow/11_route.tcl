@@ -18,7 +18,7 @@ report_corner_slack 11_route_global
 hold_back_clocks $repair_held_clocks
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 restore_clocks $repair_held_clocks
 
 global_route -start_incremental

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/spares.tcl
+source flow/scan.tcl
 
 estimate_parasitics -placement
 
@@ -20,6 +21,9 @@ insert_spare_gates
 # legal placement
 detailed_placement
 improve_placement
+
+# scan chains by clock gate, where the level asks for them
+restitch_scan_chains_by_gate $build_dir/reports/9_scan_chains.rpt
 check_placement -verbose -report_file_name $build_dir/reports/9_detail_place.placement.rpt
 lock_spare_gates
 check_spare_gates 9_detail_place

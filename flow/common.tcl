@@ -31,8 +31,22 @@ if {[file extension $stage_in] eq ".v"} {
 }
 
 # A session after placement times SS and FF together, each as a corner of
-# its own.
-if {[llength $corner] > 1} {
+# its own. A level with corner_budgets gives each corner a constraint mode
+# of its own (see retarget_block_ports), and each library is read once.
+set corner_modes [expr {[llength $corner] > 1 && [info exists corner_budgets] && $corner_budgets}]
+if {$corner_modes} {
+  set corner_libraries [dict create]
+  foreach name $corner {
+    set files [concat [kit_liberty $name] [set macro_libs_[string tolower $name]]]
+    dict set corner_libraries $name $files
+    foreach lib $files {
+      if {![info exists ::read_once($lib)]} {
+        read_liberty $lib
+        set ::read_once($lib) 1
+      }
+    }
+  }
+} elseif {[llength $corner] > 1} {
   define_corners {*}$corner
   foreach name $corner {
     foreach lib [concat [kit_liberty $name] [set macro_libs_[string tolower $name]]] {
@@ -71,13 +85,14 @@ proc strict_query {query args} {
   return $found
 }
 
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::loose_$query
     interp alias {} ::$query {} strict_query ::loose_$query
   }
-  set failed [catch {read_sdc $file} message]
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  set failed [catch {read_sdc {*}$options $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::loose_$query ::$query
@@ -87,7 +102,33 @@ proc read_constraints {file} {
   }
 }
 
-read_constraints $sdc_file
+proc corner_mode {name} {
+  return func_$name
+}
+
+# With corner modes, each corner's scene is timed by its own copy of the
+# constraints. Commands that change constraints run once in each.
+proc in_each_mode {script} {
+  if {!$::corner_modes} {
+    uplevel 1 $script
+    return
+  }
+  foreach name $::corner {
+    set_mode [corner_mode $name]
+    uplevel 1 $script
+  }
+}
+
+if {$corner_modes} {
+  foreach name $corner {
+    read_constraints $sdc_file [corner_mode $name]
+  }
+  foreach name $corner {
+    define_scene $name -mode [corner_mode $name] -liberty [dict get $corner_libraries $name]
+  }
+} else {
+  read_constraints $sdc_file
+}
 
 # --------------------------------------------------------------------------
 # Port budgets on a block's clock
@@ -121,6 +162,10 @@ proc retarget_block_ports {} {
   if {![llength $::block_port_budgets]} {
     return
   }
+  if {$::corner_modes} {
+    retarget_block_ports_by_mode
+    return
+  }
   set means [block_clock_means $::block_clock_report]
   foreach {clock pin block_clock budgets} $::block_port_budgets {
     if {![dict exists $means $block_clock SS] || ![dict exists $means $block_clock FF]} {
@@ -149,6 +194,32 @@ proc retarget_block_ports {} {
   }
 }
 
+# With a mode for each corner, each mode takes its own corner's mean for
+# both its early and its late budgets, which is exact at every corner.
+proc retarget_block_ports_by_mode {} {
+  set means [block_clock_means $::block_clock_report]
+  foreach name $::corner {
+    set_mode [corner_mode $name]
+    foreach {clock pin block_clock budgets} $::block_port_budgets {
+      if {![dict exists $means $block_clock $name]} {
+        error "$::block_clock_report gives no $name mean for $block_clock"
+      }
+      set mean [dict get $means $block_clock $name]
+      foreach {direction ports least most} $budgets {
+        set command [expr {$direction eq "in" ? "set_input_delay" : "set_output_delay"}]
+        set sign [expr {$direction eq "in" ? 1 : -1}]
+        set ports [get_ports $ports]
+        $command -clock $clock -reference_pin [get_pins $pin] \
+          -max [expr {$most + $sign * $mean}] $ports
+        $command -clock $clock -reference_pin [get_pins $pin] \
+          -min [expr {$least + $sign * $mean}] $ports
+      }
+      puts "retarget_block_ports: mode [corner_mode $name], $clock from $pin plus\
+        $block_clock's mean of [format %.1f $mean] ps"
+    }
+  }
+}
+
 retarget_block_ports
 
 # The functional constraints hold scan_en at 0, which leaves its own
@@ -156,12 +227,16 @@ retarget_block_ports
 # analysis lifted; sign-off checks those slews in every mode.
 proc repair_design_with_scan_enable {} {
   set enables [get_ports -quiet scan_en]
-  foreach port $enables {
-    unset_case_analysis $port
+  in_each_mode {
+    foreach port $enables {
+      unset_case_analysis $port
+    }
   }
   repair_design
-  foreach port $enables {
-    set_case_analysis 0 $port
+  in_each_mode {
+    foreach port $enables {
+      set_case_analysis 0 $port
+    }
   }
 }
 
@@ -314,15 +389,32 @@ proc report_corner_slack {name} {
 # Paths of the named clocks leave the repairs, which cannot mend them at
 # this level (see the level's settings), and come back for the reports.
 proc hold_back_clocks {clocks} {
-  foreach clock $clocks {
-    set_false_path -from [get_clocks $clock]
-    set_false_path -to   [get_clocks $clock]
+  in_each_mode {
+    foreach clock $clocks {
+      set_false_path -from [get_clocks $clock]
+      set_false_path -to   [get_clocks $clock]
+    }
+  }
+}
+
+# Hold repair, with the level's delay cells freed for it alone where the
+# level names them. Setup repair never takes them.
+proc repair_hold {} {
+  set cells [expr {[info exists ::hold_cells] ? $::hold_cells : {}}]
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
   }
 }
 
 proc restore_clocks {clocks} {
-  foreach clock $clocks {
-    unset_path_exceptions -from [get_clocks $clock]
-    unset_path_exceptions -to   [get_clocks $clock]
+  in_each_mode {
+    foreach clock $clocks {
+      unset_path_exceptions -from [get_clocks $clock]
+      unset_path_exceptions -to   [get_clocks $clock]
+    }
   }
 }

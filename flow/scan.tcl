@@ -131,6 +131,124 @@ proc scan_chain_order {flops count} {
   return $chains
 }
 
+# --------------------------------------------------------------------------
+# Chains by clock gate
+# --------------------------------------------------------------------------
+# A link between registers under different clock gates shares no clock
+# path below the gates' parent, so derates and uncertainty fall on both
+# gated branches and the link takes hold buffers. A level with
+# scan_gate_groups keeps each gate's registers together: the groups follow
+# one another from south to north, and the chains are cut from that order,
+# so that only the few links where one group meets the next cross a gate.
+# A clock with no gate keeps the order by location.
+
+# The clock gate of a register, or its clock port where no gate is between.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^ICG} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Orders a group in horizontal bands, each walked east or west in turn,
+# with the band count that keeps the path shortest for registers spread
+# evenly over the group's box.
+proc band_walk {flops eastward} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set bands [expr {max(1, int(round(sqrt([llength $flops] * $height / (3.0 * $width)))))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set ordered {}
+  set direction $eastward
+  for {set band 0} {$band < $bands} {incr band} {
+    set members {}
+    foreach flop $flops {
+      set index [expr {min($bands - 1, int(([lindex $flop 2] - $bottom) * $bands / $height))}]
+      if {$index == $band} {
+        lappend members $flop
+      }
+    }
+    set sorted [lsort -real -index 1 $members]
+    if {!$direction} {
+      set sorted [lreverse $sorted]
+    }
+    foreach flop $sorted {
+      lappend ordered [lindex $flop 0]
+    }
+    set direction [expr {!$direction}]
+  }
+  return $ordered
+}
+
+proc scan_chain_order_by_gate {flops count} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate_of [lindex $flop 0]] $flop
+  }
+  if {[dict size $groups] == 1} {
+    return [scan_chain_order $flops $count]
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set ys [lmap flop $members {lindex $flop 2}]
+    lappend keyed [list $gate [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set order {}
+  set eastward 1
+  foreach item [lsort -real -index 1 $keyed] {
+    set order [concat $order [band_walk [dict get $groups [lindex $item 0]] $eastward]]
+    set eastward [expr {!$eastward}]
+  }
+  # Each chain ends at its west end, by the scan ports, so that the scan
+  # output's path stays short. The scan input's path is the long one, and
+  # it meets the registers' late clock.
+  set positions [dict create]
+  foreach flop $flops {
+    dict set positions [lindex $flop 0] [lindex $flop 1]
+  }
+  set per_chain [expr {int(ceil([llength $order] / double($count)))}]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lrange $order [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    if {[dict get $positions [lindex $chain end]] > [dict get $positions [lindex $chain 0]]} {
+      set chain [lreverse $chain]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Links of a chain whose two registers sit under different clock gates
+proc gate_crossings {chain} {
+  set crossings 0
+  set previous ""
+  foreach inst $chain {
+    set gate [clock_gate_of $inst]
+    if {$previous ne "" && $gate ne $previous} {
+      incr crossings
+    }
+    set previous $gate
+  }
+  return $crossings
+}
+
 # A chain must not end on a synchronizer's first stage, so the last flop
 # that is none is moved to the end.
 proc chain_tail_off_synchronizer {chain} {
@@ -225,7 +343,7 @@ proc connect_block_chains {report_lines} {
   }
 }
 
-proc stitch_scan_chains {report} {
+proc stitch_scan_chains {report {by_gate 0}} {
   set block [ord::get_db_block]
 
   # scan flops by clock domain
@@ -246,15 +364,23 @@ proc stitch_scan_chains {report} {
     if {![dict exists $domains $clock]} {
       error "no scan flops on clock $clock"
     }
-    set chains [scan_chain_order [dict get $domains $clock] [llength $port_indexes]]
+    if {$by_gate} {
+      set chains [scan_chain_order_by_gate [dict get $domains $clock] [llength $port_indexes]]
+    } else {
+      set chains [scan_chain_order [dict get $domains $clock] [llength $port_indexes]]
+    }
     foreach chain $chains port_index $port_indexes {
       if {[llength $chain] > $::scan_max_length} {
         error "chain $port_index on $clock holds [llength $chain] flops"
       }
       set chain [chain_tail_off_synchronizer $chain]
       connect_chain $chain $port_index
-      lappend lines [format "%-5d %-8s %6d  %s .. %s" $port_index $clock \
+      set line [format "%-5d %-8s %6d  %s .. %s" $port_index $clock \
         [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+      if {$by_gate} {
+        append line "  ([gate_crossings $chain] gate crossings)"
+      }
+      lappend lines $line
     }
     dict unset domains $clock
   }
@@ -268,4 +394,45 @@ proc stitch_scan_chains {report} {
   puts $channel [join $lines \n]
   close $channel
   puts [join $lines \n]
+}
+
+# --------------------------------------------------------------------------
+# Stitching again by clock gate
+# --------------------------------------------------------------------------
+# The chains that placement saw are stitched by location. Once the cells
+# are legal, a level with scan_gate_groups stitches them again by clock
+# gate, so that the longer scan links never pull on placement. Buffers
+# left without a load on the old links go.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] ||
+          [regexp {^spare_} [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc restitch_scan_chains_by_gate {report} {
+  if {![info exists ::scan_gate_groups] || !$::scan_gate_groups} {
+    return
+  }
+  stitch_scan_chains $report 1
+  puts "restitch: [remove_unloaded_buffers] buffers left without a load removed"
 }

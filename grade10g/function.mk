@@ -5,7 +5,7 @@
 G10_FUNCTION    := $(G10_BUILD)/function
 G10_RTL          = $(G10_SRC)/rtl
 G10_BASE_RTL     = $(ECO3_SRC)/rtl
-G10_SOURCES     := $(G10_BUILD)/sums/src.sum $(ECO3_BUILD)/sums/src.sum
+G10_SOURCES     := $(G10_SRC_BUILD)/sums/src.sum $(ECO3_BUILD)/sums/src.sum
 
 # Each target keeps to six threads (six simulations of one thread at
 # most), so make g10-function runs without -j.

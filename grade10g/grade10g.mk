@@ -2,12 +2,23 @@
 # grade10g.mk : sources and layout of the 10 Gb/s grade
 # ==========================================================================
 
+# Release 2.2 lays the grade out anew, in a folder and with levels of its
+# own. The sources are the grade's in every release.
+G10_SRC_BUILD := $(BUILD)/g10
+ifeq ($(RELEASE),2.2)
+G10_BUILD   := $(BUILD)/g22
+G10_PC      := wds_pc_10g_22
+G10_TOP     := wds_top_10g_22
+G10_BASE    := wds_pc_10g wds_top_10g
+else
 G10_BUILD   := $(BUILD)/g10
-G10_SRC     := $(G10_BUILD)/src
-G10_PATCHES := $(ECO3_PATCHES) grade10g/wds_host_fifo_word_err.patch
-
 G10_PC      := wds_pc_10g
 G10_TOP     := wds_top_10g
+G10_BASE    :=
+endif
+G10_SRC     := $(G10_SRC_BUILD)/src
+G10_PATCHES := $(ECO3_PATCHES) grade10g/wds_host_fifo_word_err.patch
+
 G10_PC_DIR  := $(G10_BUILD)/$(PC)
 G10_TOP_DIR := $(G10_BUILD)/$(TOP)
 G10_PC_SDC  := constraints/wds_pc_10g.sdc
@@ -25,33 +36,35 @@ G10_TOP_RTL := $(TOP_RTL:%=$(G10_SRC)/%)
 # --------------------------------------------------------------------------
 # Release 1.4's function is rtl/ with the patches of releases 1.1 to 1.3,
 # and the grade's own patches follow in order.
-g10-rtl: $(G10_BUILD)/sums/src.sum
+g10-rtl: $(G10_SRC_BUILD)/sums/src.sum
 
-$(G10_BUILD)/sums/patch.sum: FORCE
+$(G10_SRC_BUILD)/sums/patch.sum: FORCE
 	$(call write_sums,$(sort $(wildcard rtl/*.sv)) $(G10_PATCHES))
 
-$(G10_BUILD)/sums/src.sum: $(G10_BUILD)/sums/patch.sum
-	rm -rf $(G10_BUILD)/src.new
-	mkdir -p $(G10_BUILD)/src.new
-	cp -r rtl $(G10_BUILD)/src.new/
+$(G10_SRC_BUILD)/sums/src.sum: $(G10_SRC_BUILD)/sums/patch.sum
+	rm -rf $(G10_SRC_BUILD)/src.new
+	mkdir -p $(G10_SRC_BUILD)/src.new
+	cp -r rtl $(G10_SRC_BUILD)/src.new/
 	for patch in $(G10_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(G10_BUILD)/src.new < $$patch; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(G10_SRC_BUILD)/src.new < $$patch; \
 	done
 	rm -rf $(G10_SRC)
-	mv $(G10_BUILD)/src.new $(G10_SRC)
+	mv $(G10_SRC_BUILD)/src.new $(G10_SRC)
 	$(call write_sums,$(G10_SRC)/rtl/*.sv)
 
-$(G10_PC_RTL) $(G10_TOP_RTL): $(G10_BUILD)/sums/src.sum
+$(G10_PC_RTL) $(G10_TOP_RTL): $(G10_SRC_BUILD)/sums/src.sum
 
 # The grade's levels source the base level's floorplan, pins, grid and
 # trees, so those scripts count among their inputs.
 $(G10_BUILD)/sums/base_pc.sum: FORCE
 	$(call write_sums,flow/$(PC)/settings.tcl flow/$(PC)/floorplan.tcl flow/$(PC)/pins.tcl \
-	  flow/$(PC)/pdn.tcl flow/$(PC)/cts.tcl flow/spares.tcl)
+	  flow/$(PC)/pdn.tcl flow/$(PC)/cts.tcl flow/spares.tcl \
+	  $(foreach level,$(filter wds_pc%,$(G10_BASE)),$(wildcard flow/$(level)/*.tcl)))
 
 $(G10_BUILD)/sums/base_top.sum: FORCE
 	$(call write_sums,flow/$(TOP)/settings.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl \
-	  flow/$(TOP)/pdn.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/schedule.tcl flow/spares.tcl)
+	  flow/$(TOP)/pdn.tcl flow/$(TOP)/cts.tcl flow/$(TOP)/schedule.tcl flow/spares.tcl \
+	  $(foreach level,$(filter wds_top%,$(G10_BASE)),$(wildcard flow/$(level)/*.tcl)))
 
 # --------------------------------------------------------------------------
 # Partition
@@ -59,7 +72,7 @@ $(G10_BUILD)/sums/base_top.sum: FORCE
 $(G10_PC_DIR)/sums/synth.sum: FORCE
 	$(call write_sums,tools/synth.tcl flow/kit.tcl)
 
-$(G10_PC_DIR)/1_synth.v: $(G10_BUILD)/sums/src.sum $(G10_PC_DIR)/sums/sdc.sum $(G10_PC_DIR)/sums/synth.sum
+$(G10_PC_DIR)/1_synth.v: $(G10_SRC_BUILD)/sums/src.sum $(G10_PC_DIR)/sums/sdc.sum $(G10_PC_DIR)/sums/synth.sum
 	rm -rf $(G10_PC_DIR)/stages
 	$(call run_synth,$(PC),$(G10_PC_DIR),$(G10_PC_SDC),$(G10_PC_RTL),,no)
 
@@ -111,7 +124,7 @@ g10-views-pc: $(G10_PC_VIEWS)/$(PC).lef $(G10_PC_VIEWS)/$(PC)_ss.lib $(G10_PC_VI
 $(G10_TOP_DIR)/sums/synth.sum: FORCE
 	$(call write_sums,tools/synth.tcl flow/kit.tcl)
 
-$(G10_TOP_DIR)/1_synth.v: $(G10_BUILD)/sums/src.sum $(G10_TOP_DIR)/sums/sdc.sum $(G10_TOP_DIR)/sums/synth.sum
+$(G10_TOP_DIR)/1_synth.v: $(G10_SRC_BUILD)/sums/src.sum $(G10_TOP_DIR)/sums/sdc.sum $(G10_TOP_DIR)/sums/synth.sum
 	rm -rf $(G10_TOP_DIR)/stages
 	$(call run_synth,$(TOP),$(G10_TOP_DIR),$(G10_TOP_SDC),$(G10_TOP_RTL),$(PC),yes)
 
@@ -190,7 +203,7 @@ $(G10_PC_CHECK): $(G10_PC_DIR)/9_detail_place.odb.sum $(G10_PC_DIR)/sums/check_n
                  $(G10_PC_DIR)/sums/sdc.sum $(G10_BUILD)/sums/base_pc.sum
 	$(call run_pnr,$(G10_PC),$(G10_PC_DIR),check_9_detail_place,$(G10_PC_DIR)/9_detail_place.odb,$(G10_PC_SDC),check_netlist)
 
-$(G10_PC_DIR)/equiv_9_detail_place/passed: $(G10_PC_CHECK).sum $(G10_BUILD)/sums/src.sum \
+$(G10_PC_DIR)/equiv_9_detail_place/passed: $(G10_PC_CHECK).sum $(G10_SRC_BUILD)/sums/src.sum \
                                            $(BUILD)/sums/equiv.sum
 	$(call run_equiv,$(PC),$(G10_PC_DIR)/equiv_9_detail_place,$(G10_PC_RTL),$(G10_PC_CHECK),$(PC_CLOCKS))
 	touch $@
@@ -203,7 +216,7 @@ g10-equiv-pc: $(G10_PC_DIR)/equiv_9_detail_place/passed
 G10_EQUIV_CASE := $(G10_BUILD)/cases/equiv_or_gate
 G10_EQUIV_NET  := $(G10_EQUIV_CASE)/net/$(notdir $(G10_PC_CHECK))
 
-g10-equiv-pc-fails: $(G10_PC_CHECK).sum $(G10_BUILD)/sums/src.sum $(BUILD)/sums/equiv.sum
+g10-equiv-pc-fails: $(G10_PC_CHECK).sum $(G10_SRC_BUILD)/sums/src.sum $(BUILD)/sums/equiv.sum
 	@rm -rf $(G10_EQUIV_CASE) && mkdir -p $(G10_EQUIV_CASE)/net
 	cp -r $(G10_PC_DIR)/stages $(G10_EQUIV_CASE)/net/stages
 	python3 scripts/swap_gate.py $(G10_PC_CHECK) $(G10_EQUIV_NET)

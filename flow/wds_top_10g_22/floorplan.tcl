@@ -1,0 +1,5 @@
+# ==========================================================================
+# floorplan.tcl : wds_top_10g_22 floorplan, that of wds_top_10g with this layout's settings
+# ==========================================================================
+
+source flow/wds_top_10g/floorplan.tcl
