@@ -1,10 +1,43 @@
 # ==========================================================================
 # boundary_power.tcl : switching of the top's nets that partitions drive
 # ==========================================================================
-# Sourced after the libraries, layout, parasitics and activity of a power
-# run are read. A partition's timing view has no power, so the switching
-# of the top's nets that its output pins drive is counted at neither level.
-# Prints each output group's nets, largest load and switching power.
+# A partition's timing view has no power, so the switching of the top's
+# nets that its output pins drive is counted at neither level. This sums
+# it with the sign-off run's own activity, on the top's layout and
+# parasitics, and prints each output group's nets, largest load and power.
+
+source flow/kit.tcl
+foreach variable {BOUNDARY_DEF BOUNDARY_SPEF BOUNDARY_PC_LEF BOUNDARY_PC_LIB BOUNDARY_ACTIVITY} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    puts "ERROR $variable names no readable file"
+    exit 2
+  }
+}
+foreach lib [concat [kit_liberty TT] [list $sram_lib $::env(BOUNDARY_PC_LIB)]] {
+  read_liberty $lib
+}
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs [list $sram_lef $::env(BOUNDARY_PC_LEF)]] {
+  read_lef $lef
+}
+read_def $::env(BOUNDARY_DEF)
+read_spef $::env(BOUNDARY_SPEF)
+set_cmd_units -capacitance pF
+
+# The run's activity file holds one toggle rate and duty for each net, by
+# its flat name, on lines of the form: set "::so::activity(NAME)" {RATE DUTY}
+set rates [dict create]
+set channel [open $::env(BOUNDARY_ACTIVITY)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^set "::so::activity\(([^)]*)\)" \{([0-9.e+-]+) ([0-9.e+-]+)\}} $line -> name rate duty]} {
+    dict set rates [string map {\\ {}} $name] $rate
+  }
+}
+close $channel
+if {[dict size $rates] == 0} {
+  puts "ERROR $::env(BOUNDARY_ACTIVITY) holds no activity"
+  exit 2
+}
 
 set supply 0.7
 set groups [dict create]
@@ -25,11 +58,12 @@ foreach pin [get_pins -quiet -filter "direction == output" u_pc*/*] {
   if {$load eq ""} {
     set load $least
   }
-  set activity [get_property $pin activity]
-  set rate [lindex $activity 0]
-  if {![string is double -strict $rate]} {
-    error "no activity for $name: '$activity'"
+  set key [string map {/ .} $name]
+  if {![dict exists $rates $key]} {
+    puts "ERROR no activity for $name"
+    exit 2
   }
+  set rate [dict get $rates $key]
   set power [expr {0.5 * $load * 1e-12 * $supply * $supply * $rate}]
   dict update groups $port entry {
     if {![info exists entry]} {

@@ -4,9 +4,9 @@
 
 TRACE_DIR := $(BUILD)/trace/$(RELEASE)
 
-.PHONY: trace trace-hold trace-host trace-power
+.PHONY: trace trace-hold trace-host trace-power trace-boundary
 
-trace: trace-hold trace-host trace-power
+trace: trace-hold trace-host trace-power trace-boundary
 
 # hold buffers of each finished level, by the worst early path through each
 trace-hold: $(G10_PC_DIR)/12_finish.odb.sum $(G10_TOP_DIR)/12_finish.odb.sum
@@ -34,3 +34,16 @@ trace-power:
 	python3 scripts/trace/power_split.py $(BUILD)/signoff/$(SIGNOFF_PC) $(BUILD)/signoff/$(SIGNOFF_TOP) \
 	  --title "release $(RELEASE), sign-off runs $(SIGNOFF_PC) and $(SIGNOFF_TOP)" > $(TRACE_DIR)/power.txt
 	@cat $(TRACE_DIR)/power.txt
+
+# switching of the top's nets that the partitions' outputs drive, which
+# the power of neither level counts, with the sign-off run's own activity
+# and parasitics
+trace-boundary:
+	@mkdir -p $(TRACE_DIR)
+	env BOUNDARY_DEF=$(G10_TOP_DIR)/final.def BOUNDARY_PC_LEF=$(G10_PC_DIR)/views/$(PC).lef \
+	  BOUNDARY_PC_LIB=$(G10_PC_DIR)/views/$(PC)_tt.lib \
+	  BOUNDARY_SPEF=$(BUILD)/signoff/$(SIGNOFF_TOP)/parasitics/TT.spef \
+	  BOUNDARY_ACTIVITY=$(BUILD)/signoff/$(SIGNOFF_TOP)/activity/activity.tcl \
+	  $(ODB_SHELL) scripts/trace/boundary_power.tcl > $(TRACE_DIR)/boundary.log 2>&1 || \
+	  { tail -n 20 $(TRACE_DIR)/boundary.log; exit 1; }
+	@sed -n '/^partition output/,$$p' $(TRACE_DIR)/boundary.log | tee $(TRACE_DIR)/boundary.txt
