@@ -55,7 +55,9 @@ sessions of its own on the databases. It found the plan's arithmetic, the
 outline and channels, the clock trees, the SRAM offsets, the SLVT share,
 the chains and the port behaviour of the RTL change correct. Rows G15 and
 G16 come from the sign-off of release 2.0 and from the mutation check of
-its changed testbench.
+its changed testbench. Rows G17 to G21 come from the trace of release
+2.1's hold buffers and power (specification, section 13.12), which was
+read against the reports before release 2.2's fixes were settled.
 Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
@@ -860,3 +862,56 @@ The findings are listed in the table below.
        third of the period, 0.266 ns at 0.800 ns (same document, section
        8.1).
      - the mutation check of ``wds_pc_10g``, run r20
+   * - G17
+     - The partition's chains were stitched by location, so 1,936 of the
+       3,585 links joined registers under different clock gates of
+       ``ck_wr``. Such a link shares no clock path below the root buffer,
+       and 537 of them took a hold buffer (39.2 µm², run r20). The count
+       followed the depth of the ``ck_wr`` tree: one more buffer above
+       each entry's gate, when the spare gates were free at the tree's
+       first legalization, moved about 1,000 links past the point that
+       the repair pads (1,483 against 537).
+     - minor
+     - Once the cells are legal the chains are stitched again along the
+       clock gates, 4 crossings in each ``ck_wr`` chain (specification,
+       section 13.13).
+     - ``make trace RELEASE=2.2``, the scan shift check of every chain,
+       run r21
+   * - G18
+     - The top's layout sessions timed SS and FF with one set of
+       constraints, and every early budget of the host ports took the
+       partition's FF mean (110.1 ps), 84 ps before the SS mean. Hold at
+       SS was read short at every host input and padded with 921 hold
+       buffers (67.6 µm²) that flat timing shows neither corner needs.
+     - minor
+     - Each corner has a constraint mode of its own with its own mean.
+     - ``make trace``, flat timing at SS and FF, run r21
+   * - G19
+     - The partition's write data nets at the top ran to 48.8 fF from the
+       pin to the first repeater against the 4 fF of the partition's
+       constraints, and the TSV nets to 25.8 fF against 10 fF. Timing at
+       the top and flat read the real loads and pass, but the partition's
+       own sign-off assumed the smaller ones, and the switching of these
+       nets (4.881 mW in r20) is counted at neither level, since a
+       partition's timing view carries no power.
+     - serious
+     - The top buffers the write data and the other 4 fF outputs at the
+       partition's pin (1,108 outputs), which brings their switching into
+       the count. The TSV outputs keep their nets (23.6 fF, 1.6 mW
+       uncounted), since buffering them cost 4 mW in SLVT cells.
+     - ``make trace-boundary`` on r20 and r21
+   * - G20
+     - The partition's own hold at FF was +3.8 ps, under the 6 ps that the
+       block keeps for flat timing.
+     - minor
+     - The partition's repair aims at 8 ps (+8.0 ps in sign-off).
+     - the partition's sign-off, run r21
+   * - G21
+     - Half of the block's power is the SRAMs' clock pins, 1.345 pJ at
+       each ``ck_core`` edge in the SRAM's view, and the RTL does not gate
+       the SRAM clock. With the register clock pins, no layout change can
+       take the block 5 % below release 2.1.
+     - note
+     - None in this release, whose RTL is frozen. The power target stays
+       open with its best figure.
+     - the power split of r20 and r21 (``make trace-power``)

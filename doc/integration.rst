@@ -455,3 +455,45 @@ command's timing of ports whose registers sit inside the partitions
 (Lazulite-WDS releases, release 2.1). Flat timing of the whole block
 passes in both modes at SS and FF, with +27.7 ps of setup at SS and
 +6.2 ps of hold at FF.
+
+14.1 Release 2.2
+----------------
+
+Release 2.2 is a new layout of both levels of the 10 Gb/s grade with the
+function, ports, pin places, outline, bump sites and cycle behaviour of
+release 2.1. ``make handoff RELEASE=2.2`` writes its views into
+``build/handoff/`` from ``build/g22/``, with the skew schedule
+``doc/skew_schedule_10g_22.rst``. What changes for the chip is listed in
+the table below, with the figures of run r21.
+
+==============================  ==========================  ==========================
+Item                            Release 2.1 (r20)           Release 2.2 (r21)
+==============================  ==========================  ==========================
+hold buffers, partition / top   1,496 / 1,042               691 / 89
+hold buffers on host inputs     522 in each partition,      344 in each partition,
+                                921 at the top              none at the top
+buffers at partition outputs    none                        1,108 at the top, at the
+                                                            pins
+power at TT, sign-off command   108.2 mW                    110.8 mW
+power with the nets that        113.1 mW                    112.7 mW
+partitions drive
+static IR drop, top / inside    2.18 % / 0.37 %             1.92 % / 0.37 %
+chains 5p and 5p + 1            by location                 along the FIFO entries'
+                                                            clock gates
+==============================  ==========================  ==========================
+
+The chip should budget the block at 112.7 mW at TT on the sign-off
+workload. The sign-off command's figure leaves out the switching of the
+top's nets that the partitions' TSV outputs drive (1.6 mW), since a
+partition's timing view carries no power. Release 2.1's figure left out
+4.9 mW the same way.
+
+The chains keep their ports, clocks and lengths (1,079 flops on each host
+chain). The two host chains of each partition are stitched along the
+clock gates of the FIFO entries: each runs through the registers of five
+clock groups in turn (FIFO entries, and the host registers on the ungated
+tree), band by band within each group, starts at its east end and ends by
+the scan ports, and so crosses from one group to the next four times. The core chains are
+stitched by location as before, on the new placement. Patterns for
+release 2.1 do not fit release 2.2. The polarities are given by the scan
+shift check of run r21, which shifted every chain end to end.

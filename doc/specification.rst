@@ -1620,67 +1620,103 @@ items.
 This section traces where the layout of release 2.1 (run r20, the
 databases of commit e8c0023) spends hold buffers and power, before any
 change to the flow. Hold buffers are classed by the worst early path
-through each of them (``make trace RELEASE=2.1``, report
-``hold_trace.rpt`` of each level). Power is the sign-off command's own
-figure for each instance at TT on the sign-off workload, summed by
-component.
+through each of them (``make trace RELEASE=2.1``, reports
+``hold_trace_wds_pc.rpt`` and ``hold_trace_wds_top.rpt``). Power is the
+sign-off command's own figure for each instance at TT on the sign-off
+workload, summed by component. The layouts were rebuilt from the flow with
+``make g10 RELEASE=2.1`` and equal r20's final DEFs byte for byte.
 
-The partition's hold buffers are listed in the table below. No hold
-buffer sits on a path between two functional registers.
+The partition's hold buffers are listed in the table below. Every path
+through each of them was listed once, and none runs between two
+functional registers.
 
 ==================================================  =======  ==========
 Class                                               Cells    Area, µm²
 ==================================================  =======  ==========
-scan links between registers under different        537      39.21
-clock gates (FIFO entries)
-scan links under one clock gate                     22       1.60
-scan input ports                                    6        0.55
-host inputs (``hw_*``), behind the port buffer      522      38.11
-SRAM read data (``mr_data``, ``mr_poison``)         377      31.60
-other inputs from the top (configuration,           30       2.18
+scan links between registers under different        537      39.2
+clock gates of ``ck_wr``
+scan links on the ungated ``ck_core`` tree          22       1.6
+scan input ports                                    6        0.6
+host inputs (``hw_*``), behind the port buffer      522      38.1
+SRAM read data (``mr_data``, ``mr_poison``)         377      31.6
+other inputs from the top (configuration,           30       2.2
 commands, slot schedule)
-reset inputs                                        2        0.15
-total, 5.13 % of 2,212.5 µm² of cells               1,496    113.40
+reset inputs                                        2        0.2
+total, 5.13 % of 2,212.5 µm² of cells               1,496    113.4
 ==================================================  =======  ==========
 
-The scan chains were stitched by location alone, so that 1,936 of the
-3,585 links between registers join two of the eight FIFO entries, each of
-which has its own clock gate. Of those links 537 (28 %) carry a hold
-buffer, against 25 of the 1,649 links under one gate (1.5 %). The skew
-between the two registers is not the cause: the capture clock arrives
-between 3.1 ps before and 5.4 ps after the launch clock at FF on the
-buffered crossings, and the mean is 1.7 ps. Below the gates' common
-parent the two gated branches share no clock path, so the early and late
-derates of 0.95 and 1.05 fall on both branches in full, about 60 ps each
-at FF, and no reconvergence credit comes back. A link under one gate
-shares its branch down to the leaf and keeps that credit. Which crossing
-links come out short by a few picoseconds depends on where the tree
-splits, so any change of placement or tree moves the count.
+The scan chains were stitched by location alone. Of the 3,585 links
+between registers, 1,936 join registers under different clock gates of
+``ck_wr`` (1,920 between two of the eight FIFO entries and 16 between an
+entry and the ungated ``ck_wr`` tree), and 537 of them carry a hold
+buffer. None of the 199 links under one entry's gate carries one, and 22
+of the 1,450 links on an ungated tree do, all on ``ck_core``. The links
+between entries split at the root buffer of ``ck_wr``, and below that
+split the launch branch is about 82 ps long at FF and the capture branch
+about 96 ps, 60 to 70 ps of each below the gates. The early and late
+derates cost about 9 ps over the two branches, and about 3 ps comes back
+as reconvergence credit, against about 17 ps for a link under one gate.
+The skew between the two registers is small (the capture clock's mid
+arrival lies within 5.4 ps of the launch clock's), but it sorts the
+crossings: those with a hold buffer average +1.7 ps, those without
+-0.7 ps. Most of the padding pays for the flow's 6 ps hold margin. Less
+each buffer's own delay, 425 of the 537 buffered crossings would still
+pass by less than 6 ps and 7 would fail, an estimate that leaves the
+buffers' loads out.
+
+The grade's three layouts were rebuilt from their commits and classed the
+same way, with the counts in the table below. The host input pads moved
+the first step. Placed after setup repair, whose own hold passes stopped
+at their buffer limit after 356 buffers, the pads reached only 98 of the
+inputs, and 383 once they went in first. The locked spare gates moved the
+second step. Left free, the spares let the first legalization of the
+clock tree stage shift the placement a little, and the ``ck_wr`` tree
+came out one level deeper, with three buffers above each entry's gate
+instead of two (gate arrival 47 to 54 ps at FF instead of 33 to 36 ps).
+The extra buffer lies on the part of a crossing link that no reconvergence
+credit reaches, and it moved the median slack of the 1,936 crossings
+before hold repair from 9.4 to 8.0 ps. The crossings bunch between 6 and
+12 ps, so about 1,000 of them crossed the point at which the repair
+pads. The same 1,936 crossing links stand in all three layouts.
+
+==================================================  ========  ========  ========
+Class                                               c6eaf57   pads      15cb46c
+                                                              first     (r19)
+==================================================  ========  ========  ========
+host inputs                                         895       513       522
+SRAM read data                                      363       358       375
+scan links between different clock gates            1,495     1,483     537
+scan links on one tree or under one gate            21        33        22
+other classes                                       34        30        40
+total                                               2,808     2,417     1,496
+==================================================  ========  ========  ========
 
 The inputs follow from the budgets. Each host and SRAM input has a
 minimum delay of 0 ps against the mean clock arrival at the partition's
 registers, and its capture register's late clock, the 8 ps hold
 uncertainty and the flow's 6 ps margin ask for about 30 ps behind the
-port buffer at FF. Each host input took two BUFx2 cells of about 12 to
-18 ps each.
+port buffer at FF. Of the 267 host inputs, 249 took two BUFx2 cells of
+11 to 23 ps each on their worst path, 8 took one and 10 none.
 
 The top's hold buffers are listed in the table below.
 
 ==================================================  =======  ==========
 Class                                               Cells    Area, µm²
 ==================================================  =======  ==========
-host inputs (``hw{p}_*``)                           921      67.64
-command and reservation inputs                      56       4.70
-scan links under one clock gate                     53       4.36
-scan input ports                                    10       0.79
-partition output to a port                          2        0.15
-total, 3.59 % of 2,162.9 µm² of cells               1,042    77.65
+host inputs (``hw{p}_*``)                           921      67.6
+command and reservation inputs                      56       4.7
+scan links on the ungated ``ck_core`` tree          53       4.4
+scan input ports                                    10       0.8
+partition output to a port                          2        0.2
+total, 3.59 % of 2,162.9 µm² of cells               1,042    77.7
 ==================================================  =======  ==========
 
 The host inputs' hold requirement is given in the table below, from flat
-timing of r20 with every copy of the partition (``make trace``, report
+timing of r20 with every copy of the partition (``make trace``, reports
 ``host_hold_SS.txt`` and ``host_hold_FF.txt``). Each figure is the mean
-over the 1,068 host inputs, in ps, with the worst slack beside it.
+over the 1,068 host inputs, in ps, but for the two worst slacks. The
+last row takes the top's hold buffers' delay off the slack, an estimate
+that leaves their loads out.
 
 =============================================  ========  ========
 Term                                           SS        FF
@@ -1689,10 +1725,11 @@ minimum input delay at the mean arrival        190.7     112.1
 capture clock at the entry register            230.4     134.5
 required time (uncertainty 8 ps, hold)         243.5     144.8
 data arrival                                   353.3     190.4
-of which the top's port buffer                 41.2      18.5
+of which the top's buffers and logic           41.2      18.5
 of which the top's hold buffers                25.4      11.5
-of which the partition's port buffer           30.7      15.6
+of which the partition's buffers and logic     30.7      15.6
 of which the partition's hold buffers          61.6      29.5
+of which the wire                              3.9       3.1
 slack, worst                                   79.4      31.1
 slack less the top's hold buffers, worst       64.7      25.9
 =============================================  ========  ========
@@ -1731,3 +1768,115 @@ driven by 868 repeaters, and 2.2 mW the TSV output buffers into their
 10 fF loads. In the partition, 220 LVT and 61 SLVT scan registers take
 twice the internal power of an RVT register, and LVT and SLVT buffers are
 about a tenth of the combinational logic.
+
+A partition's timing view carries no power, so the switching of the top's
+nets that the partitions' output pins drive is counted at neither level.
+The partition's own run loads its outputs with the 4 fF and 10 fF of its
+constraints, while in r20 the write data nets ran to 48.8 fF from the
+pin to the top's first repeater and the TSV nets to 25.8 fF. Their
+switching, with the sign-off run's own activity and parasitics
+(``scripts/trace/boundary_power.tcl``), is listed in the table below. The
+block therefore drew about 113.1 mW, and the nets broke the load that the
+partition was signed off with.
+
+==========================  ======  ==============  ==========
+Partition output            Nets    Largest load    Power, mW
+==========================  ======  ==============  ==========
+``mw_data``                 1,024   48.8 fF         2.598
+``tsv_g0``, ``tsv_g1``      1,136   25.8 fF         2.248
+other outputs               88      18.9 fF         0.036
+total                                               4.881
+==========================  ======  ==============  ==========
+
+13.13 Release 2.2 layout
+------------------------
+
+Release 2.2 lays both levels of the grade out anew from the same sources,
+constraints, periods, modes, uncertainty, derates, port budgets, outline,
+utilization and channels as release 2.1. Each class of the trace in
+section 13.12 is fixed at its cause, and the changes are listed in the
+table below. The levels are ``wds_pc_10g_22`` and ``wds_top_10g_22`` of
+the layout flow, built by ``make g10 RELEASE=2.2`` in a folder of their
+own.
+
+=====================================  ==================================================
+Cause                                  Change
+=====================================  ==================================================
+scan links between FIFO entries        Once the cells are legal, the partition's chains
+under different clock gates            are stitched again along the clock gates. Each
+                                       gate's registers follow one another in bands, the
+                                       gates follow one another from south to north, and
+                                       each chain ends at its west end by the scan ports.
+                                       Placement still sees the chains by location, since
+                                       chains along the gates pulled each entry's
+                                       registers apart in a trial and lengthened the
+                                       read mux. The two ``ck_wr`` chains cross a gate 4
+                                       times each, in place of 1,936 crossings.
+top's host inputs read 84 ps short     The top's layout sessions time each corner in a
+at SS                                  constraint mode of its own, and each mode counts
+                                       the host ports' budgets from its own corner's
+                                       partition mean (200.4 ps at SS, 113.9 ps at FF).
+partition inputs padded with BUFx2     Hold repair and the host input pads use the
+                                       delay cells HB1xp67 to HB4xp67, which give two to
+                                       three times a BUFx2's delay for up to 1.4 times
+                                       its area. Setup repair never takes them.
+partition hold at FF under the         The partition's repair aims at 8 ps.
+block's 6 ps
+partition outputs loaded beyond        The top buffers each write data, read control,
+their 4 fF                             command ready, status and scan output of a
+                                       partition at its pin where the net would carry
+                                       more than 4 fF (1,108 outputs), and keeps these
+                                       buffers from repair.
+=====================================  ==================================================
+
+In flat timing of r21 the host inputs pass hold with no buffer of the
+top's, by at least 92.6 ps at SS and 40.1 ps at FF (``make trace
+RELEASE=2.2``). The TSV outputs and ``hw_rdy`` keep their nets. A buffer at every TSV pin
+in a trial made the top's TSV paths take SLVT cells by the hundred (12.3 %
+of the top's cells) for 4 mW more, and ``hw_rdy`` carries 4.1 fF. The TSV
+nets load their pins with up to 23.6 fF against the 10 fF of the
+partition's constraints, as in release 2.1 (25.8 fF).
+
+The figures of the layout against the three targets are listed in the
+table below. Hold buffers count as a share of the block's standard-cell
+area, and power is at TT on the sign-off workload. The power target was
+set on the command's own figure of release 2.1, which leaves out the
+top's nets that the partitions drive, so the table gives both.
+
+=========================================  ==============  ==============  ==========
+Target                                     Release 2.1     Release 2.2     Goal
+=========================================  ==============  ==============  ==========
+block hold buffers                         4.82 %          1.83 %          2.5 %
+partition hold at FF (sign-off)            +3.8 ps         +8.0 ps         +6.0 ps
+block power, sign-off command              108.2 mW        110.8 mW        102.8 mW
+block power, with the partition-driven     113.1 mW        112.7 mW        
+nets
+=========================================  ==============  ==============  ==========
+
+The power target is not met. Three attempts were made, each on a layout
+of both levels and measured by the command. The fixes above took the
+partition from 9.289 to 9.167 mW and the top's hold buffers from
+0.428 mW to nothing, and the buffers at the partition pins moved the
+write data wires' 2.6 mW into the count. Power recovery after the repairs
+on global routes, which gives cells with slack smaller sizes and slower
+thresholds, raised the partition by 0.006 mW and the top by 1.3 mW. It
+sized up almost as many cells as it sized down (174 against 195 in the
+partition) and moved the top's cells between thresholds by the thousand. Clock tree leaves of 40
+registers in place of 24, with fewer buffers, took the partition by
+0.002 mW only, since the leaf nets' switching is the registers' clock pins
+and stays. What limits the block is listed in the table below, from
+section 13.12 and the release's power split. None of it is reached by the
+layout while the RTL stays as it is.
+
+=========================================  ==========  ==================================
+Component                                  Power       Why the layout cannot cut it
+=========================================  ==========  ==================================
+SRAM clock pins                            54.8 mW     1.345 pJ an edge in the SRAM's
+                                                       view, every ``ck_core`` edge, and
+                                                       the RTL does not gate the SRAM
+                                                       clock
+register clock pins and outputs            20.8 mW     the RTL gates only the FIFO
+                                                       entries
+write data and TSV wires, with their       about       wires fixed by the floorplan, and
+buffers                                    9 mW        the 10 fF port loads
+=========================================  ==========  ==================================

@@ -29,6 +29,21 @@ wds_pc_10g,setup_slack_ns,0.027381
 wds_pc_10g,synth_cells,9404
 wds_pc_10g,timed_endpoints,15552
 wds_pc_10g,wire_length_um,66817.9
+wds_pc_10g_22,bench_block_gbps,144
+wds_pc_10g_22,bench_cycles,3255
+wds_pc_10g_22,cell_area_um2,2146.54
+wds_pc_10g_22,core_area_um2,3085.71
+wds_pc_10g_22,die_area_um2,3346.4
+wds_pc_10g_22,excepted_endpoints,1970
+wds_pc_10g_22,exceptions,16
+wds_pc_10g_22,hold_slack_ns,0.007964
+wds_pc_10g_22,max_delays_ns,0.8
+wds_pc_10g_22,period_ns,0.8
+wds_pc_10g_22,power_mw,9.16672
+wds_pc_10g_22,setup_slack_ns,0.024452
+wds_pc_10g_22,synth_cells,9404
+wds_pc_10g_22,timed_endpoints,15552
+wds_pc_10g_22,wire_length_um,71115.4
 wds_pc_eco,bench_block_gbps,144
 wds_pc_eco,bench_cycles,3201
 wds_pc_eco,cell_area_um2,2157.87
@@ -120,6 +135,22 @@ wds_top_10g,setup_slack_ns,-0.159422
 wds_top_10g,synth_cells,11043
 wds_top_10g,timed_endpoints,23856
 wds_top_10g,wire_length_um,554242
+wds_top_10g_22,bench_block_gbps,144
+wds_top_10g_22,bench_cycles,3255
+wds_top_10g_22,block_gbps_10g,160
+wds_top_10g_22,cell_area_um2,2175.32
+wds_top_10g_22,core_area_um2,67359.6
+wds_top_10g_22,die_area_um2,68565.7
+wds_top_10g_22,excepted_endpoints,1442
+wds_top_10g_22,exceptions,16
+wds_top_10g_22,hold_slack_ns,-0.104604
+wds_top_10g_22,max_delays_ns,0.8
+wds_top_10g_22,period_ns,0.8
+wds_top_10g_22,power_mw,110.839
+wds_top_10g_22,setup_slack_ns,-0.153495
+wds_top_10g_22,synth_cells,11043
+wds_top_10g_22,timed_endpoints,23856
+wds_top_10g_22,wire_length_um,563421
 wds_top_eco,bench_block_gbps,144
 wds_top_eco,bench_cycles,3201
 wds_top_eco,cell_area_um2,2210.95
