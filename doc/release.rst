@@ -14,14 +14,17 @@ Lazulite-WDS is handed to chip integration as the hard block ``wds_top`` of
 applied as a functional ECO on the routed partition of the release before,
 and the top's own layout stays release 1.0's. Release 2.0 is the 10 Gb/s
 grade at 0.800 ns, a new layout of both levels from release 1.4's function
-in the same die, and release 2.1 signs that layout off with a corrected
-testbench. The releases are listed in the table below, newest first,
+in the same die, release 2.1 signs that layout off with a corrected
+testbench, and release 2.2 lays the grade out anew from the same sources
+and constraints. The releases are listed in the table below, newest first,
 each with the run that gives its figures and its last CI run on a clean
 clone with an empty HOME.
 
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+2.2      10 Gb/s grade laid out anew: hold buffers and   r21 4c7827a  570625f, 791 s, 15 of 15
+         budgets fixed at their traced causes
 2.1      testbench reset guard; grade signed off at      r20 e8c0023  af34b15, 1,060 s, 15 of 15
          0.800 ns on release 2.0's layout
 2.0      10 Gb/s grade at 0.800 ns, both levels anew     r19 2eb7a24  6e5398c, 901 s, 12 of 12
@@ -41,10 +44,90 @@ each ECO reading the routed partition of the release before as its start.
 9 Gb/s grade, ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` selects an
 earlier one, and ``RELEASE=2.1`` or ``2.0`` the 10 Gb/s grade, which
 ``make g10`` builds under ``build/g10/`` (both select the same layout and
-configurations, and 2.0's verdicts came from its own testbench). A
+configurations, and 2.0's verdicts came from its own testbench).
+``RELEASE=2.2`` selects release 2.2's layout, which ``make g10
+RELEASE=2.2`` builds under ``build/g22/``, and its configurations
+``wds_pc_10g_22`` and ``wds_top_10g_22``. A
 checkout of the release's commit gives it whole, with its own ``make
 signoff``.
 
+
+Release 2.2
+===========
+
+Every figure of this release comes from run r21, ``make signoff
+RELEASE=2.2`` with ``--record`` on a clean checkout of commit 4c7827a, and
+``make handoff RELEASE=2.2`` and ``make trace RELEASE=2.2`` on the same
+checkout.
+
+2.2.1 Change
+------------
+
+Release 2.2 changes the layout of both levels and no design file, limit or
+constraint. The trace of release 2.1 (specification, section 13.12) found
+four causes, each now fixed in the layout flow (section 13.13). The
+partition's chains are stitched again along the FIFO entries' clock gates
+once the cells are legal, so that scan links no longer cross gates by the
+thousand. The top times each corner in a constraint mode of its own, so
+that the host inputs' hold at SS is no longer read 84 ps short. Hold is
+repaired with delay cells and the partition's repair aims at 8 ps. The
+top buffers the partition's write data and its other outputs of 4 fF at
+their pins, so that the nets keep the partition's load and their
+switching is counted. The chains' order is new (Lazulite-WDS integration
+notes, section 14.1).
+
+2.2.2 Sign-off
+--------------
+
+The sign-off command's verdict on each level is given in the table below.
+
+===================  ==============  =================================================
+Configuration        Verdict         Open
+===================  ==============  =================================================
+``wds_pc_10g_22``    SIGNOFF PASS    none; 27 checks passed
+``wds_top_10g_22``   SIGNOFF OPEN    slack of the host ports (a fault of the
+                                     command); 28 checks passed
+===================  ==============  =================================================
+
+The partition is signed off. The top is not: its slack check times the
+host ports from the ideal edge while each partition's view adds its
+insertion, a fault of the command kept as the ``tool:`` row
+``wds_top_10g_22:slack`` with this layout's figures (output setup
+-153.5 ps at the four ``hw*_rdy``, hold -104.6 ps at SS at 1,070 host
+inputs). Its check of levels passes on the partition's run, and every
+other check passes. Flat timing stands in for the top's slack and passes
+in both modes at SS and FF (func +27.8 / +21.6 ps at SS, +156.9 / +7.9 ps
+at FF), as do the skew schedule (``doc/skew_schedule_10g_22.rst``), the
+layout budgets, the scan shift of every chain and the four-state check.
+The command measured 96.7 % of all mutants and 100 % of control mutants
+at each level, and 100 % of lines and branches. ``make handoff
+RELEASE=2.2`` read back 22 views, and on the same checkout ``make g10
+RELEASE=2.1`` rebuilt release 2.1's final DEFs equal to r19's.
+
+2.2.3 Targets
+-------------
+
+The three targets of the release are listed in the table below against
+release 2.1.
+
+=========================================  ==============  ==============  ==========
+Target                                     Release 2.1     Release 2.2     Goal
+=========================================  ==============  ==============  ==========
+block hold buffers, share of cell area     4.82 %          1.83 %          2.5 %
+partition hold at FF                       +3.8 ps         +8.0 ps         +6.0 ps
+block power at TT, sign-off command        108.2 mW        110.8 mW        102.8 mW
+block power with partition-driven nets     113.1 mW        112.7 mW
+=========================================  ==============  ==============  ==========
+
+The hold targets are met. The power target is not. The command's figure
+of release 2.1 left out 4.9 mW on the top's nets that the partitions
+drive, and release 2.2's buffers at the partition pins bring 3.1 mW of it
+into the count, so on the same complete basis the block went from 113.1
+to 112.7 mW. Three attempts at power (the fixes, power recovery on cells
+with slack, and larger clock-tree leaves) are given in the specification,
+section 13.13, with what limits the block: the SRAMs' clock pins take
+54.8 mW and the registers 20.8 mW, and neither is reached by the layout
+while the RTL stays frozen.
 
 Release 2.1
 ===========
