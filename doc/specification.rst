@@ -1880,3 +1880,48 @@ register clock pins and outputs            20.8 mW     the RTL gates only the FI
 write data and TSV wires, with their       about       wires fixed by the floorplan, and
 buffers                                    9 mW        the 10 fF port loads
 =========================================  ==========  ==================================
+
+13.14 SRAM clock gating (release 2.3)
+-------------------------------------
+
+Every SRAM of release 2.2 takes 1.345 pJ at each edge of its clock pin,
+whatever ``ce_in`` is, so the 16 SRAMs drew 53.8 mW of the block's
+110.8 mW on the sign-off workload. Release 2.3 gates each SRAM's clock
+with its own chip enable, the one change of the grade's sources since
+release 2.1.
+
+13.14.1 Enable class on release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gate's enable is the net that drives ``ce_in``, launched by the
+partition's ``mw_en``, ``mw_sid``, ``mr_en`` and ``mr_sid`` registers. Its
+budget was measured flat on release 2.2's routed layout (run r21's
+netlists and parasitics, functional mode, ``make trace-sram-class
+RELEASE=2.2``) before the sources changed. The budget of each SRAM is the
+setup slack at ``ce_in`` at SS, less 0.95 times the gate and leaf delay
+(the gate's clock is that much earlier and derated early), less the
+gate's enable setup over the 55 ps that ``ce_in`` is checked with. The
+worst figures are listed in the table below, in ps.
+
+==================================  =========  ==================================
+Figure                              Value      Where
+==================================  =========  ==================================
+``ce_in`` setup slack, SS           123.0      ``u_buf2.u_sram1``, from ``mw_sid``
+``ce_in`` hold slack, FF            105.7      ``u_buf3.u_sram3``
+``we_in``, ``addr_in`` setup, SS    138.6      ``u_buf0.u_sram3``
+leaf delay as built, SS             32 to 62   BUFx4 to BUFx12f, LVT
+ICGx1 LVT enable setup, SS          49 to 54
+ICGx1 LVT delay into a leaf, SS     19 to 30
+enable budget, ICGx1 LVT            67.0       ``u_buf2.u_sram1``
+enable budget, ICGx2 LVT            64.9       ``u_buf2.u_sram1``
+hold at FF with the gate            206.3      ``u_buf3.u_sram3``
+==================================  =========  ==================================
+
+The class has ample slack, so the gate is the smallest, ICGx1, in LVT to
+match the tap's buffers (an RVT gate scales about 10 % less from SS to FF
+and needs 74.7 ps of enable setup). It stands beside its SRAM's leaf
+buffer and drives only that buffer, since into the 25 fF pin an ICGx1
+gives about 182 ps and 330 ps of slew at SS. The budget needs no help
+from the offset. The SRAM taps are still built to 75 ps at SS, inside the
+schedule's 80 ps with its 15 ps tolerance, because release 2.2's worst
+offset at FF, 54.2 ps, had 0.8 ps left under 55 ps.
