@@ -53,6 +53,7 @@ include scripts/timing.mk
 include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
 include tests/formal/sched_loaded/formal.mk
+include tests/formal/sram_gate/formal.mk
 include tb/late_sync.mk
 include tb/guard.mk
 include tests/mutants/mutants.mk
@@ -87,7 +88,7 @@ SCRIPTS_8_global_place_scan = flow/8_global_place_scan.tcl
 SCRIPTS_9_detail_place      = flow/9_detail_place.tcl flow/spares.tcl flow/scan.tcl
 SCRIPTS_10_cts              = flow/10_cts.tcl flow/$(1)/cts.tcl $(wildcard flow/$(1)/schedule.tcl) \
                               $(PNR_OPTIONS)
-SCRIPTS_11_route            = flow/11_route.tcl $(PNR_OPTIONS)
+SCRIPTS_11_route            = flow/11_route.tcl flow/slvt_recover.tcl $(PNR_OPTIONS)
 SCRIPTS_12_finish           = flow/12_finish.tcl flow/spares.tcl $(wildcard flow/$(1)/schedule.tcl)
 
 # --------------------------------------------------------------------------
@@ -269,9 +270,11 @@ HANDOFF_MODES   := func shift
 
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
                      $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(if \
-                     $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(if $(filter 2.2,$(RELEASE)),$(BUILD)/g22,$(BUILD)/eco4))))))
+                     $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(if $(filter 2.2,$(RELEASE)),$(BUILD)/g22,$(if \
+                     $(filter 2.3,$(RELEASE)),$(BUILD)/g23,$(BUILD)/eco4)))))))
 HANDOFF_SCHEDULE := $(if $(filter 2.0 2.1,$(RELEASE)),doc/skew_schedule_10g.rst,$(if \
-                      $(filter 2.2,$(RELEASE)),doc/skew_schedule_10g_22.rst,doc/skew_schedule.rst))
+                      $(filter 2.2,$(RELEASE)),doc/skew_schedule_10g_22.rst,$(if \
+                      $(filter 2.3,$(RELEASE)),doc/skew_schedule_10g_23.rst,doc/skew_schedule.rst)))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -364,20 +367,26 @@ SIGNOFF_PC      := $(PC)_10g_22
 SIGNOFF_TOP     := $(TOP)_10g_22
 SIGNOFF_SRC     := $(BUILD)/g10/src
 SIGNOFF_SCHEDULE := doc/skew_schedule_10g_22.rst
+else ifeq ($(RELEASE),2.3)
+SIGNOFF_LAYOUT  := g10
+SIGNOFF_PC      := $(PC)_10g_23
+SIGNOFF_TOP     := $(TOP)_10g_23
+SIGNOFF_SRC     := $(BUILD)/g23/src
+SIGNOFF_SCHEDULE := doc/skew_schedule_10g_23.rst
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 or 2.2)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 2.2 or 2.3)
 endif
 SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
 # The 10 Gb/s grade is a layout of its own at both levels, timed with its
 # own constraints and skew schedule. Release 2.1 signs off the layout of
-# release 2.0 with the changed testbench, and release 2.2 a new layout of
-# both levels from its own folder.
-ifneq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
+# release 2.0 with the changed testbench, and releases 2.2 and 2.3 new
+# layouts of both levels, each from its own folder.
+ifneq ($(filter 2.0 2.1 2.2 2.3,$(RELEASE)),)
 SIGNOFF_INPUTS  = PC_NETLIST=$(G10_BUILD)/$(PC)/final.v pc_spef=$(G10_BUILD)/$(PC)/final.spef \
   TOP_NETLIST=$(G10_BUILD)/$(TOP)/final.v top_spef=$(G10_BUILD)/$(TOP)/final.spef \
   TOP_SDC_func=constraints/wds_top_10g.sdc TOP_SDC_shift=constraints/wds_top_10g_shift.sdc \
-  PC_SDC_func=constraints/wds_pc_10g.sdc PC_SDC_shift=constraints/wds_pc_10g_shift.sdc \
+  PC_SDC_func=$(G10_PC_SDC) PC_SDC_shift=$(G10_PC_SHIFT_SDC) \
   SCHEDULE_TARGETS=scripts/skew_schedule/targets_10g.toml SCHEDULE_DOC=$(SIGNOFF_SCHEDULE) \
   BUDGET_INPUTS="BUDGET_PC_DEF=$(G10_BUILD)/$(PC)/final.def BUDGET_TOP_DEF=$(G10_BUILD)/$(TOP)/final.def \
     BUDGET_PC_START_DEF=$(G10_BUILD)/$(PC)/2_floorplan.def BUDGET_PC_LEF=$(G10_BUILD)/$(PC)/views/$(PC).lef \

@@ -24,8 +24,10 @@ g10-function: g10-src-diff g10-equiv g10-equiv-check g10-fifo-proof g10-fifo-pro
 # Files of the grade that differ from release 1.4's. A unit whose registers
 # change is proved at its ports by a miter of its own. A unit that keeps
 # its registers goes to the equivalence check, with the clocks it names.
+# Release 2.3's SRAM clock gates are proved at the SRAM pins.
 G10_CHANGED_PORTS := rtl/wds_host_fifo.sv
 G10_CHANGED_EQUIV :=
+G10_CHANGED_GATES := $(if $(filter 2.3,$(RELEASE)),rtl/wds_sid_buf.sv)
 
 G10_EQUIV_CLOCKS_wds_sched := ck_core
 
@@ -33,7 +35,7 @@ G10_EQUIV_CLOCKS_wds_sched := ck_core
 # is not listed fails, and so does a listed file that no longer differs.
 g10-src-diff: $(G10_SOURCES)
 	@mkdir -p $(G10_FUNCTION)
-	@listed="$(strip $(G10_CHANGED_PORTS) $(G10_CHANGED_EQUIV))"; problems=; \
+	@listed="$(strip $(G10_CHANGED_PORTS) $(G10_CHANGED_EQUIV) $(G10_CHANGED_GATES))"; problems=; \
 	base=$$(cd $(ECO3_SRC) && find . -type f | sort); \
 	grade=$$(cd $(G10_SRC) && find . -type f | sort); \
 	test -n "$$base" || problems="$$problems; $(ECO3_SRC) is empty"; \
@@ -45,7 +47,9 @@ g10-src-diff: $(G10_SOURCES)
 	    name=$${file#./}; \
 	    if cmp -s $(ECO3_SRC)/$$name $(G10_SRC)/$$name; then state=equal; else state=differs; fi; \
 	    case " $(G10_CHANGED_PORTS) " in *" $$name "*) check="ports (tests/formal/fifo_10g)";; \
-	      *) case " $(G10_CHANGED_EQUIV) " in *" $$name "*) check=equivalence;; *) check=-;; esac;; esac; \
+	      *) case " $(G10_CHANGED_EQUIV) " in *" $$name "*) check=equivalence;; \
+	        *) case " $(G10_CHANGED_GATES) " in *" $$name "*) check="gated clocks (tests/formal/sram_gate)";; \
+	          *) check=-;; esac;; esac;; esac; \
 	    printf '%-28s  %-9s  %s\n' $$name $$state "$$check"; \
 	  done; } > $(G10_FUNCTION)/src_diff.txt; \
 	cat $(G10_FUNCTION)/src_diff.txt; \

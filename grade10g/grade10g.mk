@@ -4,12 +4,25 @@
 
 # Release 2.2 lays the grade out anew, in a folder and with levels of its
 # own. The sources are the grade's in every release.
+# Release 2.3 gates each SRAM's clock, a change of the grade's sources
+# that is a patch of its own, and lays both levels out anew in a folder
+# that holds its sources too.
 G10_SRC_BUILD := $(BUILD)/g10
+G10_PATCHES := $(ECO3_PATCHES) grade10g/wds_host_fifo_word_err.patch
+G10_PC_SDC  := constraints/wds_pc_10g.sdc
+G10_PC_SHIFT_SDC := constraints/wds_pc_10g_shift.sdc
 ifeq ($(RELEASE),2.2)
 G10_BUILD   := $(BUILD)/g22
 G10_PC      := wds_pc_10g_22
 G10_TOP     := wds_top_10g_22
 G10_BASE    := wds_pc_10g wds_top_10g
+else ifeq ($(RELEASE),2.3)
+G10_SRC_BUILD := $(BUILD)/g23
+G10_PATCHES += grade10g/wds_sid_buf_sram_gate.patch
+G10_BUILD   := $(BUILD)/g23
+G10_PC      := wds_pc_10g_23
+G10_TOP     := wds_top_10g_23
+G10_BASE    := wds_pc_10g wds_top_10g wds_pc_10g_22 wds_top_10g_22
 else
 G10_BUILD   := $(BUILD)/g10
 G10_PC      := wds_pc_10g
@@ -17,11 +30,9 @@ G10_TOP     := wds_top_10g
 G10_BASE    :=
 endif
 G10_SRC     := $(G10_SRC_BUILD)/src
-G10_PATCHES := $(ECO3_PATCHES) grade10g/wds_host_fifo_word_err.patch
 
 G10_PC_DIR  := $(G10_BUILD)/$(PC)
 G10_TOP_DIR := $(G10_BUILD)/$(TOP)
-G10_PC_SDC  := constraints/wds_pc_10g.sdc
 G10_TOP_SDC := constraints/wds_top_10g.sdc
 
 G10_PC_RTL  := $(PC_RTL:%=$(G10_SRC)/%)
@@ -97,7 +108,7 @@ $(G10_PC_VIEWS)/$(PC)_%.lib: $(G10_PC_DIR)/12_finish.odb.sum $(G10_PC_DIR)/sums/
 	$(call run_pnr,$(G10_PC),$(G10_PC_DIR),views_$*,$(G10_PC_DIR)/final.odb,$(G10_PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
 
 G10_MODE_SDC_pc_func   := $(G10_PC_SDC)
-G10_MODE_SDC_pc_shift  := constraints/wds_pc_10g_shift.sdc
+G10_MODE_SDC_pc_shift  := $(G10_PC_SHIFT_SDC)
 G10_MODE_SDC_top_func  := $(G10_TOP_SDC)
 G10_MODE_SDC_top_shift := constraints/wds_top_10g_shift.sdc
 
