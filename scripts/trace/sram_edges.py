@@ -241,6 +241,9 @@ def prepare(arguments):
     missing = [name for name in rtl if name not in listed]
     package = max(i for i, line in enumerate(listed) if line.endswith("_pkg.sv") and folder in line)
     listed[package + 1:package + 1] = missing
+    # The kit has no Verilog model of its LVT clock gate.
+    if any("ICGx1_ASAP7_75t_L" in open(name).read() for name in rtl):
+        listed.append("model/icg_lvt.sv")
     listed.append(os.path.join(arguments.out, "probe.sv"))
 
     # bench and period

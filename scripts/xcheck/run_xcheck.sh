@@ -40,6 +40,9 @@ for file in "$rtl"/*.sv; do
   [ "$(basename "$file")" = wds_pkg.sv ] || sources+=("$file")
 done
 sources+=(model/fakeram7_64x256.sv)
+if grep -q '_ASAP7_75t_L\b' "$rtl"/*.sv; then
+  sources+=(model/icg_lvt.sv)
+fi
 for group in SEQ SIMPLE; do
   model=$(ls "$kit_models"/asap7sc7p5t_${group}_RVT_*.v 2>/dev/null | head -n 1)
   [ -n "$model" ] || summary_fail "kit model $group not found in $kit_models"

@@ -42,14 +42,14 @@ define sram_gate_copy
 endef
 
 # $(call sram_gate_fails,TASK,GATE) passes only for a counterexample from
-# the base case, with its trace, on the edge check of the named gate.
+# the base case, with its trace, on a clock check of the named gate.
 define sram_gate_fails
 	$(call sram_gate_copy,$(1))
 	$(call sram_gate_run,$(1),2)
 	@grep -q 'DONE (FAIL' $(SRAM_GATE_DIR)/$(1).log && \
 	 test -f $(SRAM_GATE_DIR)/$(1)/engine_0/trace.vcd && \
-	 grep -qE 'failed assertion .*gate\[$(2)\]\.rise_at_enabled_edge .* step [0-9]+' $(SRAM_GATE_DIR)/$(1).log || \
-	  { echo "[formal] sram_gate $(1): no trace on the edge check of gate $(2)"; exit 1; }
+	 grep -qE 'failed assertion .*gate\[$(2)\]\.(rise_at_enabled_edge|high_in_high|whole_pulse)' $(SRAM_GATE_DIR)/$(1).log || \
+	  { echo "[formal] sram_gate $(1): no trace on a clock check of gate $(2)"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------
@@ -66,8 +66,10 @@ g23-gate-proof: g23-gate-rtl
 	@grep -q 'successful proof by k-induction' $(SRAM_GATE_DIR)/prove.log || \
 	  { echo "[formal] sram_gate prove: no proof by induction"; exit 1; }
 
-# The same proof on a gate enabled by the wrong chip enable, and on a gate
-# held open, must fail.
+# The same proof on a gate enabled by the wrong chip enable, on a gate held
+# open and on a gate clocked by the inverted clock must fail. The last two
+# survive the sign-off bench, since neither changes a port.
 g23-gate-proof-fails: g23-gate-rtl
 	$(call sram_gate_fails,gate2_ce1,2)
 	$(call sram_gate_fails,gate0_held,0)
+	$(call sram_gate_fails,gate1_inverted,1)
