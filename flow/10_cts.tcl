@@ -75,10 +75,53 @@ proc buffer_block_outputs {} {
   puts "buffer_block_outputs: $count block outputs buffered at their pins"
 }
 
+# A block's output whose only load is a port's buffer goes to that buffer
+# over its whole net. Where a level names such outputs and their net loads
+# them beyond their constraints, the buffer moves to the block's pin and
+# drives the rest of the way to the port.
+proc move_block_output_buffers {} {
+  if {![info exists ::block_output_moves]} {
+    return
+  }
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {pattern budget} $::block_output_moves {
+    foreach pin [get_pins -quiet -filter "direction == output" $pattern] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      with_output_to_variable text "report_net -digits 6 [list [get_full_name $net]]"
+      if {![regexp {Total capacitance: ([0-9.e+]+)(?:-([0-9.e+]+))?} $text -> least most]} {
+        error "no load for [get_full_name $net]"
+      }
+      set load [expr {1000.0 * ($most eq "" ? $least : $most)}]
+      if {$load <= $budget} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set buffer [get_cells -quiet -of_objects $loads]
+      if {[llength $loads] != 1 || ![get_property [get_lib_cells -of_objects $buffer] is_buffer]} {
+        error "[get_full_name $pin] drives more than a port buffer"
+      }
+      regexp {^([^/]+)/(.+)$} [get_full_name $pin] -> inst_name pin_name
+      lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+      set moved [$block findInst [get_full_name $buffer]]
+      $moved setLocation $x $y
+      $moved setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "move_block_output_buffers: $count port buffers moved to block pins"
+}
+
 buffer_ports -inputs  -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 buffer_bare_inputs $input_buffer
 buffer_block_outputs
+move_block_output_buffers
 detailed_placement
 
 estimate_parasitics -placement

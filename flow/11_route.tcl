@@ -21,6 +21,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_hold
 restore_clocks $repair_held_clocks
 
+# The repairs leave SLVT cells with slack to spare. A level can send them
+# back to LVT, each only while setup keeps its margin.
+if {[info exists slvt_recovery] && $slvt_recovery} {
+  source flow/slvt_recover.tcl
+  recover_slvt $setup_margin
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
