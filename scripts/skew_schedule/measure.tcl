@@ -178,6 +178,62 @@ foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
     [llength $times] $insertion [expr {$most - $least}]]
 }
 
+# ==========================================================================
+# Clock gates
+# ==========================================================================
+# Where a clock gate drives an SRAM's leaf buffer, the gate's CLK and GCLK
+# arrivals split the SRAM's clock latency into tap, gate and leaf. A
+# layout without such gates writes no gate rows.
+proc driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return {}
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return {}
+  }
+  return [get_cells -of_objects $drivers]
+}
+
+proc input_pin {cell} {
+  set pins [get_pins -quiet -of_objects $cell -filter "direction == input"]
+  foreach pin $pins {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+      return $pin
+    }
+  }
+  return [lindex $pins 0]
+}
+
+set gate_rows {}
+foreach name $sram_names {
+  set leaf [driver [get_pins $name/clk]]
+  if {$leaf eq ""} {
+    continue
+  }
+  set gate [driver [input_pin $leaf]]
+  if {$gate eq "" || ![get_property $gate is_clock_gate]} {
+    continue
+  }
+  set gate_in  [input_pin $gate]
+  set gate_out [get_pins -of_objects $gate -filter "direction == output"]
+  set tap [driver $gate_in]
+  lappend gate_rows [list gate [get_full_name $gate] $name [get_property $gate ref_name] \
+    [expr {$tap eq "" ? "-" : [get_full_name $tap]}] \
+    [format %.1f [arrival $gate_in ck_core]] [format %.1f [arrival $gate_out ck_core]] \
+    [get_full_name $leaf] [get_property $leaf ref_name] \
+    [format %.1f [arrival [get_pins $name/clk] ck_core]]]
+}
+if {[llength $gate_rows] > 0} {
+  puts $channel [join {kind gate sram gate_cell tap gate_clk gate_gclk leaf leaf_cell sram_clk} \t]
+  foreach row $gate_rows {
+    puts $channel [join $row \t]
+    lassign $row - gate name - - clk gclk
+    puts [format "%-24s gate %s, CLK %.1f ps, delay %.1f ps" $name $gate $clk [expr {$gclk - $clk}]]
+  }
+}
+
 close $channel
 file rename -force $table.part $table
 exit 0

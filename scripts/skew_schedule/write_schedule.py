@@ -25,11 +25,11 @@ def unreadable(text):
 # Inputs
 # --------------------------------------------------------------------------
 def read_table(path):
-    """Header, clock rows and SRAM rows of one corner's measurement."""
+    """Header, clock rows, SRAM rows and clock gate rows of one corner's measurement."""
     if not path.is_file() or path.stat().st_size == 0:
         unreadable(f"no measurement {path}")
     header = {"inputs": []}
-    clocks, srams = {}, {}
+    clocks, srams, gates = {}, {}, {}
     columns = {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
@@ -41,12 +41,13 @@ def read_table(path):
             header["inputs"].append(fields[1:])
         elif fields[0] == "kind":
             columns[fields[1]] = fields
-        elif fields[0] in ("clock", "sram") and fields[0] in columns:
+        elif fields[0] in ("clock", "sram", "gate") and fields[0] in columns:
             row = dict(zip(columns[fields[0]], fields))
-            (clocks if fields[0] == "clock" else srams)[fields[1]] = row
+            {"clock": clocks, "sram": srams, "gate": gates}[fields[0]][fields[1]] = row
     if not clocks or not srams:
         unreadable(f"{path} holds {len(clocks)} clocks and {len(srams)} SRAMs")
-    return header, clocks, srams
+    # gate rows are named by gate, the document looks them up by SRAM
+    return header, clocks, srams, {row["sram"]: row for row in gates.values()}
 
 
 def number(text):
@@ -159,6 +160,40 @@ def sram_label(name):
     return (f"PC {match.group(1)}, SID {match.group(2)}", f"``{name}``") if match else ("", f"``{name}``")
 
 
+def gate_section(tables, names, section):
+    gates = {corner: tables[corner][3] for corner in CORNERS}
+    cells = sorted({row["gate_cell"] for corner in CORNERS for row in gates[corner].values()})
+    out = [heading(f"{section}. Clock gates", "="), ""]
+    out.append(paragraph(
+        f"The leaf buffer of {'every' if all(name in gates['SS'] for name in names) else 'a'} SRAM is "
+        f"driven by a clock gate ({', '.join(cells)}), which is clocked from the tree's SRAM tap. "
+        "The gate's delay from CLK to GCLK takes the place of part of the tap, so the SRAM's clock "
+        "arrival in section 2 is the gate's CLK arrival plus the gate and leaf delays. The leaf delay "
+        "runs from GCLK to the SRAM's clock pin, wires included. Each SRAM's gate and leaf are listed "
+        "in the table below."))
+    out.append("")
+    rows = []
+    for name in names:
+        label, _ = sram_label(name)
+        row_ss, row_ff = gates["SS"].get(name), gates["FF"].get(name)
+        if row_ss is None and row_ff is None:
+            rows.append([label, "none", "none"] + ["none"] * 6)
+            continue
+        first = row_ss or row_ff
+        cells = [label, f"``{first['gate']}``", first["leaf_cell"]]
+        for row in (row_ss, row_ff):
+            if row is None:
+                cells.extend(["none"] * 3)
+                continue
+            clk, gclk, sram_clk = (float(row[key]) for key in ("gate_clk", "gate_gclk", "sram_clk"))
+            cells.extend([ps(clk), ps(gclk - clk), ps(sram_clk - gclk)])
+        rows.append(cells)
+    out.append(table(["SRAM", "Gate", "Leaf cell", "SS CLK", "SS gate", "SS leaf", "FF CLK", "FF gate",
+                      "FF leaf"], rows))
+    out.append("")
+    return out
+
+
 def document(targets, tables, misses, sram_verdicts, tree_verdicts):
     offset = targets["offset"]
     ss, ff = tables["SS"], tables["FF"]
@@ -224,7 +259,12 @@ def document(targets, tables, misses, sram_verdicts, tree_verdicts):
     out.append(table(["SRAM", "Instance", "Paths served", "Registers", "SS offset", "FF offset", "Verdict"], rows))
     out.append("")
 
-    out.append(heading("3. Slack on both sides", "="))
+    section = 3
+    if any(tables[corner][3] for corner in CORNERS):
+        out.extend(gate_section(tables, names, section))
+        section += 1
+
+    out.append(heading(f"{section}. Slack on both sides", "="))
     out.append("")
     out.append(paragraph(
         "Into the SRAM are the write data, address and control paths, and out of it the read path to "
@@ -244,7 +284,7 @@ def document(targets, tables, misses, sram_verdicts, tree_verdicts):
     out.append(table(["SRAM", "Corner", "In setup", "In hold", "Out setup", "Out hold"], rows))
     out.append("")
 
-    out.append(heading("4. Clock trees", "="))
+    out.append(heading(f"{section + 1}. Clock trees", "="))
     out.append("")
     out.append(paragraph(
         "Insertion delay is the latest clock arrival at a register or SRAM. Skew is the spread of the "
@@ -268,7 +308,7 @@ def document(targets, tables, misses, sram_verdicts, tree_verdicts):
                       "Verdict"], rows))
     out.append("")
 
-    out.append(heading("5. Misses", "="))
+    out.append(heading(f"{section + 2}. Misses", "="))
     out.append("")
     if misses:
         out.append("The targets missed in this run are listed below.")
