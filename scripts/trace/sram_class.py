@@ -21,11 +21,14 @@ VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 # --------------------------------------------------------------------------
 # Session tables
 # --------------------------------------------------------------------------
-def read_session(path):
+def read_session(path, gates=None):
     header, rows = {}, []
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
-        if "=" in fields[0]:
+        if fields[0].startswith("gate="):
+            if gates is not None:
+                gates.append(dict(field.split("=", 1) for field in fields))
+        elif "=" in fields[0]:
             rows.append(dict(field.split("=", 1) for field in fields))
         elif len(fields) == 2:
             header[fields[0]] = fields[1]
@@ -246,7 +249,132 @@ def sram_setup(sram_lib):
 # Report
 # --------------------------------------------------------------------------
 def short(name):
-    return name.replace("u_buf", "b").replace(".u_sram", "s").replace(".u_ram", "")
+    return (name.replace("u_buf", "b").replace(".u_sram_cg", "g").replace(".u_sram", "s")
+            .replace(".u_icg", "").replace(".u_ram", ""))
+
+
+# --------------------------------------------------------------------------
+# Clock gates of the SRAM clocks
+# --------------------------------------------------------------------------
+GATE_NAMES = [f"u_buf{bank}.u_sram_cg{slot}.u_icg" for bank in range(4) for slot in range(4)]
+
+
+def gate_library_check(kit, cells):
+    """Misses of the Liberty's own clock gating attributes for each gate cell."""
+    misses = []
+    for name in sorted(cells):
+        _, cell = kit.cell(name, "SEQ", "SS")
+        if "clock_gating_integrated_cell" not in cell["attrs"]:
+            misses.append(f"{name} has no clock_gating_integrated_cell")
+        if pin_of(cell, "ENA")["attrs"].get("clock_gate_enable_pin") != "true":
+            misses.append(f"{name} ENA is no clock_gate_enable_pin")
+        if pin_of(cell, "GCLK")["attrs"].get("clock_gate_out_pin") != "true":
+            misses.append(f"{name} GCLK is no clock_gate_out_pin")
+    return misses
+
+
+def gate_sessions(sessions, count):
+    """Gate rows by mode, corner and name, and the misses found in them."""
+    expected = GATE_NAMES[:count]
+    table, misses = {}, []
+    for (mode, corner), (gates, srams) in sessions.items():
+        by_sram = {row["sram"]: row for row in srams}
+        found = {row["gate"]: row for row in gates}
+        for name in expected:
+            row = found.get(name)
+            if row is None:
+                misses.append(f"{mode} {corner}: no gate {name}")
+                continue
+            bank, slot = re.match(r"u_buf(\d+)\.u_sram_cg(\d+)", name).groups()
+            sram = f"u_buf{bank}.u_sram{slot}.u_ram"
+            if row["sram"] != sram:
+                misses.append(f"{mode} {corner}: {name} clocks {row['sram']}, not {sram}")
+            if row["net_ENA"] != row["net_ce_in"]:
+                misses.append(f"{mode} {corner}: {name} ENA net {row['net_ENA']} is not ce_in's "
+                              f"{row['net_ce_in']}")
+            if not row["se_driver"].startswith("TIELO"):
+                misses.append(f"{mode} {corner}: {name} SE driven by {row['se_driver']}")
+            for side in ("max", "min"):
+                check = "setup" if side == "max" else "hold"
+                if row[f"ena_{side}_kind"] != "gating":
+                    misses.append(f"{mode} {corner}: {name} ENA {check} is "
+                                  f"{'unconstrained' if row[f'ena_{side}_kind'] == 'none' else row[f'ena_{side}_kind']}")
+                elif number(row[f"ena_{side}_slack"]) is None:
+                    misses.append(f"{mode} {corner}: {name} ENA {check} has no slack")
+                elif number(row[f"ena_{side}_slack"]) < 0:
+                    misses.append(f"{mode} {corner}: {name} ENA {check} slack {row[f'ena_{side}_slack']}")
+            ce = by_sram.get(sram, {})
+            row["ce_max_slack"] = ce.get("ce_max_slack", "-")
+            row["ce_min_slack"] = ce.get("ce_min_slack", "-")
+            table[(mode, corner, name)] = row
+        for name in sorted(set(found) - set(expected)):
+            misses.append(f"{mode} {corner}: gate {name} is not expected")
+    return table, misses
+
+
+def gate_report(emit, table, sessions, count, library_misses, misses):
+    modes = sorted({mode for mode, _ in sessions}, key=["func", "shift"].index)
+    emit(f"5. Clock gates of the SRAM clocks ({count} expected). Slacks are those of the")
+    emit("   clock gating check at ENA, from the ICG Liberty's setup and hold arcs, with ce_in's")
+    emit("   own slack beside them. The launch is that of the SS setup and the FF hold check.")
+    emit(f"{'gate':<6} {'mode':<6} {'setup SS':>8} {'hold FF':>8} {'hold SS':>8} {'setup FF':>8} "
+         f"{'ce set SS':>9} {'ce hld FF':>9} {'ENA set':>7} {'ENA hld':>7}  launch SS setup / FF hold")
+    for name in GATE_NAMES[:count]:
+        for mode in modes:
+            ss = table.get((mode, "SS", name))
+            ff = table.get((mode, "FF", name))
+            if ss is None or ff is None:
+                emit(f"{short(name):<6} {mode:<6} missing")
+                continue
+            emit(f"{short(name):<6} {mode:<6} {ss['ena_max_slack']:>8} {ff['ena_min_slack']:>8} "
+                 f"{ss['ena_min_slack']:>8} {ff['ena_max_slack']:>8} {ss['ce_max_slack']:>9} "
+                 f"{ff['ce_min_slack']:>9} {ss['ena_max_margin']:>7} {ff['ena_min_margin']:>7}  "
+                 f"{ss['ena_max_start']} / {ff['ena_min_start']}")
+    emit("")
+
+    emit("6. Clock through each gate, rising edge, mode func. The delay is the CLK->GCLK arc as")
+    emit("   annotated, without derate; arrivals are late/early.")
+    emit(f"{'gate':<6} {'cell':<18} {'leaf':<26} {'leaf cell':<18} {'corner':<6} {'CLK->GCLK':>9} "
+         f"{'arr CLK':>13} {'arr GCLK':>13} {'arr SRAM clk':>13}")
+    for name in GATE_NAMES[:count]:
+        for corner in ("SS", "FF"):
+            row = table.get(("func", corner, name))
+            if row is None:
+                continue
+            first = corner == "SS"
+            emit(f"{short(name) if first else '':<6} {row['cell'] if first else '':<18} "
+                 f"{row['leaf'] if first else '':<26} {row.get('leaf_cell', '-') if first else '':<18} "
+                 f"{corner:<6} {row['gate_delay_rise']:>9} "
+                 + " ".join(f"{row[key + '_arrival_max_rise'] + '/' + row[key + '_arrival_min_rise']:>13}"
+                            for key in ("clk_pin", "gclk", "sram_clk")))
+    emit("")
+
+    emit("gate summary, slack >= 0 passes:")
+    for mode in modes:
+        for corner in ("SS", "FF"):
+            rows = [table[(mode, corner, name)] for name in GATE_NAMES[:count]
+                    if (mode, corner, name) in table]
+            line = f"  {mode:<5} {corner}"
+            passing = len(rows) == count
+            for side, check in (("max", "setup"), ("min", "hold")):
+                timed = [row for row in rows if row[f"ena_{side}_kind"] == "gating"
+                         and number(row[f"ena_{side}_slack"]) is not None]
+                passing &= len(timed) == count
+                if timed:
+                    worst = min(timed, key=lambda row: number(row[f"ena_{side}_slack"]))
+                    line += f"  {check} worst {worst[f'ena_{side}_slack']:>7} at {short(worst['gate']):<5}"
+                    passing &= number(worst[f"ena_{side}_slack"]) >= 0
+                else:
+                    line += f"  {check} worst {'none':>7} {'':<8}"
+            good = sum(1 for row in rows
+                       if all(row[f"ena_{side}_kind"] == "gating"
+                              and number(row[f"ena_{side}_slack"]) is not None
+                              and number(row[f"ena_{side}_slack"]) >= 0 for side in ("max", "min")))
+            line += f"  {good} of {count} pass  {'PASS' if passing else 'FAIL'}"
+            emit(line)
+    for miss in library_misses + misses:
+        emit(f"FAIL: {miss}")
+    emit(f"gates: {'PASS' if not (library_misses or misses) else 'FAIL'}")
 
 
 def main():
@@ -255,10 +383,14 @@ def main():
     parser.add_argument("hold_corner", help="session table at FF")
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", default="")
+    parser.add_argument("--shift", nargs=2, metavar=("SS", "FF"),
+                        help="session tables of shift mode at SS and FF")
+    parser.add_argument("--gates", type=int, default=0, help="SRAM clock gates expected")
     arguments = parser.parse_args()
 
-    ss_header, ss_rows = read_session(arguments.setup_corner)
-    ff_header, ff_rows = read_session(arguments.hold_corner)
+    ss_gates, ff_gates = [], []
+    ss_header, ss_rows = read_session(arguments.setup_corner, ss_gates)
+    ff_header, ff_rows = read_session(arguments.hold_corner, ff_gates)
     if ss_header.get("corner") != "SS" or ff_header.get("corner") != "FF":
         sys.exit("sram_class: the sessions must be SS and FF, in that order")
     ff_by_sram = {row["sram"]: row for row in ff_rows}
@@ -389,9 +521,30 @@ def main():
         emit(f"worst enable hold at FF, {gate:<18} {worst_hold_budget[gate][0]:7.1f} "
              f"at {worst_hold_budget[gate][1]}")
 
+    failed = False
+    if arguments.gates:
+        sessions = {("func", "SS"): (ss_gates, ss_rows), ("func", "FF"): (ff_gates, ff_rows)}
+        if not arguments.shift:
+            sys.exit("sram_class: the gates need the shift sessions")
+        for path, corner in zip(arguments.shift, ("SS", "FF")):
+            gates = []
+            header, rows = read_session(path, gates)
+            if header.get("corner") != corner or header.get("mode") != "shift":
+                sys.exit(f"sram_class: {path} is not the shift session at {corner}")
+            sessions[("shift", corner)] = (gates, rows)
+        table, misses = gate_sessions(sessions, arguments.gates)
+        cells = {row["cell"] for row in table.values()}
+        library_misses = gate_library_check(kit, cells)
+        emit("")
+        emit(f"constraints {header['constraints']}, mode shift")
+        gate_report(emit, table, sessions, arguments.gates, library_misses, misses)
+        failed = bool(misses or library_misses)
+
     text = "\n".join(lines) + "\n"
     Path(arguments.out).write_text(text)
     sys.stdout.write(text)
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -13,7 +13,14 @@ if {![info exists ::env(FLAT_OUT)]} {
 }
 set out_dir $::env(FLAT_OUT)
 file mkdir $out_dir
+set mode func
+if {[info exists ::env(FLAT_MODE)]} {
+  set mode [input_value FLAT_MODE {func shift}]
+}
 set table $out_dir/sram_class_$corner.txt
+if {$mode ne "func"} {
+  set table $out_dir/sram_class_${mode}_$corner.txt
+}
 file delete -force $table
 
 read_flat_constraints $top_sdc $pc_sdc
@@ -72,6 +79,9 @@ proc ps {value} {
 # --------------------------------------------------------------------------
 set channel [open $table w]
 puts $channel "corner\t$corner"
+if {[info exists ::env(FLAT_MODE)]} {
+  puts $channel "mode\t$mode"
+}
 puts $channel "netlists\t$top_netlist $pc_netlist"
 puts $channel "constraints\t$top_sdc $pc_sdc"
 puts $channel "kit_lib_dir\t$kit_lib_dir"
@@ -139,5 +149,95 @@ foreach sram $sram_names {
 
   puts $channel [join [lmap {key value} $row {string cat $key = $value}] \t]
 }
+
+# --------------------------------------------------------------------------
+# Clock gates of the SRAM clocks
+# --------------------------------------------------------------------------
+# The endpoint line of the full report tells a check of a Liberty clock
+# gating cell ("clock gating-check end-point") from a register check. An
+# enable that is unconstrained gives no path and an empty kind, which the
+# summary fails.
+proc gating_check {side pin} {
+  set figures [dict create kind none slack - start - clock - margin -]
+  set ends [find_timing_paths -path_delay $side -to $pin]
+  if {[llength $ends] == 0} {
+    return $figures
+  }
+  set end [lindex $ends 0]
+  dict set figures slack [ps [get_property $end slack]]
+  dict set figures start [get_full_name [get_property $end startpoint]]
+  with_output_to_variable text [list report_checks -path_delay $side -to $pin -digits 3]
+  if {[regexp {Endpoint: \S+\s+\((rising|falling) clock gating-check end-point clocked by (\S+)\)} \
+        $text -> edge clock]} {
+    dict set figures kind gating
+    dict set figures clock $clock
+  } elseif {[regexp {Endpoint: \S+\s+\(([^)]*)\)} $text -> description]} {
+    dict set figures kind [string map {" " _} $description]
+  }
+  if {[regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library (setup|hold) time} $text -> margin]} {
+    dict set figures margin [format %.1f [expr {$side eq "max" ? -$margin : $margin}]]
+  }
+  return $figures
+}
+
+set gates [get_cells -quiet {u_buf*.u_sram_cg*.u_icg}]
+foreach gate [lsort -dictionary [lmap gate $gates {get_full_name $gate}]] {
+  set row [dict create gate $gate cell [get_property [get_cells $gate] ref_name]]
+  foreach pin_name {CLK ENA SE GCLK} {
+    set net [get_nets -quiet -of_objects [get_pins $gate/$pin_name]]
+    dict set row net_$pin_name [expr {[llength $net] ? [get_full_name $net] : "-"}]
+  }
+  set tie [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/SE]] \
+    -filter "direction == output"]
+  dict set row se_driver [expr {[llength $tie] ? [get_property [get_cells -of_objects $tie] ref_name] : "-"}]
+
+  # gated leaf and its SRAM
+  set leaf_pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] \
+    -filter "direction == input"]
+  dict set row leaf [join [lmap pin $leaf_pins {get_full_name [get_cells -of_objects $pin]}] ,]
+  set sram -
+  set clock_pin {}
+  if {[llength $leaf_pins] == 1} {
+    set leaf [get_cells -of_objects $leaf_pins]
+    dict set row leaf_cell [get_property $leaf ref_name]
+    set leaf_out [get_pins -of_objects $leaf -filter "direction == output"]
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_cell} {
+        set sram [get_full_name [get_cells -of_objects $pin]]
+        set clock_pin $pin
+      }
+    }
+  }
+  dict set row sram $sram
+  dict set row net_ce_in -
+  if {$sram ne "-"} {
+    dict set row net_ce_in [get_full_name [get_nets -of_objects [get_pins $sram/ce_in]]]
+  }
+
+  # enable checks
+  foreach side {max min} {
+    dict for {key value} [gating_check $side [get_pins $gate/ENA]] {
+      dict set row ena_${side}_$key $value
+    }
+  }
+
+  # gate delay and clock arrivals, rising edge
+  set delay {}
+  foreach edge [get_timing_edges -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK]] {
+    lappend delay [get_property $edge delay_max_rise]
+  }
+  dict set row gate_delay_rise [expr {[llength $delay] ? [ps [tcl::mathfunc::max {*}$delay]] : "-"}]
+  foreach {key pin} [list clk_pin [get_pins $gate/CLK] gclk [get_pins $gate/GCLK] sram_clk $clock_pin] {
+    foreach property {arrival_max_rise arrival_min_rise} {
+      dict set row ${key}_$property [expr {[llength $pin] ? [ps [get_property $pin $property]] : "-"}]
+    }
+  }
+
+  puts $channel [join [lmap {key value} $row {string cat $key = $value}] \t]
+}
 close $channel
-puts "sram_class: [llength $sram_names] SRAMs at $corner, see $table"
+if {[llength $gates] == 0} {
+  puts "sram_class: [llength $sram_names] SRAMs at $corner, see $table"
+} else {
+  puts "sram_class: [llength $sram_names] SRAMs and [llength $gates] clock gates at $mode $corner, see $table"
+}

@@ -120,16 +120,28 @@ trace-sram-edges-fails: trace-sram-edges
 # clock gate in front of each leaf. The sessions read the layout's final
 # files and take no prerequisite, because the rules of the layout's sums
 # would rebuild it.
-TRACE_SRAM_JOBS := $(if $(filter 1,$(THREADS)),1,2)
+# Release 2.3 gates each SRAM's clock, so its enable checks are timed in
+# shift mode as well, and every one of the 16 gates must be found.
+TRACE_SRAM_JOBS  := $(if $(filter 1,$(THREADS)),1,$(if $(filter 2 3,$(THREADS)),2,4))
+TRACE_SRAM_GATES := $(if $(filter 2.3,$(RELEASE)),16,0)
+TRACE_SRAM_SHIFT := $(if $(filter 0,$(TRACE_SRAM_GATES)),,$(TRACE_DIR)/sram_class_shift_SS.txt \
+  $(TRACE_DIR)/sram_class_shift_FF.txt)
 
 trace-sram-class:
 	@mkdir -p $(TRACE_DIR)
 	$(MAKE) --no-print-directory -j$(TRACE_SRAM_JOBS) $(TRACE_DIR)/sram_class_SS.txt \
-	  $(TRACE_DIR)/sram_class_FF.txt
+	  $(TRACE_DIR)/sram_class_FF.txt $(TRACE_SRAM_SHIFT)
 	python3 scripts/trace/sram_class.py $(TRACE_DIR)/sram_class_SS.txt $(TRACE_DIR)/sram_class_FF.txt \
+	  $(if $(TRACE_SRAM_SHIFT),--shift $(TRACE_SRAM_SHIFT) --gates $(TRACE_SRAM_GATES)) \
 	  --title "release $(RELEASE), SRAM enable class and clock leaves, flat" --out $(TRACE_DIR)/sram_class.txt
 
-$(TRACE_DIR)/sram_class_%.txt: FORCE
+$(TRACE_DIR)/sram_class_SS.txt $(TRACE_DIR)/sram_class_FF.txt: $(TRACE_DIR)/sram_class_%.txt: FORCE
 	@mkdir -p $(@D)
 	env $(TRACE_HOST_INPUTS) FLAT_CORNER=$* $(STA) scripts/trace/sram_class.tcl \
 	  > $(TRACE_DIR)/sram_class_$*.log 2>&1 || { tail -n 20 $(TRACE_DIR)/sram_class_$*.log; exit 1; }
+
+$(TRACE_DIR)/sram_class_shift_%.txt: FORCE
+	@mkdir -p $(@D)
+	env $(TRACE_HOST_INPUTS) FLAT_SDC=constraints/wds_top_10g_shift.sdc FLAT_PC_SDC=$(G10_PC_SHIFT_SDC) \
+	  FLAT_MODE=shift FLAT_CORNER=$* $(STA) scripts/trace/sram_class.tcl \
+	  > $(TRACE_DIR)/sram_class_shift_$*.log 2>&1 || { tail -n 20 $(TRACE_DIR)/sram_class_shift_$*.log; exit 1; }
