@@ -44,6 +44,21 @@ wds_pc_10g_22,setup_slack_ns,0.024452
 wds_pc_10g_22,synth_cells,9404
 wds_pc_10g_22,timed_endpoints,15552
 wds_pc_10g_22,wire_length_um,71115.4
+wds_pc_10g_23,bench_block_gbps,144
+wds_pc_10g_23,bench_cycles,3255
+wds_pc_10g_23,cell_area_um2,2146.54
+wds_pc_10g_23,core_area_um2,3085.71
+wds_pc_10g_23,die_area_um2,3346.4
+wds_pc_10g_23,excepted_endpoints,1970
+wds_pc_10g_23,exceptions,16
+wds_pc_10g_23,hold_slack_ns,0.00798
+wds_pc_10g_23,max_delays_ns,0.8
+wds_pc_10g_23,period_ns,0.8
+wds_pc_10g_23,power_mw,9.10166
+wds_pc_10g_23,setup_slack_ns,0.016784
+wds_pc_10g_23,synth_cells,9404
+wds_pc_10g_23,timed_endpoints,15552
+wds_pc_10g_23,wire_length_um,71171.9
 wds_pc_eco,bench_block_gbps,144
 wds_pc_eco,bench_cycles,3201
 wds_pc_eco,cell_area_um2,2157.87
@@ -151,6 +166,22 @@ wds_top_10g_22,setup_slack_ns,-0.153495
 wds_top_10g_22,synth_cells,11043
 wds_top_10g_22,timed_endpoints,23856
 wds_top_10g_22,wire_length_um,563421
+wds_top_10g_23,bench_block_gbps,144
+wds_top_10g_23,bench_cycles,3255
+wds_top_10g_23,block_gbps_10g,160
+wds_top_10g_23,cell_area_um2,2170.01
+wds_top_10g_23,core_area_um2,67359.6
+wds_top_10g_23,die_area_um2,68565.7
+wds_top_10g_23,excepted_endpoints,1442
+wds_top_10g_23,exceptions,16
+wds_top_10g_23,hold_slack_ns,-0.099564
+wds_top_10g_23,max_delays_ns,0.8
+wds_top_10g_23,period_ns,0.8
+wds_top_10g_23,power_mw,78.9705
+wds_top_10g_23,setup_slack_ns,-0.179806
+wds_top_10g_23,synth_cells,11369
+wds_top_10g_23,timed_endpoints,23888
+wds_top_10g_23,wire_length_um,523575
 wds_top_eco,bench_block_gbps,144
 wds_top_eco,bench_cycles,3201
 wds_top_eco,cell_area_um2,2210.95
