@@ -57,7 +57,11 @@ the chains and the port behaviour of the RTL change correct. Rows G15 and
 G16 come from the sign-off of release 2.0 and from the mutation check of
 its changed testbench. Rows G17 to G21 come from the trace of release
 2.1's hold buffers and power (specification, section 13.12), which was
-read against the reports before release 2.2's fixes were settled.
+read against the reports before release 2.2's fixes were settled. Rows P1
+to P6 come from a review of the plan for release 2.3's SRAM clock gating
+against release 2.2's design, run r21 and the Liberty views of the SRAM
+and the clock gate. Rows P7 to P10 come from release 2.3's class timing,
+layout and sign-off (specification, section 13.14).
 Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
@@ -915,3 +919,93 @@ The findings are listed in the table below.
      - None in this release, whose RTL is frozen. The power target stays
        open with its best figure.
      - the power split of r20 and r21 (``make trace-power``)
+   * - P1
+     - A gate beside the SRAM that drives the 25 fF clock pin itself. An
+       ICGx1 there gives about 182 ps and 330 ps of slew at SS, so the
+       offset would fall to about -12 ps at SS and +9 ps at FF, the SRAM
+       read class to about -36 ps and the SRAM input hold at FF to about
+       -13 ps.
+     - serious
+     - The gate drives the leaf buffer that the tree builds beside each
+       SRAM clock pin, never the pin (specification, section 13.14).
+     - the skew schedule at SS and FF and the SRAM read and input classes
+       of flat timing, run r22
+   * - P2
+     - An enable budget without the leaf's delay and the gate's own
+       enable setup, on a class slack that was release 1.4's re-timed.
+     - serious
+     - The class was timed on release 2.2's layout first, and the budget
+       counts both terms: +67.0 ps for an ICGx1 LVT gate at the worst
+       SRAM (section 13.14.1).
+     - ``make trace-sram-class`` on r21 and r22, the gates' clock gating
+       checks in the top's sign-off, run r22
+   * - P3
+     - An RVT gate in place of part of the LVT tap scales about 10 %
+       less from SS to FF, and release 2.2's worst offset at FF had
+       0.8 ps left.
+     - serious
+     - The gate is LVT, the taps are built to 75 ps at SS, and a build is
+       kept only with both corners in tolerance.
+     - the skew schedule at SS and FF, run r22
+   * - P4
+     - The power estimate took the SRAMs busy in every cycle, and the
+       agreement check compared the SRAMs' whole power.
+     - minor
+     - The estimate uses the workload's own activity, and the check
+       compares the clock-pin energy alone with the edges counted in a
+       rerun of the workload.
+     - ``make trace-sram-edges`` on r21 and r22
+   * - P5
+     - A shortfall of SRAM power against the grid's 24 mW entered as one
+       block total would add it to every SRAM.
+     - minor
+     - A shortfall is divided by 16 for each SRAM. The command's SRAM
+       figure of r22 is not below 24 mW, so none is added.
+     - the top's ``power`` and ``ir`` checks, run r22
+   * - P6
+     - A buffer at each TSV pin took the top's TSV paths to SLVT and cost
+       about 4 mW in release 2.2's trial.
+     - minor
+     - The TSV port buffers move to the partition pins in place of a new
+       buffer (row P10), and the release's SLVT and power figures count
+       the change.
+     - the power and SLVT figures of r22
+   * - P7
+     - With the gate and the leaf in the SRAM branch, the SRAMs' clock
+       can be made later but no earlier, and a trial layout whose
+       register trees came out 20 ps early stopped with an SRAM offset of
+       63.4 ps against its aim.
+     - minor
+     - The registers also aim at least the offset and half a delay step
+       behind each slot's SRAMs with their fastest leaves, and the leaves
+       take the kit's finer sizes.
+     - the tree's balance in every layout of the top, the skew schedule,
+       run r22
+   * - P8
+     - The sign-off command charges the SRAM view's internal energy of
+       its bus inputs (0.013 pJ a transition of ``wd_in`` and
+       ``addr_in``) to no pin, about 26.8 mW on the workload of r21 and
+       of r22, so its power figure leaves that out.
+     - note
+     - None in the design; the figure is given beside the command's
+       figure (``tool:`` note in the README).
+     - ``make trace-sram-edges`` on r21 and r22
+   * - P9
+     - The sign-off bench keeps alive a mutant that clocks one gate by the
+       inverted clock, and would keep one that holds a gate open, since
+       neither changes a port.
+     - minor (test)
+     - The gate proof fails on both as bad cases.
+     - ``make g23-gate-proof-fails``, CI
+   * - P10
+     - Constraining the partition's TSV outputs with the top's 23.6 fF and
+       margin (30 fF) raised the partition's IR drop to 0.87 % against its
+       limit of 0.55 % in a trial, since the output buffers in its north
+       rows then carry the wires' current. Release 2.2's partition drove
+       those loads while signed off with 10 fF.
+     - serious
+     - The top's TSV port buffers stand at the partition pins, so the
+       pins see at most 2.8 fF and the wires' current flows in the top's
+       grid.
+     - ``make trace-boundary``, the partition's ``ir`` check, run r22
+

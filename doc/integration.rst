@@ -497,3 +497,32 @@ the scan ports, and so crosses from one group to the next four times. The core c
 stitched by location as before, on the new placement. Patterns for
 release 2.1 do not fit release 2.2. The polarities are given by the scan
 shift check of run r21, which shifted every chain end to end.
+
+14.2 Release 2.3
+----------------
+
+Release 2.3 gates each SRAM's clock with that SRAM's chip enable and lays
+both levels out anew, with the function, ports, pin places, outline, bump
+sites, chains and cycle behaviour of release 2.2. ``make handoff
+RELEASE=2.3`` writes its views from ``build/g23/`` with the skew schedule
+``doc/skew_schedule_10g_23.rst``, which lists the 16 gates. What changes
+for the chip is listed in the table below, with the figures of run r22.
+
+==============================  ==========================  ==========================
+Item                            Release 2.2 (r21)           Release 2.3 (r22)
+==============================  ==========================  ==========================
+SRAM clocks                     free-running                gated by each SRAM's ``ce``
+power at TT, sign-off command   110.8 mW                    79.0 mW
+power with the nets that        112.7 mW                    79.4 mW
+partitions drive
+static IR drop, top / inside    2.35 % / 0.37 %             2.14 % / 0.36 %
+TSV loads at partition pins     up to 23.6 fF               up to 2.8 fF
+==============================  ==========================  ==========================
+
+The chip should budget the block at 79.4 mW at TT on the sign-off
+workload. The SRAM view also charges 0.013 pJ for each transition of its
+write data and address inputs, about 26.8 mW on that workload, which the
+sign-off command charges to no pin; a chip budget that trusts the view
+should add it. The gates' test enable is tied low, so the SRAMs see a clock
+edge in shift only where the chains load a chip enable, which changes no
+chain. Patterns for release 2.1 do not fit releases 2.2 and 2.3.

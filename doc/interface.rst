@@ -188,6 +188,10 @@ the pop waits. A burst popped in one cycle can be granted from the next.
 With writes alternating SID halves, each PC sustains one burst per cycle;
 with all writes to one half, half that rate.
 
+Release 2.3 of the 10 Gb/s grade gates each SRAM's clock with that SRAM's
+chip enable. No port, latency or cycle of this interface changes, since
+each SRAM still acts at exactly the edges at which its chip enable is 1.
+
 5. TSV write groups
 ===================
 

@@ -15,14 +15,17 @@ applied as a functional ECO on the routed partition of the release before,
 and the top's own layout stays release 1.0's. Release 2.0 is the 10 Gb/s
 grade at 0.800 ns, a new layout of both levels from release 1.4's function
 in the same die, release 2.1 signs that layout off with a corrected
-testbench, and release 2.2 lays the grade out anew from the same sources
-and constraints. The releases are listed in the table below, newest first,
+testbench, release 2.2 lays the grade out anew from the same sources
+and constraints, and release 2.3 gates each SRAM's clock by its chip enable
+in a new layout of both levels. The releases are listed in the table below, newest first,
 each with the run that gives its figures and its last CI run on a clean
 clone with an empty HOME.
 
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+2.3      10 Gb/s grade with gated SRAM clocks, laid out  r22 2f94dc6  see the README
+         anew; power target met
 2.2      10 Gb/s grade laid out anew: hold buffers and   r21 4c7827a  570625f, 791 s, 15 of 15
          budgets fixed at their traced causes
 2.1      testbench reset guard; grade signed off at      r20 e8c0023  af34b15, 1,060 s, 15 of 15
@@ -47,10 +50,56 @@ earlier one, and ``RELEASE=2.1`` or ``2.0`` the 10 Gb/s grade, which
 configurations, and 2.0's verdicts came from its own testbench).
 ``RELEASE=2.2`` selects release 2.2's layout, which ``make g10
 RELEASE=2.2`` builds under ``build/g22/``, and its configurations
-``wds_pc_10g_22`` and ``wds_top_10g_22``. A
+``wds_pc_10g_22`` and ``wds_top_10g_22``, and ``RELEASE=2.3`` selects
+release 2.3's sources, layout (``build/g23/``) and configurations
+``wds_pc_10g_23`` and ``wds_top_10g_23``. A
 checkout of the release's commit gives it whole, with its own ``make
 signoff``.
 
+
+Release 2.3
+===========
+
+Every figure of this release comes from run r22, ``make signoff
+RELEASE=2.3`` with ``--record`` on a clean checkout of commit 2f94dc6,
+with ``make handoff RELEASE=2.3`` (22 reads passed) and the traces on the
+same checkout. Release 2.3 changes the grade's sources once: each SRAM's
+clock passes an ``ICGx1_ASAP7_75t_L`` gate enabled by that SRAM's chip
+enable, with its test enable tied low (specification, section 13.14). The
+gate proof (``make g23-gate-proof``) shows each gated clock rising exactly
+at the ``ck_core`` edges at which its SRAM's ``ce`` is 1, which with the
+SRAM model gives release 2.2's ports cycle for cycle. The grade's sources
+are frozen again at commit cebc222 after the function checks of run r22
+passed at 0.800 ns.
+
+The verdicts of the run are listed below::
+
+   release 2.3
+   wds_pc_10g_23    SIGNOFF PASS wds_pc_10g_23: 26 passed
+   wds_top_10g_23   SIGNOFF OPEN wds_top_10g_23 (not signed off): 27 passed; open: slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+
+The partition is signed off. The top is open on the ``tool:`` row
+``wds_top_10g_23:slack`` alone: the command times the host ports from the
+ideal edge (output setup -179.8 ps at SS at ``hw3_rdy``, hold -99.6 ps at
+SS at 1,070 host inputs), and flat timing stands in and passes. The block
+draws 79.0 mW at TT on the sign-off workload by the command (110.8 mW in
+release 2.2) and 79.4 mW with the top's nets that partition outputs drive,
+against the target of 102.8 mW. The SRAMs' clock pins take 21.57 mW, equal
+within 0.1 % to the 41,760 clock transitions that a rerun of the workload
+counts at the 16 SRAM pins times 1.345 pJ. The SRAM offsets are 75.4 to
+80.5 ps at SS and 47.8 to 51.1 ps at FF, and the 16 gates' enables pass
+their clock gating checks at SS and FF in both modes (+106.9 ps setup at
+SS, +218.9 ps hold at FF).
+
+Open in this release: the top's ``tool:`` slack row, the SRAM view's
+bus-input energy that the command charges to no pin (about 26.8 mW), a
+top mutant on the inverted clock of one gate that the bench keeps alive
+and the gate proof's bad case kills, and the items of the README.
 
 Release 2.2
 ===========

@@ -603,6 +603,13 @@ burst after the read pointer has stepped. The bank mux is a one-hot 4:1 mux
 of 256 data bits and the poison bit, with its select registered from
 ``mr_sid`` on the read edge.
 
+In release 2.3 of the 10 Gb/s grade each SRAM's clock passes a clock gate
+of its own (``u_sram_cg0`` to ``u_sram_cg3``, an ``ICGx1_ASAP7_75t_L``)
+enabled by that SRAM's ``ce``, with the test enable tied low. The SRAM then
+sees an edge only where ``ce`` is 1, the only edges at which it acts. The
+pointers, poison bits and bank mux stay on the ungated ``ck_core``, so the
+buffer's ports behave as before (section 13.14).
+
 The command registers load 0 while ``cmd_rdy`` is 0. A partition's
 ``cmd_rdy`` is a register that is 0 while its synchronized core reset is
 asserted. The top's ``cmd_rdy`` registers the AND of the four partition
@@ -864,6 +871,11 @@ The offset also gives the SRAM read path its 80 ps at SS (section 11.2). It
 costs setup on the paths into the SRAMs, which keep more than 500 ps of
 slack. The offset is within the limit of 120 ps at both corners.
 
+In release 2.3 of the 10 Gb/s grade the tap ends in each SRAM's clock
+gate, which drives the SRAM's leaf buffer. The gate's delay takes the
+place of part of the tap delay, and the skew schedule lists each gate
+(section 13.14).
+
 8.3 Host and ring clocks
 ------------------------
 
@@ -895,7 +907,9 @@ to the top, because it carries the whole block's current over the longest
 straps, while each partition is fed at every crossing of its M6 pins with
 the top's M7 straps.
 
-The SRAM clocks are not gated, so all 16 SRAMs are active in every cycle.
+Up to release 2.2 the SRAM clocks are not gated, so all 16 SRAMs are
+active in every cycle (release 2.3 of the 10 Gb/s grade gates them,
+section 13.14).
 The SRAM Liberty charges 1.345 pJ for each clock edge whatever ``ce`` is,
 which gives 2 × 1.345 pJ × 1.125 GHz = 3.03 mW a macro. Each SRAM therefore
 counts 3 mW, 48 mW for the block, and no SRAM power is added in the sign-off
@@ -1925,3 +1939,37 @@ gives about 182 ps and 330 ps of slew at SS. The budget needs no help
 from the offset. The SRAM taps are still built to 75 ps at SS, inside the
 schedule's 80 ps with its 15 ps tolerance, because release 2.2's worst
 offset at FF, 54.2 ps, had 0.8 ps left under 55 ps.
+
+13.14.2 Function, clocks and power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gate of each SRAM (``u_buf{p}.u_sram_cg{s}.u_icg``) is enabled by the
+net that drives ``ce_in`` and drives the SRAM's leaf buffer, and its test
+enable is tied low, because the SRAMs hold no chain and act only at an
+edge with ``ce_in`` high. The proof ``tests/formal/sram_gate`` shows that
+each gated clock rises exactly at the ``ck_core`` edges at which its
+SRAM's ``ce`` is 1. With the SRAM model, which does nothing at an edge
+with ``ce_in`` low, the block's ports are those of release 2.2 cycle for
+cycle, and the sign-off bench passes at 0.800 ns on both levels.
+
+The gate stands beside the leaf and replaces part of the tap delay (18 to
+20 ps at SS, 10 ps at FF), and the leaves are BUFx5 LVT. The registers of
+each slot aim at least the offset behind their SRAMs, and the taps are
+built to 75 ps at SS. In run r22 the offsets are 75.4 to 80.5 ps at SS and
+47.8 to 51.1 ps at FF, and the gates' enables have +106.9 ps of setup at
+SS and +218.9 ps of hold at FF in both modes (``make trace-sram-class
+RELEASE=2.3``).
+
+The block draws 79.0 mW at TT on the sign-off workload by the command
+(79.4 mW with the nets that partitions drive). The SRAM clock pins take
+21.57 mW, which equals the 41,760 transitions that a rerun of the workload
+counts at the 16 SRAM pins times 1.345 pJ (each SRAM within 5 %). The
+command's SRAM figure, 24.7 mW with leakage, is not below the grid's
+24 mW, so no SRAM power is added for the IR check. The TSV port buffers
+stand at the partition pins, so the TSV nets load the pins with at most
+2.8 fF against the 10 fF of the partition's constraints; a trial that
+constrained the partition with 30 fF instead raised its IR drop to 0.87 %.
+The partition's repairs left 878 SLVT cells with at least 22 ps of setup
+slack, behind the host inputs' hold pads and the repair on global routes.
+After that repair each goes back to LVT while setup keeps its 10 ps
+margin, and 93 stay.
