@@ -24,7 +24,7 @@ clone with an empty HOME.
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
-2.3      10 Gb/s grade with gated SRAM clocks, laid out  r22 2f94dc6  see the README
+2.3      10 Gb/s grade with gated SRAM clocks, laid out  r22 2f94dc6  372fbfb, 734 s, 19 of 19
          anew; power target met
 2.2      10 Gb/s grade laid out anew: hold buffers and   r21 4c7827a  570625f, 791 s, 15 of 15
          budgets fixed at their traced causes

@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 ## Status
 
-Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r22, `make signoff RELEASE=2.3` with `--record` on a clean checkout of commit 2f94dc6 (records in `runs/README.rst`, figures in `runs/signoff.csv`). Release 2.2's partition `wds_pc_10g_22` was signed off in run r21 on 4c7827a and release 2.1's in r20; `RELEASE=2.2` and `RELEASE=2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the 9 Gb/s releases' DEFs, netlists and Liberty views are unchanged. Neither top is signed off (SIGNOFF OPEN): each fails only on rows of `signoff/pending` whose reason is a fault of the sign-off command. The pictures are drawn from r22's final DEFs. What each release changed is given in `doc/release.rst`.
+Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r22, `make signoff RELEASE=2.3` with `--record` on a clean checkout of commit 2f94dc6 (records in `runs/README.rst`, figures in `runs/signoff.csv`). Release 2.2's partition `wds_pc_10g_22` was signed off in run r21 on 4c7827a and release 2.1's in r20; `RELEASE=2.2` and `RELEASE=2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the 9 Gb/s releases' DEFs, netlists and Liberty views are unchanged. Neither top is signed off (SIGNOFF OPEN): each fails only on rows of `signoff/pending` whose reason is a fault of the sign-off command. The pictures are drawn from r22's final DEFs. CI passed on a clean clone of 372fbfb with an empty HOME in 734 s (19 of 19 steps). What each release changed is given in `doc/release.rst`.
 
 The targets are listed in the table below with the figures of both grades. Release 2.2 laid the 10 Gb/s grade out anew to recover hold-buffer area, and release 2.3 gates the SRAM clocks to meet the power target; the last four rows give those targets.
 
