@@ -54,6 +54,7 @@ include scripts/handoff/handoff.mk
 include tests/formal/fifo_mutant/formal.mk
 include tests/formal/sched_loaded/formal.mk
 include tests/formal/sram_gate/formal.mk
+include tests/formal/wdata_gate/formal.mk
 include tb/late_sync.mk
 include tb/guard.mk
 include tests/mutants/mutants.mk
@@ -271,10 +272,11 @@ HANDOFF_MODES   := func shift
 HANDOFF_FROM    := $(if $(filter 1.0,$(RELEASE)),$(BUILD),$(if $(filter 1.1,$(RELEASE)),$(BUILD)/eco,$(if \
                      $(filter 1.2,$(RELEASE)),$(BUILD)/eco2,$(if $(filter 1.3,$(RELEASE)),$(BUILD)/eco3,$(if \
                      $(filter 2.0 2.1,$(RELEASE)),$(BUILD)/g10,$(if $(filter 2.2,$(RELEASE)),$(BUILD)/g22,$(if \
-                     $(filter 2.3,$(RELEASE)),$(BUILD)/g23,$(BUILD)/eco4)))))))
+                     $(filter 2.3,$(RELEASE)),$(BUILD)/g23,$(if $(filter 2.4,$(RELEASE)),$(BUILD)/g24,$(BUILD)/eco4))))))))
 HANDOFF_SCHEDULE := $(if $(filter 2.0 2.1,$(RELEASE)),doc/skew_schedule_10g.rst,$(if \
                       $(filter 2.2,$(RELEASE)),doc/skew_schedule_10g_22.rst,$(if \
-                      $(filter 2.3,$(RELEASE)),doc/skew_schedule_10g_23.rst,doc/skew_schedule.rst)))
+                      $(filter 2.3,$(RELEASE)),doc/skew_schedule_10g_23.rst,$(if \
+                      $(filter 2.4,$(RELEASE)),doc/skew_schedule_10g_24.rst,doc/skew_schedule.rst))))
 
 handoff_files = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/views/$(1).lef \
   $(HANDOFF_FROM)/$(1)/views/$(1).v \
@@ -373,16 +375,23 @@ SIGNOFF_PC      := $(PC)_10g_23
 SIGNOFF_TOP     := $(TOP)_10g_23
 SIGNOFF_SRC     := $(BUILD)/g23/src
 SIGNOFF_SCHEDULE := doc/skew_schedule_10g_23.rst
+else ifeq ($(RELEASE),2.4)
+SIGNOFF_LAYOUT  := g10
+SIGNOFF_PC      := $(PC)_10g_23
+SIGNOFF_TOP     := $(TOP)_10g_24
+SIGNOFF_SRC     := $(BUILD)/g24/src
+SIGNOFF_SCHEDULE := doc/skew_schedule_10g_24.rst
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 2.2 or 2.3)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 2.2, 2.3 or 2.4)
 endif
 SIGNOFF_SRC     ?= $(SIGNOFF_ECO)/src
 
 # The 10 Gb/s grade is a layout of its own at both levels, timed with its
 # own constraints and skew schedule. Release 2.1 signs off the layout of
-# release 2.0 with the changed testbench, and releases 2.2 and 2.3 new
-# layouts of both levels, each from its own folder.
-ifneq ($(filter 2.0 2.1 2.2 2.3,$(RELEASE)),)
+# release 2.0 with the changed testbench, releases 2.2 and 2.3 new
+# layouts of both levels, each from its own folder, and release 2.4 a new
+# top on release 2.3's partition.
+ifneq ($(filter 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),)
 SIGNOFF_INPUTS  = PC_NETLIST=$(G10_BUILD)/$(PC)/final.v pc_spef=$(G10_BUILD)/$(PC)/final.spef \
   TOP_NETLIST=$(G10_BUILD)/$(TOP)/final.v top_spef=$(G10_BUILD)/$(TOP)/final.spef \
   TOP_SDC_func=constraints/wds_top_10g.sdc TOP_SDC_shift=constraints/wds_top_10g_shift.sdc \

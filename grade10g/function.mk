@@ -24,10 +24,13 @@ g10-function: g10-src-diff g10-equiv g10-equiv-check g10-fifo-proof g10-fifo-pro
 # Files of the grade that differ from release 1.4's. A unit whose registers
 # change is proved at its ports by a miter of its own. A unit that keeps
 # its registers goes to the equivalence check, with the clocks it names.
-# Release 2.3's SRAM clock gates are proved at the SRAM pins.
+# Release 2.3's SRAM clock gates are proved at the SRAM pins, and so are
+# release 2.4's write-data gates, which keep the clock gates.
 G10_CHANGED_PORTS := rtl/wds_host_fifo.sv
 G10_CHANGED_EQUIV :=
-G10_CHANGED_GATES := $(if $(filter 2.3,$(RELEASE)),rtl/wds_sid_buf.sv)
+G10_CHANGED_GATES := $(if $(filter 2.3 2.4,$(RELEASE)),rtl/wds_sid_buf.sv)
+G10_GATES_CHECK   := $(if $(filter 2.4,$(RELEASE)),gated clocks and write data (tests/formal/sram_gate and \
+                       tests/formal/wdata_gate),gated clocks (tests/formal/sram_gate))
 
 G10_EQUIV_CLOCKS_wds_sched := ck_core
 
@@ -48,7 +51,7 @@ g10-src-diff: $(G10_SOURCES)
 	    if cmp -s $(ECO3_SRC)/$$name $(G10_SRC)/$$name; then state=equal; else state=differs; fi; \
 	    case " $(G10_CHANGED_PORTS) " in *" $$name "*) check="ports (tests/formal/fifo_10g)";; \
 	      *) case " $(G10_CHANGED_EQUIV) " in *" $$name "*) check=equivalence;; \
-	        *) case " $(G10_CHANGED_GATES) " in *" $$name "*) check="gated clocks (tests/formal/sram_gate)";; \
+	        *) case " $(G10_CHANGED_GATES) " in *" $$name "*) check="$(G10_GATES_CHECK)";; \
 	          *) check=-;; esac;; esac;; esac; \
 	    printf '%-28s  %-9s  %s\n' $$name $$state "$$check"; \
 	  done; } > $(G10_FUNCTION)/src_diff.txt; \

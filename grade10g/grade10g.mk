@@ -7,6 +7,10 @@
 # Release 2.3 gates each SRAM's clock, a change of the grade's sources
 # that is a patch of its own, and lays both levels out anew in a folder
 # that holds its sources too.
+# Release 2.4 gates each SRAM's write data with its write enable, a
+# second patch of the top's sources. The partition keeps release 2.3's
+# level and is built again in the release's folder from unchanged
+# sources, and the top is laid out anew.
 G10_SRC_BUILD := $(BUILD)/g10
 G10_PATCHES := $(ECO3_PATCHES) grade10g/wds_host_fifo_word_err.patch
 G10_PC_SDC  := constraints/wds_pc_10g.sdc
@@ -23,6 +27,13 @@ G10_BUILD   := $(BUILD)/g23
 G10_PC      := wds_pc_10g_23
 G10_TOP     := wds_top_10g_23
 G10_BASE    := wds_pc_10g wds_top_10g wds_pc_10g_22 wds_top_10g_22
+else ifeq ($(RELEASE),2.4)
+G10_SRC_BUILD := $(BUILD)/g24
+G10_PATCHES += grade10g/wds_sid_buf_sram_gate.patch grade10g/wds_sid_buf_wdata_gate.patch
+G10_BUILD   := $(BUILD)/g24
+G10_PC      := wds_pc_10g_23
+G10_TOP     := wds_top_10g_24
+G10_BASE    := wds_pc_10g wds_top_10g wds_pc_10g_22 wds_top_10g_22 wds_top_10g_23
 else
 G10_BUILD   := $(BUILD)/g10
 G10_PC      := wds_pc_10g
@@ -80,6 +91,31 @@ $(G10_BUILD)/sums/base_top.sum: FORCE
 # --------------------------------------------------------------------------
 # Partition
 # --------------------------------------------------------------------------
+G10_MODE_SDC_pc_func   := $(G10_PC_SDC)
+G10_MODE_SDC_pc_shift  := $(G10_PC_SHIFT_SDC)
+G10_MODE_SDC_top_func  := $(G10_TOP_SDC)
+G10_MODE_SDC_top_shift := constraints/wds_top_10g_shift.sdc
+
+$(G10_BUILD)/sums/%_mode.sdc.sum: FORCE
+	$(call write_sums,$(G10_MODE_SDC_$*))
+
+G10_PC_VIEWS := $(G10_PC_DIR)/views
+
+ifeq ($(RELEASE),2.4)
+# Release 2.4 keeps release 2.3's partition. Its folder is built by that
+# release and linked here, so that the top and the checks find it where
+# they find any release's.
+.PHONY: g10-pc-23
+g10-pc-23:
+	$(MAKE) --no-print-directory RELEASE=2.3 g10-pc g10-views-pc
+	@mkdir -p $(G10_BUILD)
+	@ln -sfn ../g23/$(PC) $(G10_PC_DIR)
+
+$(G10_PC_VIEWS)/$(PC).lef $(G10_PC_VIEWS)/$(PC)_ss.lib $(G10_PC_VIEWS)/$(PC)_tt.lib \
+$(G10_PC_VIEWS)/$(PC)_ff.lib $(G10_PC_DIR)/final.gds: | g10-pc-23
+
+g10-pc g10-views-pc: g10-pc-23
+else
 $(G10_PC_DIR)/sums/synth.sum: FORCE
 	$(call write_sums,tools/synth.tcl flow/kit.tcl)
 
@@ -88,8 +124,6 @@ $(G10_PC_DIR)/1_synth.v: $(G10_SRC_BUILD)/sums/src.sum $(G10_PC_DIR)/sums/sdc.su
 	$(call run_synth,$(PC),$(G10_PC_DIR),$(G10_PC_SDC),$(G10_PC_RTL),,no)
 
 $(eval $(call level_rules,$(G10_PC),$(G10_PC_DIR),$(G10_PC_SDC),$(G10_BUILD)/sums/base_pc.sum))
-
-G10_PC_VIEWS := $(G10_PC_DIR)/views
 
 $(G10_PC_VIEWS)/$(PC).views.sdc: $(G10_PC_DIR)/sums/sdc.sum
 	@mkdir -p $(@D)
@@ -107,14 +141,6 @@ $(G10_PC_VIEWS)/$(PC)_%.lib: $(G10_PC_DIR)/12_finish.odb.sum $(G10_PC_DIR)/sums/
                             $(G10_BUILD)/sums/base_pc.sum $(G10_PC_VIEWS)/$(PC).views.sdc
 	$(call run_pnr,$(G10_PC),$(G10_PC_DIR),views_$*,$(G10_PC_DIR)/final.odb,$(G10_PC_VIEWS)/$(PC).views.sdc,views,$(shell echo $* | tr a-z A-Z))
 
-G10_MODE_SDC_pc_func   := $(G10_PC_SDC)
-G10_MODE_SDC_pc_shift  := $(G10_PC_SHIFT_SDC)
-G10_MODE_SDC_top_func  := $(G10_TOP_SDC)
-G10_MODE_SDC_top_shift := constraints/wds_top_10g_shift.sdc
-
-$(G10_BUILD)/sums/%_mode.sdc.sum: FORCE
-	$(call write_sums,$(G10_MODE_SDC_$*))
-
 $(G10_PC_VIEWS)/$(PC)_func.sdc $(G10_PC_VIEWS)/$(PC)_shift.sdc: $(G10_PC_VIEWS)/$(PC)_%.sdc: \
     $(G10_PC_DIR)/12_finish.odb.sum $(G10_PC_DIR)/sums/views.script.sum $(G10_BUILD)/sums/pc_%_mode.sdc.sum
 	$(call run_pnr,$(G10_PC),$(G10_PC_DIR),views_sdc_$*,$(G10_PC_DIR)/final.odb,$(G10_MODE_SDC_pc_$*),views)
@@ -128,6 +154,7 @@ g10-route-pc: $(G10_PC_DIR)/11_route.odb
 g10-pc:       $(G10_PC_DIR)/final.gds
 g10-views-pc: $(G10_PC_VIEWS)/$(PC).lef $(G10_PC_VIEWS)/$(PC)_ss.lib $(G10_PC_VIEWS)/$(PC)_tt.lib \
               $(G10_PC_VIEWS)/$(PC)_ff.lib $(G10_PC_VIEWS)/$(PC)_func.sdc $(G10_PC_VIEWS)/$(PC)_shift.sdc
+endif
 
 # --------------------------------------------------------------------------
 # Top

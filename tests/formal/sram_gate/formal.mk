@@ -2,27 +2,52 @@
 # formal.mk : release 2.3 SRAM clock gates, by the prover
 # ==========================================================================
 
+# Release 2.4 keeps the gates, so RELEASE=2.4 runs the same tasks on its
+# own sources. Any other release takes release 2.3's.
+SRAM_GATE_RELEASE := $(if $(filter 2.4,$(RELEASE)),2.4,2.3)
+SRAM_GATE_BUILD   := $(BUILD)/$(if $(filter 2.4,$(RELEASE)),g24,g23)
+
 SRAM_GATE_SRC   := tests/formal/sram_gate
-SRAM_GATE_DIR   := $(BUILD)/g23/formal/sram_gate
-SRAM_GATE_RTL   := $(BUILD)/g23/src/rtl
+SRAM_GATE_DIR   := $(SRAM_GATE_BUILD)/formal/sram_gate
+SRAM_GATE_RTL   := $(SRAM_GATE_BUILD)/src/rtl
 SRAM_GATE_LIMIT ?= 900
 SBY             ?= sby
 
+# The task file names release 2.3's sources. For release 2.4 a copy in the
+# run folder takes every file by its full path, with the build folder of
+# release 2.4.
+ifeq ($(SRAM_GATE_RELEASE),2.4)
+SRAM_GATE_SBY := $(CURDIR)/$(SRAM_GATE_DIR)/sram_gate.sby
+else
+SRAM_GATE_SBY := sram_gate.sby
+endif
+
 .PHONY: g23-gate-proof g23-gate-proof-fails g23-gate-rtl
 
-# The release 2.3 sources are built by a make of their own, because the
-# grade's rules name the release that RELEASE selects.
+# The sources of release 2.3 or 2.4 are built by a make of their own,
+# because the grade's rules name the release that RELEASE selects.
 g23-gate-rtl:
-	@$(MAKE) --no-print-directory g10-rtl RELEASE=2.3
+	@$(MAKE) --no-print-directory g10-rtl RELEASE=$(SRAM_GATE_RELEASE)
 	@grep -q 'wds_icg_sram u_sram_cg3' $(SRAM_GATE_RTL)/wds_sid_buf.sv || \
 	  { echo "[formal] $(SRAM_GATE_RTL)/wds_sid_buf.sv holds no SRAM clock gates"; exit 1; }
+ifeq ($(SRAM_GATE_RELEASE),2.4)
+	@mkdir -p $(SRAM_GATE_DIR)
+	sed -e '/^\[files\]/,$$ s|\.\./\.\./\.\./build/g23/|$(CURDIR)/$(SRAM_GATE_BUILD)/|' \
+	    -e '/^\[files\]/,$$ s|^kit_cells\.sv$$|$(CURDIR)/$(SRAM_GATE_SRC)/&|' \
+	    -e '/^\[files\]/,$$ s|^wds_sid_buf_gate_check\.sv$$|$(CURDIR)/$(SRAM_GATE_SRC)/&|' \
+	  $(SRAM_GATE_SRC)/sram_gate.sby > $(SRAM_GATE_SBY)
+	@if grep -q 'g23' $(SRAM_GATE_SBY) || \
+	   [ "$$(sed -n '/^\[files\]/,$$p' $(SRAM_GATE_SBY) | grep -c '$(CURDIR)/')" != 9 ]; then \
+	  echo "[formal] $(SRAM_GATE_SBY) does not take release 2.4's files"; exit 1; \
+	fi
+endif
 
 # $(call sram_gate_run,TASK,EXPECTED_STATUS)
 define sram_gate_run
 	@mkdir -p $(SRAM_GATE_DIR)
 	@echo "[formal] sram_gate $(1)"
 	@status=0; start=$$(date +%s); cd $(SRAM_GATE_SRC) && \
-	timeout $(SRAM_GATE_LIMIT) $(SBY) -f -d $(CURDIR)/$(SRAM_GATE_DIR)/$(1) sram_gate.sby $(1) \
+	timeout $(SRAM_GATE_LIMIT) $(SBY) -f -d $(CURDIR)/$(SRAM_GATE_DIR)/$(1) $(SRAM_GATE_SBY) $(1) \
 	  > $(CURDIR)/$(SRAM_GATE_DIR)/$(1).log 2>&1 || status=$$?; \
 	echo "  $$(grep -E 'DONE' $(CURDIR)/$(SRAM_GATE_DIR)/$(1).log | tail -n 1 | sed 's/.*DONE/DONE/') in $$(( $$(date +%s) - start )) s"; \
 	grep -E 'summary: +(successful|reached|failed)' $(CURDIR)/$(SRAM_GATE_DIR)/$(1).log | sed 's/.*summary: */  /' || true; \

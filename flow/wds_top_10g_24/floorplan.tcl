@@ -1,0 +1,5 @@
+# ==========================================================================
+# floorplan.tcl : wds_top_10g_24 floorplan, that of wds_top_10g_23 with this layout's settings
+# ==========================================================================
+
+source flow/wds_top_10g_23/floorplan.tcl
