@@ -371,3 +371,35 @@ g10-formal-mutant: $(G10_SOURCES)
 	$(call g10_formal3_run,wr_run_reset,spec_cover,0)
 	$(call g10_formal3_run,wr_run_reset,case_a_cover,0)
 	$(call g10_formal3_run,wr_run_reset,free_cover,0)
+
+# --------------------------------------------------------------------------
+# Testbench on the gated sources
+# --------------------------------------------------------------------------
+# Every test of the bench at 0.800 ns on the sources that RELEASE selects.
+# From release 2.3 the sources hold LVT clock gates, which the kit's
+# models lack, so the list takes the project's model of that cell.
+G10_BENCH_DIR   := $(G10_SRC_BUILD)/bench
+G10_BENCH_TESTS := $(BENCH_PERIODS_TESTS)
+G10_BENCH_MODEL := $(if $(filter 2.3 2.4,$(RELEASE)),model/icg_lvt.sv)
+
+.PHONY: g10-bench
+
+g10-bench: SIM_THREADS := 1
+g10-bench: $(G10_SRC_BUILD)/sums/src.sum
+	@rm -rf $(G10_BENCH_DIR) && mkdir -p $(G10_BENCH_DIR)
+	@{ sed -e "s|^rtl/|$(G10_SRC)/rtl/|" tb/wds_tb.f; for model in $(G10_BENCH_MODEL); do echo $$model; done; } \
+	  > $(G10_BENCH_DIR)/bench.f
+	@if grep -q '^rtl/' $(G10_BENCH_DIR)/bench.f; then echo "[g10-bench] bench.f reads rtl/"; exit 1; fi
+	@printf '%s\n' $(G10_BENCH_TESTS) | xargs -P $(G10_JOBS) -I {} sh -c \
+	  'timeout $(BENCH_PERIODS_LIMIT) $(SIM) wds_tb -f $(G10_BENCH_DIR)/bench.f +test={} +period_ns=0.800 \
+	     > $(G10_BENCH_DIR)/{}.log 2>&1; echo $$? > $(G10_BENCH_DIR)/{}.status'
+	@passed=0; for test in $(G10_BENCH_TESTS); do \
+	  status=$$(cat $(G10_BENCH_DIR)/$$test.status 2>/dev/null || echo none); \
+	  first=$$(grep -m 1 '^ERROR' $(G10_BENCH_DIR)/$$test.log || true); \
+	  if [ "$$status" = 0 ] && [ -z "$$first" ] && grep -q '^BENCH PASS' $(G10_BENCH_DIR)/$$test.log; then \
+	    result=PASS; passed=$$((passed + 1)); else result="FAIL (exit $$status) $$first"; fi; \
+	  printf '%-12s %s\n' $$test "$$result"; \
+	done | tee $(G10_BENCH_DIR)/results.txt
+	@expected=$(words $(G10_BENCH_TESTS)); passed=$$(grep -c ' PASS$$' $(G10_BENCH_DIR)/results.txt || true); \
+	if [ "$$passed" -ne $$expected ]; then echo "[g10-bench] FAIL: $$passed of $$expected tests passed"; exit 1; fi; \
+	echo "[g10-bench] PASS: $$expected of $$expected tests at 0.800 ns on $(G10_SRC)"
