@@ -13,6 +13,31 @@ SIM_TOOL   := poppy
 SIM_THREADS ?= 4
 SIM = $(SIM_TOOL) sim --seed 1 -nospecify --threads $(SIM_THREADS) --top
 
+# $(SIM_TIMED) TOP FILE... runs as $(SIM) does with the cell models' timing
+# paths on and their timing checks off. $(call sim_sdf,SCOPE,FILE) annotates
+# SCOPE with the late values of FILE, $(call sim_macros,MODULE...) times the
+# modules at their pins from the SDF alone, and $(SIM_SDF_SUMMARY) LOG gives
+# the annotation counts of a run as "ANNOTATION name value" lines.
+SIM_TIMED       = $(SIM_TOOL) sim --seed 1 -notimingchecks --threads $(SIM_THREADS) --top
+sim_sdf         = -sdf max:$(1)=$(2)
+sim_macros      = -sdf_macro $(subst $(space),$(comma),$(strip $(1)))
+SIM_SDF_SUMMARY = python3 tools/sim_sdf_summary.py
+
+# $(call sim_rerun_build,DIR,TOP,FILE_LIST) compiles TOP into DIR with the
+# options of the sign-off's activity run, and $(call sim_rerun,DIR) PLUSARG...
+# runs it on one thread with that run's seed. A rerun of the sign-off's
+# workload takes Verilator itself, because the simulator, in its verilate
+# mode as well, draws other values for $urandom from the same seed, and the
+# bench's data then differ from the run's. The C++ is compiled at -O0, which
+# gives the same counts in a third of the build time.
+RERUN_TOOL    := verilator
+RERUN_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+RERUN_SEED    := +verilator+seed+1
+sim_rerun_build = $(RERUN_TOOL) $(RERUN_OPTIONS) -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --Mdir $(1) --top-module $(2) -o rerun -f $(3)
+sim_rerun       = $(1)/rerun $(RERUN_SEED)
+
 # --------------------------------------------------------------------------
 # Logging and stage times
 # --------------------------------------------------------------------------
