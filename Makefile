@@ -381,6 +381,10 @@ SIGNOFF_PC      := $(PC)_10g_23
 SIGNOFF_TOP     := $(TOP)_10g_24
 SIGNOFF_SRC     := $(BUILD)/g24/src
 SIGNOFF_SCHEDULE := doc/skew_schedule_10g_24.rst
+# the SRAMs' clock edges and write data, the power on the full basis and
+# the hand-off views, each on the run's own files
+SIGNOFF_MORE    := trace-sram-edges-fails trace-sram-data trace-sram-bus-fails trace-sram-timed-fails \
+                   trace-power-full handoff
 else
 $(error RELEASE is $(RELEASE), not 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1, 2.2, 2.3 or 2.4)
 endif
@@ -427,6 +431,8 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets $(SIGNOFF_INPUTS))
 	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift $(SIGNOFF_INPUTS))
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck $(SIGNOFF_INPUTS))
+	$(foreach step,$(SIGNOFF_MORE),$(call signoff_step,$(step),$(MAKE) --no-print-directory $(step) THREADS=$(THREADS))
+	)
 	@if grep -v -E '^release |^\S+ +(SIGNOFF )?PASS' $(SIGNOFF_SUMMARY) | grep -q .; then \
 	  echo "sign-off: not passed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
 	@echo "sign-off: every step passed"

@@ -31,7 +31,7 @@ proc input_value {variable choices} {
 # --------------------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------------------
-set corner      [input_value FLAT_CORNER {SS FF}]
+set corner      [input_value FLAT_CORNER {SS FF TT}]
 set top_netlist [input_file FLAT_TOP_NETLIST]
 set pc_netlist  [input_file FLAT_PC_NETLIST]
 set top_spef    [input_file FLAT_TOP_SPEF]
