@@ -318,6 +318,11 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 # $(call signoff_step,NAME,COMMAND): the sign-off command's own verdict where
 # it gives one, since an open item exits 0, else the exit status
+define newline
+
+
+endef
+
 define signoff_step
 	@echo "[sign-off] $(1)"
 	@status=0; $(2) > $(BUILD)/signoff/$(1).log 2>&1 || status=$$?; \
@@ -431,8 +436,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(call signoff_step,budgets,$(MAKE) --no-print-directory budgets $(SIGNOFF_INPUTS))
 	$(call signoff_step,scanshift,$(MAKE) --no-print-directory scanshift $(SIGNOFF_INPUTS))
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck $(SIGNOFF_INPUTS))
-	$(foreach step,$(SIGNOFF_MORE),$(call signoff_step,$(step),$(MAKE) --no-print-directory $(step) THREADS=$(THREADS))
-	)
+	$(foreach step,$(SIGNOFF_MORE),$(call signoff_step,$(step),$(MAKE) --no-print-directory $(step) THREADS=$(THREADS))$(newline))
 	@if grep -v -E '^release |^\S+ +(SIGNOFF )?PASS' $(SIGNOFF_SUMMARY) | grep -q .; then \
 	  echo "sign-off: not passed, see $(SIGNOFF_SUMMARY)"; exit 1; fi
 	@echo "sign-off: every step passed"
