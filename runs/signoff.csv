@@ -182,6 +182,22 @@ wds_top_10g_23,setup_slack_ns,-0.179806
 wds_top_10g_23,synth_cells,11369
 wds_top_10g_23,timed_endpoints,23888
 wds_top_10g_23,wire_length_um,523575
+wds_top_10g_24,bench_block_gbps,144
+wds_top_10g_24,bench_cycles,3255
+wds_top_10g_24,block_gbps_10g,160
+wds_top_10g_24,cell_area_um2,2499.08
+wds_top_10g_24,core_area_um2,67359.6
+wds_top_10g_24,die_area_um2,68565.7
+wds_top_10g_24,excepted_endpoints,1442
+wds_top_10g_24,exceptions,16
+wds_top_10g_24,hold_slack_ns,-0.099841
+wds_top_10g_24,max_delays_ns,0.8
+wds_top_10g_24,period_ns,0.8
+wds_top_10g_24,power_mw,78.4929
+wds_top_10g_24,setup_slack_ns,-0.181379
+wds_top_10g_24,synth_cells,15212
+wds_top_10g_24,timed_endpoints,23888
+wds_top_10g_24,wire_length_um,525121
 wds_top_eco,bench_block_gbps,144
 wds_top_eco,bench_cycles,3201
 wds_top_eco,cell_area_um2,2210.95
