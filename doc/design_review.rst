@@ -61,7 +61,10 @@ read against the reports before release 2.2's fixes were settled. Rows P1
 to P6 come from a review of the plan for release 2.3's SRAM clock gating
 against release 2.2's design, run r21 and the Liberty views of the SRAM
 and the clock gate. Rows P7 to P10 come from release 2.3's class timing,
-layout and sign-off (specification, section 13.14).
+layout and sign-off (specification, section 13.14). Rows Q1 to Q4 come
+from a review of the plan for release 2.4's write-data gates against run
+r22, and rows Q5 onward from release 2.4's class timing, layout, power
+count and sign-off (specification, section 13.15).
 Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the bench run, model or check that covers it.
@@ -1009,3 +1012,100 @@ The findings are listed in the table below.
        grid.
      - ``make trace-boundary``, the partition's ``ir`` check, run r22
 
+   * - Q1
+     - The enable of the SRAM just written falls after the next burst's
+       data reaches its gates, so every data bit that rises between two
+       writes pulses on that SRAM's ``wd_in``, and a change of both
+       ``mw_sid`` bits can pulse a third SRAM's enable. A zero-delay
+       count sees none of it. On the release's layout the enable falls
+       160 to 230 ps after the data rises at every gate at TT (decode
+       and a 256-load tree against one data buffer).
+     - serious
+     - The bus-input energy is counted with the layout's timing at TT,
+       by a timing-annotated rerun of the workload and by a bound from
+       the workload's events and the routed arrivals, and each SRAM
+       takes the larger (section 13.15.3). Keeping the enable ahead of
+       the data would need it 230 ps earlier, and it would only move
+       each pulse to the SRAM written next, where the data's fall then
+       comes after the enable's rise; the layout leaves the order as
+       built and the count carries it.
+     - ``make trace-sram-timed``, ``make trace-sram-bus`` and ``make
+       trace-power-full`` in the release's sign-off run, r23
+   * - Q2
+     - The budget took 15 ps for the gate, where an AND2x2 into the
+       5 fF pin is 37 to 42 ps at SS, and counted only the enable path,
+       while the gate lengthens the data path too.
+     - minor
+     - Both paths were budgeted per SRAM on release 2.3's layout with
+       the gate's delay at the pin's load (section 13.15.1).
+     - ``make trace-sram-data RELEASE=2.3``, flat setup at SS, r23
+   * - Q3
+     - The draft called the SRAM clock later than the register mean;
+       the schedule sets it earlier, so setup into ``wd_in`` loses the
+       offset.
+     - minor
+     - Text corrected; the class trace times the pins with the offsets.
+     - ``make trace-sram-data``, r22 and r23
+   * - Q4
+     - Cells and spares were planned from run r21 with the spares of
+       release 2.3, 0.76 % of the new top.
+     - minor
+     - The top takes 21 spare groups of 10, 210 gates, 1.04 % of its
+       20,219 cells.
+     - the top's cell count and the spare check of its last stage, r23
+   * - Q5
+     - Release 2.3's top moved its 1,136 TSV port buffers to the
+       partition pins without keeping them from repair, and the repair
+       after the tree, which sizes the whole top at once, left 1,074 of
+       them SLVT with at least 80 ps of setup slack: the top's SLVT share
+       rose from 3.90 to 8.06 % for no slack.
+     - minor
+     - The top sends every SLVT cell back to LVT after the repair on
+       global routes while setup keeps its 10 ps margin, as the
+       partition does: 1 SLVT cell of 20,219 in release 2.4.
+     - the SLVT figures of ``make budgets``, r23
+   * - Q6
+     - The pulse bound took each signal's arrival window at the decode
+       from the early side of the partition's timing view for one signal
+       and the late side for another, a skew of up to 30 ps between
+       registers of one partition on one clock, and counted 4.3 mW of
+       decode pulses that the timing-annotated rerun, with one delay per
+       arc, filters.
+     - minor (test)
+     - The bound times every arrival on one side at a time, early and
+       late, and takes the larger for each gate and cycle; a copy of the
+       arrivals with one signal's early side moved raises the count.
+     - ``make trace-sram-bus-fails``, r23
+   * - Q7
+     - The reruns of the workload in the project's simulator draw other
+       random data from the same seed than the sign-off command's own
+       run, so the SRAMs' data transitions differ from the run's
+       activity by up to 5.3 % an SRAM while the totals agree within
+       0.1 %.
+     - minor (test)
+     - The reruns compile the bench in the simulator that the command's
+       activity run uses, with its seed, so that every count is the
+       run's own workload.
+     - the activity comparison of ``make trace-sram-bus`` and ``make
+       trace-sram-edges``, r23
+   * - Q8
+     - The testbench's file list names the kit's cell models, which lack
+       the LVT clock gate of release 2.3, so ``make bench-periods`` runs
+       the bench only on the sources of releases 1.4 and 2.1 and fails
+       to compile on those of 2.3 and 2.4.
+     - minor (test)
+     - ``make g10-bench`` runs every test at 0.800 ns on the sources
+       that ``RELEASE`` selects with the project's model of the gate,
+       outside the testbench's files.
+     - ``make g10-bench RELEASE=2.4``, CI
+   * - Q9
+     - One SRAM's write decode (``u_buf1.u_sram3``) is synthesized in two
+       levels, a NAND2 of 12 to 14 ps least delay behind an AND2, and sees
+       ``mw_sid[0]`` about 16 ps ahead of the other inputs, so its enable
+       can pulse when both ``mw_sid`` bits change: 40,160 pulses, 0.4 mW
+       by the bound, none in the timed replay. A trial with every last
+       decode cell at its slowest RVT size did not lengthen their least
+       delays and was not kept.
+     - note
+     - None; the count carries it, and the block stays within its target.
+     - ``make trace-sram-bus`` and ``make trace-sram-timed``, r23

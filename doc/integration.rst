@@ -526,3 +526,41 @@ sign-off command charges to no pin; a chip budget that trusts the view
 should add it. The gates' test enable is tied low, so the SRAMs see a clock
 edge in shift only where the chains load a chip enable, which changes no
 chain. Patterns for release 2.1 do not fit releases 2.2 and 2.3.
+
+14.3 Release 2.4
+----------------
+
+Release 2.4 gates each SRAM's write data with that SRAM's write enable and
+lays the top out anew on release 2.3's partition, with the function,
+ports, pin places, outline, bump sites, chains and cycle behaviour of
+release 2.3. ``make handoff RELEASE=2.4`` writes its views from
+``build/g24/`` (the partition from ``build/g23/``) with the skew schedule
+``doc/skew_schedule_10g_24.rst``. What changes for the chip is listed in
+the table below, with the figures of runs r22 and r23.
+
+==============================  ==========================  ==========================
+Item                            Release 2.3 (r22)           Release 2.4 (r23)
+==============================  ==========================  ==========================
+SRAM write data                 ``mw_data`` at all four     gated by each SRAM's
+                                SRAMs of a SID buffer       ``we``, 0 while idle
+power at TT, sign-off command   79.0 mW                     78.5 mW
+with the nets that partitions   79.4 mW                     78.9 mW
+drive
+full basis, with the SRAM       107.0 mW (bus at zero       100.1 mW
+bus inputs at the layout's      delay, no gates)
+timing
+static IR drop, top / inside    2.14 % / 0.36 %             2.13 % / 0.36 %
+top's own cells                 16,553                      20,219
+==============================  ==========================  ==========================
+
+The chip should budget the block at 100.1 mW at TT on the sign-off
+workload, the full basis. The sign-off command leaves out two parts of it,
+each a fault of the command and not of the design: the switching of the
+top's nets that partition outputs drive, since the partition's timing view
+carries no power, and the SRAM view's 0.013 pJ for each transition of its
+``wd_in`` and ``addr_in`` pins, which it charges to no pin. The second is
+counted with the layout's timing at TT, because a gate pulses where its
+enable falls after its data rise, which a zero-delay workload does not
+see. An SRAM's data pins are 0 while it is idle, in reset and in shift, so
+a chip-level power or noise model should not take them as following the
+write bus. Patterns for release 2.1 do not fit releases 2.2 to 2.4.

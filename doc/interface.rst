@@ -191,6 +191,10 @@ with all writes to one half, half that rate.
 Release 2.3 of the 10 Gb/s grade gates each SRAM's clock with that SRAM's
 chip enable. No port, latency or cycle of this interface changes, since
 each SRAM still acts at exactly the edges at which its chip enable is 1.
+Release 2.4 also gates each SRAM's write data with that SRAM's write
+enable, so an SRAM's data pins are 0 outside the cycles that write it. No
+port, latency or cycle changes either, since an SRAM takes its data only at
+an edge with its write enable high, where the gated data equal the burst.
 
 5. TSV write groups
 ===================

@@ -16,14 +16,17 @@ and the top's own layout stays release 1.0's. Release 2.0 is the 10 Gb/s
 grade at 0.800 ns, a new layout of both levels from release 1.4's function
 in the same die, release 2.1 signs that layout off with a corrected
 testbench, release 2.2 lays the grade out anew from the same sources
-and constraints, and release 2.3 gates each SRAM's clock by its chip enable
-in a new layout of both levels. The releases are listed in the table below, newest first,
+and constraints, release 2.3 gates each SRAM's clock by its chip enable
+in a new layout of both levels, and release 2.4 gates each SRAM's write
+data by its write enable in a new top on release 2.3's partition. The releases are listed in the table below, newest first,
 each with the run that gives its figures and its last CI run on a clean
 clone with an empty HOME.
 
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
+2.4      10 Gb/s grade with gated SRAM write data, a     r23 00615ea  8ad56a1, 922 s, 24 of 24
+         new top; power target met on the full basis
 2.3      10 Gb/s grade with gated SRAM clocks, laid out  r22 2f94dc6  372fbfb, 734 s, 19 of 19
          anew; power target met
 2.2      10 Gb/s grade laid out anew: hold buffers and   r21 4c7827a  570625f, 791 s, 15 of 15
@@ -52,10 +55,67 @@ configurations, and 2.0's verdicts came from its own testbench).
 RELEASE=2.2`` builds under ``build/g22/``, and its configurations
 ``wds_pc_10g_22`` and ``wds_top_10g_22``, and ``RELEASE=2.3`` selects
 release 2.3's sources, layout (``build/g23/``) and configurations
-``wds_pc_10g_23`` and ``wds_top_10g_23``. A
+``wds_pc_10g_23`` and ``wds_top_10g_23``. ``RELEASE=2.4`` selects
+release 2.4's sources, its top (``build/g24/``, with release 2.3's
+partition linked) and the configurations ``wds_pc_10g_23`` and
+``wds_top_10g_24``. A
 checkout of the release's commit gives it whole, with its own ``make
 signoff``.
 
+
+Release 2.4
+===========
+
+Every figure of this release comes from run r23, ``make signoff
+RELEASE=2.4`` with ``--record`` on a clean checkout of commit 00615ea,
+whose own steps include the traces of the write data, the SRAM bus inputs,
+the power on the full basis and the hand-off read-back. Release 2.4
+changes the top's sources once: each SRAM's ``wd_in`` is ``mw_data``
+ANDed with that SRAM's write enable, one ``AND2x2_ASAP7_75t_R`` for each of
+the 4,096 data pins (specification, section 13.15). The proof ``make
+g10-wdata-gate-proof RELEASE=2.4`` shows each SRAM's ``wd_in`` equal to
+``mw_data`` at every ``ck_core`` edge with its ``we_in`` high and 0 at every
+edge with its write enable low, which with the SRAM model gives release
+2.3's ports cycle for cycle. The partition is release 2.3's, unchanged.
+The grade's sources are frozen again at commit 414bb5e, after the function
+checks passed at 0.800 ns.
+
+The verdicts of the run are listed below::
+
+   release 2.4
+   wds_pc_10g_23    SIGNOFF PASS wds_pc_10g_23: 26 passed
+   wds_top_10g_24   SIGNOFF OPEN wds_top_10g_24 (not signed off): 27 passed; open: slack
+   flat-timing      PASS
+   skew-schedule    PASS
+   budgets          PASS
+   scanshift        PASS
+   xcheck           PASS
+   trace-sram-edges-fails PASS
+   trace-sram-data  PASS
+   trace-sram-bus-fails PASS
+   trace-sram-timed-fails PASS
+   trace-power-full PASS
+   handoff          PASS
+
+The partition is signed off. The top is open on the ``tool:`` row
+``wds_top_10g_24:slack`` alone: the command times the host ports from the
+ideal edge (output setup -181.4 ps at SS at ``hw3_rdy``, hold -99.8 ps at
+SS at 1,070 host inputs), and flat timing stands in and passes. The block
+draws 78.5 mW at TT on the sign-off workload by the command, 78.9 mW with
+the nets that partitions drive and 100.1 mW on the full basis, which adds
+the SRAM bus inputs counted with the layout's timing (21.2 mW, 13.4 mW of
+it at zero delay), against the target of 102.8 mW; release 2.3 drew
+107.0 mW on that basis. The write-data gates have at least +93.6 ps of
+setup at SS and +67.9 ps of hold at FF at the SRAM pins, the SRAM offsets
+are 76.4 to 79.2 ps at SS and 48.5 to 50.5 ps at FF, and the top's SLVT
+cells fell from 1,334 to 1.
+
+Open in this release: the top's ``tool:`` slack row, the command's
+omission of the SRAM bus inputs and of the nets that partitions drive
+(counted by the project's own checks), the gates' pulses where the enable
+of the SRAM just written falls after the data (6.95 mW by the bound), a
+top mutant on the inverted clock of one SRAM clock gate that the bench
+keeps alive and the clock gate proof kills, and the items of the README.
 
 Release 2.3
 ===========

@@ -610,6 +610,12 @@ sees an edge only where ``ce`` is 1, the only edges at which it acts. The
 pointers, poison bits and bank mux stay on the ungated ``ck_core``, so the
 buffer's ports behave as before (section 13.14).
 
+In release 2.4 each SRAM's ``wd_in`` is ``mw_data`` ANDed with that
+SRAM's ``we``, one AND2 gate for each data pin, so an SRAM's data pins
+stay at 0 outside the cycles that write it. The SRAM ignores ``wd_in`` at
+an edge with ``we_in`` low, so the ports behave as in release 2.3
+(section 13.15). The address pins stay ungated.
+
 The command registers load 0 while ``cmd_rdy`` is 0. A partition's
 ``cmd_rdy`` is a register that is 0 while its synchronized core reset is
 asserted. The top's ``cmd_rdy`` registers the AND of the four partition
@@ -916,6 +922,13 @@ counts 3 mW, 48 mW for the block, and no SRAM power is added in the sign-off
 configuration. The power report is checked for that figure. The power of
 the standard cells is taken from the activity of the testbench's workload
 run.
+
+The SRAM Liberty also charges 0.013 pJ for each transition of a ``wd_in``
+or ``addr_in`` bit, which the sign-off command charges to no pin. From
+release 2.4 the block's power is also given on a full basis: the command's
+figure, the nets that partition outputs drive, and that bus-input energy,
+counted with the layout's timing at TT, since a write-data gate can pulse
+where its enable and data change in one cycle (section 13.15).
 
 10. Test
 ========
@@ -1973,3 +1986,157 @@ The partition's repairs left 878 SLVT cells with at least 22 ps of setup
 slack, behind the host inputs' hold pads and the repair on global routes.
 After that repair each goes back to LVT while setup keeps its 10 ps
 margin, and 93 stay.
+
+13.15 SRAM write-data gating (release 2.4)
+------------------------------------------
+
+The SRAM view also charges 0.013 pJ for each transition of a ``wd_in`` or
+``addr_in`` bit. In release 2.3 each partition's ``mw_data`` reaches the
+``wd_in`` pins of all four SRAMs of its SID buffer, so every change of the
+bus costs four SRAM transitions while one SRAM at most is written, about
+26.8 mW on the sign-off workload. Release 2.4 gates each SRAM's ``wd_in``
+with that SRAM's own write enable, the one change of the grade's sources
+since release 2.3.
+
+13.15.1 Write data class on release 2.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The class was timed flat on release 2.3's routed layout (run r22's
+netlists and parasitics, functional mode, ``make trace-sram-data
+RELEASE=2.3``) before the sources changed. Each SRAM clock pin arrives
+75 to 80 ps ahead of the register mean at SS (47 to 51 ps at FF), so setup
+into the SRAM pins loses that time and hold gains it. The worst figures
+over the 16 SRAMs are listed in the table below, in ps.
+
+==================================  =========  ==================================
+Figure                              Value      Where
+==================================  =========  ==================================
+``wd_in`` setup slack, SS           278.2      ``u_buf3.u_sram0``, bit 180
+``wd_in`` hold slack, FF            53.0       ``u_buf3.u_sram3``, bit 43
+``we_in`` setup slack, SS           224.8      ``u_buf3.u_sram2``
+``we_in`` hold slack, FF            85.3       ``u_buf0.u_sram1``
+``wd_in`` load of a data net        12 to 51   fF, mostly four SRAM pins
+==================================  =========  ==================================
+
+The budget of each SRAM takes the gate's delay into the 5.5 fF of one
+``wd_in`` pin and its wire. On the data path it is the ``wd_in`` setup
+slack less the gate's delay at SS, plus about 22 ps that the data net's
+driver gains from the lighter load. On the enable path it is the
+``we_in`` setup slack less an enable tree (a BUFx6f driving eight BUFx4,
+each to 32 gates, with 50 µm of wire at the root and 15 µm at each leaf)
+and the gate's delay. Hold is the slack plus the gate's least delay at FF.
+Cell delays take the constraints' derates. The worst budgets are listed in
+the table below, in ps.
+
+====================  ==========  ============  ==========  ===========  ===============
+Gate                  Data setup  Enable setup  Data hold   Enable hold  Leakage at TT,
+                                                                         4,096 gates
+====================  ==========  ============  ==========  ===========  ===============
+AND2x2 LVT            235.0       64.6          68.6        152.0        6.0 µW
+AND2x4 LVT            241.0       50.4          65.3        159.3        11.9 µW
+AND2x2 RVT            215.8       51.6          73.7        156.6        0.6 µW
+AND2x4 RVT            224.1       37.5          69.5        163.8        1.2 µW
+====================  ==========  ============  ==========  ===========  ===============
+
+The gate is ``AND2x2_ASAP7_75t_R``, with the data on A and the enable on
+B, placed at the SRAM's data pins. Every candidate meets its budgets, and
+this one leaks a tenth of the LVT gates. Its tightest budget is the enable
+setup of ``u_buf3.u_sram2``, where the x4 size would lose 14 ps to its
+heavier load on the tree. The tree is left to the layout's repair. The
+address pins stay ungated, since their transitions on the workload come to
+0.1 mW at zero delay, against 26.7 mW of the data pins (``make
+trace-sram-bus RELEASE=2.3``).
+
+13.15.2 Function and layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each SRAM's ``wd_in`` is ``mw_data`` ANDed with the SRAM's ``write[s]``,
+the net that drives its ``we_in``. The proof ``tests/formal/wdata_gate``
+shows that at every ``ck_core`` edge each SRAM's ``wd_in`` equals
+``mw_data`` where its ``we_in`` is high and is 0 where its ``write[s]`` is
+low. The SRAM model ignores ``wd_in`` at an edge with ``we_in`` low, so the
+block's ports are those of release 2.3 cycle for cycle, and the bench
+passes at 0.800 ns on both levels. An SRAM's data pins are 0 while it is
+idle, in reset and in shift. The gates are combinational and on no chain.
+
+Synthesis gives one ``AND2x2_ASAP7_75t_R`` for each of the 4,096 data
+pins, and the placer puts each 2 to 10 µm from its SRAM's pin edge
+(4 µm at the median). The enable of each SRAM reaches its 256 gates through
+a tree that the layout's repair builds, about 10 buffers an SRAM. The top
+has 20,219 cells of its own against release 2.3's 16,553, within its
+ceiling of 26,000, and 21 spare groups, 210 gates or 1.04 % of its cells.
+The repair after the tree left the TSV port buffers at the partition pins
+in SLVT in release 2.3 (1,074 of 1,334 SLVT cells, each with 80 ps of
+setup slack or more). The top now sends every SLVT cell back to LVT after
+the repair on global routes while setup keeps its 10 ps margin, and 1
+remains.
+
+The write-data class of the finished layout is listed in the table below,
+in ps, worst over the 4,096 gates (``make trace-sram-data RELEASE=2.4``).
+Shift mode has the same hold and at least 9,293 ps of setup.
+
+==========================================  =========
+Figure                                      Value
+==========================================  =========
+setup at ``wd_in`` through the data, SS     182.5
+setup at ``wd_in`` through the enable, SS   93.6
+hold at ``wd_in`` through the data, FF      67.9
+hold at ``wd_in`` through the enable, FF    93.9
+gate delay, FF least to SS most             22 to 92
+==========================================  =========
+
+At TT the enable's fall reaches every gate after the data's rise, at the
+worst bit of each SRAM by 162 to 232 ps (latest fall against earliest
+rise), since it passes the decode and a tree of 256 loads while the data
+pass one buffer. Bringing the enable ahead would need it that much
+earlier, and would only turn each such pulse into one on the SRAM written
+next, where the data's fall then comes after the enable's rise. The layout
+leaves the order as built, and the power count carries it.
+
+13.15.3 Power
+^^^^^^^^^^^^^
+
+A zero-delay workload sees an SRAM's ``wd_in`` rise at its write and fall
+after it. With the layout's delays a gate also pulses where the enable of
+the SRAM just written falls after a data bit rises, where an enable rises
+before a data bit falls, and where the decode passes a third SRAM's code
+while the bits of ``mw_sid`` change at different times. The bus-input
+energy is therefore counted twice at TT, on the run's own workload, which
+the reruns reproduce exactly (every SRAM's counts equal the run's
+activity).
+
+- The bound (``make trace-sram-bus``) takes the routed arrivals of the
+  data, the enables and the decode inputs, one side of the timing views at
+  a time, and counts a pulse wherever one can arise that is at least as
+  wide as the least delay of the cell that would pass it. It takes the
+  larger side for each gate and cycle, and every order of the address
+  mux's inputs.
+- The replay (``make trace-sram-timed``) runs the recorded partition
+  outputs through the routed top with its SDF in the simulator and counts
+  every transition at the SRAM pins.
+
+Each SRAM takes the larger of the two. The figures of run r23 are listed
+in the table below.
+
+==========================================  ==============  ==============
+Figure                                      Bound           Replay
+==========================================  ==============  ==============
+``wd_in`` transitions, zero-delay           2,666,844       2,666,844
+pulses where the enable falls late          656,181         646,994 in all
+pulses where the enable rises early         0
+decode pulses                               40,160
+``addr_in`` transitions, zero-delay         20,533          20,533
+``addr_in`` extra, bound or counted         165,098         42,144
+bus-input energy                            21.196 mW       20.087 mW
+==========================================  ==============  ==============
+
+The bound is the larger at every SRAM, so the block counts 21.196 mW of
+bus inputs, 13.418 mW of it at zero delay. Counted without the cells'
+rejection of narrow pulses the bound would give 27.555 mW. The block draws
+78.493 mW by the sign-off command, 78.911 mW with the 0.418 mW of the nets
+that partitions drive, and 100.107 mW on the full basis, against the
+target of 102.8 mW (``make trace-power-full``, release 2.3 106.978 mW).
+The SRAM clock pins take 21.573 mW, equal to the 41,760 edges that the
+rerun counts times 1.345 pJ. The command's SRAM figure, 24.7 mW with
+leakage, is not below the grid's 24 mW, so no SRAM power is added for the
+IR check.
