@@ -25,7 +25,7 @@ clone with an empty HOME.
 =======  ==============================================  ===========  ========================
 Release  Change                                          Run, commit  CI
 =======  ==============================================  ===========  ========================
-2.4      10 Gb/s grade with gated SRAM write data, a     r23 00615ea  8ad56a1, 922 s, 24 of 24
+2.4      10 Gb/s grade with gated SRAM write data, a     r23 00615ea  4f247f6, 870 s, 24 of 24
          new top; power target met on the full basis
 2.3      10 Gb/s grade with gated SRAM clocks, laid out  r22 2f94dc6  372fbfb, 734 s, 19 of 19
          anew; power target met
