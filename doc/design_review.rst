@@ -603,17 +603,23 @@ The findings are listed in the table below.
        the acknowledge has risen from one after it.
      - the review's simulation only
    * - E15
-     - Releases 1.2 and 1.3 at power-up from a start with ``wr_req`` and
-       the request synchronizer at 1 beside a stale acknowledge. The core
-       has seen the request, and ``hw_rdy`` rises up to two cycles before
-       the core reset is released (1.85 cycles at a ratio of 3 in the
-       review's case). The interface said it rises only after the later
-       release.
+     - Releases 1.2 to 2.4 at power-up from a start with ``wr_req`` and
+       both stages of the request synchronizer at 1 beside a stale
+       acknowledge. The synchronized request holds the acknowledge through
+       the core reset, the write side takes it as the answer once the host
+       reset is released, and the clear ends during the core reset, however
+       long that reset lasts: ``hw_rdy`` can rise at any time after the host
+       reset's release. The interface said it rises only after the later
+       release. The review's case, with a core reset of the shortest
+       length, rose 1.85 cycles before the release at a ratio of 3.
      - note
      - Documents only: interface description, section 9.1, and the
-       specification, section 3.1, state the exception. The read pointer
-       is cleared before the write side restarts, so the data are safe.
-     - the review's simulation only
+       specification, section 3.1, state the exception with no bound. The
+       read pointer is cleared under the request and the core does not pop
+       during its reset, so every burst accepted in that window leaves in
+       order after the core reset, as during a core reset alone.
+     - the review's simulation; simulations from random power-up states
+       with core resets of 40 to 200 cycles, which no make target runs
    * - E16
      - Restart times with every crossing at 4 edges, at a ratio of 1 unless
        noted: 20.9 cycles of the slower clock after power-up against the

@@ -216,8 +216,10 @@ cycles from ``ring_i`` to ``ring_o``. Software writes the configuration
 registers, then writes ``COMMIT`` and polls ``STATUS`` until ``BUSY`` and
 ``STALE`` are both 0. After a core reset the core fetches an image by itself,
 and no burst leaves until it is loaded (``LOADED`` is 1). After a ring reset
-the core keeps its image, and ``STALE`` stays 1 until software has written
-the registers again and sent them with ``COMMIT``. The frames and registers
+the ring registers hold their reset values, so software must write them
+again and send them with ``COMMIT``. Until then the core keeps its image,
+unless a core reset makes it take the reset values, after which ``STALE``
+reads 0. The frames and registers
 are in the Lazulite-WDS interface description, section 8.
 
 8. Port timing

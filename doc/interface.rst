@@ -164,7 +164,8 @@ one SID s of the group when all of these hold for that burst slot:
 When both SIDs of the group qualify, the one that is not the SID of the
 burst at the head of the host FIFO is taken; when neither or both are that
 SID, the two alternate (round-robin, the SID not taken at the previous
-launch of the group goes first). Otherwise the burst slot stays idle. The
+launch of the group goes first). After a core reset, pair SID 0 goes
+first. Otherwise the burst slot stays idle. The
 preference can pass over a qualifying SID while the other SID of its group
 keeps qualifying, but a SID that qualifies is launched within 2 x 64 + 1
 burst slots of its group (258 cycles).
@@ -209,7 +210,7 @@ Each beat carries 140 logical lanes, listed below. Beat 0 carries
 Lanes      Name    Content
 =========  ======  ===================================================
 0 to 127   data    the beat's 128 data bits, lane i = bit i of the beat
-128-136    check   SEC-DED check bits ``c[8:0]`` of the beat
+128-136    check   SEC-DED check bits ``c[8:0]`` of the beat, lane 128 + j = ``c[j]``
 137        vld     1 on both beats of a burst
 138        sid     pair SID of the burst (``sid[0]``)
 139        first   1 on beat 0, 0 on beat 1
@@ -272,7 +273,9 @@ A hold (``cmd{p}_vld`` = 1, ``cmd{p}_op`` = 0) for SID s presented at edge
 *n* stops bursts of s in every burst slot that contains the beat launched
 at edge *n* + 11 or a later one. A release (``op`` = 1) presented at edge
 *n* allows bursts of s again from the burst slot that contains the beat
-launched at *n* + 11. All SIDs are released after a core reset.
+launched at *n* + 11. When a hold and a release of one SID reach the same
+burst slot, the later one applies. All SIDs are released after a core
+reset.
 
 A group whose every burst slot is reserved launches nothing. Once a
 buffer of one of its SIDs is full, the FIFO head can block, and then the
@@ -302,8 +305,11 @@ applies to the burst slots beginning at edge *R* + 2 (phase 0).
 ----------------
 
 A new table or length takes effect at the next wrap from entry length-1
-to entry 0 of the schedule in force. Until the first loaded image is in
-force after a core reset, no burst is launched.
+to entry 0 of the schedule in force. From a core reset until the first
+image takes effect, the schedule in force has 16 entries, each allowing
+every SID, so the first image's table is adopted at an edge *R* + 2 + 32\ *k*.
+Until the first loaded image is in force after a core reset, no burst is
+launched.
 
 8. Register ring
 ================
@@ -349,11 +355,15 @@ Address    Name        Reset       Function
 0x10-0x1F  SCHED_MASK  0x0F        bits 3:0 = SID mask of entry (address - 0x10)
 =========  ==========  ==========  ======================================================
 
+Bits not listed read 0, and so does ``COMMIT``.
+
 ``STALE`` is 1 when the ring registers may differ from the core's image: it
 is set by a ring reset and by every write to a configuration register, and
 cleared when an image sent after the last such event has been taken by the
-core. ``BUSY`` is 1 while an image transfer is under way. ``LOADED`` is 1
-when the core holds an image taken since its last reset.
+core. ``BUSY`` is 1 while an image transfer is under way or a ``COMMIT``
+waits for one. ``LOADED`` is 1 when the core holds an image taken since its
+last reset. ``LOADED``, like ``PAR_ERR``, may lag the core by up to 64
+``ck_ring`` cycles.
 
 8.3 Partition registers (nodes 1 to 4)
 --------------------------------------
@@ -381,8 +391,44 @@ the core only as a whole image. An image is sent on a write to ``COMMIT``
 and when the core asks for one after its reset. The core takes the image
 as a whole, then applies the schedule at its next wrap (7.3), the repair
 map of each group at its next idle burst slot (5.4), and the poison enable
-at once. Registers written while an image is under way go out with the
-next image.
+at once. An image holds every write whose frame precedes the ``COMMIT``
+frame on the ring. A later write may miss it, and ``STALE`` then stays 1
+until another image is taken (8.2). A ``COMMIT`` written while a transfer is
+under way sends another image once it has ended, and ``BUSY`` stays 1 until
+then.
+
+The time that the crossing takes follows from its handshake, with each
+synchronizer taking 2 edges of its clock, or 3 where it resolves late, at
+the nominal frequencies of 200 MHz and 1.125 GHz. Let *C* be the
+``ck_ring`` edge at which node 0 takes the ``COMMIT`` frame's data byte,
+one edge after the ``ring_i`` register took it. With the core out of reset
+(``cmd_rdy`` at 1), it takes the image (its loaded flag set and
+``cfg_load`` sent to the partitions, with ``LOADED`` following as in 8.2)
+and ``BUSY`` falls within the times in the table below.
+
+==================================  ==============================  ==============================
+Case                                Image taken after *C*           ``BUSY`` falls at
+==================================  ==============================  ==============================
+no transfer under way               3 ``ck_ring`` + 3 ``ck_core``   ``ck_ring`` edge *C* + 9
+                                    cycles, 17.7 ns (late: 3 + 4,   (late: *C* + 11)
+                                    18.6 ns)
+a transfer under way                11 ``ck_ring`` + 3 ``ck_core``  ``ck_ring`` edge *C* + 17
+                                    cycles, 57.7 ns (late: 13 + 4,  (late: *C* + 21)
+                                    68.6 ns)
+==================================  ==============================  ==============================
+
+A core reset clears the core's loaded flag at its first ``ck_core`` edge,
+and the ring side then starts a transfer by itself. The core takes that
+image at edge *R* + 7, once ``cmd_rdy`` has risen (section 6), or later if
+the request has not crossed by then, and at the latest 5 ``ck_ring`` + 4
+``ck_core`` cycles after the reset's assertion when no transfer was under
+way (late: 6 + 5), or 6 + 4 when one was (late: 7 + 5). After a core reset
+of the shortest length, 8 cycles, that is within 21.5 ns, 4.3 ``ck_ring``
+cycles, of its release with no transfer under way (late: 27.4 ns) and
+within 26.5 ns, 5.3 cycles, with one (late: 32.4 ns). After a reset of 45
+cycles or more the request has crossed before the release, and the image
+is taken at edge *R* + 7, within 8 ``ck_core`` cycles of the release (9
+when the reset synchronizer samples the release one edge late).
 
 9. Resets
 =========
@@ -400,8 +446,10 @@ range after every clear (9.3). At power-up the FIFO's clear acknowledge
 waits for the core reset to be released, so ``hw{p}_rdy`` rises after the
 later of ``rst_core_n`` and ``rst_wr{p}_n`` is released. The one exception
 is a FIFO whose request and request synchronizer start at 1 beside a stale
-acknowledge, where the core has seen the request and ``hw{p}_rdy`` can rise
-up to two cycles before the core reset is released. ``hw{p}_rdy`` is 0
+acknowledge, where the core has seen the request and cleared its read
+pointer. The clear then ends during the core reset, and ``hw{p}_rdy`` can
+rise at any time after the host reset's release. The FIFO then accepts
+bursts until it is full, as during a core reset alone (9.2). ``hw{p}_rdy`` is 0
 through the host reset and is never unknown after it. A simulation of the
 design review found it within 15 cycles of the slower clock after the later
 release with every crossing at 2 edges, 18 at 3 edges and 21 at 2 to 4
@@ -420,9 +468,11 @@ unwritten entry, with the core popping from ``ck_core`` edge 15, the
 earliest after the top's core reset of 8 cycles. The Lazulite-WDS design
 specification, section 12, gives the model and its limits.
 
-Outputs driven by registers reach their reset
-values at the first edge of their clock after the reset asserts, because no flop of the design other than
-the reset synchronizers has an asynchronous reset.
+Outputs driven by registers reach their reset values at the first edge
+of their clock after the reset asserts, except ``tsv{p}_g{g}``, which reach
+0 at the second ``ck_core`` edge, because the partitions take the core
+reset one edge after the top. No flop of the design other than the reset
+synchronizers has an asynchronous reset.
 
 9.2 Core reset alone
 --------------------
@@ -430,7 +480,8 @@ the reset synchronizers has an asynchronous reset.
 While ``rst_core_n`` is low, all ``ck_core`` state outside the host FIFOs
 clears: SID buffer pointers and contents count as empty, the scheduler,
 holds and reservations clear, the core's configuration image is dropped,
-the TSV groups drive 0 and ``cmd_rdy`` is 0. The host FIFOs keep their
+the TSV groups drive 0 from the second ``ck_core`` edge after its
+assertion and ``cmd_rdy`` is 0. The host FIFOs keep their
 contents and go on accepting bursts until full, except one whose clear is
 under way. If the core reset asserts before that clear's acknowledge has
 risen, the FIFO stays closed until the core reset ends (9.3). If it asserts
@@ -456,7 +507,10 @@ crossing takes 2 or 3 edges (14 cycles with crossings of up to 4 edges). A core
 reset that asserts before the acknowledge has risen holds it until the core
 reset is released, and the FIFO stays closed until the clear then ends. One
 that asserts later does not delay the clear. A reset that asserts while
-the last clear's acknowledge is still up waits for it. If the reset ends
+the last clear's acknowledge is still up waits for it. The acknowledge is
+up only until ``hw{p}_rdy`` first rises after the clear, so a host reset
+that asserts after that rise restarts within 12 cycles (14 with
+crossings of 4 edges). If the reset ends
 before that acknowledge has fallen, the FIFO makes one more request after
 it. Either way ``hw{p}_rdy`` rises within 15 cycles of the slower clock
 after the release with crossings of 2 or 3 edges, and within 20.1 with
@@ -490,5 +544,6 @@ A longer reset changes these figures only at a ratio of 3, where a reset of
 --------------------
 
 Ring registers return to their reset values and ``ring_o`` drives 0 during
-the reset. The core keeps its image and carries on. ``STALE`` reads 1 until
+the reset. ``ring_i`` must carry idle bytes at the first two ``ck_ring``
+edges after ``rst_ring_n`` is released. Frames may start from the third. The core keeps its image and carries on. ``STALE`` reads 1 until
 the next image is taken by the core.

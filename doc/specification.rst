@@ -321,8 +321,12 @@ reply would clear the pointers of a FIFO that had restarted.
 At power-up the clear ends only after the core reset is released, because
 the acknowledge cannot rise before, unless the write side's request and the
 request synchronizer start at 1 beside a stale acknowledge. The core has
-then seen the request and cleared its read pointer, and ``hw_rdy`` can rise
-up to two cycles before the core reset is released (row E15).
+then seen the request and cleared its read pointer, and the synchronized
+request holds the acknowledge through the core reset, so the write side
+takes it as the answer to its request. The clear then ends during the core
+reset, and ``hw_rdy`` can rise at any time after the host reset's release.
+The FIFO then accepts bursts until it is full, as during a core reset
+alone, and the core does not pop before its reset ends (row E15).
 The clear of release 1.3 is proved (section 12) from every power-up value
 of ``wr_req``, ``cleared``, ``wr_run`` and ``ack``, both stages of the
 request, acknowledge and run flag synchronizers and of both pointer

@@ -80,9 +80,13 @@ reason = "the layout flow swaps in scan flops and stitches the chains after the 
 # ==========================================================================
 # Power
 # ==========================================================================
-# No SRAM power is added: the SRAM Liberty's clock energy (1.345 pJ an
-# edge) already gives 3.03 mW a macro at 1.125 GHz, above the 3 mW that
-# the drop limit assumes, and no SRAM clock is gated.
+# No SRAM power is added. Releases 2.1 and 2.2 clock every SRAM at every
+# edge, and the SRAM Liberty's clock energy (1.345 pJ an edge) gives 3.03 mW
+# a macro at 1.125 GHz, above the 3 mW that the drop limit assumes. Releases
+# 2.3 and 2.4 include this file and gate each SRAM's clock with its chip
+# enable; there the command's SRAM figure on the workload, 24.7 mW with
+# leakage, is not below the 24 mW that the drop limit assumes for the 16
+# macros (specification, sections 13.14 and 13.15).
 
 [power]
 workload = "test=workload"
