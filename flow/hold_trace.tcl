@@ -12,8 +12,10 @@ foreach scene [sta::scenes] {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# holdN and PORT_holdN from hold repair and the host-input padding,
+# PREFIX_hold_N and PREFIX_hold_N_M from the ECO stage
 proc is_hold_buffer {name} {
-  regexp {^hold[0-9]+$|_hold[0-9]+$} $name
+  regexp {(^|_)hold_?[0-9]+(_[0-9]+)?$} $name
 }
 
 proc cell_area {inst} {

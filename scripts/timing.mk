@@ -162,10 +162,18 @@ $(CASE_DIR)/wds_top_moved.def: build/wds_top/final.def tests/cases/budgets/move_
 	@mkdir -p $(@D)
 	python3 tests/cases/budgets/move_partition.py --instance u_pc1 --east 5.0 $< $@
 
-budgets-fails: $(CASE_DIR)/wds_top_moved.def
+# the partition with its hold buffers named as the ECO stage names its own
+$(CASE_DIR)/wds_pc_eco_hold.def: build/wds_pc/final.def tests/cases/budgets/eco_hold_names.py
+	@mkdir -p $(@D)
+	python3 tests/cases/budgets/eco_hold_names.py --prefix eco4 $< $@
+
+budgets-fails: $(CASE_DIR)/wds_top_moved.def $(CASE_DIR)/wds_pc_eco_hold.def
 	$(call expect_miss,budgets_moved_partition,env $(BUDGET_INPUTS) \
 	  BUDGET_TOP_DEF=$(CASE_DIR)/wds_top_moved.def $(BUDGET_RUN),1,^FAIL channels: widest 1[3-9])
 	$(call expect_miss,budgets_wrong_limits,env $(BUDGET_INPUTS) \
 	  BUDGET_LIMITS=tests/cases/budgets/limits_wrong.tcl $(BUDGET_RUN),1,^FAIL slvt/wds_pc)
+	$(call expect_miss,budgets_eco_hold_names,env $(BUDGET_INPUTS) \
+	  BUDGET_PC_DEF=$(CASE_DIR)/wds_pc_eco_hold.def BUDGET_LIMITS=tests/cases/budgets/limits_low_hold.tcl \
+	  $(BUDGET_RUN),1,^FAIL hold_area/wds_pc: [1-9][0-9]* hold buffers)
 	$(call expect_miss,budgets_missing_def,env $(BUDGET_INPUTS) \
 	  BUDGET_PC_DEF=tests/cases/budgets/absent.def $(BUDGET_RUN),2,^ERROR BUDGET_PC_DEF: no file)

@@ -12,8 +12,10 @@ set partition_count    4
 
 # Hold repair names each buffer that it adds holdN. The flow's padding of
 # wide host inputs inserts one buffer behind each port and names it
-# PORT_holdN. Both are hold buffers, and nothing else carries these names.
-set hold_names {{^hold[0-9]+$} {_hold[0-9]+$}}
+# PORT_holdN. The ECO stage names each hold buffer that it inserts
+# PREFIX_hold_N, to which the router may append _M. All are hold buffers,
+# and nothing else carries these names.
+set hold_names {{(^|_)hold_?[0-9]+(_[0-9]+)?$}}
 
 # threshold of a cell by the suffix of its name
 set slvt_suffix _ASAP7_75t_SL

@@ -52,7 +52,7 @@ proc path_terms {port} {
         dict set terms wire [expr {[dict get $terms wire] + $step}]
       } else {
         set key [expr {[regexp {^u_pc[0-9]/} $instance] ? "pc" : "top"}]
-        set hold [regexp {(^|_)hold[0-9]+$} $local]
+        set hold [regexp {(^|_)hold_?[0-9]+(_[0-9]+)?$} $local]
         set kind [expr {$hold ? "hold" : "cells"}]
         dict set terms ${key}_$kind [expr {[dict get $terms ${key}_$kind] + $step}]
         if {$hold} {

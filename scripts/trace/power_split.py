@@ -15,7 +15,9 @@ import re
 import sys
 from pathlib import Path
 
-HOLD_NAME = re.compile(r"(^|_)hold[0-9]+$")
+# holdN and PORT_holdN from hold repair and the host-input padding,
+# PREFIX_hold_N and PREFIX_hold_N_M from the ECO stage
+HOLD_NAME = re.compile(r"(^|_)hold_?[0-9]+(_[0-9]+)?$")
 COMPONENTS = ["clock network", "registers", "combinational logic",
               "hold buffers", "SRAMs"]
 
