@@ -386,8 +386,12 @@ layout and sign-off are recorded in the README and in ``runs/``.
   host-clock scan ports. It counts port budgets from the mean clock arrival
   at the level's own registers, and ``ck_wr0`` to ``ck_wr3`` reach
   registers only inside the partitions, so it times those ports from the
-  ideal edge while the partition's view carries its insertion. Flat timing
-  of the whole block passes in both modes at SS and FF and stands in.
+  ideal edge while the partition's view carries its insertion. It fails
+  output setup at SS in func mode (at the 9 Gb/s top also at TT, on three
+  host-clock scan outputs) and hold at every corner in both modes; every
+  other item of the check passes. Flat timing of the whole block passes in
+  both modes at SS and FF and stands in, and in func mode at TT for the
+  9 Gb/s top's scan outputs.
 - The sign-off command's frozen check of the top stops, because the top's
   final DEF equals that of the release before, which it takes as its
   start. ``make eco-top-same`` and the same targets of releases 1.2 to

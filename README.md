@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 ## Status
 
-Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r23, `make signoff RELEASE=2.4` with `--record` on a clean checkout of commit 00615ea (records in `runs/README.rst`, figures in `runs/signoff.csv`), as before in run r22 for release 2.3. Earlier partitions of the grade were signed off in runs r21 and r20; `RELEASE=2.3`, `2.2` and `2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the inputs of the 9 Gb/s releases did not change. Neither top is signed off (SIGNOFF OPEN): each fails only on rows of `signoff/pending` whose reason is a fault of the sign-off command. Every own check of r23 passes, the power on the full basis included. The pictures are drawn from DEFs equal to r23's. CI passed on a clean clone of 4f247f6 with an empty HOME in 870 s (24 of 24 steps). What each release changed is given in `doc/release.rst`.
+Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r23, `make signoff RELEASE=2.4` with `--record` on a clean checkout of commit 00615ea (records in `runs/README.rst`, figures in `runs/signoff.csv`), as before in run r22 for release 2.3. Earlier partitions of the grade were signed off in runs r21 and r20; `RELEASE=2.3`, `2.2` and `2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the inputs of the 9 Gb/s releases did not change. Neither top is signed off (SIGNOFF OPEN): each fails only items of its slack check that rows of `signoff/pending` name one by one, output setup in func mode at SS (at the 9 Gb/s tops also at TT) and hold at every corner in both modes, and whose reason is a fault of the sign-off command; every other item of the check passes and gates (run r24, the slack check alone on all nine tops on commit e2f69f1). Every own check of r23 passes, the power on the full basis included. The pictures are drawn from DEFs equal to r23's. CI passed on a clean clone of 4f247f6 with an empty HOME in 870 s (24 of 24 steps). What each release changed is given in `doc/release.rst`.
 
 The targets are listed in the table below with the figures of both grades. Release 2.2 laid the 10 Gb/s grade out anew to recover hold-buffer area, release 2.3 gates the SRAM clocks and release 2.4 the SRAM write data to meet the power target; the last five rows give those targets. Release 2.1's figures are in `runs/README.rst`.
 
@@ -41,7 +41,7 @@ The targets are listed in the table below with the figures of both grades. Relea
 | Block power on the full basis, with the SRAM bus inputs at the layout's timing | 102.8 mW (2.4) | | | 107.0 mW | 100.1 mW, met |
 
 Open items:
-- The top's slack check times the host ports from the ideal clock edge in both grades (6 output and about 1,070 hold endpoints of release 2.4). Flat timing stands in and passes in both modes at SS and FF.
+- The top's slack check times the host ports from the ideal clock edge in both grades (6 output and about 1,070 hold endpoints of release 2.4). Flat timing stands in and passes in both modes at SS and FF. At the 9 Gb/s tops the check also misses output setup at TT by 29 ps at three host-clock scan outputs, which rows keyed to the whole check had hidden until run r24; `make flat-timing` does not time TT, and a single flat run at TT in func mode (run r24, +140.9 ps at release 1.4) stands in. The pending rows name items, which the command forms by check, mode and corner: a new miss at another endpoint of a named item, such as another hold endpoint, would leave the verdict unchanged, and only the report's endpoint counts would show it.
 - The sign-off command charges the SRAM view's internal energy of its bus inputs (0.013 pJ a transition of `wd_in` and `addr_in`) to no pin, and the partition's timing view carries no power for the top's nets that partition outputs drive. Both are faults of the command. From release 2.4 the project's own checks count both (`make trace-power-full`), the bus inputs with the layout's timing, and the full-basis row gives the result; the command's row leaves them out.
 - The write-data gates pulse where the enable of the SRAM just written falls after the next burst's data rise, at every gate, since the decode and its 256-load tree are up to 230 ps slower than the data at TT: 6.95 mW by the bound, 6.67 mW in the timed replay. One SRAM's decode (`u_buf1.u_sram3`) can also pass a decode pulse (0.4 mW by the bound, none in the replay). The bound rejects pulses narrower than the passing cell's least delay, as the replay's simulator does; without that rule the full basis would read 106.5 mW.
 - Two sign-off mutants of the 10 Gb/s top survive its bench: the inverted clock at one SRAM gate (caught by the gate proof's bad case, `make g23-gate-proof-fails`, not by a bench) and the FIFO run flag's reset term, reasoned unobservable as before. One sign-off mutant of each 9 Gb/s partition is caught only by the unit bench `wds_pc_sched_tb`.
