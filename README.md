@@ -8,7 +8,7 @@ Lazulite-WDS is an HBM4 base-die write-data serializer and TSV time-multiplexer 
 
 ## Status
 
-Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r23, `make signoff RELEASE=2.4` with `--record` on a clean checkout of commit 00615ea (records in `runs/README.rst`, figures in `runs/signoff.csv`), as before in run r22 for release 2.3. Earlier partitions of the grade were signed off in runs r21 and r20; `RELEASE=2.3`, `2.2` and `2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the inputs of the 9 Gb/s releases did not change. Neither top is signed off (SIGNOFF OPEN): each fails only items of its slack check that rows of `signoff/pending` name one by one, output setup in func mode at SS (at the 9 Gb/s tops also at TT) and hold at every corner in both modes, and whose reason is a fault of the sign-off command; every other item of the check passes and gates (run r24, the slack check alone on all nine tops on commit e2f69f1; `make signoff` for releases 1.4 and 2.4 on that commit repeated the verdicts and recorded figures of r18 and r23). Every own check of r23 passes, the power on the full basis included. The pictures are drawn from DEFs equal to r23's. CI passed on a clean clone of 4f247f6 with an empty HOME in 870 s (24 of 24 steps). What each release changed is given in `doc/release.rst`.
+Both partitions are **signed off** (SIGNOFF PASS): `wds_pc_eco4` of the 9 Gb/s grade in run r18 on commit 10462ff, and `wds_pc_10g_23` of the 10 Gb/s grade in run r23, `make signoff RELEASE=2.4` with `--record` on a clean checkout of commit 00615ea (records in `runs/README.rst`, figures in `runs/signoff.csv`), as before in run r22 for release 2.3. Earlier partitions of the grade were signed off in runs r21 and r20; `RELEASE=2.3`, `2.2` and `2.1` still rebuild their final DEFs byte for byte (`make g10-layout-same`), and the inputs of the 9 Gb/s releases did not change. Neither top is signed off (SIGNOFF OPEN): each fails only items of its slack check that rows of `signoff/pending` name one by one, output setup in func mode at SS (at the 9 Gb/s tops also at TT) and hold at every corner in both modes, and whose reason is a fault of the sign-off command; every other item of the check passes and gates (run r24, the slack check alone on all nine tops on commit e2f69f1; `make signoff` for releases 1.4 and 2.4 on that commit repeated the verdicts and recorded figures of r18 and r23). Every own check of r23 passes, the power on the full basis included. The pictures are drawn from DEFs equal to r23's. CI passed on a clean clone of 35f054e with an empty HOME in 1,430 s (24 of 24 steps). What each release changed is given in `doc/release.rst`.
 
 The targets are listed in the table below with the figures of both grades. Release 2.2 laid the 10 Gb/s grade out anew to recover hold-buffer area, release 2.3 gates the SRAM clocks and release 2.4 the SRAM write data to meet the power target; the last five rows give those targets. Release 2.1's figures are in `runs/README.rst`.
 
